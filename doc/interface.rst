@@ -1,0 +1,367 @@
+XPIC interface specification
+============================
+
+This page gives everything that can be seen at the ports and registers of
+``xpic``, fully enough to verify the block from. L is ``CHIP_LANES`` (2 as
+built). All arithmetic is given in the block specification (doc/spec.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``s_axis_tdata``
+     - 40 L
+     - in
+     - ``clk``
+     - chips, lane l in bits 40l+39 to 40l
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - beat valid
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - ``clk``
+     - beat accepted when high with ``s_axis_tvalid``
+   * - ``s_axis_tuser``
+     - 5
+     - in
+     - ``clk``
+     - frame control, read on a beat whose bit 0 is set
+   * - ``m_axis_tdata``
+     - 48 L
+     - out
+     - ``clk``
+     - symbols, lane l in bits 48l+47 to 48l
+   * - ``m_axis_tkeep``
+     - 6 L
+     - out
+     - ``clk``
+     - bits 6l+5 to 6l high when lane l holds a symbol
+   * - ``m_axis_tuser``
+     - 2
+     - out
+     - ``clk``
+     - bit 0 start of frame, bit 1 header symbol
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - ``clk``
+     - beat valid
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - ``clk``
+     - combiner ready
+   * - ``cr_valid``
+     - 1
+     - in
+     - ``clk``
+     - carrier-recovery words valid, one cycle per pair
+   * - ``cr_frame_phase``
+     - 16
+     - in
+     - ``clk``
+     - frame phase θ, 2^16 is a full turn
+   * - ``cr_doppler_phase``
+     - 16
+     - in
+     - ``clk``
+     - Doppler phase Δ per 64-chip segment
+   * - ``apb_pclk``
+     - 1
+     - in
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - 1
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_paddr``
+     - 12
+     - in
+     - ``apb_pclk``
+     - byte address, bits 1 and 0 ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+     - ``apb_pclk``
+     - APB control
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - ``apb_pclk``
+     - write data
+   * - ``apb_prdata``
+     - 32
+     - out
+     - ``apb_pclk``
+     - read data, from a flip-flop
+   * - ``apb_pready``
+     - 1
+     - out
+     - ``apb_pclk``
+     - transfer ends, from a flip-flop
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - ``apb_pclk``
+     - transfer failed, from a flip-flop
+   * - ``scan_en``
+     - 1
+     - in
+     - either
+     - scan shift enable, 0 in functional use
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     - scan test mode, 0 in functional use
+   * - ``scan_in``
+     - 8
+     - in
+     - either
+     - scan chain inputs, chain 7 on ``apb_pclk``
+   * - ``scan_out``
+     - 8
+     - out
+     - either
+     - scan chain outputs; 0 until the chains are stitched
+
+Every output has a defined value in every cycle. ``m_axis_tdata``,
+``m_axis_tkeep`` and ``m_axis_tuser`` hold their last value while
+``m_axis_tvalid`` is low.
+
+Input stream
+~~~~~~~~~~~~
+
+Lane l of ``s_axis_tdata`` holds, from its lowest bit: polarization 0 I,
+polarization 0 Q, polarization 1 I, polarization 1 Q, each 10 bits in two's
+complement. Lane 0 carries the earlier chip.
+
+.. list-table:: ``s_axis_tuser``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``sof``
+     - this beat starts a frame
+   * - 2 to 1
+     - ``variant``
+     - header variant, 0 to 3, selects the pilot words
+   * - 4 to 3
+     - ``sf``
+     - spreading factor: 0 is 1, 1 is 2, 2 is 4; 3 is taken as 4
+
+``variant`` and ``sf`` are read only on a beat with ``sof`` set, and hold for
+the frame. A frame holds a whole number of beats and of symbols. Its first
+1,024 chips per polarization are the header. A frame ends where the next one
+starts.
+
+Output stream
+~~~~~~~~~~~~~
+
+Lane l of ``m_axis_tdata`` holds, from its lowest bit: polarization 0 I, 0 Q,
+1 I and 1 Q, each 12 bits in two's complement (y0 and y1 of the block
+specification). Output beats carry symbols in order. With L = 2 and spreading
+factor 1, each beat carries two symbols, the earlier in lane 0. With
+spreading factor 2 or 4, or with L = 1, each beat carries one symbol in lane 0,
+and lane 1's keep bits and data are 0. ``m_axis_tuser`` bit 0 marks the beat
+with the frame's first symbol. Bit 1 marks beats whose symbols are made of
+header chips (the first 1,024 / S symbols of a frame).
+
+Frames that start before the configuration has reached the core after a core
+reset are accepted and dropped (see Resets). A beat that arrives before the
+first start of frame after a reset is accepted and dropped. A start of frame
+in the middle of a symbol drops that symbol's chips; the new frame starts
+afresh.
+
+Carrier recovery
+~~~~~~~~~~~~~~~~
+
+A pair of words is taken in each cycle with ``cr_valid`` high. The pair
+counts for the current frame if it arrives after that frame's start of frame
+is accepted and before its averager pass starts (the latest pair wins), and is
+ignored otherwise. The pass of a frame starts once its header has ended and a
+pair has arrived. Pairs taken while the block is disabled are ignored.
+
+Register map
+------------
+
+Registers are 32 bits wide. Bits not listed read 0 and are ignored on write.
+Addresses not listed read 0, ignore writes, and complete without error.
+"Core" registers are carried out in the ``clk`` domain by the core access and
+take several ``apb_pclk`` cycles with ``apb_pready`` low. Other registers
+complete with no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``
+   * - 0x004
+     - ``CODE``
+     - RW
+     - 0
+     - bits 3 to 0: code bit i set multiplies chip i of every symbol by -1
+   * - 0x008
+     - ``MIN_SLOTS``
+     - RW
+     - 8
+     - bits 5 to 0: fewest valid slots for a solve (above 32, never solves)
+   * - 0x00C
+     - ``FLOOR``
+     - RW
+     - 0x10
+     - bits 31 to 0: a solve needs ``|h00|^2 >> 22`` and ``|h11|^2 >> 22``
+       above this
+   * - 0x010
+     - ``SLOT_MASK``
+     - RO, core
+     - 0
+     - bit s: slot s valid
+   * - 0x014
+     - ``SOLVES``
+     - RO, core
+     - 0
+     - bits 15 to 0: solves carried out, saturating
+   * - 0x018
+     - ``SKIPS``
+     - RO, core
+     - 0
+     - bits 15 to 0: solves skipped by a guard, saturating
+   * - 0x01C
+     - ``ABANDONED``
+     - RO, core
+     - 0
+     - bits 15 to 0: passes abandoned, saturating
+   * - 0x020
+     - ``W0``
+     - RO, core
+     - 0
+     - coefficient in use: bits 15 to 0 real, 31 to 16 imaginary (Q2.14)
+   * - 0x024
+     - ``W1``
+     - RO, core
+     - 0
+     - as ``W0``
+   * - 0x028
+     - ``CLEAR``
+     - WO, core
+     -
+     - bit 0 set clears ``SOLVES``, ``SKIPS`` and ``ABANDONED``
+   * - 0x800 to 0xFFC
+     - ``PILOT``
+     - RW, core
+     - none
+     - word i = (address - 0x800) / 4: bits 15 to 0 pilot store 0, bits 31
+       to 16 pilot store 1, both at address i
+
+The configuration registers (``CTRL``, ``CODE``, ``MIN_SLOTS``, ``FLOOR``) live
+in the APB domain. The core holds a copy, loaded whole by a handshake after
+each write to one of them, after each domain's reset ends, and after the
+other domain is seen leaving reset. The copy is applied at the next start of
+frame that passes the input skid buffer. A write completed at least 600 ns
+before a start of frame is accepted applies to that frame.
+
+A core access completes within 40 ``apb_pclk`` cycles.
+
+Resets
+------
+
+A reset of one domain alone is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` low
+     - from the next ``clk`` edge ``s_axis_tready`` and ``m_axis_tvalid`` are
+       0; beats in flight are discarded. Slot mask, counters, coefficients, the
+       phase table and the core's configuration copy reset. The APB registers
+       and the pilot stores keep their contents. The core stays in reset for at
+       least 8 ``clk`` cycles after it samples the pin low.
+   * - after ``rst_n`` rises
+     - beats are accepted and dropped until the configuration has arrived (or
+       the APB domain is seen in reset, and the defaults apply) and a start of
+       frame is seen. The APB side sends the configuration once it sees the
+       core leave reset.
+   * - APB access to a core register during a core reset
+     - completes at once with ``apb_pslverr`` high; a write is not carried
+       out, now or later
+   * - core access pending when the core reset starts
+     - aborted: completes with ``apb_pslverr`` high and is never carried out
+   * - ``apb_presetn`` low
+     - ``apb_pready`` is 0 from the next ``apb_pclk`` edge. The configuration
+       registers return to their defaults; a pending core access is dropped and
+       never carried out. The core keeps running with its copy.
+   * - after ``apb_presetn`` rises
+     - the APB side sends the default configuration, which the core applies at
+       its next start of frame. An access whose setup phase comes in the first
+       cycle after the reset ends completes normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - correlator read and APB pilot access in the same cycle
+     - the correlator reads; the APB access waits for a free cycle
+   * - APB pilot read during a header
+     - returns the addressed word; the correlator's word is unaffected
+   * - APB pilot write during a header
+     - written in a free cycle; the mask is cleared and the current frame's
+       slot stays invalid
+   * - correlator write and averager read on one segment store
+     - the correlator writes; the read is lost only when the pass is being
+       abandoned
+   * - start of frame during a pass
+     - the pass is abandoned and counted in ``ABANDONED``
+   * - start of frame within the header
+     - the cut frame's slot stays invalid; the new frame starts normally
+   * - solve ends in the cycle that a start of frame enters the multiply stage
+     - the new coefficients apply from the following start of frame
+   * - configuration copy loaded in the cycle of a start of frame
+     - the frame takes the old copy; the new one applies from the following
+       start of frame
+   * - ``CLEAR`` and a counter increment in the same cycle
+     - the clear wins; the event is not counted
+   * - carrier-recovery pair during a pass, or before the next start of frame
+     - ignored
+   * - carrier-recovery pair in the cycle that a pass starts
+     - ignored; the pass uses the pair taken before it
+   * - spreading factor code 3
+     - taken as spreading factor 4

@@ -1,0 +1,400 @@
+XPIC block specification
+========================
+
+The cross-polar interference canceller (XPIC) sits between the timing-recovery
+interpolator and the repetition combiner of the terminal demodulator. It
+despreads the chips of both polarizations, estimates the coupling between them
+from the Walsh-Hadamard spread frame headers, and subtracts the estimated
+cross-polar part from each despread symbol. The block is built in IHP SG13G2
+at 115 MHz as one flat level, ``xpic``.
+
+What is seen at the ports and registers is specified in the interface
+specification (doc/interface.rst). This page covers the units, the arithmetic,
+the clocking and the floorplan.
+
+Sizing
+------
+
+The parameter ``CHIP_LANES`` (written L below) sets the number of chip lanes,
+1 or 2. Each lane carries one chip of each polarization per cycle, so the
+block takes L chips per polarization per cycle at 115 MHz.
+
+.. list-table:: Rates for both lane counts
+   :header-rows: 1
+
+   * - figure
+     - L = 2
+     - L = 1
+   * - chips per polarization per beat
+     - 2
+     - 1
+   * - header length (1,024 chips)
+     - 512 cycles
+     - 1,024 cycles
+   * - one 64-chip segment
+     - 32 cycles
+     - 64 cycles
+   * - pilot store reads during a header
+     - one every 4 cycles
+     - one every 8 cycles
+   * - segment store writes during a header
+     - one to each store every 32 cycles
+     - one to each store every 64 cycles
+   * - beats per symbol at spreading factor 1, 2, 4
+     - 1/2, 1, 2
+     - 1, 2, 4
+   * - averager pass
+     - 2,048 read cycles
+     - 2,048 read cycles
+   * - shortest frame that gives an estimate
+     - 2,700 cycles
+     - 3,200 cycles
+
+The block is built with L = 2, the value whose first synthesis came nearest
+the planned 32,000 cells (see the README for the count).
+
+Data path
+---------
+
+Every accepted beat passes one in-order pipeline:
+
+1. The capture register loads every cycle from the pins, because the input
+   budget leaves about 2.2 ns for the input buffer and the wire.
+2. The input skid buffer holds three beats. It is bypassed when empty.
+3. The despreader multiplies every chip of both polarizations by one
+   programmed ±1 code and sums the chips of a symbol, within a beat (lane sum)
+   and over up to four beats (beat accumulator).
+4. Each canceller lane multiplies in one stage and rounds and saturates in the
+   next.
+5. The output register and the output skid buffer of three entries drive the
+   combiner port.
+
+The latency from the edge that accepts a symbol's last chip to the edge at
+which the symbol is first offered on ``m_axis`` is at most 8 cycles, with
+``m_axis_tready`` high.
+
+Flow control
+~~~~~~~~~~~~
+
+Each skid buffer holds the two beats that are still in flight after a stop,
+and one spare. ``s_axis_tready`` and the pipeline's advance signal are
+flip-flops loaded from the next-state fill of their buffers, never from the
+fill register, so no beat is lost when the combiner stalls for any number of
+cycles. ``m_axis_tready`` drives only the output skid buffer. The block passes
+every symbol that it produces to the combiner, and loses or repeats none under
+any pattern of ready.
+
+Despreading
+~~~~~~~~~~~
+
+The chips of a frame are numbered n = 0, 1, 2, ... from the first chip of the
+beat that carries the start of frame. Within a beat, lane 0 carries the
+earlier chip. Symbol k of the frame, for spreading factor S (1, 2 or 4) and
+code register bits c[3:0], is
+
+.. math::
+
+   x[k] = \sum_{i=0}^{S-1} (-1)^{c_i} \, \mathrm{chip}[kS + i]
+
+computed for I and Q of both polarizations. A sum of four chips of 10 bits
+reaches +2,048, so the despreader keeps 13 bits. Both polarizations take the
+same code, since a different code on one polarization would cancel the
+coupling before the canceller sees it.
+
+Cancellation
+~~~~~~~~~~~~
+
+Each lane computes, from the despread pair (x0, x1) of one symbol and the
+coefficients w0 and w1 (16-bit Q2.14, complex):
+
+.. math::
+
+   y_0 = x_0 - w_0 x_1, \qquad y_1 = x_1 - w_1 x_0
+
+The products keep full width. The result is formed as
+``x * 2^14 - w * x_other`` and rounded by adding 2^13 and shifting right by
+14 bits (arithmetic). It is then saturated to 12 bits, [-2,048, 2,047], for
+each of I and Q.
+
+Estimation
+----------
+
+Frame header
+~~~~~~~~~~~~
+
+The first 1,024 chips of each polarization in a frame are its header, 16
+segments of 64 chips. Each polarization's header is its pilot sequence of the
+frame's header variant (``s_axis_tuser``), QPSK chips of ±1 ± j.
+
+Correlator
+~~~~~~~~~~
+
+For each segment g and each pair of received polarization p and pilot q, the
+correlator forms
+
+.. math::
+
+   C_{pq}(g) = \sum_{n=64g}^{64g+63} x_p[n] \, \overline{P_q[n]}
+
+With P = a + jb: real part I·a + Q·b, imaginary part Q·a - I·b. The sums reach
+±65,536 and are kept in 18 bits. The stored value is bits 17 to 2, rounded:
+``(sum + 2) >> 2`` (arithmetic), then saturated to 16 bits. The four terms go
+to the four segment stores, term t = 2p + q, at address {slot, segment}:
+real part in bits 15 to 0, imaginary part in bits 31 to 16.
+
+The correlator taps the chips after the input skid buffer, so it sees each
+accepted chip exactly once, and delays them by the pilot store's read latency,
+since the header variant is known only at the start of frame. It reads one
+pilot word of 8 chips from each pilot store every 8/L cycles.
+
+Frame slots
+~~~~~~~~~~~
+
+Frames take the 32 slots of the segment stores in turn. The slot counter
+resets to 0 and advances at every start of frame of an enabled frame, so the
+first frame after a reset or after enabling takes slot 0. The slot-valid mask
+holds one bit a slot:
+
+- A slot's bit is cleared when its header starts.
+- It is set once all 16 of its segments are written and its carrier-recovery
+  words have arrived, unless a pilot write was carried out since its start of
+  frame.
+- It stays clear if the next start of frame comes first.
+- The whole mask is cleared by enabling the block and by every pilot store
+  write.
+
+Carrier-recovery words
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frame phase θ and the Doppler phase Δ (per segment) are unsigned 16-bit
+angles, 2^16 being a full turn. The words for frame f are those that arrive
+from its start of frame until its averager pass starts, the latest winning.
+Words that arrive after the pass starts, and before the next start of frame,
+are ignored. θ is kept for each slot in a table of 32 words. Δ is latched when
+the pass starts.
+
+Averager
+~~~~~~~~
+
+The pass for frame f starts when f's header has ended and its words have
+arrived. It latches Δ and the slot-valid mask, then reads all 512 entries of
+the four segment stores in order of slot and segment, one store per cycle
+(terms 0, 1, 2, 3 of entry (slot, segment) in consecutive cycles), 2,048
+cycles in all. One phasor for the angle φ = θ(slot) + g·Δ (modulo 2^16)
+serves the four terms of entry (slot, g). Entries of slots that are not valid
+add nothing.
+
+The phasor comes from a quarter-wave table of 256 words:
+
+.. math::
+
+   T[k] = \mathrm{round}(32767 \sin((2k + 1)\pi / 1024)), \quad k = 0 \ldots 255
+
+With quadrant Q = φ[15:14] and index k = φ[13:6]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Q
+     - cos φ
+     - sin φ
+   * - 0
+     - T[255 - k]
+     - T[k]
+   * - 1
+     - -T[k]
+     - T[255 - k]
+   * - 2
+     - -T[255 - k]
+     - -T[k]
+   * - 3
+     - T[k]
+     - -T[255 - k]
+
+Each term C = Cr + jCi is derotated on one shared complex 16 x 16 multiplier:
+
+.. math::
+
+   D_r = (C_r \cos\phi + C_i \sin\phi + 2^{14}) \gg 15, \quad
+   D_i = (C_i \cos\phi - C_r \sin\phi + 2^{14}) \gg 15
+
+D fits in 18 bits. The four accumulators h00, h01, h10 and h11 (term t = 2p + q)
+hold 27 bits each for I and Q, and sum D over the valid entries. A pass is
+abandoned, and counted, if the next start of frame arrives before it ends.
+
+Estimator
+~~~~~~~~~
+
+At the end of a pass the estimator checks its guards: the number of valid
+slots latched at the pass start must be at least ``MIN_SLOTS``, and both
+``|h00|^2 >> 22`` and ``|h11|^2 >> 22`` must exceed ``FLOOR``. If a guard
+fails, the coefficients stay as they were and the skip counter counts it.
+Otherwise it solves, one product at a time,
+
+.. math::
+
+   w_0 = h_{01} / h_{11}, \qquad w_1 = h_{10} / h_{00}
+
+as a = num, b = den: ``w = a conj(b) / |b|^2``. Each part is
+``sign * floor(|part| * 2^14 / |b|^2 + 1/2)``, saturated to [-32,768, 32,767]
+(Q2.14). The solve ends within 150 cycles of the pass end. The new
+coefficients are then pending, and take effect at the first start of frame
+that reaches the canceller's multiply stage after the solve ends, for both
+lanes at once. The coefficients reset to 0, so the canceller passes despread
+symbols unchanged (only rounded and saturated) until the first estimate.
+
+Enabling and disabling
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration (``CTRL``, ``CODE``, ``MIN_SLOTS``, ``FLOOR``) is applied at
+a start of frame, and holds for that frame. A frame of a disabled block is
+despread and passed with zero coefficients. It is not correlated, no pass or
+solve runs for it, and carrier-recovery words are ignored. When the first
+disabled frame's start reaches the multiply stage, the active and pending
+coefficients clear to 0, and any pass or solve still running is cancelled.
+The first enabled frame clears the slot-valid mask and takes slot 0.
+
+A pilot store write cancels any running pass and solve, and any pending
+coefficients. The coefficients in use stay.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_pilot0``, ``u_pilot1``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - pilot chips of polarization 0 and 1: 4 variants x 128 words of 8 chips
+   * - ``u_segment0`` to ``u_segment3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - term t: 32 slots x 16 segments of complex sums
+
+Pilot word ``variant * 128 + n / 8`` holds chip n of the header in bits
+2j + 1 and 2j, with j = n mod 8: bit 2j gives the sign of I and bit 2j + 1 the
+sign of Q (0 is +1, 1 is -1).
+
+Each macro has one port. The correlator has priority on both kinds of store.
+An APB access to the pilot stores waits for a free cycle with ``apb_pready``
+low, and the correlator copies its pilot word out of the read register in the
+cycle after its own read, so that an APB read cannot overwrite it. The
+averager reads the segment stores only after the header, so the two never
+meet there except when a pass is abandoned, and then the correlator wins.
+
+The SRAM's clock-to-output is 6.45 ns at the slow corner, so every ``A_DOUT``
+goes straight to a flip-flop at the macro's pin edge. Address, data and
+enables come from flip-flops. ``A_DLY`` is tied to 1, the BIST inputs to 0 and
+``A_BM`` to all ones. ``A_MEN`` is held low while ``scan_en`` is high, so that
+scan shift does not write the stores.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - in ``shift``
+     - drives
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - data path, estimation, SRAMs, core side of the crossings
+   * - ``apb_pclk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - APB register file
+
+The clocks are asynchronous to each other. Uncertainty is 0.26 ns for setup
+and 0.05 ns for hold.
+
+Each reset pin passes a two-flop synchronizer in its own domain, and the logic
+takes reset at clock edges. The handshake flip-flops at each port
+(``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready``) take reset one edge
+ahead of the logic behind them, so no ready or valid changes between edges and
+no port accepts a transfer while the logic behind it is in reset. Once the
+core reset is sampled, it is held for at least 8 ``clk`` cycles, longer than
+three APB periods, so that the APB side always sees it. The APB reset is held
+likewise for at least 2 ``apb_pclk`` cycles. In ``shift`` the synchronizers
+are bypassed by ``scan_mode`` and the reset pins act directly.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``xpic_clock_gate``, with ``scan_en`` as
+test enable) stop the averager's pass data path and the estimator while idle,
+and each canceller lane while it holds no valid symbol. Each enable comes from
+ungated flip-flops ahead of the gated stage. The coefficient registers, the
+phase table, Δ, the slot-valid mask, the handshake flags and the SRAMs stay on
+the free-running clock.
+
+Crossings
+~~~~~~~~~
+
+Every multi-bit crossing is a qualified handshake: the source holds the data
+in a register of its own domain and raises a request, which the destination
+sees through a two-flop synchronizer. There are two:
+
+- the configuration transfer, from the APB registers to the core's copy;
+- the core access, by which an APB access to a pilot store, a status counter
+  or a coefficient is carried out in the core domain.
+
+Each side sees the other's reset through a synchronizer. While the other side
+is in reset, a side aborts its pending request and holds its handshake
+detector. After its own reset, it follows the synchronizer for two cycles
+before it takes a request. An aborted access is never carried out later.
+Holding registers carry no reset.
+
+Scan
+~~~~
+
+Full scan in eight chains, stitched by location after global placement.
+Chains 0 to 6 hold the core domain and chain 7 the APB domain, so no chain
+crosses clocks and no lockup latch is needed. No chain ends on a
+synchronizer's first stage. ``scan_en`` drives the scan-enable tree and the
+clock gates' test enable. Both resets must follow a scan test.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.5 : 1 at 54% utilization, counted as standard
+cells (no fill or decap) and macros over the core area. The six macros take
+409,497 um². With about 650,000 um² of cells after scan, clock tree, hold and
+repair, the core is about 1,720 x 1,145 um. The outline is fixed at RTL freeze
+from the measured area of the first full pass.
+
+The macros stand in two rows along the core's north and south edges, flush
+with the edges and starting at the west edge, with 40 um channels between
+them. The north row holds ``u_pilot0``, ``u_segment0`` and ``u_segment1`` in R0,
+so that their pins face south into the core. The south row holds
+``u_pilot1``, ``u_segment2`` and ``u_segment3``, mirrored (MX), so that their
+pins face north. The rows end near x = 1,150 um, and the east third of the
+die is free of macros. A strip of 20 um along each pin edge is kept for the
+read flip-flops and hold buffers.
+
+The logic band follows the data from west to east: input stage on the west
+edge, despreader and correlator beside the pilot stores, averager between the
+segment stores' pin edges, estimator east of it, canceller lanes spanning to
+the east edge, and the output stage by the combiner pins. The APB register
+file sits in the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``s_axis_*``, centred in the logic band, in bit order
+   * - east
+     - ``m_axis_*``, centred in the logic band, in bit order
+   * - north
+     - ``cr_*``, ``apb_*``, ``clk``, ``apb_pclk``, the resets, in the
+       macro-free east part
+   * - south
+     - ``scan_*``, in the macro-free east part
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 and
+TopMetal2 straps over the core, and Metal5 straps across each SRAM's Metal4
+supply pins. The block's supply pins are its TopMetal2 straps. Static IR drop
+stays within 3% on each rail.
