@@ -177,7 +177,8 @@ Averager
 ~~~~~~~~
 
 The pass for frame f starts when f's header has ended and its words have
-arrived. It latches Δ and the slot-valid mask, then reads all 512 entries of
+arrived. It latches Δ and the slot-valid mask, with the frame's own slot
+already set, then reads all 512 entries of
 the four segment stores in order of slot and segment, one store per cycle
 (terms 0, 1, 2, 3 of entry (slot, segment) in consecutive cycles), 2,048
 cycles in all. One phasor for the angle φ = θ(slot) + g·Δ (modulo 2^16)

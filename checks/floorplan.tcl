@@ -1,0 +1,323 @@
+# Floorplan and scan targets
+
+# Inputs come from the environment: the layout as DEF, the LEF files, the flow
+# settings file, and the stage (placed or final), which sets the utilization bar.
+set def_file $::env(CHECK_DEF)
+set lef_files $::env(CHECK_LEFS)
+set settings_file $::env(CHECK_SETTINGS)
+set stage $::env(CHECK_STAGE)
+
+set failures 0
+proc verdict {name ok detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+# Read the layout
+foreach lef $lef_files {
+    read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set die_x0 [expr {[$die xMin] / double($dbu)}]
+set die_y0 [expr {[$die yMin] / double($dbu)}]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+
+# Check the outline: 1.5 wide to 1 tall, die and core
+set core_ratio [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+set die_ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+verdict outline_core [expr {abs($core_ratio - 1.5) <= 0.015}] [format "core %.2f x %.2f um, ratio %.4f" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_ratio]
+verdict outline_die [expr {abs($die_ratio - 1.5) <= 0.0075}] [format "die %.2f x %.2f um, ratio %.4f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_ratio]
+
+# Sum the standard cells (no fill, decap or tap) and the macros
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / double($dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {[regexp {fill|decap|tap|antenna} [$master getName]] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        continue
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set bar [expr {$stage eq "final" ? "54 +- 2" : "at most 54"}]
+if {$stage eq "final"} {
+    set ok [expr {abs($utilization - 54.0) <= 2.0}]
+} else {
+    set ok [expr {$utilization <= 54.0}]
+}
+verdict utilization $ok [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; bar %s)" $utilization $cell_area $macro_area $core_area $bar]
+
+# Check the macro rows: names, orientation, edge and order
+set north {u_pilot0/u_macro g_segment[0].u_segment/u_macro g_segment[1].u_segment/u_macro}
+set south {u_pilot1/u_macro g_segment[2].u_segment/u_macro g_segment[3].u_segment/u_macro}
+verdict macro_count [expr {[llength $macros] == 6}] "[llength $macros] macros"
+proc find_macro {block pattern} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string map {\\ ""} [$inst getName]] eq $pattern} {
+            return $inst
+        }
+    }
+    return ""
+}
+foreach {row names orient} [list north $north R0 south $south MX] {
+    set previous_x -1.0
+    foreach name $names {
+        set inst [find_macro $block $name]
+        if {$inst eq ""} {
+            verdict macro_$name 0 "not found"
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        set flush [expr {$row eq "north" ? abs($y1 - $core_y1) < 0.01 : abs($y0 - $core_y0) < 0.01}]
+        set ordered [expr {$x0 > $previous_x}]
+        set previous_x $x0
+        set ok [expr {[$inst getOrient] eq $orient && $flush && $ordered && [$inst isFixed]}]
+        verdict macro_$name $ok [format "%s at (%.2f, %.2f), %s row, flush %d, in order %d, fixed %d" [$inst getOrient] $x0 $y0 $row $flush $ordered [$inst isFixed]]
+    }
+}
+
+# Find where the macro rows end: pins on the north and south edges must lie east of it
+set rows_end 0.0
+foreach inst $macros {
+    set rows_end [expr {max($rows_end, [[$inst getBBox] xMax] / double($dbu))}]
+}
+
+# Check the keep-outs: no standard cell over a macro or inside its pin-edge strip
+set strip 20.0
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set mbox [$macro getBBox]
+        set mx0 [$mbox xMin]
+        set mx1 [$mbox xMax]
+        set my0 [$mbox yMin]
+        set my1 [$mbox yMax]
+        if {[$macro getOrient] eq "R0"} {
+            set my0 [expr {$my0 - round($strip * $dbu)}]
+        } else {
+            set my1 [expr {$my1 + round($strip * $dbu)}]
+        }
+        if {[$box xMax] > $mx0 && [$box xMin] < $mx1 && [$box yMax] > $my0 && [$box yMin] < $my1} {
+            # Allow cells that connect to the macro itself: its port flops and hold buffers
+            set joined 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $macro} {
+                        set joined 1
+                    }
+                }
+            }
+            set over [expr {[$box xMax] > [$mbox xMin] && [$box xMin] < [$mbox xMax] && [$box yMax] > [$mbox yMin] && [$box yMin] < [$mbox yMax]}]
+            if {$over || !$joined} {
+                incr intruders
+            }
+        }
+    }
+}
+verdict keepouts [expr {$intruders == 0}] "$intruders standard cells over a macro or, unconnected to it, in its 20 um pin-edge strip"
+
+# Check the pin sides
+set sides {
+    west  {^s_axis_}
+    east  {^m_axis_}
+    north {^(cr_|apb_|clk$|rst_n$)}
+    south {^scan_}
+}
+set wrong {}
+set pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set expected ""
+    foreach {side pattern} $sides {
+        if {[regexp $pattern $name]} {
+            set expected $side
+        }
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set distances [list west [expr {$x - $die_x0}] east [expr {$die_x1 - $x}] south [expr {$y - $die_y0}] north [expr {$die_y1 - $y}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    incr pins
+    if {$side ne $expected || ($side in {north south} && $x < $rows_end)} {
+        lappend wrong "$name on $side at ([format %.1f $x], [format %.1f $y])"
+    }
+}
+verdict pin_sides [expr {[llength $wrong] == 0}] "$pins pins, [llength $wrong] misplaced [lrange $wrong 0 4]"
+
+# Check the routing layers in the settings and on the wires
+set settings [read [open $settings_file]]
+set top_layer_set [regexp {set_routing_layers\s+-signal\s+\S+-Metal5\M} $settings]
+verdict routing_setting $top_layer_set "signal routing layers in [file tail $settings_file] end at Metal5"
+set high 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer in {TopMetal1 TopMetal2}} {
+            incr high
+        }
+    }
+}
+verdict routing_layers [expr {$high == 0}] "$high signal shapes above Metal5"
+
+# Trace a net's loads through buffers to the next scan flip-flop or port
+proc is_scan_flop {inst} {
+    return [regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]
+}
+proc follow {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set out [$inst findITerm X]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                lappend found {*}[follow [$out getNet]]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    return $found
+}
+
+# Find a flip-flop's clock: walk back from its clock pin through buffers and gates to a port
+proc clock_of {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set next [$driver findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$driver findITerm A]
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set iterm $next
+    }
+    return ""
+}
+
+# Check the chains: eight, by domain, covering every flip-flop
+set on_chain 0
+set chain_ok 1
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        verdict chain_$chain 0 "scan_in\[$chain\] drives nothing"
+        set chain_ok 0
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    set domains {}
+    set ended ""
+    for {set step 0} {$step < 100000} {incr step} {
+        set next [follow $net]
+        if {[llength $next] != 1} {
+            break
+        }
+        lassign [lindex $next 0] kind what
+        if {$kind eq "port"} {
+            set ended $what
+            break
+        }
+        incr length
+        set last $what
+        dict set domains [clock_of $what] 1
+        set q [$what findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+            break
+        }
+        set net [$q getNet]
+    }
+    set expected_clock [expr {$chain == 7 ? "apb_pclk" : "clk"}]
+    set ends_on_sync [expr {$last ne "" && [regexp {sync.*stage1} [$last getName]]}]
+    set ok [expr {$ended eq "scan_out\[$chain\]" && [dict keys $domains] eq [list $expected_clock] && !$ends_on_sync && $length > 0}]
+    verdict chain_$chain $ok "$length flops, domains [dict keys $domains], ends at '$ended', last flop [expr {$last eq {} ? {none} : [$last getName]}]"
+    set chain_ok [expr {$chain_ok && $ok}]
+    incr on_chain $length
+    lappend lengths $length
+}
+set flops 0
+set plain 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+        incr flops
+    } elseif {[regexp {^sg13g2_dfrbp} [[$inst getMaster] getName]]} {
+        incr plain
+    }
+}
+verdict chain_cover [expr {$on_chain == $flops && $plain == 0}] "$on_chain of $flops scan flops on chains, $plain plain flops left; lengths $lengths"
+
+if {$failures} {
+    puts "FLOORPLAN FAIL: $failures checks failed"
+    exit 1
+}
+puts "FLOORPLAN PASS"

@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan of the block was reviewed before design work by reviewers who had
+only the requirements and the plan, and a second time by reading the plan
+against the requirements. Each row gives a failing case that held for the
+plan, its fix, and the bench run (``+test=NAME``) or flow run that covers it.
+The block and interface specifications carry every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - With two-entry skid buffers and ready taken from the fill register, a
+       combiner stall of three cycles (one, if the buffer counts as a stage)
+       loses a beat that the interpolator saw accepted.
+     - Three entries each. ``s_axis_tready`` and the advance signal are
+       flip-flops loaded from the next-state fill. The input buffer is
+       bypassed when empty.
+     - ``backpressure``: stalls of 1, 2, 3 and 20 cycles at every phase of a
+       spreading-factor-4 symbol, then random ready
+   * - R2
+     - serious
+     - Toggle handshakes after a reset of one domain alone: a pilot write
+       aborted with an error is still written after the core reset; a read
+       soon after release returns stale data; after an even number of writes
+       an APB reset goes unseen by the core.
+     - Each side sees the other's reset through a synchronizer, aborts its
+       request without replay and realigns its detector for two cycles. A
+       full configuration transfer follows either reset. Holding registers
+       carry no reset.
+     - ``core_reset``, ``apb_reset``
+   * - R3
+     - serious
+     - A core reset in mid-traffic cleared ``s_axis_tready`` asynchronously
+       just after the interpolator took it as high; after release, beats were
+       despread with default settings before the configuration arrived.
+     - Resets synchronized and taken at clock edges, port handshake
+       flip-flops one edge ahead. After a core reset, beats are dropped until
+       the configuration has arrived and a start of frame is seen.
+     - ``core_reset``: resets at several phases, an access in the first
+       cycle after release
+   * - R4
+     - serious
+     - A 64-chip correlation reaches ±65,536 and wraps a 16-bit sum, which
+       flips h00 and doubles the leakage. A four-chip despread sum of +2,048
+       wraps in 12 bits.
+     - 18-bit correlation sums stored as bits 17 to 2 with rounding and
+       saturation; 13-bit despread sums; 27-bit averager accumulators;
+       saturation after rounding.
+     - ``fullscale``, against the reference model
+   * - R5
+     - serious
+     - With an empty or faded window the solve computes 0/0, the divider
+       returns all ones and the canceller subtracts twice the other
+       polarization.
+     - Solve only with at least ``MIN_SLOTS`` valid slots and both direct
+       powers above ``FLOOR``; otherwise keep the coefficients and count the
+       skip. Coefficients reset to 0; the block resets disabled; enabling or
+       a pilot write clears the slot mask.
+     - ``guards``: no carrier words, h11 = 0, too few slots, block disabled
+   * - R6
+     - serious
+     - Different ±1 codes on the two polarizations already remove the other
+       polarization in despreading, and the canceller adds it back.
+     - One code for both polarizations.
+     - ``spreading`` with code 0b1010, against the model
+   * - R7
+     - serious
+     - A lane gated on its own valid never opens for its first symbol; a
+       gated coefficient register misses an update; phase-table writes are
+       lost while the averager is gated.
+     - Gate enables from ungated flip-flops ahead of the gated stage;
+       coefficients, phase table, Δ, slot mask, handshake flags and SRAMs on
+       the free-running clock.
+     - ``gating``: spreading factor 1 after reset, then 4, an update, then 1;
+       gate-level runs of the sign-off bench
+   * - R8
+     - serious
+     - Carrier-recovery words carry no frame tag: a word during the pass
+       changes Δ for part of the window; a late word counts for the next
+       frame; a word after the header never validates its slot.
+     - Words count from the start of frame until the pass starts, latest
+       winning; the pass waits for them and latches Δ; the four stores are
+       read interleaved so one phasor serves four terms; the slot stays
+       invalid if the next start of frame comes first.
+     - ``carrier``
+   * - R9
+     - serious
+     - With 10 ns in and 10 ns out on a 20 ns clock, a zero-wait read decoded
+       from the current access reaches ``apb_prdata`` about 1.6 ns late.
+     - ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` from flip-flops;
+       ``apb_psel`` decoded every cycle so an access that straddles the reset
+       release completes.
+     - Sign-off timing of ``func``; ``apb_reset``
+   * - R10
+     - serious
+     - SRAM input hold at the fast corner (0.29 to 0.34 ns) exceeds a
+       flip-flop's clock-to-output on 232 pins, and repair would need about
+       1,000 buffers at the pin edges.
+     - SRAM clock pins clocked about 0.3 ns ahead of the flip-flops; a 20 um
+       strip along each pin edge for the remaining hold buffers.
+     - Flow run: fast-corner hold after the clock tree, with the hold buffer
+       count in the run record
+   * - R11
+     - medium
+     - A 12-bit byte address gives 1,024 words, all taken by the two pilot
+       stores, leaving none for registers.
+     - Both polarizations' pilot words in one 32-bit word at 512 addresses.
+     - ``apb_map``: pilot load and read-back
+   * - R12
+     - medium
+     - An APB read in a free cycle overwrites the read register before the
+       correlator has taken its pilot word.
+     - The correlator copies its word in the cycle after its own read.
+     - ``apb_map``: pilot reads during a header, output still matching
+   * - R13
+     - medium
+     - A header cut short by a new start of frame leaves its slot valid with
+       new and old segments mixed.
+     - A slot's bit is cleared at its header start and set only after the
+       16th segment and the words.
+     - ``cut``: start of frame five segments into a header
+   * - R14
+     - medium
+     - Scan shift toggles the SRAM enables and rewrites the pilot stores.
+     - ``A_MEN`` held low while ``scan_en`` is high.
+     - Scan shift simulation with a check on ``A_MEN``
+   * - R15
+     - medium
+     - Latency read from the first chip gives 8 cycles at spreading factor 4
+       with two lanes and 10 with one; with one lane every rate changes.
+     - Latency from the symbol's last accepted chip; the despreader sums over
+       1 to 4 beats; every rate given for both lane counts.
+     - ``workload`` figure ``latency_cycles``; the bench on the case
+       ``workload_l1`` with one lane
+   * - R16
+     - medium
+     - Outcomes left open: beats before the first start of frame, spreading
+       factor code 3, a start of frame in mid-symbol, a solve ending as a
+       start of frame reaches the canceller, a configuration arriving with a
+       start of frame, a counter clear against an increment.
+     - Each outcome is given in the interface specification.
+     - ``edges``, ``apb_map``
+   * - R17
+     - minor
+     - 5.65 ns written in the SDC is 1.75 ps below 65% of 8.695 ns.
+     - Budgets written as fractions of the period variable and rounded up.
+     - Sign-off ``sdc`` check
+   * - R18
+     - minor
+     - The output stage and a canceller lane come out larger than planned.
+     - Unit table and total corrected to about 35,000 cells.
+     - Cell count of the first synthesis
+   * - S1
+     - serious
+     - A core reset of 17.4 ns between two ``apb_pclk`` edges is never seen
+       by the APB side. It sends no configuration, so the core drops every
+       beat, and a pending pilot access is never aborted, so the bus hangs.
+     - Once sampled, the core reset is held for at least 8 ``clk`` cycles,
+       longer than three APB periods, and this held reset is what the APB
+       side synchronizes.
+     - ``core_reset``: a 17.4 ns pulse, then traffic and an access
+   * - S2
+     - serious
+     - A pilot write in a free cycle during a header clears the mask, but the
+       current frame's bit is already clear and is set after its 16th
+       segment, so a slot correlated half against old pilots enters the
+       average. An estimate already in progress is also kept.
+     - A pilot write also cancels any running pass, solve or pending
+       coefficients, and the current frame's slot stays invalid until the
+       next start of frame.
+     - ``apb_map``: pilot write during a header; ``guards``: pilot write
+       between frames
+   * - S3
+     - serious
+     - Carrier words that arrive during a pass belong to no frame under one
+       rule, and wait for the pass under another, so the model and the RTL
+       differ.
+     - Words that arrive after the pass starts and before the next start of
+       frame are ignored; the rule that they wait is removed.
+     - ``carrier``: a pair during a pass
+   * - S4
+     - serious
+     - The output while disabled, and the coefficients after enabling again,
+       are not defined: the old coefficients would return, against the rule
+       that data passes unchanged until the first estimate.
+     - A disabled block passes despread symbols with zero coefficients. At
+       the frame where the disable takes effect the coefficients clear and
+       any pass, solve or pending update is cancelled.
+     - ``guards``: disable and enable again

@@ -1,0 +1,34 @@
+include = "signoff/xpic.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/xpic/synth/xpic.v"
+def = "build/xpic/final/xpic.def"
+gds = "build/xpic/final/xpic.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "reset pins, each through a two-flop synchronizer of its own domain"
