@@ -206,6 +206,11 @@ is accepted and before its averager pass starts (the latest pair wins), and is
 ignored otherwise. The pass of a frame starts once its header has ended and a
 pair has arrived. Pairs taken while the block is disabled are ignored.
 
+The block takes a frame's start from the beat as it leaves the input skid
+buffer, which can be a few cycles after the beat is accepted. A pair must
+therefore be sent after at least four further beats of its frame have been
+accepted; a pair sent earlier may count for the previous frame.
+
 Register map
 ------------
 
@@ -344,7 +349,8 @@ Where requests meet
      - returns the addressed word; the correlator's word is unaffected
    * - APB pilot write during a header
      - written in a free cycle; the mask is cleared and the current frame's
-       slot stays invalid
+       slot stays invalid. The frame's pass still runs once its pair has
+       arrived, over the cleared mask, and counts a skip in ``SKIPS``
    * - correlator write and averager read on one segment store
      - the correlator writes; the read is lost only when the pass is being
        abandoned
