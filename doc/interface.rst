@@ -356,7 +356,8 @@ Where requests meet
        abandoned
    * - start of frame during a pass
      - the pass is abandoned and counted in ``ABANDONED``
-   * - start of frame within the header
+   * - start of frame within the header, or within 4 beats after its last
+       beat
      - the cut frame's slot stays invalid; the new frame starts normally
    * - solve ends in the cycle that a start of frame enters the multiply stage
      - the new coefficients apply from the following start of frame
