@@ -1,0 +1,37 @@
+# Tool commands of the XPIC flow
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+TIMER := /usr/bin/time -f "%e s wall, %M KB peak"
+
+# Run one synthesis
+# $(1) is the output folder, $(2) is 1 to keep each unit as a module.
+define run_synthesis
+	@mkdir -p $(1)
+	@echo "synth: $(1)"
+	@TECH_TCL=$(abspath $(TECH)) SYNTH_OUT=$(abspath $(1)) SYNTH_RTL="$(abspath $(RTL))" \
+	SYNTH_SDC=$(abspath $(SDC)) SYNTH_SDC_DIR=$(SIGNOFF_DIR) CHIP_LANES=$(CHIP_LANES) THREADS=$(THREADS) \
+	SYNTH_HIERARCHY=$(2) $(TIMER) -o $(1)/runtime$(2).txt \
+	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth$(2).log 2>&1 \
+	|| { tail -20 $(1)/synth$(2).log; echo "synth: failed, see $(1)/synth$(2).log"; exit 1; }
+	@grep -h "FLOW-040\|FLOW-044" $(1)/synth$(2).log || true
+endef
+
+# Run one layout stage
+# $(1) is the stage, $(2) the database or netlist it starts from.
+define run_stage
+	@mkdir -p $(RUN_DIR)/$(1)
+	@echo "$(1): from $(2)"
+	@FLOW_TECH=$(abspath $(TECH)) FLOW_SDC=$(abspath $(SDC)) FLOW_STAGE_DIR=$(abspath $(RUN_DIR)/$(1)) \
+	FLOW_INPUT=$(abspath $(2)) FLOW_NETLIST=$(abspath $(2)) \
+	$(TIMER) -o $(RUN_DIR)/$(1)/runtime.txt \
+	$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/$(1).tcl > $(RUN_DIR)/$(1)/$(1).log 2>&1 \
+	|| { grep -h "FLOW ERROR\|^Error\|ERROR" $(RUN_DIR)/$(1)/$(1).log | tail -5; echo "$(1): failed, see $(RUN_DIR)/$(1)/$(1).log"; exit 1; }
+	@grep -h "^timing\|^utilization\|^check_\|^scan\|^macros\|^floorplan:\|^pin-edge" $(RUN_DIR)/$(1)/$(1).log || true
+	@echo "$(1): `cat $(RUN_DIR)/$(1)/runtime.txt`"
+endef
+
+# Report the tool versions
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) -version
