@@ -1,0 +1,116 @@
+# XPIC build
+
+TOP := xpic
+BUILD ?= build
+CHIP_LANES ?= 2
+THREADS ?= 8
+KIT ?= $(PDK_ROOT)/ihp-sg13g2
+SDC ?= constraints/func.sdc
+SIGNOFF_DIR ?= /opt/signoff
+RTL ?= $(sort $(wildcard rtl/*.v))
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+ifeq ($(CHIP_LANES),2)
+RUN_DIR := $(BUILD)/$(TOP)
+else
+RUN_DIR := $(BUILD)/$(TOP)_lanes$(CHIP_LANES)
+endif
+TECH_DIR := $(BUILD)/tech
+TECH := $(TECH_DIR)/xpic_sg13g2.tcl
+FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
+
+.PHONY: all tech synth floorplan scan_swap pdn place_global gpl scan_stitch place_detail place clean-flow tool-versions FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+include tools/tools.mk
+
+# Content stamps
+# Each stage depends on a stamp that holds the hashes of its inputs and
+# settings. The stamp is recomputed on every call but replaced only when it
+# differs, so a stage is redone when the content of its inputs changes, and a
+# new date alone redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Technology set-up
+KIT_FILES := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	$(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+tech: $(TECH)
+
+$(TECH_DIR)/inputs.sha256: FORCE
+	$(call stamp,flow/tech/make_tech.py $(KIT_FILES),$(KIT))
+
+$(TECH): $(TECH_DIR)/inputs.sha256
+	$(PYTHON) flow/tech/make_tech.py --kit $(KIT) --out $(TECH_DIR)
+
+# Synthesis
+synth: $(RUN_DIR)/synth/xpic.v
+
+$(RUN_DIR)/synth/inputs.sha256: $(TECH) FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl flow/cell_count.py $(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt,$(CHIP_LANES) $(THREADS))
+
+$(RUN_DIR)/synth/xpic.v: $(RUN_DIR)/synth/inputs.sha256
+	$(call run_synthesis,$(RUN_DIR)/synth,0)
+	$(call run_synthesis,$(RUN_DIR)/synth,1)
+	$(PYTHON) flow/cell_count.py --units $(RUN_DIR)/synth/xpic_units.v --flat $@ \
+		--lanes $(CHIP_LANES) -o $(RUN_DIR)/synth/cell_count.rpt
+
+# Layout stages, in order
+# The flops are swapped before the power grid is built, and the chains are
+# stitched by location after global placement.
+LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail
+
+$(RUN_DIR)/floorplan/inputs.sha256: $(RUN_DIR)/synth/xpic.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC) $(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt,$(THREADS))
+$(RUN_DIR)/floorplan/xpic.odb: $(RUN_DIR)/floorplan/inputs.sha256
+	$(call run_stage,floorplan,$(RUN_DIR)/synth/xpic.v)
+
+$(RUN_DIR)/scan_swap/inputs.sha256: $(RUN_DIR)/floorplan/xpic.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl $(FLOW_SCRIPTS) $(SDC),$(THREADS))
+$(RUN_DIR)/scan_swap/xpic.odb: $(RUN_DIR)/scan_swap/inputs.sha256
+	$(call run_stage,scan_swap,$(RUN_DIR)/floorplan/xpic.odb)
+
+$(RUN_DIR)/pdn/inputs.sha256: $(RUN_DIR)/scan_swap/xpic.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(FLOW_SCRIPTS) $(SDC),$(THREADS))
+$(RUN_DIR)/pdn/xpic.odb: $(RUN_DIR)/pdn/inputs.sha256
+	$(call run_stage,pdn,$(RUN_DIR)/scan_swap/xpic.odb)
+
+$(RUN_DIR)/place_global/inputs.sha256: $(RUN_DIR)/pdn/xpic.odb FORCE
+	$(call stamp,$< flow/place_global.tcl $(FLOW_SCRIPTS) $(SDC),$(THREADS))
+$(RUN_DIR)/place_global/xpic.odb: $(RUN_DIR)/place_global/inputs.sha256
+	$(call run_stage,place_global,$(RUN_DIR)/pdn/xpic.odb)
+
+$(RUN_DIR)/scan_stitch/inputs.sha256: $(RUN_DIR)/place_global/xpic.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(SDC),$(THREADS))
+$(RUN_DIR)/scan_stitch/xpic.odb: $(RUN_DIR)/scan_stitch/inputs.sha256
+	$(call run_stage,scan_stitch,$(RUN_DIR)/place_global/xpic.odb)
+
+$(RUN_DIR)/place_detail/inputs.sha256: $(RUN_DIR)/scan_stitch/xpic.odb FORCE
+	$(call stamp,$< flow/place_detail.tcl flow/layout_image.tcl $(FLOW_SCRIPTS) $(SDC),$(THREADS))
+$(RUN_DIR)/place_detail/xpic.odb: $(RUN_DIR)/place_detail/inputs.sha256
+	$(call run_stage,place_detail,$(RUN_DIR)/scan_stitch/xpic.odb)
+	@LAYOUT_LEFS="$$(cat $(TECH_DIR)/xpic_sg13g2_lefs.txt)" \
+	LAYOUT_DEF=$(RUN_DIR)/place_detail/xpic.def LAYOUT_IMAGE=$(RUN_DIR)/place_detail/layout.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl \
+	> $(RUN_DIR)/place_detail/layout_image.log 2>&1 || { tail -5 $(RUN_DIR)/place_detail/layout_image.log; exit 1; }
+	@echo "place_detail: picture in $(RUN_DIR)/place_detail/layout.png"
+
+floorplan: $(RUN_DIR)/floorplan/xpic.odb
+scan_swap: $(RUN_DIR)/scan_swap/xpic.odb
+pdn: $(RUN_DIR)/pdn/xpic.odb
+place_global gpl: $(RUN_DIR)/place_global/xpic.odb
+scan_stitch: $(RUN_DIR)/scan_stitch/xpic.odb
+place_detail place: $(RUN_DIR)/place_detail/xpic.odb
+
+clean-flow:
+	rm -rf $(RUN_DIR) $(TECH_DIR)
+
+FORCE:

@@ -1,0 +1,219 @@
+# XPIC scan chain stitching
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the clock port behind a flop, through buffers and clock gates
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Sort the scan flops by clock
+set domains [dict create clk {} apb_pclk {}]
+set domain_of [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set port [clock_port $inst]
+    if {![dict exists $domains $port]} {
+        flow_fail "scan flop [$inst getName] is clocked by '$port'"
+    }
+    dict lappend domains $port $inst
+    dict set domain_of $inst $port
+}
+
+# Tell which flops may not end a chain
+# A synchronizer's first stage, or any flop whose D comes straight from an
+# input port or a flop of the other clock, would end a chain on an
+# asynchronous capture.
+proc may_end_chain {inst} {
+    if {[regexp {(^|/)stage1(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        set driver [$other getInst]
+        if {[$other isOutputSignal] && [dict exists $::domain_of $driver] \
+                && [dict get $::domain_of $driver] ne [dict get $::domain_of $inst]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Order flops along a serpentine through bands of ten rows
+proc serpentine {flops} {
+    set band [expr {round(10 * $::row_height * $::dbu)}]
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Cut an ordered list into balanced chains
+proc split_chains {flops count} {
+    set chains {}
+    set total [llength $flops]
+    set start 0
+    for {set i 0} {$i < $count} {incr i} {
+        set end [expr {($i + 1) * $total / $count}]
+        lappend chains [lrange $flops $start [expr {$end - 1}]]
+        set start $end
+    }
+    return $chains
+}
+
+# Move a flop that may end the chain to its end
+proc fix_chain_end {chain} {
+    for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+        if {[may_end_chain [lindex $chain $i]]} {
+            set last [lindex $chain $i]
+            return [concat [lreplace $chain $i $i] [list $last]]
+        }
+    }
+    flow_fail "no flop in a chain may end it"
+}
+
+set chains [split_chains [serpentine [dict get $domains clk]] $scan_core_chains]
+lappend chains [serpentine [dict get $domains apb_pclk]]
+set chains [lmap chain $chains {fix_chain_end $chain}]
+
+# Find or make the net of a port
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        flow_fail "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Find or make the net on a flop's Q
+proc q_net {inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+# Free the tie net for stitching
+[$block findNet scan_tie_low] setDoNotTouch 0
+
+# Stitch each chain from scan_in to scan_out
+set report [open $stage_dir/scan_chains.rpt w]
+set index 0
+foreach chain $chains {
+    set previous [port_net "scan_in\[$index\]"]
+    foreach inst $chain {
+        set scd [$inst findITerm SCD]
+        $scd disconnect
+        $scd connect $previous
+        set previous [q_net $inst]
+    }
+
+    # Drive scan_out from the chain's last flop in place of the tie
+    set out [$block findBTerm "scan_out\[$index\]"]
+    $out disconnect
+    $out connect $previous
+
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    puts $report [format "chain %d: %s, %d flops, from %s to %s" $index [dict get $domain_of $first] \
+        [llength $chain] [$first getName] [$last getName]]
+    foreach inst $chain {
+        lassign [$inst getLocation] x y
+        puts $report [format "  %-60s %9.2f %9.2f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    puts [format "scan chain %d: %s, %d flops" $index [dict get $domain_of $first] [llength $chain]]
+    incr index
+}
+close $report
+
+# Remove the ties and buffers that drive nothing now
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(tielo|tiehi|buf_[0-9]+)$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+        }
+        if {$loads == 0} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+            set again 1
+        }
+    }
+}
+puts "scan_stitch: $removed unused ties and buffers removed"
+
+# Check that every scan flop is on one chain
+set stitched [llength [concat {*}$chains]]
+set flops [expr {[llength [dict get $domains clk]] + [llength [dict get $domains apb_pclk]]}]
+if {$stitched != $flops} {
+    flow_fail "$stitched of $flops scan flops stitched"
+}
+puts "scan_stitch: $flops flops on [llength $chains] chains"
+
+check_constraints
+write_stage

@@ -1,0 +1,48 @@
+# XPIC flow settings
+
+# Floorplan
+# The core is 3,583 sites by 303 rows (1,719.84 x 1,145.34 um, 1.502 : 1).
+# The margins are 57 sites and 5 rows, so the core corner stays on the site
+# and track grid, and they make the die 1,774.56 x 1,183.14 um (1.4999 : 1).
+set core_sites 3583
+set core_rows 303
+set core_margin_x 27.36
+set core_margin_y 18.90
+
+# Macro rows
+set macro_channel 40.0
+set macro_halo 2.0
+set pin_edge_strip 20.0
+
+# Pins
+set pin_layer_west_east Metal3
+set pin_layer_north_south Metal2
+set pin_spacing_west_east 2.52
+set pin_spacing_north_south 2.88
+
+# Routing
+# Each stage applies these once the tracks exist.
+proc apply_routing_settings {} {
+    set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+    set_global_routing_layer_adjustment Metal1 0.9
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
+# Power grid
+set rail_width 0.44
+set top1_strap_width 2.2
+set top1_strap_pitch 60.0
+set top2_strap_width 5.0
+set top2_strap_pitch 60.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# Global placement
+set place_density 0.55
+set place_seed 1
+
+# Scan
+set scan_chains 8
+set scan_core_chains 7
