@@ -39,17 +39,18 @@ define stamp
 endef
 
 # Technology set-up
-KIT_FILES := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	$(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_VIEWS ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_FILES := $(KIT_VIEWS)/lef/sg13g2_tech.lef \
+	$(KIT_VIEWS)/lef/sg13g2_stdcell.lef \
+	$(wildcard $(KIT_VIEWS)/lib/sg13g2_stdcell_*.lib)
 
 tech: $(TECH)
 
 $(TECH_DIR)/inputs.sha256: FORCE
-	$(call stamp,flow/tech/make_tech.py $(KIT_FILES),$(KIT))
+	$(call stamp,flow/tech/make_tech.py $(KIT_FILES),$(KIT) $(KIT_VIEWS))
 
 $(TECH): $(TECH_DIR)/inputs.sha256
-	$(PYTHON) flow/tech/make_tech.py --kit $(KIT) --out $(TECH_DIR)
+	$(PYTHON) flow/tech/make_tech.py --kit $(KIT) --views $(KIT_VIEWS) --out $(TECH_DIR)
 
 # Synthesis
 synth: $(RUN_DIR)/synth/xpic.v

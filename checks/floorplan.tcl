@@ -129,7 +129,7 @@ foreach inst [$block getInsts] {
             set joined 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL"} {
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
                     continue
                 }
                 foreach other [$net getITerms] {
@@ -222,9 +222,12 @@ proc follow {net} {
             }
         }
     }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend found [list port [$bterm getName]]
+    # Take a scan output as the chain's end only where no scan flop follows
+    if {[llength $found] == 0} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match "scan_out*" [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
         }
     }
     return $found

@@ -74,17 +74,19 @@ set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_clock -max $apb_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
-# The scan controls reach both domains
+# Scan controls
+# They are timed on clk; their paths into the APB domain are then bounded as
+# crossings, like every other path between the clocks.
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_clock -max $core_scan_budget $scan_controls
 set_input_delay {*}$core_clock -min 0.0 $scan_controls
-set_input_delay {*}$apb_clock -max $apb_scan_budget -add_delay $scan_controls
-set_input_delay {*}$apb_clock -min 0.0 -add_delay $scan_controls
 
 # Asynchronous resets
 # Both reset pins are asynchronous and pass a two-flop synchronizer, so the
 # path from the pin is bounded by one core period instead of timed to an edge.
 set reset_pins [get_ports {rst_n apb_presetn}]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock apb_pclk 0.0 [get_ports apb_presetn]
 set_max_delay $clk_period -ignore_clock_latency -from $reset_pins
 # No hold check on the asynchronous reset pins, since they have no clock.
 set_false_path -hold -from $reset_pins

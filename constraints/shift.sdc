@@ -45,17 +45,17 @@ set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max $shift_budget $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
-# Scan controls, held by case analysis but budgeted in both domains
+# Scan controls, held by case analysis and timed on clk
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_clock -max $shift_budget $scan_controls
 set_input_delay {*}$core_clock -min 0.0 $scan_controls
-set_input_delay {*}$apb_clock -max $shift_budget -add_delay $scan_controls
-set_input_delay {*}$apb_clock -min 0.0 -add_delay $scan_controls
 
 # Asynchronous resets
 # In shift the reset pins act directly on the logic and have no clock, so the
 # path from each pin is bounded by one core period of the functional mode.
 set reset_pins [get_ports {rst_n apb_presetn}]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock apb_pclk 0.0 [get_ports apb_presetn]
 set_max_delay 8.695 -ignore_clock_latency -from $reset_pins
 # No hold check on the asynchronous reset pins, since they have no clock.
 set_false_path -hold -from $reset_pins

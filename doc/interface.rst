@@ -364,6 +364,12 @@ Where requests meet
    * - configuration copy loaded in the cycle of a start of frame
      - the frame takes the old copy; the new one applies from the following
        start of frame
+   * - pilot write or disabled frame in the cycle that a solve ends, or a
+       pass ends
+     - the pilot write or the disable wins: the solve's result is dropped
+       and not counted, and the pass starts no solve and counts no skip
+   * - pilot write in the cycle that pending coefficients would apply
+     - the pending coefficients are cancelled; the coefficients in use stay
    * - ``CLEAR`` and a counter increment in the same cycle
      - the clear wins; the event is not counted
    * - carrier-recovery pair during a pass, or before the next start of frame

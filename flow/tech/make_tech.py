@@ -49,18 +49,29 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit", required=True)
+    parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    stdcell = os.path.join(args.kit, "libs.ref", "sg13g2_stdcell")
+    # Take the standard cells' views from the installed flow's copy of the kit,
+    # which the sign-off reads too (its top via rules carry other names than
+    # the PDK's), and the SRAM views from the PDK.
+    views = args.views
     sram = os.path.join(args.kit, "libs.ref", "sg13g2_sram")
-    tech_lef = os.path.join(stdcell, "lef", "sg13g2_tech.lef")
-    cell_lef = os.path.join(stdcell, "lef", "sg13g2_stdcell.lef")
-    slow_lib = os.path.join(stdcell, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
+    tech_lef = os.path.join(views, "lef", "sg13g2_tech.lef")
+    cell_lef = os.path.join(views, "lef", "sg13g2_stdcell.lef")
+    cell_gds = os.path.join(views, "gds", "sg13g2_stdcell.gds")
+    corner_names = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+    macro_corner_names = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
+    cell_libs = {corner: os.path.join(views, "lib", "sg13g2_stdcell_%s.lib" % name) for corner, name in corner_names.items()}
+    slow_lib = cell_libs["slow"]
     macros = ["RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
     macro_lefs = [os.path.join(sram, "lef", m + ".lef") for m in macros]
-    macro_libs = [os.path.join(sram, "lib", m + "_slow_1p08V_125C.lib") for m in macros]
-    for path in [tech_lef, cell_lef, slow_lib] + macro_lefs + macro_libs:
+    macro_gds = [os.path.join(sram, "gds", m + ".gds") for m in macros]
+    corner_libs = {corner: [cell_libs[corner]] + [os.path.join(sram, "lib", "%s_%s.lib" % (m, macro_corner_names[corner])) for m in macros]
+                   for corner in corner_names}
+    macro_libs = corner_libs["slow"][1:]
+    for path in [tech_lef, cell_lef, cell_gds] + macro_lefs + macro_gds + sum(corner_libs.values(), []):
         if not os.path.isfile(path):
             fail("missing kit file " + path)
 
@@ -153,7 +164,11 @@ def main():
         handle.write("set tech_lef %s\n" % tech_lef)
         handle.write("set cell_lef %s\n" % cell_lef)
         handle.write("set macro_lefs {%s}\n" % " ".join(macro_lefs))
-        handle.write("set slow_libs {%s}\n" % " ".join([slow_lib] + macro_libs))
+        handle.write("set slow_libs {%s}\n" % " ".join(corner_libs["slow"]))
+        handle.write("set typ_libs {%s}\n" % " ".join(corner_libs["typ"]))
+        handle.write("set fast_libs {%s}\n" % " ".join(corner_libs["fast"]))
+        handle.write("set cell_gds %s\n" % cell_gds)
+        handle.write("set macro_gds {%s}\n" % " ".join(macro_gds))
         handle.write("set site CoreSite\n")
         handle.write("set site_width %.3f\n" % site_width)
         handle.write("set row_height %.3f\n" % row_height)
