@@ -115,3 +115,41 @@ clean-flow:
 	rm -rf $(RUN_DIR) $(TECH_DIR)
 
 FORCE:
+
+# Sign-off and the project's own checks
+SIGNOFF ?= signoff
+CONFIG := signoff/$(TOP).toml
+CHECK_LEFS = $$(cat $(TECH_DIR)/xpic_sg13g2_lefs.txt)
+PLACED_DEF := $(RUN_DIR)/place_detail/xpic.def
+
+.PHONY: function early check-floorplan check-floorplan-fault ci
+
+# Run the bench, the lock and design.json checks
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+
+# Judge the constraints on the placed layout
+early: $(RUN_DIR)/place_detail/xpic.odb
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# Hold the placed layout and the flow settings to the floorplan and scan targets
+check-floorplan: $(RUN_DIR)/place_detail/xpic.odb
+	CHECK_DEF=$(PLACED_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed \
+	$(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl > $(RUN_DIR)/place_detail/floorplan_check.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(RUN_DIR)/place_detail/floorplan_check.log; exit $$status
+
+# Show that the floorplan check fails on a layout with one macro turned and one chain cut
+check-floorplan-fault: $(RUN_DIR)/place_detail/xpic.odb
+	@mkdir -p $(BUILD)/faults
+	$(PYTHON) checks/plant_floorplan_faults.py $(PLACED_DEF) $(BUILD)/faults/xpic.def
+	CHECK_DEF=$(BUILD)/faults/xpic.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed \
+	$(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl > $(BUILD)/faults/floorplan_check.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|FLOORPLAN)" $(BUILD)/faults/floorplan_check.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-fault: the check passed a faulty layout"; exit 1; fi; \
+	for item in macro_u_pilot0/u_macro chain_3; do \
+		grep -q "^FAIL $$item:" $(BUILD)/faults/floorplan_check.log || { echo "check-floorplan-fault: $$item not caught"; exit 1; }; \
+	done; echo "check-floorplan-fault: both planted faults caught"
+
+# Everything CI runs, in order
+ci:
+	bash checks/ci.sh

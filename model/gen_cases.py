@@ -23,6 +23,13 @@ WALSH_ODD_CHIPS = 0xCCCC
 FLAG_STALLS = 1
 FLAG_ABANDON = 2
 
+MAX_CASE_BEATS = 45000
+
+# Earliest pair beat by lane count
+# Pairs at one lane start at beat 30 for the testbench, and the two-lane cases keep their
+# original draw from beat 20.
+FIRST_PAIR_BEAT = {1: 30, 2: 20}
+
 
 def clip10(value):
     return max(FULL_SCALE_LOW, min(FULL_SCALE_HIGH, value))
@@ -72,11 +79,18 @@ class Case:
     def header_end(self):
         return model.HEADER_CHIPS // self.lanes - 1
 
+    def header_beat(self, beat):
+        # Scale a two-lane header beat to the same chip
+        return beat * 2 // self.lanes
+
+    def past_header(self, beats):
+        return self.header_end() + 1 + beats
+
     def random_theta(self):
         return self.rng.randrange(1 << 16)
 
     def header_pair_beat(self):
-        return self.rng.randrange(20, self.header_end() - 60)
+        return self.rng.randrange(FIRST_PAIR_BEAT[self.lanes], self.header_end() - 60)
 
     def good_pair(self, frame_theta, beat):
         return (beat, frame_theta, self.delta)
@@ -160,6 +174,19 @@ def build_stream(case):
     for address, data in case.setup:
         if address == model.ADDR_CODE:
             code = data & 0xF
+
+    # Check the case against the testbench limits
+    total = sum(frame.beats for frame in case.frames)
+    if total > MAX_CASE_BEATS:
+        raise ValueError("%s: %d beats, more than %d" % (case.name, total, MAX_CASE_BEATS))
+    for number, frame in enumerate(case.frames):
+        if (frame.beats * case.lanes) % model.spreading_factor(frame.sf):
+            raise ValueError("%s: frame %d holds a partial symbol" % (case.name, number))
+        for pair in frame.pairs:
+            if pair[0] < FIRST_PAIR_BEAT[case.lanes]:
+                raise ValueError("%s: frame %d has a pair after beat %d, earlier than beat %d"
+                                 % (case.name, number, pair[0], FIRST_PAIR_BEAT[case.lanes]))
+
     for frame in case.frames:
         if frame.change is not None:
             address, data = frame.change
@@ -299,67 +326,81 @@ def normal_frame(case, beats, sf=0, change=None):
                  pairs=[case.good_pair(theta, case.header_pair_beat())], change=change)
 
 
-def case_workload(name="workload", lanes=2, frames=8, beats=3000, seed=1):
-    case = Case(name, seed, lanes=lanes)
+def case_name(name, lanes):
+    return name if lanes == 2 else "%s_l%d" % (name, lanes)
+
+
+def case_seed(seed, lanes):
+    return seed if lanes == 2 else seed + 10
+
+
+def case_workload(lanes=2):
+    case = Case(case_name("workload", lanes), case_seed(1, lanes), lanes=lanes)
     case.setup = setup_writes()
-    for _ in range(frames):
-        case.frames.append(normal_frame(case, beats))
+    for _ in range(8):
+        case.frames.append(normal_frame(case, case.past_header(2488)))
     return case
 
 
-def case_spreading():
-    case = Case("spreading", 2, delta=250)
+def case_spreading(lanes=2):
+    case = Case(case_name("spreading", lanes), case_seed(2, lanes), lanes=lanes, delta=250)
     case.setup = setup_writes(code=0b1010)
     case.junk_user = True
     for sf in (0, 2, 0, 1, 3, 0):
-        case.frames.append(normal_frame(case, 3000, sf=sf))
+        case.frames.append(normal_frame(case, case.past_header(2488), sf=sf))
     return case
 
 
-def case_carrier():
-    case = Case("carrier", 3, delta=350)
+def case_carrier(lanes=2):
+    case = Case(case_name("carrier", lanes), case_seed(3, lanes), lanes=lanes, delta=350)
     case.setup = setup_writes()
+    beats = case.past_header(2488)
 
     # Take a pair early in the header
     theta = case.random_theta()
-    case.frames.append(Frame(3000, variant=0, theta=theta, pairs=[case.good_pair(theta, 30)]))
+    case.frames.append(Frame(beats, variant=0, theta=theta,
+                             pairs=[case.good_pair(theta, case.header_beat(30))]))
 
     # Take the latest of two pairs
     theta = case.random_theta()
-    pairs = ((100, theta + 0x5000, case.delta + 700), case.good_pair(theta, 420))
-    case.frames.append(Frame(3000, variant=1, theta=theta, pairs=pairs))
+    pairs = ((case.header_beat(100), theta + 0x5000, case.delta + 700),
+             case.good_pair(theta, case.header_beat(420)))
+    case.frames.append(Frame(beats, variant=1, theta=theta, pairs=pairs))
 
     # Wait for a pair after the header end
     theta = case.random_theta()
-    case.frames.append(Frame(3400, variant=2, theta=theta, pairs=[case.good_pair(theta, 900)]))
+    late = case.past_header(388)
+    case.frames.append(Frame(late + 2500, variant=2, theta=theta, pairs=[case.good_pair(theta, late)]))
 
     # Ignore a pair during the pass
     theta = case.random_theta()
-    pairs = (case.good_pair(theta, 250), (1300, theta + 0x7000, case.delta + 1200))
-    case.frames.append(Frame(3000, variant=3, theta=theta, pairs=pairs))
+    pairs = (case.good_pair(theta, case.header_beat(250)),
+             (case.past_header(788), theta + 0x7000, case.delta + 1200))
+    case.frames.append(Frame(beats, variant=3, theta=theta, pairs=pairs))
 
     # Leave one frame without a pair
-    case.frames.append(Frame(1600, variant=0, theta=case.random_theta()))
+    case.frames.append(Frame(case.past_header(1088), variant=0, theta=case.random_theta()))
 
     # Solve, ignoring a pair after the pass
     for index in range(3):
         theta = case.random_theta()
         pairs = [case.good_pair(theta, case.header_pair_beat())]
         if index == 1:
-            pairs.append((2950, theta + 0x3000, case.delta + 500))
-        case.frames.append(Frame(3000, variant=case.rng.randrange(4), theta=theta, pairs=pairs))
+            pairs.append((beats - 50, theta + 0x3000, case.delta + 500))
+        case.frames.append(Frame(beats, variant=case.rng.randrange(4), theta=theta, pairs=pairs))
     return case
 
 
-def case_guards():
-    case = Case("guards", 4)
+def case_guards(lanes=2):
+    case = Case(case_name("guards", lanes), case_seed(4, lanes), lanes=lanes)
     case.setup = setup_writes(min_slots=3, floor=4)
-    beats = 2980
+    beats = case.past_header(2468)
+    short = case.past_header(988)
 
     # Skip on too few slots, then solve
     for _ in range(3):
         case.frames.append(normal_frame(case, beats))
-    case.frames.append(Frame(1500, variant=1, theta=case.random_theta()))
+    case.frames.append(Frame(short, variant=1, theta=case.random_theta()))
     case.frames.append(normal_frame(case, beats))
 
     # Rewrite one pilot word, then silence polarization 1 in the header
@@ -376,9 +417,10 @@ def case_guards():
 
     # Disable for two frames, pairs ignored
     theta = case.random_theta()
-    case.frames.append(Frame(1500, variant=0, theta=theta, pairs=[case.good_pair(theta, 200)],
+    case.frames.append(Frame(short, variant=0, theta=theta,
+                             pairs=[case.good_pair(theta, case.header_beat(200))],
                              change=(model.ADDR_CTRL, 0)))
-    case.frames.append(Frame(1500, variant=3, theta=case.random_theta()))
+    case.frames.append(Frame(short, variant=3, theta=case.random_theta()))
 
     # Enable again and solve
     case.frames.append(normal_frame(case, beats, change=(model.ADDR_CTRL, 1)))
@@ -387,9 +429,12 @@ def case_guards():
     return case
 
 
-def case_fullscale():
-    case = Case("fullscale", 5, delta=0, c01=0.45 * cmath.exp(0.5j), c10=0.35 * cmath.exp(-2.2j))
+def case_fullscale(lanes=2):
+    case = Case(case_name("fullscale", lanes), case_seed(5, lanes), lanes=lanes, delta=0,
+                c01=0.45 * cmath.exp(0.5j), c10=0.35 * cmath.exp(-2.2j))
     case.setup = setup_writes(code=0b1111)
+    beats = case.past_header(2488)
+    pair = case.header_beat(100)
 
     # Hold pilot 0 of variant 1 at -1-j, then +1+j, for the first two segments
     for index in range(128, 128 + 16):
@@ -397,54 +442,60 @@ def case_fullscale():
         case.pilot1[index] = case.pilot0[index] ^ WALSH_ODD_CHIPS
 
     # Correlate full-scale headers at both signs
-    case.frames.append(Frame(3000, variant=1, sf=2, theta=0, pairs=[(100, 0, 0)],
+    case.frames.append(Frame(beats, variant=1, sf=2, theta=0, pairs=[(pair, 0, 0)],
                              header="full_positive", data="full"))
-    case.frames.append(Frame(3000, variant=1, sf=2, theta=0x8000, pairs=[(100, 0x8000, 0)],
+    case.frames.append(Frame(beats, variant=1, sf=2, theta=0x8000, pairs=[(pair, 0x8000, 0)],
                              header="full_negative", data="full"))
 
     # Estimate from clipped coupled headers
     for number in range(4):
         theta = case.random_theta()
         change = (model.ADDR_CODE, 0) if number == 3 else None
-        case.frames.append(Frame(3000, variant=case.rng.randrange(4), sf=2, theta=theta,
+        case.frames.append(Frame(beats, variant=case.rng.randrange(4), sf=2, theta=theta,
                                  pairs=[case.good_pair(theta, case.header_pair_beat())],
                                  change=change, header="coupled_clipped", data="full"))
     return case
 
 
-def case_cut():
-    case = Case("cut", 6, flags=FLAG_ABANDON)
+def case_cut(lanes=2):
+    case = Case(case_name("cut", lanes), case_seed(6, lanes), lanes=lanes, flags=FLAG_ABANDON)
     case.setup = setup_writes()
-    case.frames.append(normal_frame(case, 3000))
+    beats = case.past_header(2488)
+    case.frames.append(normal_frame(case, beats))
 
     # Cut a header five segments in
     theta = case.random_theta()
-    case.frames.append(Frame(160, variant=2, theta=theta, pairs=[case.good_pair(theta, 50)]))
-    case.frames.append(normal_frame(case, 3000))
+    case.frames.append(Frame(case.header_beat(160), variant=2, theta=theta,
+                             pairs=[case.good_pair(theta, case.header_beat(50))]))
+    case.frames.append(normal_frame(case, beats))
 
     # Abandon a pass on a short frame
-    case.frames.append(normal_frame(case, 2000))
+    case.frames.append(normal_frame(case, case.past_header(1488)))
     for _ in range(2):
-        case.frames.append(normal_frame(case, 3000))
+        case.frames.append(normal_frame(case, beats))
     return case
 
 
-def case_workload_l1():
-    # Frames of 3,480 beats keep 2,448 beats after the pass start at one lane
-    return case_workload(name="workload_l1", lanes=1, frames=4, beats=3480, seed=7)
-
-
-CASES = [case_workload, case_spreading, case_carrier, case_guards, case_fullscale, case_cut, case_workload_l1]
+CASES = [case_workload, case_spreading, case_carrier, case_guards, case_fullscale, case_cut]
 
 
 def main():
     start = time.time()
     selected = sys.argv[1:]
-    for builder in CASES:
-        case = builder()
-        if selected and case.name not in selected:
-            continue
-        write_case(case)
+    written = []
+    for lanes in (2, 1):
+        for builder in CASES:
+            case = builder(lanes)
+            if selected and case.name not in selected:
+                continue
+            write_case(case)
+            written.append(case.name)
+
+    # Refuse names that match no case
+    unknown = sorted(set(selected) - set(written))
+    if unknown:
+        print("no such case: %s" % ", ".join(unknown))
+        sys.exit(1)
     print("done in %.1f s" % (time.time() - start))
 
 

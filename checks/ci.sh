@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+# Fail at once when a tool is missing
+missing=0
+for tool in signoff gatesyn laypnr eqcheck poppy verilator openroad python3 make; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "ci: $tool is not installed"
+        missing=1
+    fi
+done
+if [ "$missing" -ne 0 ]; then
+    echo "ci: 0 passed, 1 failed"
+    exit 1
+fi
+
+# Run each step, keep its log, and count the results
+passed=0
+failed=0
+failures=""
+step() {
+    local name=$1
+    shift
+    echo "ci: $name: $*"
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+    fi
+    tail -15 "$log_dir/$name.log"
+}
+
+step function make function
+step place make place
+step eqcheck make eqcheck EQ_STAGE=place_detail
+step early make early
+step floorplan make check-floorplan
+step floorplan_fault make check-floorplan-fault
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
