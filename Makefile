@@ -111,6 +111,9 @@ place_global gpl: $(RUN_DIR)/place_global/xpic.odb
 scan_stitch: $(RUN_DIR)/scan_stitch/xpic.odb
 place_detail place: $(RUN_DIR)/place_detail/xpic.odb
 
+# Clock tree, routing, ECO, GDS and hand-off views
+include flow/backend.mk
+
 clean-flow:
 	rm -rf $(RUN_DIR) $(TECH_DIR)
 

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/xpic/synth/xpic.v"
-def = "build/xpic/final/xpic.def"
-gds = "build/xpic/final/xpic.gds"
+def = "build/xpic/eco/xpic.def"
+gds = "build/xpic/gds/xpic.gds"
 
 [[mode]]
 name = "func"

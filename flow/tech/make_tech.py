@@ -176,8 +176,8 @@ def main():
         handle.write("set track_x_pitch %.3f\n" % x_pitch)
         handle.write("set track_y_pitch %.3f\n" % y_pitch)
         handle.write("set signal_layers {%s}\n" % " ".join(routing))
-        handle.write("set dont_use_cells [split [string trim [read [open %s_dont_use.txt]]]]\n" % prefix)
-        handle.write("set clock_cells [split [string trim [read [open %s_clock_cells.txt]]]]\n" % prefix)
+        handle.write("set dont_use_cells [split [string trim [read [open %s_dont_use.txt]]]]\n" % os.path.abspath(prefix))
+        handle.write("set clock_cells [split [string trim [read [open %s_clock_cells.txt]]]]\n" % os.path.abspath(prefix))
     print("make_tech: %d dont-use cells (%d for synthesis), %d clock cells, tracks %.2f x %.2f um"
           % (len(dont_use), len(dont_use_synthesis), len(clock), x_pitch, y_pitch))
 

@@ -1,0 +1,55 @@
+# XPIC hand-off views
+
+source [file join [file dirname [info script]] common.tcl]
+set corner $env(FLOW_CORNER)
+set sdc_file $env(FLOW_VIEW_SDC)
+
+# Read one corner
+# Each corner is written in a session of its own, since with several corners
+# loaded a timing view takes the slow clock-to-output at the fast corner too.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+foreach lib [expr {$corner eq "fast" ? $fast_libs : $slow_libs}] {
+    read_liberty $lib
+}
+read_db $env(FLOW_INPUT)
+source $flow_dir/settings.tcl
+apply_routing_settings
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Write the abstract, the netlist and the constraints
+if {$corner eq "all"} {
+    write_abstract_lef -bloat_occupied_layers $stage_dir/xpic.lef
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $stage_dir/xpic.v
+    write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $stage_dir/xpic_pg.v
+    file copy -force $env(FLOW_SDC) $stage_dir/xpic_func.sdc
+    write_sdc $stage_dir/xpic_routed.sdc
+    puts "views: xpic.lef, xpic.v, xpic_pg.v, xpic_func.sdc, xpic_routed.sdc"
+    exit
+}
+
+# Extract the wires for this corner
+# The kit's rules are nominal, so the capacitance is spread by 12% to the
+# slow and fast corners, as for sign-off.
+set rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set scale [dict get {slow 1.12 fast 0.88} $corner]
+extract_parasitics -ext_model_file $rules
+write_spef $stage_dir/xpic_nominal.spef
+set handle [open $stage_dir/xpic_nominal.spef]
+set spef [read $handle]
+close $handle
+set handle [open $stage_dir/xpic_$corner.spef w]
+puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+close $handle
+file delete $stage_dir/xpic_nominal.spef
+read_spef $stage_dir/xpic_$corner.spef
+
+# Write the timing view
+write_timing_model -library_name xpic_$corner -cell_name xpic $stage_dir/xpic_$corner.lib
+puts [format "views: %s, setup WNS %.3f ns, hold WNS %.3f ns, xpic_%s.lib and xpic_%s.spef" $corner \
+    [worst_slack -max] [worst_slack -min] $corner $corner]
