@@ -2,6 +2,7 @@
 
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
+EQ_TOOL := eqcheck
 TIMER := /usr/bin/time -f "%e s wall, %M KB peak"
 
 # Run one synthesis
@@ -35,3 +36,16 @@ endef
 tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) -version
+	@$(EQ_TOOL) --version
+
+# Prove a stage's netlist equal to the RTL
+# $(1) is the stage, $(2) its database or netlist, $(3) the report folder and
+# $(4) the scan outputs, once the chains drive them.
+define run_equivalence
+	@EQ_STAGE=$(1) EQ_INPUT=$(2) EQ_DIR=$(3) EQ_SCAN_OUTPUTS="$(4)" EQ_TOP=$(TOP) \
+	EQ_RTL="$(abspath $(RTL))" EQ_SDC=$(abspath $(SDC)) EQ_HINTS=$(RUN_DIR)/synth/stages \
+	EQ_CLOCKS="$(EQ_CLOCKS)" EQ_HELD="$(EQ_HELD)" EQ_BUDGET=$(EQ_BUDGET) \
+	TECH_TCL=$(abspath $(TECH)) CHIP_LANES=$(CHIP_LANES) THREADS=$(EQ_THREADS) \
+	SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQ_TOOL=$(EQ_TOOL) \
+	bash tools/equivalence.sh
+endef
