@@ -20,7 +20,7 @@ TECH_DIR := $(BUILD)/tech
 TECH := $(TECH_DIR)/xpic_sg13g2.tcl
 FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
 
-.PHONY: all tech synth floorplan scan_swap pdn place_global gpl scan_stitch place_detail place clean-flow tool-versions FORCE
+.PHONY: all tech synth floorplan scan_swap pdn place_global gpl scan_stitch place_detail place eqcheck clean-flow tool-versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -113,6 +113,21 @@ place_detail place: $(RUN_DIR)/place_detail/xpic.odb
 
 # Clock tree, routing, ECO, GDS and hand-off views
 include flow/backend.mk
+
+# Equivalence with the RTL
+# EQ_STAGE names the stage whose netlist is proved, synth for synthesis's own.
+# The scan outputs are left out once the chains are stitched.
+EQ_STAGE ?= place_global
+EQ_THREADS ?= 4
+EQ_BUDGET ?= 1800
+EQ_CLOCKS := clk apb_pclk
+EQ_HELD := scan_en
+EQ_UNSTITCHED := synth floorplan scan_swap pdn place_global
+EQ_INPUT ?= $(if $(filter synth,$(EQ_STAGE)),$(RUN_DIR)/synth/xpic.v,$(RUN_DIR)/$(EQ_STAGE)/xpic.odb)
+EQ_DIR ?= $(RUN_DIR)/eqcheck/$(EQ_STAGE)
+
+eqcheck: $(EQ_INPUT)
+	$(call run_equivalence,$(EQ_STAGE),$(EQ_INPUT),$(EQ_DIR),$(if $(filter $(EQ_STAGE),$(EQ_UNSTITCHED)),,scan_out))
 
 clean-flow:
 	rm -rf $(RUN_DIR) $(TECH_DIR)
