@@ -2,7 +2,7 @@
 
 TOP := xpic
 BUILD ?= build
-CHIP_LANES ?= 2
+CHIP_LANES ?= 1
 THREADS ?= 8
 KIT ?= $(PDK_ROOT)/ihp-sg13g2
 SDC ?= constraints/func.sdc
@@ -11,7 +11,7 @@ RTL ?= $(sort $(wildcard rtl/*.v))
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-ifeq ($(CHIP_LANES),2)
+ifeq ($(CHIP_LANES),1)
 RUN_DIR := $(BUILD)/$(TOP)
 else
 RUN_DIR := $(BUILD)/$(TOP)_lanes$(CHIP_LANES)

@@ -2,7 +2,7 @@ XPIC interface specification
 ============================
 
 This page gives everything that can be seen at the ports and registers of
-``xpic``, fully enough to verify the block from. L is ``CHIP_LANES`` (2 as
+``xpic``, fully enough to verify the block from. L is ``CHIP_LANES`` (1 as
 built). All arithmetic is given in the block specification (doc/spec.rst).
 
 Ports
@@ -218,7 +218,9 @@ Registers are 32 bits wide. Bits not listed read 0 and are ignored on write.
 Addresses not listed read 0, ignore writes, and complete without error.
 "Core" registers are carried out in the ``clk`` domain by the core access and
 take several ``apb_pclk`` cycles with ``apb_pready`` low. Other registers
-complete with no wait state.
+complete with no wait state, except that a write to a configuration register
+waits, with ``apb_pready`` low, while a configuration transfer is in flight
+(at most 16 ``apb_pclk`` cycles), since the transfer's data must hold still.
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +313,10 @@ A reset of one domain alone is handled as follows.
    * - event
      - outcome
    * - ``rst_n`` low
-     - from the next ``clk`` edge ``s_axis_tready`` and ``m_axis_tvalid`` are
-       0; beats in flight are discarded. Slot mask, counters, coefficients, the
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the fourth ``clk``
+       edge after the pin falls (two synchronizer stages, the reset hold and
+       the port flip-flop), and the logic behind them is reset one edge
+       later, so beats accepted until then are discarded. Slot mask, counters, coefficients, the
        phase table and the core's configuration copy reset. The APB registers
        and the pilot stores keep their contents. The core stays in reset for at
        least 8 ``clk`` cycles after it samples the pin low.
@@ -325,9 +329,13 @@ A reset of one domain alone is handled as follows.
      - completes at once with ``apb_pslverr`` high; a write is not carried
        out, now or later
    * - core access pending when the core reset starts
-     - aborted: completes with ``apb_pslverr`` high and is never carried out
+     - aborted: completes with ``apb_pslverr`` high. A write that the core had
+       already carried out before its reset stays written (the order of the
+       write and the reset is free); an aborted write is never carried out
+       after the reset
    * - ``apb_presetn`` low
-     - ``apb_pready`` is 0 from the next ``apb_pclk`` edge. The configuration
+     - ``apb_pready`` is 0 from the fourth ``apb_pclk`` edge after the pin
+       falls, and the APB logic is reset one edge later. The configuration
        registers return to their defaults; a pending core access is dropped and
        never carried out. The core keeps running with its copy.
    * - after ``apb_presetn`` rises

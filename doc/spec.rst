@@ -50,8 +50,9 @@ block takes L chips per polarization per cycle at 115 MHz.
      - 2,700 cycles
      - 3,200 cycles
 
-The block is built with L = 2, the value whose first synthesis came nearest
-the planned 32,000 cells (see the README for the count).
+The block is built with L = 1, the value whose first synthesis came nearest
+the planned 32,000 cells: 28,164 cells at one lane against 38,933 at two (run
+record "First synthesis and the lane count").
 
 Data path
 ---------

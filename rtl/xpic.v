@@ -1,7 +1,7 @@
 // XPIC top level
 
 module xpic #(
-    parameter CHIP_LANES = 2
+    parameter CHIP_LANES = 1
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
