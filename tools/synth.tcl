@@ -48,6 +48,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Keep the test multiplexers of the reset bypass as cells
+set test_muxes [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" *]
+puts "synth: [llength $test_muxes] test multiplexers kept"
+if {[llength $test_muxes]} {
+    set_dont_touch $test_muxes
+}
+
 # Synthesize
 if {$hierarchical} {
     synthesize
