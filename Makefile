@@ -26,6 +26,7 @@ FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
 all: place
 
 include tools/tools.mk
+include tools/sim.mk
 
 # Content stamps
 # Each stage depends on a stamp that holds the hashes of its inputs and
@@ -140,7 +141,7 @@ CONFIG := signoff/$(TOP).toml
 CHECK_LEFS = $$(cat $(TECH_DIR)/xpic_sg13g2_lefs.txt)
 PLACED_DEF := $(RUN_DIR)/place_detail/xpic.def
 
-.PHONY: function early check-floorplan check-floorplan-fault ci
+.PHONY: function early check-floorplan check-floorplan-fault scan-shift four-state ci
 
 # Run the bench, the lock and design.json checks
 function:
@@ -167,6 +168,43 @@ check-floorplan-fault: $(RUN_DIR)/place_detail/xpic.odb
 	for item in macro_u_pilot0/u_macro chain_3; do \
 		grep -q "^FAIL $$item:" $(BUILD)/faults/floorplan_check.log || { echo "check-floorplan-fault: $$item not caught"; exit 1; }; \
 	done; echo "check-floorplan-fault: both planted faults caught"
+
+# Simulation inputs
+# SIM_DIR holds the runs. SCAN_NETLIST shifts a given netlist in place of the
+# latest layout's, and FOUR_STATE_RUNS may add layout to rtl and synth.
+SIM_DIR ?= $(RUN_DIR)/sim
+SIM_MODELS := $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(addprefix $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_,core_behavioral_bm_bist.v 512x16_c2_bm_bist.v 512x32_c2_bm_bist.v)
+LATEST_LAYOUT = $(if $(shell [ $(FINAL_DIR)/xpic.odb -nt $(RUN_DIR)/place_detail/xpic.odb ] && echo final),$(FINAL_DIR)/xpic.odb,$(RUN_DIR)/place_detail/xpic.odb)
+SCAN_NETLIST ?=
+SCAN_CHAINS ?= $(RUN_DIR)/scan_stitch/scan_chains.rpt
+FOUR_STATE_RUNS ?= rtl synth
+
+# Shift a pattern through every scan chain of the latest layout
+scan-shift: $(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(RUN_DIR)/place_detail/xpic.odb)
+	@mkdir -p $(SIM_DIR)/scan_shift
+	@rm -f $(SIM_DIR)/scan_shift/xpic.v $(SIM_DIR)/scan_shift/scan_chains.svh $(SIM_DIR)/scan_shift/sources.f
+	$(if $(SCAN_NETLIST),,$(call write_layout_netlist,$(LATEST_LAYOUT),$(SIM_DIR)/scan_shift/xpic.v))
+	$(PYTHON) tests/scan/write_scan_inputs.py --netlist $(or $(SCAN_NETLIST),$(SIM_DIR)/scan_shift/xpic.v) \
+		--chains $(SCAN_CHAINS) --models $(SIM_MODELS) --testbench tests/scan/scan_shift_tb.sv --out $(SIM_DIR)/scan_shift
+	$(call run_simulation,$(SIM_DIR)/scan_shift,scan_shift_tb,)
+
+# Check that no control output is unknown after reset, from an all-X start
+# $(1) is the run, $(2) the design's sources and $(3) 1 for a netlist.
+define four_state_run
+	@mkdir -p $(SIM_DIR)/four_state_$(1)
+	@printf '%s\n' $(abspath $(SIM_MODELS) $(2) tests/xstate/four_state_tb.sv) > $(SIM_DIR)/four_state_$(1)/sources.f
+	$(call run_simulation,$(SIM_DIR)/four_state_$(1),four_state_tb,NETLIST=$(3) LANES=$(CHIP_LANES))
+endef
+
+four-state: $(if $(filter synth,$(FOUR_STATE_RUNS)),$(RUN_DIR)/synth/xpic.v) \
+		$(if $(filter layout,$(FOUR_STATE_RUNS)),$(RUN_DIR)/place_detail/xpic.odb)
+	@[ -n "$(filter rtl synth layout,$(FOUR_STATE_RUNS))" ] || { echo "four-state: no run in FOUR_STATE_RUNS"; exit 1; }
+	$(if $(filter rtl,$(FOUR_STATE_RUNS)),$(call four_state_run,rtl,$(RTL),0))
+	$(if $(filter synth,$(FOUR_STATE_RUNS)),$(call four_state_run,synth,$(RUN_DIR)/synth/xpic.v,1))
+	$(if $(filter layout,$(FOUR_STATE_RUNS)),$(call write_layout_netlist,$(LATEST_LAYOUT),$(SIM_DIR)/four_state_layout/xpic.v))
+	$(if $(filter layout,$(FOUR_STATE_RUNS)),$(call four_state_run,layout,$(SIM_DIR)/four_state_layout/xpic.v,1))
 
 # Everything CI runs, in order
 ci:

@@ -38,7 +38,18 @@ module xpic_reset_sync #(
     end
 
     // Let the pin act directly in scan test
-    assign port_rst_n = scan_mode ? rst_pin_n : port_q;
-    assign rst_n      = scan_mode ? rst_pin_n : logic_q;
+    xpic_test_mux u_port_bypass (
+        .functional (port_q),
+        .test       (rst_pin_n),
+        .test_mode  (scan_mode),
+        .selected   (port_rst_n)
+    );
+
+    xpic_test_mux u_logic_bypass (
+        .functional (logic_q),
+        .test       (rst_pin_n),
+        .test_mode  (scan_mode),
+        .selected   (rst_n)
+    );
 
 endmodule
