@@ -201,6 +201,16 @@ foreach net [$block getNets] {
 }
 verdict routing_layers [expr {$high == 0}] "$high signal shapes above Metal5"
 
+# Tell whether a gate's other input is scan_mode, which opens the chain's output gate
+proc opened_by_scan_mode {inst through} {
+    foreach iterm [$inst getITerms] {
+        if {$iterm ne $through && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "scan_mode"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Trace a net's loads through buffers to the next scan flip-flop or port
 proc is_scan_flop {inst} {
     return [regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]
@@ -215,7 +225,7 @@ proc follow {net} {
         set master [[$inst getMaster] getName]
         if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
             lappend found [list flop $inst]
-        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] || ([regexp {^sg13g2_and2} $master] && [opened_by_scan_mode $inst $iterm])} {
             set out [$inst findITerm X]
             if {$out ne "NULL" && [$out getNet] ne "NULL"} {
                 lappend found {*}[follow [$out getNet]]

@@ -158,10 +158,19 @@ foreach chain $chains {
         set previous [q_net $inst]
     }
 
-    # Drive scan_out from the chain's last flop in place of the tie
+    # Drive scan_out from the chain's last flop through a gate opened by scan_mode
+    # The last flop may have no reset, and the port must read 0 in functional use.
     set out [$block findBTerm "scan_out\[$index\]"]
     $out disconnect
-    $out connect $previous
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net scan_mode]
+    set out_net [odb::dbNet_create $block "scan_out_$index"]
+    [$gate findITerm X] connect $out_net
+    $out connect $out_net
+    lassign [[lindex $chain end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
     set first [lindex $chain 0]
     set last [lindex $chain end]
