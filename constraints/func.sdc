@@ -74,12 +74,12 @@ set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_clock -max $apb_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
-# Scan controls
-# They are timed on clk; their paths into the APB domain are then bounded as
-# crossings, like every other path between the clocks.
-set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_clock -max $core_scan_budget $scan_controls
-set_input_delay {*}$core_clock -min 0.0 $scan_controls
+# Scan enable
+# It is timed on clk; its paths into the APB domain are then bounded as
+# crossings, like every other path between the clocks. scan_mode is static and
+# held by case analysis in each mode, so it takes no budget.
+set_input_delay {*}$core_clock -max $core_scan_budget [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 
 # Asynchronous resets
 # Both reset pins are asynchronous and pass a two-flop synchronizer, so the

@@ -45,10 +45,9 @@ set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max $shift_budget $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
-# Scan controls, held by case analysis and timed on clk
-set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_clock -max $shift_budget $scan_controls
-set_input_delay {*}$core_clock -min 0.0 $scan_controls
+# Scan enable, held by case analysis and timed on clk; scan_mode is static
+set_input_delay {*}$core_clock -max $shift_budget [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 
 # Asynchronous resets
 # In shift the reset pins act directly on the logic and have no clock, so the

@@ -37,3 +37,31 @@ reason = "reset pins, each through a two-flop synchronizer of its own domain"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word-aligned, and transfers are decoded from apb_psel and the slave's own apb_pready in every cycle, so that an access straddling the reset release completes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.access_request", "u_apb_regs.access_ack", "u_apb_regs.config_request", "u_apb_regs.config_ack"]
+reason = "toggle request and acknowledge of the core access and of the configuration transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.logic_q", "u_apb_reset.logic_q"]
+reason = "each domain's held reset, seen by the other domain to abort its request and resend the configuration"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_write", "u_apb_regs.hold_wdata", "u_apb_regs.hold_pilot", "u_apb_regs.hold_word"]
+to = ["u_apb_regs.pa_write", "u_apb_regs.pa_wdata", "u_apb_regs.pa_req", "u_apb_regs.status_step", "u_apb_regs.pa_addr"]
+reason = "core access held in the APB domain while its request toggle is pending; the core loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_hold"]
+to = ["u_apb_regs.cfg_code", "u_apb_regs.cfg_enable", "u_apb_regs.cfg_floor", "u_apb_regs.cfg_min_slots"]
+reason = "configuration held in the APB domain; the core copy loads it whole on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_rdata"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "read data held in the core domain; the APB side loads it on the synchronized acknowledge toggle"
