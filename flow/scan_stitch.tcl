@@ -224,5 +224,12 @@ if {$stitched != $flops} {
 }
 puts "scan_stitch: $flops flops on [llength $chains] chains"
 
+# Buffer every port, now that the scan ports have their final loads and drivers
+# Each port then meets one buffer, and the placer's legalization puts the new
+# buffers by their pins.
+set before [llength [$block getInsts]]
+buffer_ports -inputs -outputs
+puts "scan_stitch: [expr {[llength [$block getInsts]] - $before}] port buffers added"
+
 check_constraints
 write_stage
