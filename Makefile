@@ -206,6 +206,27 @@ four-state: $(if $(filter synth,$(FOUR_STATE_RUNS)),$(RUN_DIR)/synth/xpic.v) \
 	$(if $(filter layout,$(FOUR_STATE_RUNS)),$(call write_layout_netlist,$(LATEST_LAYOUT),$(SIM_DIR)/four_state_layout/xpic.v))
 	$(if $(filter layout,$(FOUR_STATE_RUNS)),$(call four_state_run,layout,$(SIM_DIR)/four_state_layout/xpic.v,1))
 
+# Sign-off parasitics of the final layout
+# RC_CONFIG may name another configuration, for a layout outside build/.
+RC_CONFIG ?= $(CONFIG)
+RC_DIR := $(BUILD)/signoff/parasitics
+RC_SPEF := $(RC_DIR)/parasitics/slow_1p08V_125C.spef
+
+.PHONY: rc-correlation stage-margins
+
+$(RC_SPEF): $(FINAL_DIR)/xpic.odb
+	$(SIGNOFF) run $(RC_CONFIG) --only parasitics --out $(RC_DIR)
+
+# Hold the flow's layer RC to the slow extraction of the routed nets
+rc-correlation: $(RC_SPEF)
+	$(PYTHON) checks/rc_correlation.py --def $(FINAL_DIR)/xpic.def --rc $(TECH_DIR)/xpic_sg13g2_rc.tcl \
+		--spef $(RC_SPEF) --table $(RUN_DIR)/rc_correlation.csv
+
+# Hold each stage's setup slack loss to its margin against the extracted timing
+stage-margins: $(RUN_DIR)/finish/xpic.odb
+	$(PYTHON) checks/stage_margins.py --run $(RUN_DIR) --margins flow/stage_margins.csv \
+		--table $(RUN_DIR)/stage_margins.csv
+
 # Everything CI runs, in order
 ci:
 	bash checks/ci.sh

@@ -140,3 +140,34 @@ proc load_stage {} {
     apply_routing_settings
     read_constraints
 }
+
+# Write each endpoint's worst setup slack at the slow corner
+# Stages that read only the slow libraries have the one default corner.
+proc write_endpoint_slack {} {
+    set scenes {}
+    if {[sta::find_scene slow] ne "NULL"} {
+        set scenes {-scenes slow}
+    }
+    with_output_to_variable text {
+        report_checks -path_delay max {*}$scenes -format end -unique_paths_to_endpoint \
+            -endpoint_path_count 1 -group_path_count 1000000 -digits 4
+    }
+    set worst [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
+            if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+                dict set worst $pin $slack
+            }
+        }
+    }
+    if {[dict size $worst] == 0} {
+        flow_fail "no setup endpoints to write"
+    }
+    set handle [open $::stage_dir/endpoint_slack.csv w]
+    puts $handle "endpoint,slack_ns"
+    dict for {pin slack} $worst {
+        puts $handle "$pin,$slack"
+    }
+    close $handle
+    puts "endpoint slack: [dict size $worst] endpoints in $::stage_dir/endpoint_slack.csv"
+}

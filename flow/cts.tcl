@@ -317,6 +317,7 @@ puts "check_placement: clean"
 # Report the stage
 estimate_parasitics -placement
 lassign [report_timing cts] wns tns
+write_endpoint_slack
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $stage_dir/hold_cts.rpt
 report_clock_skew > $stage_dir/clock_skew.rpt
 report_utilization cts

@@ -103,6 +103,7 @@ puts "pin-edge strips: $intruders cells that do not serve their macro"
 # Time the placement at the slow corner
 estimate_parasitics -placement
 lassign [report_timing detail] wns tns
+write_endpoint_slack
 report_utilization place_detail
 
 write_stage

@@ -31,6 +31,7 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # Time the placement at the slow corner
 estimate_parasitics -placement
 lassign [report_timing global] wns tns
+write_endpoint_slack
 report_utilization place_global
 
 # Estimate congestion from a global route

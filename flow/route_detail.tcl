@@ -55,6 +55,7 @@ puts "route_detail: $violations router violations, $wiring_faults wiring faults,
 # Report the stage
 estimate_parasitics -global_routing
 lassign [report_timing route_detail] wns tns
+write_endpoint_slack
 report_wire_length -summary -detailed_route > $stage_dir/wire_length.rpt
 report_utilization route_detail
 set summary [open $stage_dir/summary.rpt w]

@@ -103,6 +103,7 @@ puts "check_placement: clean"
 # Report the stage
 estimate_parasitics -global_routing
 lassign [report_timing route_global] wns tns
+write_endpoint_slack
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $stage_dir/hold_route_global.rpt
 report_wire_length -summary -global_route > $stage_dir/wire_length.rpt
 report_utilization route_global

@@ -46,6 +46,46 @@ def fail(message):
     sys.exit("make_tech: " + message)
 
 
+# Nominal wire capacitance per layer, in fF/um
+# Each value is a least-squares fit, by relative error, of the nominal
+# extraction that the sign-off runs (OpenRCX with IHP_rcx_patterns.rules) of
+# the routed one-lane XPIC layout, over its 4,087 nets longer than 100 um
+# (checks/rc_correlation.py --fit on the typical SPEF). Redo the fit when the
+# kit's rules or the routing layers change.
+NOMINAL_WIRE_CAPACITANCE = {
+    "Metal1": 0.1132,
+    "Metal2": 0.1342,
+    "Metal3": 0.1348,
+    "Metal4": 0.1195,
+    "Metal5": 0.1029,
+}
+
+
+def rule_rows(path):
+    rows = []
+    context = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("Metal "):
+                context = line.split()[2]
+            fields = line.split()
+            if context != "RESOVER" and len(fields) == 4 and re.match(r"^[\d.eE+-]+$", fields[0]):
+                rows.append(float(fields[1]) + float(fields[2]))
+    return rows
+
+
+def rule_spread(folder):
+    # Take the slow corner's capacitance factor from the kit's rule sets
+    # The max and nom sets hold the same patterns, so the median ratio of
+    # their coupling plus fringe terms is the corner's spread (about 1.11).
+    nominal = rule_rows(os.path.join(folder, "ihp-sg13g2.nom.magic.rules"))
+    maximum = rule_rows(os.path.join(folder, "ihp-sg13g2.max.magic.rules"))
+    if not nominal or len(nominal) != len(maximum):
+        fail("the kit's max and nom extraction rules in %s do not match" % folder)
+    ratios = sorted(high / low for high, low in zip(maximum, nominal) if low > 0)
+    return ratios[len(ratios) // 2]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit", required=True)
@@ -106,19 +146,22 @@ def main():
         track_lines.append("make_tracks %s -x_offset %.3f -x_pitch %.3f -y_offset %.3f -y_pitch %.3f"
                            % (name, pitch / 2, pitch, pitch / 2, pitch))
 
-    # Per-layer RC from the technology LEF, in kOhm and pF per um.
-    # R = RPERSQ / WIDTH at the minimum width.
-    # C = CPERSQDIST * WIDTH + 2 * EDGECAPACITANCE, the plate and both fringes
-    # of a minimum-width wire. A via cut takes its RESISTANCE in ohm.
-    rc_lines = []
+    # Per-layer RC, in kOhm and pF per um
+    # R = RPERSQ / WIDTH of the technology LEF, at the minimum width. The
+    # LEF's plate and edge capacitance leave out the coupling to neighbouring
+    # wires, which is about a third of a routed wire's load, so C is taken from
+    # the extraction instead (see nominal_wire_capacitance), raised to the slow
+    # corner at which every stage times setup. A via cut takes its RESISTANCE.
+    spread = rule_spread(os.path.join(args.kit, "libs.tech", "librelane", "openrcx"))
+    rc_lines = ["# capacitance: nominal fit * %.4f, the median max / nom ratio of the kit's extraction rules" % spread]
     signal_r = []
     signal_c = []
     for name in routing:
         layer = layers[name]
         resistance = layer["rpersq"] / layer["width"] / 1000.0
-        capacitance = layer["area_cap"] * layer["width"] + 2 * layer["edge_cap"]
-        rc_lines.append("# %s: %.4g ohm/sq / %.3f um, %.3g pF/um2 * %.3f um + 2 * %.3g pF/um"
-                        % (name, layer["rpersq"], layer["width"], layer["area_cap"], layer["width"], layer["edge_cap"]))
+        capacitance = NOMINAL_WIRE_CAPACITANCE[name] * spread / 1000.0
+        rc_lines.append("# %s: %.4g ohm/sq / %.3f um, %.4f fF/um nominal"
+                        % (name, layer["rpersq"], layer["width"], NOMINAL_WIRE_CAPACITANCE[name]))
         rc_lines.append("set_layer_rc -layer %s -resistance %.6e -capacitance %.6e" % (name, resistance, capacitance))
         if name in ("Metal2", "Metal3"):
             signal_r.append(resistance)

@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+# Wire RC correlation
+
+import argparse
+import os
+import re
+import statistics
+import sys
+
+import numpy
+
+
+def fail(message):
+    print("FAIL rc_correlation: " + message)
+    sys.exit(1)
+
+
+def read_layer_rc(path):
+    capacitance = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"^\s*set_layer_rc\s+-layer\s+(\S+)\s+.*-capacitance\s+(\S+)", line)
+            if found:
+                capacitance[found.group(1)] = float(found.group(2)) * 1000.0
+    if not capacitance:
+        fail("no set_layer_rc -layer lines in " + path)
+    return capacitance
+
+
+def read_def_wires(path, layers):
+    # Sum each net's routed length by layer, in um
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    if not units:
+        fail("no UNITS DISTANCE in " + path)
+    dbu = float(units.group(1))
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        fail("no NETS section in " + path)
+
+    wires = {}
+    points_after_via = 0
+    for statement in section.group(1).split(";"):
+        tokens = statement.split()
+        if len(tokens) < 2 or tokens[0] != "-":
+            continue
+        name = tokens[1].replace("\\", "")
+        lengths = {}
+        layer = None
+        previous = None
+        after_via = False
+        index = 2
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+                layer = tokens[index + 1]
+                previous = None
+                after_via = False
+                index += 2
+                continue
+            if token == "+":
+                layer = None
+                index += 1
+                continue
+            if layer is None:
+                index += 1
+                continue
+            if token == "RECT":
+                index += 6
+                continue
+            if token == "VIRTUAL":
+                previous = (float(tokens[index + 2]), float(tokens[index + 3]))
+                index += 5
+                continue
+            if token in ("MASK", "STYLE", "TAPERRULE"):
+                index += 2
+                continue
+            if token == "(":
+                close = tokens.index(")", index)
+                x, y = tokens[index + 1], tokens[index + 2]
+                x = previous[0] if x == "*" else float(x)
+                y = previous[1] if y == "*" else float(y)
+                if previous is not None:
+                    if after_via:
+                        points_after_via += 1
+                    lengths[layer] = lengths.get(layer, 0.0) + (abs(x - previous[0]) + abs(y - previous[1])) / dbu
+                previous = (x, y)
+                index = close + 1
+                continue
+            if token != "TAPER":
+                after_via = True
+            index += 1
+        if lengths:
+            wires[name] = lengths
+    if points_after_via:
+        fail("%d wire points follow a via inside one statement, whose layer is not resolved" % points_after_via)
+    unknown = set(layer for lengths in wires.values() for layer in lengths) - set(layers)
+    if unknown:
+        fail("wires on layers without RC: " + " ".join(sorted(unknown)))
+    return wires
+
+
+def read_spef_totals(path):
+    # Take each net's total capacitance, in fF
+    # The total holds the net's ground and coupling capacitors, each coupling
+    # one being written in both of its nets.
+    names = {}
+    totals = {}
+    scale = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                fields = line.split()
+                totals[names.get(fields[1], fields[1]).replace("\\", "")] = float(fields[2])
+            elif line.startswith("*C_UNIT"):
+                fields = line.split()
+                factor = {"FF": 1.0, "PF": 1000.0}.get(fields[2].upper())
+                if factor is None:
+                    fail("unknown C_UNIT in " + path)
+                scale = float(fields[1]) * factor
+            elif line.startswith("*") and not totals:
+                found = re.match(r"^(\*\d+)\s+(\S+)", line)
+                if found:
+                    names[found.group(1)] = found.group(2)
+    if scale is None:
+        fail("no C_UNIT in " + path)
+    if not totals:
+        fail("no D_NET in " + path)
+    return {name: total * scale for name, total in totals.items()}
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(round(fraction * (len(ordered) - 1))))]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--rc", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--min-length", type=float, default=100.0)
+    parser.add_argument("--median-limit", type=float, default=10.0)
+    parser.add_argument("--p90-limit", type=float, default=20.0)
+    parser.add_argument("--scale", type=float, default=1.0)
+    parser.add_argument("--fit")
+    args = parser.parse_args()
+
+    # Read the three inputs
+    for path in (args.rc, args.def_file, args.spef):
+        if not os.path.isfile(path):
+            fail("no file " + path)
+    print("rc_correlation: layer RC from %s" % args.rc)
+    capacitance = read_layer_rc(args.rc)
+    if args.scale != 1.0:
+        capacitance = {layer: value * args.scale for layer, value in capacitance.items()}
+        print("rc_correlation: layer capacitance scaled by %g" % args.scale)
+    print("rc_correlation: routed wires from %s" % args.def_file)
+    wires = read_def_wires(args.def_file, capacitance)
+    print("rc_correlation: extracted totals from %s" % args.spef)
+    extracted = read_spef_totals(args.spef)
+
+    # Pick the long nets
+    long_nets = sorted(name for name, lengths in wires.items() if sum(lengths.values()) > args.min_length)
+    missing = [name for name in long_nets if name not in extracted]
+    if missing:
+        fail("%d of %d long nets not in the SPEF, such as %s" % (len(missing), len(long_nets), missing[0]))
+    if not long_nets:
+        fail("no routed net over %g um" % args.min_length)
+    print("rc_correlation: %d routed nets, %d over %g um" % (len(wires), len(long_nets), args.min_length))
+
+    # Compare each net's estimate with its extraction
+    layers = sorted(capacitance, key=lambda name: (len(name), name))
+    rows = []
+    for name in long_nets:
+        lengths = wires[name]
+        estimate = sum(length * capacitance[layer] for layer, length in lengths.items())
+        error = 100.0 * (estimate - extracted[name]) / extracted[name]
+        main_layer = max(lengths, key=lengths.get)
+        rows.append((name, sum(lengths.values()), lengths, main_layer, lengths[main_layer] / sum(lengths.values()),
+                     estimate, extracted[name], error))
+
+    # Write the table
+    with open(args.table, "w") as handle:
+        handle.write("net,length_um,%s,main_layer,estimate_ff,extracted_ff,error_pct\n"
+                     % ",".join(layer + "_um" for layer in layers))
+        for name, length, lengths, main_layer, share, estimate, actual, error in rows:
+            handle.write("%s,%.2f,%s,%s,%.3f,%.3f,%.2f\n" % (
+                name, length, ",".join("%.2f" % lengths.get(layer, 0.0) for layer in layers),
+                main_layer, estimate, actual, error))
+
+    # Fit each layer's capacitance to the extraction
+    # Each net's row is divided by its extracted total, so the fit weighs the
+    # relative error that the targets judge, and long nets do not dominate.
+    matrix = numpy.array([[row[2].get(layer, 0.0) / row[6] for layer in layers] for row in rows])
+    used = [column for column, layer in enumerate(layers) if matrix[:, column].sum() > 0.01 * matrix.sum()]
+    fitted = dict.fromkeys(layers)
+    solution = numpy.linalg.lstsq(matrix[:, used], numpy.ones(len(rows)), rcond=None)[0]
+    for column, value in zip(used, solution):
+        fitted[layers[column]] = value
+    if args.fit:
+        with open(args.fit, "w") as handle:
+            handle.write("layer,capacitance_ff_per_um,wire_um\n")
+            for column in used:
+                handle.write("%s,%.5f,%.0f\n" % (layers[column], fitted[layers[column]],
+                                                   sum(row[2].get(layers[column], 0.0) for row in rows)))
+        print("rc_correlation: fitted layer capacitance in %s" % args.fit)
+
+    # Report by layer
+    print("rc_correlation: by layer (nets with 60% or more of their wire on the layer)")
+    print("  %-8s %10s %12s %12s %6s %9s %9s" % ("layer", "wire_um", "flow_fF/um", "fit_fF/um", "nets", "median_%", "p90_abs_%"))
+    for layer in layers:
+        total = sum(row[2].get(layer, 0.0) for row in rows)
+        errors = [row[7] for row in rows if row[3] == layer and row[4] >= 0.6]
+        fit = "%.4f" % fitted[layer] if fitted[layer] is not None else "-"
+        if errors:
+            print("  %-8s %10.0f %12.4f %12s %6d %9.1f %9.1f" % (layer, total, capacitance[layer], fit, len(errors),
+                  statistics.median(errors), percentile([abs(e) for e in errors], 0.9)))
+        else:
+            print("  %-8s %10.0f %12.4f %12s %6d %9s %9s" % (layer, total, capacitance[layer], fit, 0, "-", "-"))
+
+    # Show the worst nets
+    print("rc_correlation: worst nets")
+    for name, length, lengths, main_layer, share, estimate, actual, error in sorted(rows, key=lambda row: -abs(row[7]))[:10]:
+        print("  %-50s %8.1f um %-7s estimate %7.2f fF, extracted %7.2f fF, %+6.1f%%"
+              % (name, length, main_layer, estimate, actual, error))
+
+    # Judge the whole set
+    errors = [row[7] for row in rows]
+    median = statistics.median(errors)
+    p90 = percentile([abs(error) for error in errors], 0.9)
+    print("rc_correlation: %d nets, median error %+.1f%% (limit %g%%), 90th-percentile absolute error %.1f%% (limit %g%%)"
+          % (len(rows), median, args.median_limit, p90, args.p90_limit))
+    print("rc_correlation: table in %s" % args.table)
+    verdict = abs(median) <= args.median_limit and p90 <= args.p90_limit
+    print("%s rc_correlation: median %+.1f%%, p90 %.1f%%, %d nets" % ("PASS" if verdict else "FAIL", median, p90, len(rows)))
+    sys.exit(0 if verdict else 1)
+
+
+if __name__ == "__main__":
+    main()
