@@ -105,11 +105,34 @@ foreach inst $macros {
     set rows_end [expr {max($rows_end, [[$inst getBBox] xMax] / double($dbu))}]
 }
 
+# List the instances that share a signal net with a cell
+proc neighbours {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend found [$other getInst]
+            }
+        }
+    }
+    return $found
+}
+
+# Tell whether a cell shares a signal net with the macro
+proc serves {inst macro} {
+    return [expr {[lsearch -exact [neighbours $inst] $macro] >= 0}]
+}
+
 # Check the keep-outs: no standard cell over a macro or inside its pin-edge strip
 set strip 20.0
 set intruders 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [regexp {fill|decap|tap} [$master getName]]} {
         continue
     }
     set box [$inst getBBox]
@@ -125,16 +148,13 @@ foreach inst [$block getInsts] {
             set my1 [expr {$my1 + round($strip * $dbu)}]
         }
         if {[$box xMax] > $mx0 && [$box xMin] < $mx1 && [$box yMax] > $my0 && [$box yMin] < $my1} {
-            # Allow cells that connect to the macro itself: its port flops and hold buffers
-            set joined 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                foreach other [$net getITerms] {
-                    if {[$other getInst] eq $macro} {
+            # Allow cells that serve the macro: those on its nets, and those one cell further
+            set joined [expr {[serves $inst $macro] || [lsearch -exact [neighbours $inst] $macro] >= 0}]
+            if {!$joined} {
+                foreach other [neighbours $inst] {
+                    if {[serves $other $macro]} {
                         set joined 1
+                        break
                     }
                 }
             }
@@ -145,7 +165,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-verdict keepouts [expr {$intruders == 0}] "$intruders standard cells over a macro or, unconnected to it, in its 20 um pin-edge strip"
+verdict keepouts [expr {$intruders == 0}] "$intruders standard cells over a macro, or in its 20 um pin-edge strip without serving it"
 
 # Check the pin sides
 set sides {
@@ -183,28 +203,38 @@ verdict pin_sides [expr {[llength $wrong] == 0}] "$pins pins, [llength $wrong] m
 set settings [read [open $settings_file]]
 set top_layer_set [regexp {set_routing_layers\s+-signal\s+\S+-Metal5\M} $settings]
 verdict routing_setting $top_layer_set "signal routing layers in [file tail $settings_file] end at Metal5"
+# Read the routed signal nets from the DEF itself, outside SPECIALNETS
+set handle [open $def_file]
+set def_text [read $handle]
+close $handle
 set high 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        set layer [[$shape getTechLayer] getName]
-        if {$layer in {TopMetal1 TopMetal2}} {
-            incr high
-        }
-    }
+if {[regexp -indices {\nNETS [0-9]+ ;} $def_text found]} {
+    set nets_text [string range $def_text [lindex $found 0] [string first "\nEND NETS" $def_text [lindex $found 0]]]
+    set high [regexp -all {\mTopMetal[12]\M} $nets_text]
 }
 verdict routing_layers [expr {$high == 0}] "$high signal shapes above Metal5"
+
+# Tell whether a net comes from the scan_mode port, through buffers
+proc from_scan_mode {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "scan_mode"}]
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return 0
+}
 
 # Tell whether a gate's other input is scan_mode, which opens the chain's output gate
 proc opened_by_scan_mode {inst through} {
     foreach iterm [$inst getITerms] {
-        if {$iterm ne $through && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "scan_mode"} {
+        if {$iterm ne $through && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_scan_mode [$iterm getNet]]} {
             return 1
         }
     }

@@ -1,12 +1,15 @@
 # XPIC flow settings
 
 # Floorplan
-# The core is 3,583 sites by 303 rows (1,719.84 x 1,145.34 um, 1.502 : 1).
-# The margins are 57 sites and 5 rows, so the core corner stays on the site
-# and track grid, and they make the die 1,774.56 x 1,183.14 um (1.4999 : 1).
-set core_sites 3583
-set core_rows 303
-set core_margin_x 27.36
+# The outline is fixed from the first full pass at one lane (run final-l1-d):
+# 491,539 um2 of cells and 409,498 um2 of macros need a core of 1,668,587 um2
+# at 54%. The core is 3,296 sites by 279 rows (1,582.08 x 1,054.62 um,
+# 1.5001 : 1). The margins are 59 sites and 5 rows, so the core corner stays
+# on the site and track grid, and they make the die 1,638.72 x 1,092.42 um
+# (1.5001 : 1).
+set core_sites 3296
+set core_rows 279
+set core_margin_x 28.32
 set core_margin_y 18.90
 
 # Macro rows
