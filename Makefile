@@ -227,6 +227,22 @@ stage-margins: $(RUN_DIR)/finish/xpic.odb
 	$(PYTHON) checks/stage_margins.py --run $(RUN_DIR) --margins flow/stage_margins.csv \
 		--table $(RUN_DIR)/stage_margins.csv
 
+# Hold the final layout to the floorplan and scan targets
+check-floorplan-final: $(FINAL_DIR)/xpic.odb
+	CHECK_DEF=$(FINAL_DIR)/xpic.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=final \
+	$(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl > $(FINAL_DIR)/floorplan_check.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FINAL_DIR)/floorplan_check.log; exit $$status
+
+# Run the whole sign-off on the final layout
+signoff-run: final
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+.PHONY: check-floorplan-final signoff-run signoff
+
 # Everything CI runs, in order
 ci:
 	bash checks/ci.sh
+
+# Rebuild to GDS, run the sign-off command and the project's own checks
+signoff:
+	bash checks/signoff.sh

@@ -46,6 +46,8 @@ step eqcheck make eqcheck EQ_STAGE=place_detail
 step early make early
 step floorplan make check-floorplan
 step floorplan_fault make check-floorplan-fault
+step scan_shift make scan-shift
+step four_state make four-state FOUR_STATE_RUNS="rtl synth layout"
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

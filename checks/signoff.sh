@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Sign-off steps
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build
+log_dir=build/signoff_steps
+mkdir -p "$log_dir"
+
+# Run each step, keep its log, and count the results
+passed=0
+failed=0
+failures=""
+step() {
+    local name=$1
+    shift
+    echo "signoff: $name: $*"
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "signoff: $name FAILED in $((SECONDS - start)) s"
+    fi
+    tail -12 "$log_dir/$name.log"
+}
+
+step final make final
+step signoff_command make signoff-run
+step equivalence make eqcheck EQ_STAGE=eco
+step floorplan make check-floorplan-final
+step scan_shift make scan-shift
+step four_state make four-state FOUR_STATE_RUNS="rtl synth layout"
+step rc_correlation make rc-correlation
+step stage_margins make stage-margins
+
+echo "signoff: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
