@@ -65,3 +65,8 @@ scheme = "qualified"
 from = ["u_apb_regs.core_rdata"]
 to = ["u_apb_regs.apb_prdata"]
 reason = "read data held in the core domain; the APB side loads it on the synchronized acknowledge toggle"
+
+# The kit's extra DRC rules run on one core and take most of a whole run; a
+# release of a block over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false

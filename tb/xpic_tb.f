@@ -1,6 +1,7 @@
 rtl/xpic_sync.v
 rtl/xpic_reset_sync.v
 rtl/xpic_clock_gate.v
+rtl/xpic_test_mux.v
 rtl/xpic_sram_512x16.v
 rtl/xpic_sram_512x32.v
 rtl/xpic_input.v
