@@ -143,9 +143,9 @@ PLACED_DEF := $(RUN_DIR)/place_detail/xpic.def
 
 .PHONY: function early check-floorplan check-floorplan-fault scan-shift four-state ci
 
-# Run the bench, the lock and design.json checks
+# Run the bench, its mutants and coverage, the lock and design.json checks
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # Judge the constraints on the placed layout
 early: $(RUN_DIR)/place_detail/xpic.odb
@@ -234,8 +234,10 @@ check-floorplan-final: $(FINAL_DIR)/xpic.odb
 	status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FINAL_DIR)/floorplan_check.log; exit $$status
 
 # Run the whole sign-off on the final layout
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff-run: final
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
 .PHONY: check-floorplan-final signoff-run signoff
 
