@@ -149,7 +149,10 @@ Ports
 
 Every output has a defined value in every cycle. ``m_axis_tdata``,
 ``m_axis_tkeep`` and ``m_axis_tuser`` hold their last value while
-``m_axis_tvalid`` is low.
+``m_axis_tvalid`` is low. These rules hold in functional use, with
+``scan_en`` and ``scan_mode`` low. While ``scan_en`` is high every flip-flop
+shifts, so the outputs change arbitrarily, and the SRAMs are disabled. The
+state after a scan test is arbitrary, so both resets must follow it.
 
 Input stream
 ~~~~~~~~~~~~

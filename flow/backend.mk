@@ -9,7 +9,7 @@ PYTHON_EXE ?= $(PYTHON)
 # holds slow and one whose name holds fast; empty for the router's extraction
 ECO_SPEF_DIR ?=
 
-.PHONY: cts groute route finish eco gds views picture final
+.PHONY: cts groute route finish eco gds views picture final readme-picture
 
 # Run one back-end stage and show its summary
 # $(1) is the stage, $(2) the database it starts from.
@@ -83,7 +83,12 @@ $(PICTURE_DIR)/routed.png: $(PICTURE_DIR)/inputs.sha256
 	LAYOUT_DIR=$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen \
 	$(TIMER) -o $(PICTURE_DIR)/runtime.txt $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
 	> $(PICTURE_DIR)/picture.log 2>&1 || { tail -5 $(PICTURE_DIR)/picture.log; echo "picture: failed"; exit 1; }
-	@echo "picture: $(PICTURE_DIR)/routed.png and placed.png, `cat $(PICTURE_DIR)/runtime.txt`"
+	@echo "picture: $(PICTURE_DIR)/routed.png
+
+# Draw the small picture of the merged GDS that the README shows
+readme-picture: $(GDS_DIR)/xpic.gds
+	$(PYTHON_EXE) flow/gds_picture.py $(GDS_DIR)/xpic.gds $(KIT_VIEWS)/sg13g2.lyp $(PICTURE_DIR)/xpic_gds.png
+	cp $(PICTURE_DIR)/xpic_gds.png doc/images/xpic_routed.png and placed.png, `cat $(PICTURE_DIR)/runtime.txt`"
 
 cts: $(RUN_DIR)/cts/xpic.odb
 groute: $(RUN_DIR)/route_global/xpic.odb
@@ -93,4 +98,9 @@ eco: $(RUN_DIR)/eco/xpic.odb
 gds: $(GDS_DIR)/xpic.gds
 views: $(VIEWS_DIR)/xpic.lef
 picture: $(PICTURE_DIR)/routed.png
+
+# Draw the small picture of the merged GDS that the README shows
+readme-picture: $(GDS_DIR)/xpic.gds
+	$(PYTHON_EXE) flow/gds_picture.py $(GDS_DIR)/xpic.gds $(KIT_VIEWS)/sg13g2.lyp $(PICTURE_DIR)/xpic_gds.png
+	cp $(PICTURE_DIR)/xpic_gds.png doc/images/xpic_routed.png
 final: eco gds views picture

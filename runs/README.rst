@@ -1,0 +1,156 @@
+XPIC runs
+=========
+
+Each row is one run of the flow or of the sign-off command. Timing is setup at
+the slow corner and hold at the fast corner, with placement parasitics before
+routing and extracted parasitics after it. Area is the standard-cell area
+without fill. The records beside this table give the runs that decided
+something, failed ones too. ``runs/signoff.csv`` holds the figures that the
+sign-off's record check compares against, written by ``signoff-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - lanes
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - ``trial-l2``
+     - ``aa28b66`` and units being written
+     - 2
+     - placed
+     - -1.835
+     - -3,663
+     -
+     - 3 edges
+     -
+     - 624,558
+     - First synthesis and the lane count; Placement timing
+   * - ``place-c7fe8a4``
+     - ``c7fe8a4``
+     - 2
+     - placed
+     - +1.182
+     - 0
+     -
+     -
+     -
+     - 623,359
+     - Placement timing
+   * - ``backend-l2``
+     - ``f1be9cb``
+     - 2
+     - GDS
+     - +0.400
+     - 0
+     - +0.093
+     - 1 track
+     - 0
+     - 645,516
+     -
+   * - ``count-52ce77b``
+     - ``52ce77b``
+     - 1 and 2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - First synthesis and the lane count
+   * - ``final-l1-a``
+     - ``d7e5ec3`` before the mux cell
+     - 1
+     - GDS
+     - +0.429
+     - 0
+     - +0.079
+     - 0
+     - 0
+     -
+     - Reset bypass
+   * - ``final-l1-b``
+     - ``72a420d``
+     - 1
+     - GDS
+     - -4.794
+     - -4.794
+     - +0.091
+     - 0
+     - 0
+     -
+     - Static scan_mode
+   * - ``final-l1-c``
+     - ``52ce77b``
+     - 1
+     - GDS
+     - +0.462
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 483,779
+     - Static scan_mode
+   * - ``signoff-0``
+     - ``52ce77b`` layout, bench being edited
+     - 1
+     - sign-off: 23 passed, 7 failed
+     - +0.541
+     - 0
+     - +0.104
+     -
+     - 0
+     - 483,855
+     - First whole sign-off run
+   * - ``final-l1-d``
+     - ``a2b4f12``
+     - 1
+     - GDS
+     - +1.118
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 491,539
+     -
+   * - ``final-l1-e``
+     - ``71d875b`` settings, before the RC fit
+     - 1
+     - GDS, 54% outline
+     - +1.137
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 488,992
+     -
+   * - ``rc-fit-54``
+     - ``93a1316``
+     - 1
+     - GDS, RC check
+     - +1.137
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 488,992
+     - RC correlation; Stage setup margins
+   * - ``signoff-1``
+     - ``989b9dc``
+     - 1
+     - sign-off: 28 passed, 1 failed
+     - +1.199
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 489,013
+     - this table
