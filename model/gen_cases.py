@@ -476,7 +476,24 @@ def case_cut(lanes=2):
     return case
 
 
-CASES = [case_workload, case_spreading, case_carrier, case_guards, case_fullscale, case_cut]
+def case_pass_pair(lanes=2):
+    case = Case(case_name("pass_pair", lanes), case_seed(7, lanes), lanes=lanes, delta=400)
+    case.setup = setup_writes()
+    beats = case.past_header(2488)
+    for _ in range(3):
+        case.frames.append(normal_frame(case, beats))
+
+    # Ignore a pair early in the pass, while valid slots are still to be read
+    for _ in range(2):
+        theta = case.random_theta()
+        pairs = (case.good_pair(theta, case.header_pair_beat()),
+                 (case.past_header(60), theta + 0x6000, case.delta + 1500))
+        case.frames.append(Frame(beats, variant=case.rng.randrange(4), theta=theta, pairs=pairs))
+    case.frames.append(normal_frame(case, beats))
+    return case
+
+
+CASES = [case_workload, case_spreading, case_carrier, case_guards, case_fullscale, case_cut, case_pass_pair]
 
 
 def main():

@@ -66,6 +66,8 @@ module xpic_tb;
     wire               apb_pready;
     wire               apb_pslverr;
     logic              scan_en;
+    // Set from the start of a scan test until both resets have followed it
+    bit                scan_test = 1'b0;
     logic              scan_mode;
     logic [7:0]        scan_in;
     wire  [7:0]        scan_out;
@@ -451,10 +453,12 @@ module xpic_tb;
         return value;
     endfunction
 
-    // Despreading reference for frames with zero or unit coefficients
+    // Despreading reference for frames with coefficients of 0, 1.0 or -1.0
 
     // Code choice: frames starting before code_from take code_old, frames
     // starting after code_sure take code_new, and frames between take either.
+    // Frames take the weight ref_weight, or that of weight_plan by frame number,
+    // or else that of weight_plan_alt, together with the newer code.
     logic [3:0]   code_old;
     logic [3:0]   code_new;
     real          code_from;
@@ -467,8 +471,11 @@ module xpic_tb;
     int           ref_chip;
     int           ref_slot;
     int           ref_frame;
-    bit           ref_unit;
-    bit           ref_frame_unit;
+    int           ref_weight;
+    int           weight_plan [int];
+    int           weight_plan_alt [int];
+    int           ref_weight_a;
+    int           ref_weight_b;
     logic [111:0] ref_word_a;
     logic [111:0] ref_word_b;
     logic [3:0]   ref_code_a;
@@ -502,6 +509,8 @@ module xpic_tb;
         ref_frame_q.delete();
         ref_amb_q.delete();
         ref_cycle_q.delete();
+        weight_plan.delete();
+        weight_plan_alt.delete();
     endtask
 
     function automatic logic signed [12:0] chip(input logic [40*L-1:0] data, input int lane, input int part);
@@ -516,11 +525,12 @@ module xpic_tb;
         return value[11:0];
     endfunction
 
-    // Canceller output with zero or unit coefficients, where y0 = x0 - x1 and y1 = x1 - x0 exactly
-    function automatic logic [47:0] lane_word(input logic signed [12:0] sums [0:3], input bit unit);
+    // Canceller output with both coefficients at weight 0, 1.0 or -1.0, where
+    // y0 = x0 - weight * x1 and y1 = x1 - weight * x0 exactly
+    function automatic logic [47:0] lane_word(input logic signed [12:0] sums [0:3], input int weight);
         logic signed [13:0] y [0:3];
         for (int p = 0; p < 4; p++)
-            y[p] = unit ? 14'(sums[p]) - 14'(sums[p ^ 2]) : 14'(sums[p]);
+            y[p] = 14'(sums[p]) - 14'(weight) * 14'(sums[p ^ 2]);
         return {sat12(y[3]), sat12(y[2]), sat12(y[1]), sat12(y[0])};
     endfunction
 
@@ -548,7 +558,9 @@ module xpic_tb;
             ref_code_a = code_old;
             ref_code_b = ($realtime >= code_from) ? code_new : code_old;
             ref_ambiguous = (ref_code_a != ref_code_b);
-            ref_frame_unit = ref_unit;
+            ref_weight_a = weight_plan.exists(ref_frame) ? weight_plan[ref_frame] : ref_weight;
+            ref_weight_b = weight_plan_alt.exists(ref_frame) ? weight_plan_alt[ref_frame] : ref_weight_a;
+            ref_ambiguous = ref_ambiguous || (ref_weight_a != ref_weight_b);
             for (int p = 0; p < 4; p++) begin
                 ref_acc_a[p] = '0;
                 ref_acc_b[p] = '0;
@@ -569,8 +581,8 @@ module xpic_tb;
                 ref_word_a = beat_word({ref_symbol < 1024 / ref_sf, ref_symbol == 0}, '0, '0);
                 ref_word_b = ref_word_a;
             end
-            ref_word_a[48 * ref_slot +: 48] = lane_word(ref_acc_a, ref_frame_unit);
-            ref_word_b[48 * ref_slot +: 48] = lane_word(ref_acc_b, ref_frame_unit);
+            ref_word_a[48 * ref_slot +: 48] = lane_word(ref_acc_a, ref_weight_a);
+            ref_word_b[48 * ref_slot +: 48] = lane_word(ref_acc_b, ref_weight_b);
             ref_word_a[96 + 6 * ref_slot +: 6] = 6'h3F;
             ref_word_b[96 + 6 * ref_slot +: 6] = 6'h3F;
             ref_symbol++;
@@ -897,7 +909,7 @@ module xpic_tb;
         end
 
         // Output handshake
-        if (m_axis_tvalid && m_axis_tready) check_beat(word);
+        if (m_axis_tvalid && m_axis_tready && !scan_test) check_beat(word);
 
         // Port reset from the edge after the pin falls
         if (initial_reset_done && !rst_n && core_reset_edges >= PORT_RESET_EDGES
@@ -906,7 +918,7 @@ module xpic_tb;
                            s_axis_tready, m_axis_tvalid, core_reset_edges, PORT_RESET_EDGES));
 
         // Output rules outside resets
-        if (core_quiet == 0 && initial_reset_done && previous_known) begin
+        if (core_quiet == 0 && initial_reset_done && previous_known && !scan_test) begin
             if (previous_valid && !previous_ready && (!m_axis_tvalid || word !== previous_word))
                 fail($sformatf("m_axis changed while valid and not ready: m_axis_tvalid %b, %0s, was %0s",
                                m_axis_tvalid, describe(word), describe(previous_word)));
@@ -916,7 +928,7 @@ module xpic_tb;
         end
 
         // Control outputs known after reset
-        if (initial_reset_done && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tkeep}))
+        if (initial_reset_done && !scan_test && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tkeep}))
             fail($sformatf("unknown control output: s_axis_tready %b, m_axis_tvalid %b, m_axis_tuser %b, m_axis_tkeep %b",
                            s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tkeep));
 
@@ -1006,9 +1018,10 @@ module xpic_tb;
         return data;
     endfunction
 
-    // Chips of a frame whose polarizations match: the header carries the sum of
-    // both pilots of variant 0 at amplitude 150, the rest random chips
-    function automatic logic [40*L-1:0] matched_chips(input int first_chip);
+    // Chips of a frame whose polarizations match, or are opposite where sign is
+    // -1: the header carries the sum of both pilots of variant 0 at amplitude
+    // 150, the rest random chips
+    function automatic logic [40*L-1:0] matched_chips(input int first_chip, input int sign);
         logic [40*L-1:0] data;
         for (int lane = 0; lane < L; lane++) begin
             int n = first_chip + lane;
@@ -1023,7 +1036,7 @@ module xpic_tb;
                 chip_i = 10'($urandom);
                 chip_q = 10'($urandom);
             end
-            data[40 * lane +: 40] = {chip_q, chip_i, chip_q, chip_i};
+            data[40 * lane +: 40] = {10'(sign) * chip_q, 10'(sign) * chip_i, chip_q, chip_i};
         end
         return data;
     endfunction
@@ -1031,16 +1044,16 @@ module xpic_tb;
     // Queue a frame of random chips: sf_code 0 to 3, chips per polarization,
     // at least one beat
     task automatic add_frame(input int sf_code, input int chips, input bit sof);
-        add_frame_pair(sf_code, chips, sof, -1, 32'h0, 1'b0);
+        add_frame_pair(sf_code, chips, sof, -1, 32'h0, 0);
     endtask
 
-    // Same, with a carrier-recovery pair after the beat of chip pair_chip, and
-    // matched polarizations if asked
+    // Same, with a carrier-recovery pair after the beat of chip pair_chip.
+    // Polarity 1 gives matched polarizations, -1 opposite ones, 0 random chips.
     task automatic add_frame_pair(input int sf_code, input int chips, input bit sof, input int pair_chip,
-                                  input logic [31:0] pair, input bit matched);
+                                  input logic [31:0] pair, input int polarity);
         int beats = (chips + L - 1) / L;
         for (int i = 0; i < beats; i++) begin
-            logic [40*L-1:0] data = matched ? matched_chips(i * L) : random_chips();
+            logic [40*L-1:0] data = (polarity != 0) ? matched_chips(i * L, polarity) : random_chips();
             stream_mem[own_beats] = {2'b00, (pair_chip >= 0 && i == pair_chip / L), 2'(sf_code), 2'b00, (sof && i == 0),
                                      80'(data)};
             own_beats++;
@@ -1138,6 +1151,13 @@ module xpic_tb;
                 $display("[%t] worst latency %0d cycles over %0d beats", $realtime, latency_worst, latency_samples);
             if (latency_worst > 8) fail($sformatf("latency %0d cycles, above 8", latency_worst));
         end
+    endtask
+
+    // Case carrier, then case pass_pair, whose ignored pairs come early in a
+    // pass while valid slots are still to be read
+    task automatic test_carrier;
+        test_plain("carrier", 1'b0);
+        test_plain("pass_pair", 1'b0);
     endtask
 
     // Phases for a pair in a disabled frame, unlike those of the case's pairs
@@ -1261,7 +1281,7 @@ module xpic_tb;
         #1000.0;
         stream_restart(0, 0, 1'b1);
         for (int frame = 0; frame < 20; frame++)
-            add_frame_pair(0, 1024 + 96, 1'b1, 128, SLOT_PAIR, 1'b1);
+            add_frame_pair(0, 1024 + 96, 1'b1, 128, SLOT_PAIR, 1);
         send_own();
         drain_own("20 short frames");
         repeat (3000) @(posedge clk);
@@ -1269,7 +1289,7 @@ module xpic_tb;
         apb_expect(ADDR_ABANDONED, 32'd19, "ABANDONED after 20 frames");
         apb_expect(ADDR_SKIPS, 32'd1, "SKIPS after 20 frames");
         for (int frame = 20; frame < 33; frame++)
-            add_frame_pair(0, 1024 + 96, 1'b1, 128, SLOT_PAIR, 1'b1);
+            add_frame_pair(0, 1024 + 96, 1'b1, 128, SLOT_PAIR, 1);
         send_own();
         drain_own("33 short frames");
         repeat (3000) @(posedge clk);
@@ -1284,7 +1304,7 @@ module xpic_tb;
         config_write(ADDR_MIN_SLOTS, 32'd33);
         config_write(ADDR_FLOOR, 32'h10);
         #1000.0;
-        add_frame_pair(0, 1024 + 96, 1'b1, 128, SLOT_PAIR, 1'b1);
+        add_frame_pair(0, 1024 + 96, 1'b1, 128, SLOT_PAIR, 1);
         send_own();
         drain_own("pass over 32 slots with MIN_SLOTS 33");
         repeat (3000) @(posedge clk);
@@ -1292,7 +1312,7 @@ module xpic_tb;
         apb_expect(ADDR_SOLVES, 32'd0, "SOLVES after a pass over 32 slots with MIN_SLOTS 33");
         config_write(ADDR_MIN_SLOTS, 32'd32);
         #1000.0;
-        add_frame_pair(0, 1024 + 96, 1'b1, 128, SLOT_PAIR, 1'b1);
+        add_frame_pair(0, 1024 + 96, 1'b1, 128, SLOT_PAIR, 1);
         send_own();
         drain_own("pass over 32 slots with MIN_SLOTS 32");
         repeat (3000) @(posedge clk);
@@ -1303,11 +1323,92 @@ module xpic_tb;
         apb_expect(ADDR_W0, 32'h0, "W0 with the solve pending");
 
         // Frames after the solve must use W0 = W1 = 1.0
-        ref_unit = 1'b1;
+        ref_weight = 1;
         short_frames("unit coefficients from the solve over 32 slots");
-        ref_unit = 1'b0;
+        ref_weight = 0;
         apb_expect(ADDR_W0, 32'h0000_4000, "W0 from the solve over 32 slots");
         apb_expect(ADDR_W1, 32'h0000_4000, "W1 from the solve over 32 slots");
+
+        // Opposite polarizations at frame phase 0 solve to exactly -1.0, which
+        // the division reaches with its remainder at 0 and a negative numerator
+        $display("[%t] one frame of opposite polarizations after a reset, MIN_SLOTS 1", $realtime);
+        reset_both();
+        config_write(ADDR_CODE, setup_value(ADDR_CODE, 32'h0));
+        config_write(ADDR_CTRL, 32'h1);
+        config_write(ADDR_MIN_SLOTS, 32'd1);
+        config_write(ADDR_FLOOR, 32'h10);
+        #1000.0;
+        stream_restart(0, 0, 1'b1);
+        add_frame_pair(0, 1024 + 96, 1'b1, 128, 32'h0, -1);
+        send_own();
+        drain_own("frame of opposite polarizations");
+        repeat (3000) @(posedge clk);
+        apb_expect(ADDR_SOLVES, 32'd1, "SOLVES after the frame of opposite polarizations");
+        apb_expect(ADDR_W0, 32'h0, "W0 with the solve of opposite polarizations pending");
+        ref_weight = -1;
+        short_frames("coefficients of -1.0 from opposite polarizations");
+        ref_weight = 0;
+        apb_expect(ADDR_W0, 32'h0000_C000, "W0 from opposite polarizations");
+        apb_expect(ADDR_W1, 32'h0000_C000, "W1 from opposite polarizations");
+
+        // Move the next start of frame across the solve end, one beat at a time
+        // near it, so that one trial has the start reach the multiply stage in
+        // the solve's last cycle
+        solve_race_search();
+    endtask
+
+    // One solve against the next start of frame. A pilot write first clears the
+    // mask, so the pass sees only frame 0, whose polarizations give the weight
+    // polarity. Frame 1 starts tail beats after its header and may take the old
+    // or the new weight. Frame 2 starts 200 beats later, after any solve has
+    // ended, and must take the new one.
+    int race_weight;
+
+    task automatic solve_race(input int tail, input int polarity, output bit took_new);
+        int choice;
+        apb_write(ADDR_PILOT + 12'(4 * 17), pilot_mem[17]);
+        #200.0;
+        stream_restart(0, 0, 1'b1);
+        weight_plan[0] = race_weight;
+        weight_plan[1] = race_weight;
+        weight_plan_alt[1] = polarity;
+        weight_plan[2] = polarity;
+        add_frame_pair(0, 1024 + tail * L, 1'b1, 128, 32'h0, polarity);
+        add_frame(0, 200 * L, 1'b1);
+        add_frame(0, 40, 1'b1);
+        send_own();
+        drain_own($sformatf("solve against a start of frame %0d beats after the header", tail));
+        choice = frame_choice.exists(1) ? frame_choice[1] : 0;
+        if (choice == 0)
+            fail($sformatf("frame after the solve, %0d beats after the header, matches neither weight", tail));
+        took_new = (choice == 2);
+        race_weight = polarity;
+        $display("[%t] start of frame %0d beats after the header: %0s weight", $realtime, tail,
+                 took_new ? "new" : "old");
+    endtask
+
+    // Find the last tail whose frame keeps the old weight, between a start just
+    // after the pass end and one well after the solve
+    task automatic solve_race_search;
+        int  low = 2100;
+        int  high = 2300;
+        int  polarity = 1;
+        bit  took_new;
+        race_weight = -1;
+        $display("[%t] solve against a start of frame, tails %0d to %0d beats", $realtime, low, high);
+        solve_race(low, polarity, took_new);
+        if (took_new) fail($sformatf("start of frame %0d beats after the header already takes the new weight", low));
+        polarity = -polarity;
+        solve_race(high, polarity, took_new);
+        if (!took_new) fail($sformatf("start of frame %0d beats after the header still takes the old weight", high));
+        while (high - low > 1) begin
+            int middle = (low + high) / 2;
+            polarity = -polarity;
+            solve_race(middle, polarity, took_new);
+            if (took_new) high = middle;
+            else low = middle;
+        end
+        $display("[%t] last start of frame with the old weight: %0d beats after the header", $realtime, low);
     endtask
 
     // Core reset at a phase after a rising clock edge, in mid-traffic
@@ -1923,9 +2024,14 @@ module xpic_tb;
         apb_expect(ADDR_W0, prior[0], "W0 after CLEAR");
         if (prior[2] == 32'h0 && prior[3] == 32'h0) fail("counters were 0 before CLEAR, the check proves nothing");
 
+        clear_race();
+
         // Scan shift with a pilot write on the bus must leave the pilot stores
-        // alone. The bus is driven blind because the logic shifts.
+        // alone. The bus is driven blind because the logic shifts, and the
+        // ports are not judged until both resets have followed: in a netlist
+        // with chains every flip-flop shifts.
         $display("[%t] scan shift with a pilot write on the bus", $realtime);
+        scan_test = 1'b1;
         scan_mode = 1'b1;
         scan_en = 1'b1;
         @(negedge apb_pclk);
@@ -1948,8 +2054,58 @@ module xpic_tb;
         scan_mode = 1'b0;
         scan_in = 8'h0;
         reset_both();
+        scan_test = 1'b0;
         for (int i = 0; i < 512; i++)
             apb_expect(ADDR_PILOT + 12'(4 * i), pilot_mem[i], "pilot word after scan shift");
+    endtask
+
+    // CLEAR swept across an ABANDONED increment, one beat at a time. Every
+    // frame cuts the pass of the one before, and the count is at least 1
+    // before each CLEAR, so a result other than 0 or 1 shows an increment that
+    // survived a CLEAR in its own cycle.
+    localparam int CLEAR_TRIALS = 24;
+
+    task automatic clear_race;
+        int frame_beats = (1024 + 60 + L - 1) / L;
+        int zeros = 0;
+        int ones = 0;
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+
+        $display("[%t] CLEAR against an abandoned pass, %0d trials", $realtime, CLEAR_TRIALS);
+        reset_both();
+        config_write(ADDR_CTRL, 32'h1);
+        config_write(ADDR_MIN_SLOTS, 32'd33);
+        #1000.0;
+        stream_restart(0, 0, 1'b1);
+        for (int frame = 0; frame <= 2 * CLEAR_TRIALS; frame++)
+            add_frame_pair(0, 1024 + 60, 1'b1, 128, 32'h0, 0);
+        fork
+            begin
+                send_own();
+                drain_own("frames for the CLEAR trials");
+            end
+            for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+                int aimed = (2 * trial + 2) * frame_beats;
+                wait (drive_index >= aimed - frame_beats + 100 / L);
+                apb_read(ADDR_ABANDONED, count_before);
+                wait (drive_index >= aimed - trial);
+                apb_write(ADDR_CLEAR, 32'h1);
+                wait (drive_index >= aimed + 100 / L);
+                apb_read(ADDR_ABANDONED, count_after);
+                if (count_before == 32'h0)
+                    fail($sformatf("CLEAR trial %0d: ABANDONED is 0 before the CLEAR, the check proves nothing", trial));
+                if (count_after > 32'h1)
+                    fail($sformatf("CLEAR trial %0d, %0d beats before a start of frame: ABANDONED went from %0d to %0d",
+                                   trial, trial, count_before, count_after));
+                if (count_after == 32'h0) zeros++;
+                if (count_after == 32'h1) ones++;
+            end
+        join
+        $display("[%t] CLEAR trials: %0d counted the abandon after the CLEAR, %0d did not", $realtime, ones, zeros);
+        if (zeros == 0 || ones == 0)
+            fail("CLEAR trials did not cross the ABANDONED increment");
+        apb_expect(ADDR_SOLVES, 32'h0, "SOLVES after the CLEAR trials");
     endtask
 
     // Configuration racing a start of frame, and frames the interface treats specially
@@ -2008,6 +2164,57 @@ module xpic_tb;
         if (latency_samples > 0)
             $display("[%t] worst latency %0d cycles", $realtime, latency_worst);
         if (latency_worst > 8) fail($sformatf("latency %0d cycles, above 8", latency_worst));
+
+        config_race();
+    endtask
+
+    // CTRL written, then a frame sent 0 to 80 cycles after a CODE write starts.
+    // A frame that takes the new CODE must also be disabled, so its pass never
+    // starts and the next start of frame abandons nothing.
+    task automatic config_race;
+        int took_new = 0;
+        int took_old = 0;
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+
+        $display("[%t] frames 0 to 80 cycles after CTRL 0 and a CODE write", $realtime);
+        config_write(ADDR_MIN_SLOTS, 32'd33);
+        for (int delay = 0; delay <= 80; delay += (delay < 40) ? 2 : 8) begin
+            int choice;
+            config_write(ADDR_CTRL, 32'h1);
+            config_write(ADDR_CODE, 32'h3);
+            #1000.0;
+            apb_read(ADDR_ABANDONED, count_before);
+            stream_restart(0, 0, 1'b1);
+            add_frame_pair(0, 1024 + 60, 1'b1, 128, 32'h0, 0);
+            add_frame(0, 40, 1'b1);
+            config_write(ADDR_CTRL, 32'h0);
+
+            // Tell the reference before the write starts, since the frame can
+            // start before the write completes
+            reference_code(4'hC, $realtime, $realtime + 2000.0);
+            fork
+                config_write(ADDR_CODE, 32'hC);
+                begin
+                    repeat (delay) @(negedge clk);
+                    send_own();
+                end
+            join
+            drain_own($sformatf("frame %0d cycles after CTRL 0 and CODE", delay));
+            apb_read(ADDR_ABANDONED, count_after);
+
+            // A frame past the settling time of the write has the new code alone
+            choice = frame_choice.exists(0) ? frame_choice[0] : 2;
+            if (count_after - count_before > 1)
+                fail($sformatf("ABANDONED went from %0d to %0d over one frame", count_before, count_after));
+            if (choice == 2 && count_after != count_before)
+                fail($sformatf("frame %0d cycles after CTRL 0 and CODE took the new CODE but ran a pass", delay));
+            if (choice == 2 && count_after == count_before) took_new++;
+            if (choice == 1 && count_after == count_before + 1) took_old++;
+        end
+        $display("[%t] %0d frames took the new copy, disabled, %0d the old one, enabled", $realtime, took_new, took_old);
+        if (took_new == 0 || took_old == 0)
+            fail("CTRL and CODE writes did not cross a start of frame");
     endtask
 
     // Spreading factor 1 after reset, then 4, a coefficient update, then 1, with
@@ -2056,7 +2263,7 @@ module xpic_tb;
         apb_reset_edges = 0;
         core_quiet = 0;
         reference_notes = 0;
-        ref_unit = 1'b0;
+        ref_weight = 0;
         code_old = 4'h0;
         code_new = 4'h0;
         code_from = 0.0;
@@ -2073,7 +2280,7 @@ module xpic_tb;
             "workload":     test_workload();
             "backpressure": test_backpressure();
             "spreading":    test_plain("spreading", 1'b1);
-            "carrier":      test_plain("carrier", 1'b0);
+            "carrier":      test_carrier();
             "guards":       test_guards();
             "fullscale":    test_plain("fullscale", 1'b0);
             "cut":          test_plain("cut", 1'b0);
