@@ -83,12 +83,7 @@ $(PICTURE_DIR)/routed.png: $(PICTURE_DIR)/inputs.sha256
 	LAYOUT_DIR=$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen \
 	$(TIMER) -o $(PICTURE_DIR)/runtime.txt $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
 	> $(PICTURE_DIR)/picture.log 2>&1 || { tail -5 $(PICTURE_DIR)/picture.log; echo "picture: failed"; exit 1; }
-	@echo "picture: $(PICTURE_DIR)/routed.png
-
-# Draw the small picture of the merged GDS that the README shows
-readme-picture: $(GDS_DIR)/xpic.gds
-	$(PYTHON_EXE) flow/gds_picture.py $(GDS_DIR)/xpic.gds $(KIT_VIEWS)/sg13g2.lyp $(PICTURE_DIR)/xpic_gds.png
-	cp $(PICTURE_DIR)/xpic_gds.png doc/images/xpic_routed.png and placed.png, `cat $(PICTURE_DIR)/runtime.txt`"
+	@echo "picture: $(PICTURE_DIR)/routed.png and placed.png, `cat $(PICTURE_DIR)/runtime.txt`"
 
 cts: $(RUN_DIR)/cts/xpic.odb
 groute: $(RUN_DIR)/route_global/xpic.odb
