@@ -6,7 +6,7 @@ the slow corner and hold at the fast corner, with placement parasitics before
 routing and extracted parasitics after it. Area is the standard-cell area
 without fill. The records beside this table give the runs that decided
 something, failed ones too. ``runs/signoff.csv`` holds the figures that the
-sign-off's record check compares against, written by ``signoff-1``.
+sign-off's record check compares against, written by ``signoff-1`` and renewed unchanged by ``signoff-2``.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,14 @@ sign-off's record check compares against, written by ``signoff-1``.
      - 0
      - 489,013
      - this table
+   * - ``signoff-2``
+     - ``3c0651f``
+     - 1
+     - sign-off: SIGNOFF PASS, 29 passed
+     - +1.199
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 489,013
+     - Sign-off run 2
