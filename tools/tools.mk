@@ -5,6 +5,9 @@ PNR_TOOL := laypnr
 EQ_TOOL := eqcheck
 TIMER := /usr/bin/time -f "%e s wall, %M KB peak"
 
+# Commands that the flow, the checks and the sign-off need
+REQUIRED_COMMANDS := signoff $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) poppy verilator openroad python3 make
+
 # Run one synthesis
 # $(1) is the output folder, $(2) is 1 to keep each unit as a module.
 define run_synthesis
@@ -31,6 +34,13 @@ define run_stage
 	@grep -h "^timing\|^utilization\|^check_\|^scan\|^macros\|^floorplan:\|^pin-edge" $(RUN_DIR)/$(1)/$(1).log || true
 	@echo "$(1): `cat $(RUN_DIR)/$(1)/runtime.txt`"
 endef
+
+# Fail when a required command is missing
+.PHONY: check-commands
+check-commands:
+	@missing=0; for command in $(REQUIRED_COMMANDS); do \
+		command -v $$command > /dev/null || { echo "check-commands: $$command is not installed"; missing=1; }; \
+	done; [ $$missing -eq 0 ] && echo "check-commands: all $(words $(REQUIRED_COMMANDS)) present"
 
 # Report the tool versions
 tool-versions:
