@@ -20,7 +20,7 @@ TECH_DIR := $(BUILD)/tech
 TECH := $(TECH_DIR)/xpic_sg13g2.tcl
 FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
 
-.PHONY: all tech synth floorplan scan_swap pdn place_global gpl scan_stitch place_detail place eqcheck clean-flow tool-versions FORCE
+.PHONY: all tech synth floorplan scan_swap pdn place_global gpl scan_stitch place_detail place equivalence clean-flow tool-versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -125,9 +125,9 @@ EQ_CLOCKS := clk apb_pclk
 EQ_HELD := scan_en
 EQ_UNSTITCHED := synth floorplan scan_swap pdn place_global
 EQ_INPUT ?= $(if $(filter synth,$(EQ_STAGE)),$(RUN_DIR)/synth/xpic.v,$(RUN_DIR)/$(EQ_STAGE)/xpic.odb)
-EQ_DIR ?= $(RUN_DIR)/eqcheck/$(EQ_STAGE)
+EQ_DIR ?= $(RUN_DIR)/equivalence/$(EQ_STAGE)
 
-eqcheck: $(EQ_INPUT)
+equivalence: $(EQ_INPUT)
 	$(call run_equivalence,$(EQ_STAGE),$(EQ_INPUT),$(EQ_DIR),$(if $(filter $(EQ_STAGE),$(EQ_UNSTITCHED)),,scan_out))
 
 clean-flow:

@@ -7,16 +7,9 @@ mkdir -p build
 log_dir=build/ci
 mkdir -p "$log_dir"
 
-# Fail at once when a tool is missing
-missing=0
-for tool in signoff gatesyn laypnr eqcheck poppy verilator openroad python3 make; do
-    if ! command -v "$tool" > /dev/null; then
-        echo "ci: $tool is not installed"
-        missing=1
-    fi
-done
-if [ "$missing" -ne 0 ]; then
-    echo "ci: 0 passed, 1 failed"
+# Fail at once when a command is missing
+if ! make -s check-commands; then
+    echo "0 passed, 1 failed"
     exit 1
 fi
 
@@ -42,7 +35,7 @@ step() {
 
 step function make function
 step place make place
-step eqcheck make eqcheck EQ_STAGE=place_detail
+step equivalence make equivalence EQ_STAGE=place_detail
 step early make early
 step floorplan make check-floorplan
 step floorplan_fault make check-floorplan-fault
