@@ -103,3 +103,10 @@ max = 8
 [[goal]]
 figure = "macro_area_um2"
 min = 409000
+
+# Outline fixed at RTL freeze: 1.5 : 1 at 54% utilization,
+# die 1,638.72 x 1,092.42 um
+[[goal]]
+figure = "die_area_um2"
+min = 1788000
+max = 1792000
