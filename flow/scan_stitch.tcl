@@ -231,5 +231,84 @@ set before [llength [$block getInsts]]
 buffer_ports -inputs -outputs
 puts "scan_stitch: [expr {[llength [$block getInsts]] - $before}] port buffers added"
 
+# Place each port buffer in the core row beside its pin
+# Legalization alone left them a median 83 um inside the core, because the
+# interpolator's capture flops fill the west edge, and the long, lone wire from
+# pin to buffer was both slow and far from the wire model. The buffers are
+# packed along the edge in pin order and held FIRM, so that legalization moves
+# the other cells instead.
+set core [$block getCoreArea]
+set site [expr {round($site_width * $dbu)}]
+set row [expr {round($row_height * $dbu)}]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set x [$pin xCenter]
+    set y [$pin yCenter]
+    if {$x <= [$core xMin]} {
+        set edge west
+    } elseif {$x >= [$core xMax]} {
+        set edge east
+    } elseif {$y >= [$core yMax]} {
+        set edge north
+    } else {
+        set edge south
+    }
+    lappend port_buffers [list $edge [expr {$edge in {west east} ? $y : $x}] $buffer]
+}
+
+# Pack west and east buffers row by row, north and south ones site by site
+array set next_free {}
+set pinned 0
+foreach entry [lsort -real -index 1 $port_buffers] {
+    lassign $entry edge along buffer
+    set width [[$buffer getMaster] getWidth]
+    if {$edge in {west east}} {
+        set row_index [expr {round(($along - [$core yMin] - $row / 2.0) / $row)}]
+        set row_index [expr {min(max($row_index, 0), $core_rows - 1)}]
+        set key $edge,$row_index
+        set used [expr {[info exists next_free($key)] ? $next_free($key) : 0}]
+        set next_free($key) [expr {$used + $width}]
+        set y [expr {[$core yMin] + $row_index * $row}]
+        set x [expr {$edge eq "west" ? [$core xMin] + $used : [$core xMax] - $used - $width}]
+    } else {
+        set x [expr {[$core xMin] + round(($along - $width / 2.0 - [$core xMin]) / double($site)) * $site}]
+        if {[info exists next_free($edge)]} {
+            set x [expr {max($x, $next_free($edge))}]
+        }
+        set next_free($edge) [expr {$x + $width}]
+        set y [expr {$edge eq "north" ? [$core yMax] - $row : [$core yMin]}]
+    }
+    set orient ""
+    foreach row_object [$block getRows] {
+        if {[lindex [$row_object getOrigin] 1] == $y} {
+            set orient [$row_object getOrient]
+        }
+    }
+    if {$orient eq ""} {
+        flow_fail "no row at y = [expr {$y / double($dbu)}] um for port buffer [$buffer getName]"
+    }
+    foreach macro [$block getInsts] {
+        set box [$macro getBBox]
+        if {[[$macro getMaster] isBlock] && $x < [$box xMax] && $x + $width > [$box xMin] \
+                && $y < [$box yMax] && $y + $row > [$box yMin]} {
+            flow_fail "port buffer [$buffer getName] would overlap [$macro getName]"
+        }
+    }
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    incr pinned
+}
+puts "scan_stitch: $pinned port buffers placed beside their pins"
+
 check_constraints
 write_stage
