@@ -100,6 +100,36 @@ if {[catch {check_placement -verbose -report_file_name $stage_dir/check_placemen
 }
 puts "check_placement: clean"
 
+# Space the long nets at two tracks
+# Long wires packed at the minimum pitch carried up to twice the capacitance
+# of lone ones, which no per-layer wire model can follow. The nets whose
+# global route is longer than the threshold get double spacing for the
+# detailed router, so that no other wire runs on the adjacent track. The rule
+# is set after global routing, whose capacity model would count each such
+# wire as several tracks.
+set long_net_length 100.0
+create_ndr -name long_net -spacing {*2}
+set signal_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+        lappend signal_nets [$net getName]
+    }
+}
+report_wire_length -net [get_nets $signal_nets] -global_route -file $stage_dir/net_length.txt
+set handle [open $stage_dir/net_length.txt]
+set spaced 0
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^grt: (\S+) ([0-9.]+) } $line -> name length] && $length > $long_net_length} {
+        assign_ndr -ndr long_net -net $name
+        incr spaced
+    }
+}
+close $handle
+if {$spaced == 0} {
+    flow_fail "no net over $long_net_length um in $stage_dir/net_length.txt"
+}
+puts "route_global: $spaced nets over $long_net_length um spaced at two tracks"
+
 # Report the stage
 estimate_parasitics -global_routing
 lassign [report_timing route_global] wns tns
