@@ -43,7 +43,12 @@ set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 
 # Global placement
-set place_density 0.55
+# The target density is that of the logic band, so the cells spread evenly
+# over it: about 440,000 um2 of placed cells over the 1,050,000 um2 left by
+# the SRAMs, their channels and strips. At 0.55 the logic packed into
+# clusters with empty land between them, and the wires' loads then spread
+# with the uneven crowding (record "RC correlation").
+set place_density 0.42
 set place_seed 1
 
 # Scan
