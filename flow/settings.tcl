@@ -34,7 +34,15 @@ proc apply_routing_settings {} {
 }
 
 # Power grid
+# Sized in the specification (Power grid). Metal5 pairs sit on a VSS and the
+# VDD rail above it, so the offset is an even number of rows from the core
+# edge, and the spacing puts the VDD strap one row above the VSS one.
 set rail_width 0.44
+set metal5_strap_width 1.2
+set metal5_strap_pitch 60.48
+set metal5_strap_offset 30.24
+set metal5_strap_spacing [expr {$row_height - $metal5_strap_width}]
+set metal5_via_pitch 4.8
 set top1_strap_width 2.2
 set top1_strap_pitch 60.0
 set top2_strap_width 5.0
