@@ -46,44 +46,20 @@ def fail(message):
     sys.exit("make_tech: " + message)
 
 
-# Nominal wire capacitance per layer, in fF/um
-# Each value is a least-squares fit, by relative error, of the nominal
-# extraction that the sign-off runs (OpenRCX with IHP_rcx_patterns.rules) of
-# the routed one-lane XPIC layout, over its 4,087 nets longer than 100 um
-# (checks/rc_correlation.py --fit on the typical SPEF). Redo the fit when the
-# kit's rules or the routing layers change.
-NOMINAL_WIRE_CAPACITANCE = {
-    "Metal1": 0.1132,
-    "Metal2": 0.1342,
-    "Metal3": 0.1348,
-    "Metal4": 0.1195,
-    "Metal5": 0.1029,
+# Slow-corner wire capacitance per layer, in fF/um
+# Each value is a least-squares fit, by relative error, to the slow-corner
+# extraction that the sign-off runs on the routed layout of run rc-layout
+# (checks/rc_correlation.py --fit), over its 5,000 nets longer than 100 um.
+# That layout has the port buffers at the pins and double spacing on long
+# nets, which the fit assumes. Redo the fit when the kit's rules, the routing
+# layers or those routing rules change.
+SLOW_WIRE_CAPACITANCE = {
+    "Metal1": 0.1301,
+    "Metal2": 0.1401,
+    "Metal3": 0.1254,
+    "Metal4": 0.1240,
+    "Metal5": 0.1170,
 }
-
-
-def rule_rows(path):
-    rows = []
-    context = None
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("Metal "):
-                context = line.split()[2]
-            fields = line.split()
-            if context != "RESOVER" and len(fields) == 4 and re.match(r"^[\d.eE+-]+$", fields[0]):
-                rows.append(float(fields[1]) + float(fields[2]))
-    return rows
-
-
-def rule_spread(folder):
-    # Take the slow corner's capacitance factor from the kit's rule sets
-    # The max and nom sets hold the same patterns, so the median ratio of
-    # their coupling plus fringe terms is the corner's spread (about 1.11).
-    nominal = rule_rows(os.path.join(folder, "ihp-sg13g2.nom.magic.rules"))
-    maximum = rule_rows(os.path.join(folder, "ihp-sg13g2.max.magic.rules"))
-    if not nominal or len(nominal) != len(maximum):
-        fail("the kit's max and nom extraction rules in %s do not match" % folder)
-    ratios = sorted(high / low for high, low in zip(maximum, nominal) if low > 0)
-    return ratios[len(ratios) // 2]
 
 
 def main():
@@ -149,19 +125,18 @@ def main():
     # Per-layer RC, in kOhm and pF per um
     # R = RPERSQ / WIDTH of the technology LEF, at the minimum width. The
     # LEF's plate and edge capacitance leave out the coupling to neighbouring
-    # wires, which is about a third of a routed wire's load, so C is taken from
-    # the extraction instead (see nominal_wire_capacitance), raised to the slow
-    # corner at which every stage times setup. A via cut takes its RESISTANCE.
-    spread = rule_spread(os.path.join(args.kit, "libs.tech", "librelane", "openrcx"))
-    rc_lines = ["# capacitance: nominal fit * %.4f, the median max / nom ratio of the kit's extraction rules" % spread]
+    # wires, so C is taken from the sign-off's slow extraction instead (see
+    # SLOW_WIRE_CAPACITANCE), the corner at which every stage times setup. A
+    # via cut takes its RESISTANCE.
+    rc_lines = ["# capacitance: fit to the sign-off's slow-corner extraction"]
     signal_r = []
     signal_c = []
     for name in routing:
         layer = layers[name]
         resistance = layer["rpersq"] / layer["width"] / 1000.0
-        capacitance = NOMINAL_WIRE_CAPACITANCE[name] * spread / 1000.0
-        rc_lines.append("# %s: %.4g ohm/sq / %.3f um, %.4f fF/um nominal"
-                        % (name, layer["rpersq"], layer["width"], NOMINAL_WIRE_CAPACITANCE[name]))
+        capacitance = SLOW_WIRE_CAPACITANCE[name] / 1000.0
+        rc_lines.append("# %s: %.4g ohm/sq / %.3f um, %.4f fF/um at the slow corner"
+                        % (name, layer["rpersq"], layer["width"], SLOW_WIRE_CAPACITANCE[name]))
         rc_lines.append("set_layer_rc -layer %s -resistance %.6e -capacitance %.6e" % (name, resistance, capacitance))
         if name in ("Metal2", "Metal3"):
             signal_r.append(resistance)
