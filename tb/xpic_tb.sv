@@ -4,7 +4,14 @@
 
 module xpic_tb;
 
+    // Lane count, 1 as the block is built
+    // The define also sets the instance below, which otherwise keeps its default.
+`ifdef XPIC_LANES
+    localparam int L          = `XPIC_LANES;
+    defparam dut.CHIP_LANES   = L;
+`else
     localparam int L          = 1;
+`endif
     localparam int MAX_BEATS  = 65536;
     localparam int MAX_PAIRS  = 4096;
     localparam int MAX_WRITES = 256;
