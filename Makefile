@@ -206,6 +206,26 @@ four-state: $(if $(filter synth,$(FOUR_STATE_RUNS)),$(RUN_DIR)/synth/xpic.v) \
 	$(if $(filter layout,$(FOUR_STATE_RUNS)),$(call write_layout_netlist,$(LATEST_LAYOUT),$(SIM_DIR)/four_state_layout/xpic.v))
 	$(if $(filter layout,$(FOUR_STATE_RUNS)),$(call four_state_run,layout,$(SIM_DIR)/four_state_layout/xpic.v,1))
 
+# Run every testbench run of the sign-off at CHIP_LANES
+# The runs and their plusargs are read from design.json. Each run has its own
+# folder with a link to the case files, because the bench reads them from
+# tests/cases below the folder it runs in.
+comma := ,
+BENCH_PLUSARGS := $(shell $(PYTHON) -c 'import json; print(*(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(foreach run,$(BENCH_PLUSARGS),$(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(run)))))
+
+.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
+	@[ -n "$(BENCH_RUNS)" ] || { echo "bench: no runs read from design.json"; exit 1; }
+	@echo "bench: all $(words $(BENCH_RUNS)) runs passed with CHIP_LANES = $(CHIP_LANES)"
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%:
+	@mkdir -p $(SIM_DIR)/bench_$*/tests
+	@ln -sfn $(abspath tests/cases) $(SIM_DIR)/bench_$*/tests/cases
+	@printf '%s\n' $(abspath $(SIM_MODELS) $(RTL) tb/xpic_tb.sv) > $(SIM_DIR)/bench_$*/sources.f
+	$(call run_simulation,$(SIM_DIR)/bench_$*,xpic_tb,,XPIC_LANES=$(CHIP_LANES),$(subst $(comma), ,$(filter +test=$* +test=$*$(comma)%,$(BENCH_PLUSARGS))),^BENCH PASS$$)
+
 # Sign-off parasitics of the final layout
 # RC_CONFIG may name another configuration, for a layout outside build/.
 RC_CONFIG ?= $(CONFIG)
