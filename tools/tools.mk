@@ -35,6 +35,19 @@ define run_stage
 	@echo "$(1): `cat $(RUN_DIR)/$(1)/runtime.txt`"
 endef
 
+# Time one stage in one mode
+# $(1) is the stage folder, $(2) the mode, $(3) its SDC, $(4) the database,
+# $(5) its slow parasitics and $(6) 1 once the clock tree is built.
+define run_stage_timing
+	@mkdir -p $(RUN_DIR)/$(1)
+	@FLOW_TECH=$(abspath $(TECH)) FLOW_SDC=$(abspath $(3)) FLOW_STAGE_DIR=$(abspath $(RUN_DIR)/$(1)) \
+	FLOW_INPUT=$(abspath $(4)) FLOW_SPEF=$(abspath $(5)) FLOW_MODE=$(2) FLOW_CLOCK_TREE=$(6) \
+	$(TIMER) -o $(RUN_DIR)/$(1)/runtime_$(2).txt \
+	$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/stage_timing.tcl > $(RUN_DIR)/$(1)/timing_$(2).log 2>&1 \
+	|| { grep -h "FLOW ERROR\|^Error\|ERROR" $(RUN_DIR)/$(1)/timing_$(2).log | tail -5; echo "$(1) $(2): failed, see $(RUN_DIR)/$(1)/timing_$(2).log"; exit 1; }
+	@grep -h "^parasitics\|^timing $(2): WNS\|^endpoint slack" $(RUN_DIR)/$(1)/timing_$(2).log | sed 's/^/$(1) $(2): /'
+endef
+
 # Fail when a required command is missing
 .PHONY: check-commands
 check-commands:
