@@ -142,8 +142,8 @@ proc load_stage {} {
 }
 
 # Write each endpoint's worst setup slack at the slow corner
-# Stages that read only the slow libraries have the one default corner.
-proc write_endpoint_slack {} {
+# Sessions that read only the slow libraries have the one default corner.
+proc write_endpoint_slack {file} {
     set scenes {}
     if {[sta::find_scene slow] ne "NULL"} {
         set scenes {-scenes slow}
@@ -154,20 +154,24 @@ proc write_endpoint_slack {} {
     }
     set worst [dict create]
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
-            if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-                dict set worst $pin $slack
-            }
+        if {![regexp {\((MET|VIOLATED)\)\s*$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) } $line -> pin slack]} {
+            flow_fail "endpoint slack: cannot read the line '$line'"
+        }
+        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+            dict set worst $pin $slack
         }
     }
     if {[dict size $worst] == 0} {
         flow_fail "no setup endpoints to write"
     }
-    set handle [open $::stage_dir/endpoint_slack.csv w]
+    set handle [open $file w]
     puts $handle "endpoint,slack_ns"
     dict for {pin slack} $worst {
         puts $handle "$pin,$slack"
     }
     close $handle
-    puts "endpoint slack: [dict size $worst] endpoints in $::stage_dir/endpoint_slack.csv"
+    puts "endpoint slack: [dict size $worst] endpoints in $file"
 }

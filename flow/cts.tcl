@@ -314,10 +314,11 @@ if {[catch {check_placement -verbose -report_file_name $stage_dir/check_placemen
 }
 puts "check_placement: clean"
 
-# Report the stage
-estimate_parasitics -placement
+# Report the stage, and keep its parasitics
+# The estimate is written once for each corner, as xpic_slow.spef and
+# xpic_fast.spef.
+estimate_parasitics -placement -spef_file $stage_dir/xpic.spef
 lassign [report_timing cts] wns tns
-write_endpoint_slack
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $stage_dir/hold_cts.rpt
 report_clock_skew > $stage_dir/clock_skew.rpt
 report_utilization cts

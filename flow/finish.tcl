@@ -115,7 +115,6 @@ close $handle
 
 # Report the extracted timing
 lassign [report_timing finish] wns tns
-write_endpoint_slack
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $stage_dir/hold_finish.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 report_wire_length -summary -detailed_route > $stage_dir/wire_length.rpt

@@ -100,10 +100,9 @@ foreach macro [$block getInsts] {
 }
 puts "pin-edge strips: $intruders cells that do not serve their macro"
 
-# Time the placement at the slow corner
-estimate_parasitics -placement
+# Time the placement at the slow corner, and keep its parasitics
+estimate_parasitics -placement -spef_file $stage_dir/xpic_slow.spef
 lassign [report_timing detail] wns tns
-write_endpoint_slack
 report_utilization place_detail
 
 write_stage

@@ -28,10 +28,9 @@ puts "place_global: [llength $read_nets] SRAM read nets kept unbuffered"
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
-# Time the placement at the slow corner
-estimate_parasitics -placement
+# Time the placement at the slow corner, and keep its parasitics
+estimate_parasitics -placement -spef_file $stage_dir/xpic_slow.spef
 lassign [report_timing global] wns tns
-write_endpoint_slack
 report_utilization place_global
 
 # Estimate congestion from a global route

@@ -53,18 +53,40 @@ set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "route_detail: $violations router violations, $wiring_faults wiring faults, $antennas antenna nets"
 
 # Report the stage
-estimate_parasitics -global_routing
-lassign [report_timing route_detail] wns tns
-write_endpoint_slack
 report_wire_length -summary -detailed_route > $stage_dir/wire_length.rpt
 report_utilization route_detail
+
+# Write the database before extraction, which drops the router's patches
+write_stage
+
+# Extract the wires at both corners
+# The scaling is that of the finish stage. A layout that the router left with
+# violations is extracted all the same, since the finish stage repairs it.
+set rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+if {$violations > 0 || $wiring_faults > 0} {
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+} else {
+    extract_parasitics -ext_model_file $rules
+}
+write_spef $stage_dir/xpic_nominal.spef
+set handle [open $stage_dir/xpic_nominal.spef]
+set spef [read $handle]
+close $handle
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set handle [open $stage_dir/xpic_$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+    close $handle
+    read_spef -corner $corner $stage_dir/xpic_$corner.spef
+}
+file delete $stage_dir/xpic_nominal.spef
+
+# Report the extracted timing
+lassign [report_timing route_detail] wns tns
 set summary [open $stage_dir/summary.rpt w]
-puts $summary [format "setup slow (global-route estimate): WNS %.3f ns, TNS %.3f ns" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
-puts $summary [format "hold fast (global-route estimate): WNS %.3f ns, TNS %.3f ns" [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+puts $summary [format "setup slow (extracted): WNS %.3f ns, TNS %.3f ns" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+puts $summary [format "hold fast (extracted): WNS %.3f ns, TNS %.3f ns" [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
 puts $summary "router violations: $violations"
 puts $summary "wiring faults: $wiring_faults"
 puts $summary "antenna nets: $antennas"
 puts $summary [string trim [read [open $stage_dir/utilization.rpt]]]
 close $summary
-
-write_stage

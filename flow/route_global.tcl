@@ -130,10 +130,11 @@ if {$spaced == 0} {
 }
 puts "route_global: $spaced nets over $long_net_length um spaced at two tracks"
 
-# Report the stage
-estimate_parasitics -global_routing
+# Report the stage, and keep its parasitics
+# The estimate is written once for each corner, as xpic_slow.spef and
+# xpic_fast.spef.
+estimate_parasitics -global_routing -spef_file $stage_dir/xpic.spef
 lassign [report_timing route_global] wns tns
-write_endpoint_slack
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $stage_dir/hold_route_global.rpt
 report_wire_length -summary -global_route > $stage_dir/wire_length.rpt
 report_utilization route_global
