@@ -242,9 +242,33 @@ rc-correlation: $(RC_SPEF)
 	$(PYTHON) checks/rc_correlation.py --def $(FINAL_DIR)/xpic.def --rc $(TECH_DIR)/xpic_sg13g2_rc.tcl \
 		--spef $(RC_SPEF) --table $(RUN_DIR)/rc_correlation.csv
 
-# Hold each stage's setup slack loss to its margin against the extracted timing
-stage-margins: $(RUN_DIR)/finish/xpic.odb
-	$(PYTHON) checks/stage_margins.py --run $(RUN_DIR) --margins flow/stage_margins.csv \
+# Time every stage in each sign-off mode
+# Each stage from global placement on is timed on its own database and slow
+# parasitics, with clocks ideal before the tree. The reference is the final
+# layout on the sign-off's slow extraction.
+MARGIN_STAGES := place_global place_detail cts route_global route_detail finish eco
+TIMING_MODES := func shift
+IDEAL_CLOCK_STAGES := place_global place_detail
+STAGE_TIMING := $(foreach stage,$(MARGIN_STAGES) reference,$(foreach mode,$(TIMING_MODES),$(RUN_DIR)/$(stage)/endpoint_slack_$(mode).csv))
+
+# $(1) is the stage folder, $(2) the mode, $(3) the database, $(4) its slow
+# parasitics and $(5) 1 once the clock tree is built.
+define stage_timing_rules
+$(RUN_DIR)/$(1)/timing_$(2).sha256: $(3) $(if $(filter reference,$(1)),$(4)) FORCE
+	$$(call stamp,$(3) $(4) flow/stage_timing.tcl $(FLOW_SCRIPTS) constraints/$(2).sdc $(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt,$(5))
+$(RUN_DIR)/$(1)/endpoint_slack_$(2).csv: $(RUN_DIR)/$(1)/timing_$(2).sha256
+	$$(call run_stage_timing,$(1),$(2),constraints/$(2).sdc,$(3),$(4),$(5))
+endef
+$(foreach stage,$(MARGIN_STAGES),$(foreach mode,$(TIMING_MODES),$(eval $(call stage_timing_rules,$(stage),$(mode),\
+	$(RUN_DIR)/$(stage)/xpic.odb,$(RUN_DIR)/$(stage)/xpic_slow.spef,$(if $(filter $(IDEAL_CLOCK_STAGES),$(stage)),0,1)))))
+$(foreach mode,$(TIMING_MODES),$(eval $(call stage_timing_rules,reference,$(mode),$(FINAL_DIR)/xpic.odb,$(RC_SPEF),1)))
+
+.PHONY: stage-timing
+stage-timing: $(STAGE_TIMING)
+
+# Hold each stage's setup slack loss to its margin against the reference
+stage-margins: $(STAGE_TIMING)
+	$(PYTHON) checks/stage_margins.py --runs $(RUN_DIR) --margins flow/stage_margins.csv \
 		--table $(RUN_DIR)/stage_margins.csv
 
 # Hold the final layout to the floorplan and scan targets
