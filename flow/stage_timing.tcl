@@ -30,13 +30,34 @@ if {$unannotated > 0.1 * $drivers} {
 
 # Read the mode's constraints as the sign-off does
 # The scan controls are left to the mode, so the flow's test_pins_free is not
-# set. Any name that matches nothing stops the run.
+# set. Every name in a query must match, also one of a list whose other names
+# match, which the timer only warns about.
 foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     rename $query all_$query
     proc $query {args} [format {
+        set options {}
+        set patterns {}
+        for {set index 0} {$index < [llength $args]} {incr index} {
+            set word [lindex $args $index]
+            if {$word in {-of_objects -filter}} {
+                lappend options $word [lindex $args [incr index]]
+            } elseif {[string match -* $word]} {
+                lappend options $word
+            } else {
+                lappend patterns {*}$word
+            }
+        }
         set found [all_%1$s {*}$args]
-        if {[llength $found] == 0 && "-quiet" ni $args} {
+        if {"-quiet" in $options} {
+            return $found
+        }
+        if {[llength $found] == 0} {
             flow_fail "%2$s: %1$s $args matches nothing"
+        }
+        foreach pattern $patterns {
+            if {[llength [all_%1$s {*}$options $pattern]] == 0} {
+                flow_fail "%2$s: %1$s $pattern matches nothing"
+            }
         }
         return $found
     } $query [file tail $sdc_file]]
