@@ -25,6 +25,46 @@ set_propagated_clock [all_clocks]
 # Write the abstract, the netlist and the constraints
 if {$corner eq "all"} {
     write_abstract_lef -bloat_occupied_layers $stage_dir/xpic.lef
+
+    # Find the layers of the supply pins
+    set pin_layers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni $pin_layers} {
+                    lappend pin_layers $layer
+                }
+            }
+        }
+    }
+
+    # Take the obstruction off the supply pins' layer
+    # The abstract blocks each layer in use over the whole die. The TopMetal2
+    # straps are the only shapes on their layer and are the supply pins, so an
+    # obstruction there would hide the pins from the chip's router.
+    set handle [open $stage_dir/xpic.lef]
+    set lef [read $handle]
+    close $handle
+    set start [string first "\n  OBS\n" $lef]
+    if {$start < 0 || [llength $pin_layers] == 0} {
+        flow_fail "abstract: no obstructions or no supply pins in $stage_dir/xpic.lef"
+    }
+    set obstructions [string range $lef $start end]
+    foreach layer $pin_layers {
+        regsub -all "\n *LAYER $layer ;(\n *RECT \[^\n\]*)+" $obstructions "" obstructions
+        if {[string first " $layer ;" $obstructions] >= 0} {
+            flow_fail "abstract: the obstruction on $layer has a form that was not removed"
+        }
+    }
+    set handle [open $stage_dir/xpic.lef w]
+    puts -nonewline $handle "[string range $lef 0 [expr {$start - 1}]]$obstructions"
+    close $handle
+    puts "views: xpic.lef, no obstruction on [join $pin_layers {, }], the supply pins' layer"
+
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $stage_dir/xpic.v
     write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $stage_dir/xpic_pg.v
     file copy -force $env(FLOW_SDC) $stage_dir/xpic_func.sdc
