@@ -16,13 +16,8 @@ foreach lib [expr {$corner eq "fast" ? $fast_libs : $slow_libs}] {
     read_liberty $lib
 }
 read_db $env(FLOW_INPUT)
-source $flow_dir/settings.tcl
-apply_routing_settings
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
-# Write the abstract, the netlist and the constraints
+# Write the abstract and the netlists
 if {$corner eq "all"} {
     write_abstract_lef -bloat_occupied_layers $stage_dir/xpic.lef
 
@@ -67,11 +62,33 @@ if {$corner eq "all"} {
 
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $stage_dir/xpic.v
     write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $stage_dir/xpic_pg.v
-    file copy -force $env(FLOW_SDC) $stage_dir/xpic_func.sdc
-    write_sdc $stage_dir/xpic_routed.sdc
-    puts "views: xpic.lef, xpic.v, xpic_pg.v, xpic_func.sdc, xpic_routed.sdc"
+    puts "views: xpic.v, xpic_pg.v"
     exit
 }
+
+# Write one mode's constraints as the block's timing reads them
+# The slow wires are read first, as in sign-off, so that each budget's
+# reference pin is chosen on the extracted clock tree. The mode's case
+# analysis stays, and the reference pins replace the helper that the
+# constraints source, which the chip's tools do not have.
+if {[info exists env(FLOW_MODE)]} {
+    read_spef $env(FLOW_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 4 $stage_dir/xpic_$env(FLOW_MODE).sdc
+    puts "views: xpic_$env(FLOW_MODE).sdc from $env(FLOW_SDC)"
+    exit
+}
+
+# Read the constraints of the timing models
+# The scan controls stay free, so that each model holds the paths of both
+# the functional and the shift mode.
+source $flow_dir/settings.tcl
+apply_routing_settings
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
 # Extract the wires for this corner
 # The kit's rules are nominal, so the capacitance is spread by 12% to the
