@@ -114,6 +114,8 @@ place_detail place: $(RUN_DIR)/place_detail/xpic.odb
 
 # Clock tree, routing, ECO, GDS and hand-off views
 include flow/backend.mk
+include flow/handoff.mk
+.PHONY: handoff
 
 # Equivalence with the RTL
 # EQ_STAGE names the stage whose netlist is proved, synth for synthesis's own.

@@ -1,0 +1,73 @@
+# XPIC hand-off views and their checks
+
+HANDOFF_DIR := $(RUN_DIR)/handoff
+HANDOFF_CHECKS := $(RUN_DIR)/handoff_checks
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_VIEWS := xpic.lef xpic.v xpic_pg.v $(foreach corner,$(HANDOFF_CORNERS),xpic_$(corner).lib xpic_$(corner).spef)
+HANDOFF_FILES := xpic.gds $(HANDOFF_VIEWS) $(foreach mode,$(HANDOFF_MODES),xpic_$(mode).sdc)
+STA ?= sta
+
+# Copy the layout and the views
+$(HANDOFF_DIR)/xpic.gds: $(GDS_DIR)/xpic.gds
+	@mkdir -p $(@D)
+	cp -p $< $@
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/xpic.lef
+	@mkdir -p $(@D)
+	cp -p $(VIEWS_DIR)/$* $@
+
+# Write each mode's constraints on the routed block, a session each
+$(HANDOFF_CHECKS)/sdc_inputs.sha256: $(VIEWS_DIR)/xpic.lef FORCE
+	$(call stamp,$(FINAL_DIR)/xpic.odb $(VIEWS_DIR)/xpic_slow.spef flow/views.tcl $(FLOW_SCRIPTS) $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc),)
+$(HANDOFF_DIR)/xpic_func.sdc $(HANDOFF_DIR)/xpic_shift.sdc &: $(HANDOFF_CHECKS)/sdc_inputs.sha256
+	@mkdir -p $(HANDOFF_DIR)
+	@for mode in $(HANDOFF_MODES); do \
+		FLOW_TECH=$(abspath $(TECH)) FLOW_SDC=$(abspath constraints/$$mode.sdc) FLOW_VIEW_SDC=$(abspath constraints/$$mode.sdc) \
+		FLOW_STAGE_DIR=$(abspath $(HANDOFF_DIR)) FLOW_INPUT=$(abspath $(FINAL_DIR)/xpic.odb) FLOW_CORNER=slow \
+		FLOW_MODE=$$mode FLOW_SPEF=$(abspath $(VIEWS_DIR)/xpic_slow.spef) \
+		$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/views.tcl > $(HANDOFF_CHECKS)/sdc_$$mode.log 2>&1 \
+		|| { grep -h "FLOW ERROR\|^Error\|ERROR" $(HANDOFF_CHECKS)/sdc_$$mode.log | tail -5; echo "handoff: $$mode constraints failed"; exit 1; }; \
+		grep -h "^views:" $(HANDOFF_CHECKS)/sdc_$$mode.log; \
+	done
+
+# List every file with its size and hash
+$(HANDOFF_DIR)/manifest.csv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	@{ echo "file,bytes,sha256"; for file in $(HANDOFF_FILES); do \
+		echo "$$file,$$(stat -c %s $(HANDOFF_DIR)/$$file),$$(sha256sum $(HANDOFF_DIR)/$$file | cut -d ' ' -f 1)"; \
+	done; } > $@.new && mv $@.new $@
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), listed in manifest.csv"
+
+# Run one check, showing its lines as they come and failing with it
+# $(1) names the log, $(2) is the command.
+define handoff_check
+	@{ $(2) 2>&1; echo "exit $$?" > $(HANDOFF_CHECKS)/$(1).status; } | tee $(HANDOFF_CHECKS)/$(1).log
+	@grep -qx "exit 0" $(HANDOFF_CHECKS)/$(1).status || { echo "handoff: $(1) failed, see $(HANDOFF_CHECKS)/$(1).log"; exit 1; }
+endef
+
+# Read each corner's wires onto the hand-off netlist, then time each port on
+# the routed block with the model's constraints and wires
+# $(1) is the corner, $(2) the Liberty and $(3) the report.
+define handoff_corner
+	$(call handoff_check,spef_$(1),CHECK_TECH=$(abspath $(TECH)) CHECK_CORNER=$(1) CHECK_NETLIST=$(HANDOFF_DIR)/xpic.v \
+		CHECK_SPEF=$(HANDOFF_DIR)/xpic_$(1).spef $(STA) -no_init -no_splash -exit checks/spef_netlist.tcl)
+	@CHECK_TECH=$(abspath $(TECH)) CHECK_CORNER=$(1) CHECK_DB=$(abspath $(FINAL_DIR)/xpic.odb) \
+	CHECK_SDC=$(abspath $(VIEWS_DIR)/xpic_views.sdc) CHECK_SPEF=$(abspath $(HANDOFF_DIR)/xpic_$(1).spef) CHECK_OUTPUT=$(abspath $(3)) \
+	$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit checks/port_timing.tcl > $(HANDOFF_CHECKS)/port_timing_$(1).log 2>&1; \
+	status=$$?; grep -h "^PASS\|^FAIL\|^port timing\|^Error\|ERROR" $(HANDOFF_CHECKS)/port_timing_$(1).log; exit $$status
+	$(call handoff_check,liberty_$(1),$(PYTHON) -u checks/liberty_ports.py --lib $(2) --corner $(1) --timing $(3) \
+		$(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/xpic_$(mode).sdc) --config $(CONFIG))
+endef
+
+# Collect the views, then check them against the routed layout
+# The sign-off command holds the GDS to the database (drc, lvs), so no check
+# here reads the GDS.
+handoff: final $(HANDOFF_DIR)/manifest.csv
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call run_equivalence,eco,$(FINAL_DIR)/xpic.odb,$(RUN_DIR)/equivalence/eco,scan_out)
+	$(call handoff_check,netlist,$(PYTHON) -u checks/netlist_match.py --def $(FINAL_DIR)/xpic.def \
+		--verilog $(HANDOFF_DIR)/xpic.v --pg-verilog $(HANDOFF_DIR)/xpic_pg.v --cell-lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef)
+	$(call handoff_check,lef,$(PYTHON) -u checks/lef_pins.py --def $(FINAL_DIR)/xpic.def --lef $(HANDOFF_DIR)/xpic.lef \
+		--tech-lef $(KIT_VIEWS)/lef/sg13g2_tech.lef)
+	$(call handoff_corner,slow,$(HANDOFF_DIR)/xpic_slow.lib,$(HANDOFF_CHECKS)/port_timing_slow.json)
+	$(call handoff_corner,fast,$(HANDOFF_DIR)/xpic_fast.lib,$(HANDOFF_CHECKS)/port_timing_fast.json)
+	@echo "handoff: every check passed, views in $(HANDOFF_DIR)"
