@@ -115,7 +115,7 @@ place_detail place: $(RUN_DIR)/place_detail/xpic.odb
 # Clock tree, routing, ECO, GDS and hand-off views
 include flow/backend.mk
 include flow/handoff.mk
-.PHONY: handoff
+.PHONY: handoff handoff-faults
 
 # Equivalence with the RTL
 # EQ_STAGE names the stage whose netlist is proved, synth for synthesis's own.

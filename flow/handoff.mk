@@ -6,6 +6,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_VIEWS := xpic.lef xpic.v xpic_pg.v $(foreach corner,$(HANDOFF_CORNERS),xpic_$(corner).lib xpic_$(corner).spef)
 HANDOFF_FILES := xpic.gds $(HANDOFF_VIEWS) $(foreach mode,$(HANDOFF_MODES),xpic_$(mode).sdc)
+HANDOFF_FAULTS := $(BUILD)/faults/handoff
 STA ?= sta
 
 # Copy the layout and the views
@@ -71,3 +72,32 @@ handoff: final $(HANDOFF_DIR)/manifest.csv
 	$(call handoff_corner,slow,$(HANDOFF_DIR)/xpic_slow.lib,$(HANDOFF_CHECKS)/port_timing_slow.json)
 	$(call handoff_corner,fast,$(HANDOFF_DIR)/xpic_fast.lib,$(HANDOFF_CHECKS)/port_timing_fast.json)
 	@echo "handoff: every check passed, views in $(HANDOFF_DIR)"
+
+# Run a check on a faulty view, passing only if it fails the named item
+# $(1) names the log, $(2) is the item and $(3) the command.
+define handoff_fault
+	@$(3) > $(HANDOFF_FAULTS)/$(1).log 2>&1; status=$$?; grep -h "^FAIL" $(HANDOFF_FAULTS)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "handoff-faults: the check passed $(1)"; exit 1; fi; \
+	grep -q "^FAIL $(2):" $(HANDOFF_FAULTS)/$(1).log || { echo "handoff-faults: $(1) was not caught by $(2)"; exit 1; }; \
+	echo "handoff-faults: $(1) caught by $(2)"
+endef
+
+# Show that each check fails on a copy of a view with one planted fault
+handoff-faults: handoff
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) checks/plant_handoff_faults.py --views $(HANDOFF_DIR) --out $(HANDOFF_FAULTS)
+	$(call handoff_fault,moved_pin,pins,$(PYTHON) checks/lef_pins.py --def $(FINAL_DIR)/xpic.def \
+		--lef $(HANDOFF_FAULTS)/moved_pin.lef --tech-lef $(KIT_VIEWS)/lef/sg13g2_tech.lef)
+	$(call handoff_fault,covered_supply,pin access,$(PYTHON) checks/lef_pins.py --def $(FINAL_DIR)/xpic.def \
+		--lef $(HANDOFF_FAULTS)/covered_supply.lef --tech-lef $(KIT_VIEWS)/lef/sg13g2_tech.lef)
+	$(call handoff_fault,no_setup_arc,arcs,$(PYTHON) checks/liberty_ports.py --lib $(HANDOFF_FAULTS)/no_setup_arc.lib \
+		--corner slow --timing $(HANDOFF_CHECKS)/port_timing_slow.json \
+		$(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/xpic_$(mode).sdc) --config $(CONFIG))
+	$(call handoff_fault,slow_output,agreement late,$(PYTHON) checks/liberty_ports.py --lib $(HANDOFF_FAULTS)/slow_output.lib \
+		--corner slow --timing $(HANDOFF_CHECKS)/port_timing_slow.json \
+		$(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/xpic_$(mode).sdc) --config $(CONFIG))
+	$(call handoff_fault,missing_net,spef slow,CHECK_TECH=$(abspath $(TECH)) CHECK_CORNER=slow \
+		CHECK_NETLIST=$(HANDOFF_DIR)/xpic.v CHECK_SPEF=$(HANDOFF_FAULTS)/missing_net.spef $(STA) -no_init -no_splash -exit checks/spef_netlist.tcl)
+	$(call handoff_fault,swapped,nets,$(PYTHON) checks/netlist_match.py --def $(FINAL_DIR)/xpic.def \
+		--verilog $(HANDOFF_FAULTS)/swapped.v --pg-verilog $(HANDOFF_DIR)/xpic_pg.v --cell-lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef)
+	@echo "handoff-faults: every planted fault was caught"
