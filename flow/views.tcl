@@ -69,8 +69,8 @@ if {$corner eq "all"} {
 # Write one mode's constraints as the block's timing reads them
 # The slow wires are read first, as in sign-off, so that each budget's
 # reference pin is chosen on the extracted clock tree. The mode's case
-# analysis stays, and the reference pins replace the helper that the
-# constraints source, which the chip's tools do not have.
+# analysis stays, and the written reference pins stand in for the mean
+# arrival procedures of /opt/signoff/sdc.tcl, which the chip's tools lack.
 if {[info exists env(FLOW_MODE)]} {
     read_spef $env(FLOW_SPEF)
     set ::clock_tree_built 1
