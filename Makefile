@@ -233,6 +233,7 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 RC_CONFIG ?= $(CONFIG)
 RC_DIR := $(BUILD)/signoff/parasitics
 RC_SPEF := $(RC_DIR)/parasitics/slow_1p08V_125C.spef
+PIN_EDGE_STRIP := $(shell sed -n 's/^set pin_edge_strip //p' flow/settings.tcl)
 
 .PHONY: rc-correlation stage-margins
 
@@ -242,7 +243,8 @@ $(RC_SPEF): $(FINAL_DIR)/xpic.odb
 # Hold the flow's layer RC to the slow extraction of the routed nets
 rc-correlation: $(RC_SPEF)
 	$(PYTHON) checks/rc_correlation.py --def $(FINAL_DIR)/xpic.def --rc $(TECH_DIR)/xpic_sg13g2_rc.tcl \
-		--spef $(RC_SPEF) --table $(RUN_DIR)/rc_correlation.csv
+		--spef $(RC_SPEF) --lefs $(CHECK_LEFS) --strip $(PIN_EDGE_STRIP) \
+		--table $(RUN_DIR)/rc_correlation.csv --classes $(RUN_DIR)/rc_classes.csv
 
 # Time every stage in each sign-off mode
 # Each stage from global placement on is timed on its own database and slow

@@ -40,6 +40,7 @@ def read_def_wires(path, layers):
         fail("no NETS section in " + path)
 
     wires = {}
+    segments = {}
     points_after_via = 0
     for statement in section.group(1).split(";"):
         tokens = statement.split()
@@ -85,6 +86,9 @@ def read_def_wires(path, layers):
                     if after_via:
                         points_after_via += 1
                     lengths[layer] = lengths.get(layer, 0.0) + (abs(x - previous[0]) + abs(y - previous[1])) / dbu
+                    if (x, y) != previous:
+                        segments.setdefault(name, []).append(
+                            (layer, previous[0] / dbu, previous[1] / dbu, x / dbu, y / dbu))
                 previous = (x, y)
                 index = close + 1
                 continue
@@ -98,7 +102,100 @@ def read_def_wires(path, layers):
     unknown = set(layer for lengths in wires.values() for layer in lengths) - set(layers)
     if unknown:
         fail("wires on layers without RC: " + " ".join(sorted(unknown)))
-    return wires
+
+    # Take the port nets and the macros' places
+    pins = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+    if not pins:
+        fail("no PINS section in " + path)
+    port_nets = set(found.replace("\\", "") for found in re.findall(r"\+ NET (\S+)", pins.group(1)))
+    macros = [(found.group(1), int(found.group(2)) / dbu, int(found.group(3)) / dbu, found.group(4))
+              for found in re.finditer(r"^\s*- \S+ (RM_\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
+                                       text, re.M)]
+    return wires, segments, port_nets, macros
+
+
+def read_macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for found in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", found.group(2))
+            if size:
+                sizes[found.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def classify(rows, segments, port_nets, macros, sizes, strip):
+    # Split each long net by place and by crowding of its own layer
+    # A place is over an SRAM (Metal5 only, since lower wire there reaches a
+    # pin and counts with the strip), in the strip along an SRAM's pin edge, in the
+    # channels beside the SRAMs, or in the logic band. Crowding is the share of
+    # the net's straight wire that has another net's wire on the next track.
+    boxes = []
+    for master, x, y, orient in macros:
+        if master not in sizes:
+            fail("no LEF size for macro " + master)
+        width, height = sizes[master]
+        boxes.append((x, y, x + width, y + height, orient))
+    if not boxes:
+        fail("no SRAM in the DEF")
+    rows_north = min(box[1] for box in boxes if box[4] in ("N", "R0"))
+    rows_south = max(box[3] for box in boxes if box[4] not in ("N", "R0"))
+    rows_east = max(box[2] for box in boxes)
+
+    def place(x, y):
+        for x0, y0, x1, y1, orient in boxes:
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                return "over an SRAM"
+        for x0, y0, x1, y1, orient in boxes:
+            if x0 <= x <= x1 and (y0 - strip <= y < y0 if orient in ("N", "R0") else y1 < y <= y1 + strip):
+                return "pin-edge strip"
+        if x <= rows_east and (y >= rows_north or y <= rows_south):
+            return "macro channel"
+        return "logic band"
+
+    horizontal = {"Metal1": True, "Metal2": False, "Metal3": True, "Metal4": False, "Metal5": True}
+    pitch = {"Metal1": 0.42, "Metal2": 0.48, "Metal3": 0.42, "Metal4": 0.48, "Metal5": 0.42}
+    tracks = {}
+    for name, pieces in segments.items():
+        for layer, x0, y0, x1, y1 in pieces:
+            if layer not in horizontal:
+                continue
+            if horizontal[layer] and y0 == y1:
+                tracks.setdefault((layer, round(y0 / pitch[layer])), []).append((min(x0, x1), max(x0, x1), name))
+            elif not horizontal[layer] and x0 == x1:
+                tracks.setdefault((layer, round(x0 / pitch[layer])), []).append((min(y0, y1), max(y0, y1), name))
+
+    def beside(layer, track, low, high, name):
+        covered = 0.0
+        for start, end, other in tracks.get((layer, track), ()):
+            if other != name:
+                covered += max(0.0, min(end, high) - max(start, low))
+        return min(covered, high - low)
+
+    classes = {}
+    for row in rows:
+        name = row[0]
+        share = {}
+        crowded = 0.0
+        straight = 0.0
+        for layer, x0, y0, x1, y1 in segments.get(name, ()):
+            length = abs(x1 - x0) + abs(y1 - y0)
+            steps = max(1, int(length / 10.0))
+            for step in range(steps):
+                where = place(x0 + (x1 - x0) * (step + 0.5) / steps, y0 + (y1 - y0) * (step + 0.5) / steps)
+                if where == "over an SRAM" and layer != "Metal5":
+                    where = "pin-edge strip"
+                share[where] = share.get(where, 0.0) + length / steps
+            if layer in horizontal and (y0 == y1 if horizontal[layer] else x0 == x1):
+                track = round((y0 if horizontal[layer] else x0) / pitch[layer])
+                low, high = (min(x0, x1), max(x0, x1)) if horizontal[layer] else (min(y0, y1), max(y0, y1))
+                crowded += beside(layer, track - 1, low, high, name) + beside(layer, track + 1, low, high, name)
+                straight += 2 * (high - low)
+        main_place = max(share, key=share.get) if share else "logic band"
+        classes[name] = ("port net" if name in port_nets else main_place, crowded / straight if straight else 0.0)
+    return classes
 
 
 def read_spef_totals(path):
@@ -146,6 +243,9 @@ def main():
     parser.add_argument("--p90-limit", type=float, default=20.0)
     parser.add_argument("--scale", type=float, default=1.0)
     parser.add_argument("--fit")
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--strip", type=float, default=20.0)
+    parser.add_argument("--classes")
     args = parser.parse_args()
 
     # Read the three inputs
@@ -158,7 +258,8 @@ def main():
         capacitance = {layer: value * args.scale for layer, value in capacitance.items()}
         print("rc_correlation: layer capacitance scaled by %g" % args.scale)
     print("rc_correlation: routed wires from %s" % args.def_file)
-    wires = read_def_wires(args.def_file, capacitance)
+    wires, segments, port_nets, macros = read_def_wires(args.def_file, capacitance)
+    sizes = read_macro_sizes(args.lefs)
     print("rc_correlation: extracted totals from %s" % args.spef)
     extracted = read_spef_totals(args.spef)
 
@@ -220,6 +321,33 @@ def main():
                   statistics.median(errors), percentile([abs(e) for e in errors], 0.9)))
         else:
             print("  %-8s %10.0f %12.4f %12s %6d %9s %9s" % (layer, total, capacitance[layer], fit, 0, "-", "-"))
+
+    # Report by class and by crowding
+    classes = classify(rows, segments, port_nets, macros, sizes, args.strip)
+    groups = []
+    for label in ("port net", "over an SRAM", "pin-edge strip", "macro channel", "logic band"):
+        groups.append(("place", label, [row for row in rows if classes[row[0]][0] == label]))
+    for low, high in ((0.0, 0.05), (0.05, 0.25), (0.25, 0.5), (0.5, 1.01)):
+        label = "%d-%d%%" % (100 * low, min(100, 100 * high))
+        groups.append(("crowding", label, [row for row in rows if low <= classes[row[0]][1] < high]))
+    print("rc_correlation: by place and by crowding (share of wire with another net on the next track)")
+    print("  %-9s %-15s %6s %9s %9s %11s" % ("split", "group", "nets", "median_%", "p90_abs_%", "fF/um_ext"))
+    lines = ["split,group,nets,median_pct,p90_abs_pct,extracted_ff_per_um"]
+    for split, label, members in groups:
+        if not members:
+            print("  %-9s %-15s %6d %9s %9s %11s" % (split, label, 0, "-", "-", "-"))
+            lines.append("%s,%s,0,,," % (split, label))
+            continue
+        errors = [row[7] for row in members]
+        per_um = statistics.median(row[6] / row[1] for row in members)
+        median = statistics.median(errors)
+        p90 = percentile([abs(error) for error in errors], 0.9)
+        print("  %-9s %-15s %6d %9.1f %9.1f %11.4f" % (split, label, len(members), median, p90, per_um))
+        lines.append("%s,%s,%d,%.1f,%.1f,%.4f" % (split, label, len(members), median, p90, per_um))
+    if args.classes:
+        with open(args.classes, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("rc_correlation: class table in %s" % args.classes)
 
     # Show the worst nets
     print("rc_correlation: worst nets")
