@@ -29,7 +29,7 @@ step() {
 
 step final make final
 step signoff_command make signoff-run
-step equivalence make equivalence EQ_STAGE=eco
+step handoff make handoff
 step floorplan make check-floorplan-final
 step scan_shift make scan-shift
 step four_state make four-state FOUR_STATE_RUNS="rtl synth layout"
