@@ -9,8 +9,7 @@ cross-polar part from each despread symbol. The block is built in IHP SG13G2
 at 115 MHz as one flat level, ``xpic``.
 
 What is seen at the ports and registers is specified in the interface
-specification (doc/interface.rst). This page covers the units, the arithmetic,
-the clocking and the floorplan.
+specification.
 
 Sizing
 ------
@@ -361,10 +360,18 @@ Floorplan
 ---------
 
 The die is a rectangle of 1.5 : 1 at 54% utilization, counted as standard
-cells (no fill or decap) and macros over the core area. The six macros take
-409,497 um². With about 650,000 um² of cells after scan, clock tree, hold and
-repair, the core is about 1,720 x 1,145 um. The outline is fixed at RTL freeze
-from the measured area of the first full pass.
+cells (no fill or decap) and macros over the core area. The outline was fixed
+at RTL freeze from the first full pass at one lane (run ``final-l1-d``), which
+measured 491,539 um² of standard cells, with scan, clock tree, hold buffers
+and repair, and 409,498 um² of SRAMs:
+
+- core area at 54%: (491,539 + 409,498) / 0.54 = 1,668,587 um²;
+- at 1.5 : 1: 1,582.0 x 1,054.6 um, taken to whole sites of 0.48 um and rows
+  of 3.78 um as 3,296 sites by 279 rows, 1,582.08 x 1,054.62 um
+  (1,668,493 um²);
+- die: 59 sites (28.32 um) and 5 rows (18.90 um) on each side, which keep the
+  core corner on the site and track grid, so 1,638.72 x 1,092.42 um
+  (1,790,170 um², 1.5001 : 1).
 
 The macros stand in two rows along the core's north and south edges, flush
 with the edges and starting at the west edge, with 40 um channels between
@@ -396,7 +403,66 @@ file sits in the north-east corner.
    * - south
      - ``scan_*``, in the macro-free east part
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 and
-TopMetal2 straps over the core, and Metal5 straps across each SRAM's Metal4
-supply pins. The block's supply pins are its TopMetal2 straps. Static IR drop
-stays within 3% on each rail.
+Power grid
+~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
+over the logic and over each SRAM's Metal4 supply pins, TopMetal1 straps, and
+TopMetal2 straps, which are the block's supply pins. Static IR drop stays
+within 3% on each rail, of which the block takes 1% (12 mV), so that the
+chip's grid and package keep 2%.
+
+The grid is sized at the peak current density of the workload rather than the
+mean. The workload draws 20.9 mW at 1.2 V (run ``rc-layout``), 17.4 mA, and
+its densest 60 um window draws 60.8 mW/mm² (run ``rc-base``, from the
+sign-off's power per instance), so J = 5.07e-5 mA/um². At that density the
+parts of the path from a cell to a TopMetal2 pin drop as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size
+     - what sets it
+     - current at peak
+     - drop at peak
+   * - Metal1 rail
+     - 0.44 um, 0.307 ohm/um, every row
+     - the cells' own rail
+     - 3.8e-4 mA/um, 0.012 mA at a feed (limit 0.44 mA)
+     - 0.05 mV between straps 60 um apart
+   * - stack from rail to TopMetal1
+     - 5 cuts a level, about 18 ohm
+     - the rail's width under a 2.2 um strap
+     - 0.023 mA, 0.005 mA a cut (limit 0.4 mA)
+     - 0.41 mV
+   * - Metal5 strap
+     - 1.2 um, a pair every 60.48 um
+     - the Metal5 tracks that it takes
+     - below 0.02 mA (limit 2.4 mA)
+     - under 0.01 mV
+   * - TopMetal1 strap
+     - 2.2 um every 60 um
+     - one column of TopVia2 cuts
+     - 3.0e-3 mA/um (limit 33 mA)
+     - 0.01 mV between TopMetal2 straps
+   * - TopMetal2 strap
+     - 5.0 um every 60 um
+     - two TopVia2 cuts at each crossing, and the chip's connection
+     - fed from the chip
+     -
+
+The sum, about 0.5 mV, is far under the 12 mV share, and every current is
+below a tenth of the kit's limit, so neither the drop nor the current density
+binds. The pitches are set instead by the signal tracks and by the chip. A
+Metal5 strap of 1.2 um with its spacing takes 4 of the 0.42 um tracks, so a
+pair every 60.48 um (16 rows) takes 8 of 144 tracks, 5.6% of Metal5 over the
+logic, where global routing used 12.6% of Metal5 (run ``rc-base``). The width
+stays below the 1.4 um at which the kit asks for two cuts in every via, so
+single-cut stacks can join each strap to the rail under it every 4.8 um
+(every tenth Metal2 track), and vertical wires pass between the stacks. A
+strap over the SRAMs is 2.0 um every 20 um, to cross each SRAM's Metal4 supply
+pins. TopMetal1 and TopMetal2 keep 60 um, so that rails are fed every 60 um
+and the chip can join a regular grid. The measured drop is 1.03 mV (0.086%)
+at the workload (run ``rc-layout``), against 1.08 mV (0.090%) before the Metal5
+straps over the logic (run ``rc-base``).

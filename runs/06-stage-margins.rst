@@ -139,6 +139,63 @@ root of the tree, so their enables lose most of its latency. From detailed
 routing on, what is left is the difference between the flow's extraction and
 the sign-off's.
 
+Run ``int-b70002a`` and the margins over two runs
+--------------------------------------------------
+
+The layout changes of the RC correlation (port buffers at the pins, an even
+placement, double spacing for long nets and the Metal5 straps) were first
+timed by stage in run ``int-b70002a``. It lost more than the route_global
+margin of 0.7 ns at six endpoints::
+
+   stage_margins: build/xpic: route_global func  worst loss 0.827 ns at u_apb_regs/core_rdata[19]$_DFFE_PP_/D, 7050 endpoints compared, margin 0.70 ns, 6 over
+   FAIL stage_margins: build/xpic: 6 endpoints lose more than 0.70 ns at route_global func
+
+The path to ``core_rdata[19]`` ends in an APB read multiplexer whose output
+net, driven by an ``sg13g2_a22oi_1``, carries 0.044 pF at global route and
+0.084 pF extracted. The global route takes it at 389 um and the detailed
+router at 661 um, around nets with double spacing that the global router does
+not see. The endpoint keeps 4.25 ns of slack. The margins were then taken over
+both runs, again as the worst loss plus a quarter, rounded up to 0.1 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin, both modes
+     - worst loss
+     - endpoint
+     - run
+   * - place_global
+     - 1.8 ns
+     - 1.437 ns
+     - averager pass gate enable
+     - ``int-b70002a``
+   * - place_detail
+     - 1.8 ns
+     - 1.383 ns
+     - averager pass gate enable
+     - ``int-b70002a``
+   * - cts
+     - 0.7 ns
+     - 0.552 ns
+     - ``u_apb_regs/core_rdata[19]``
+     - ``int-b70002a``
+   * - route_global
+     - 1.1 ns
+     - 0.827 ns
+     - ``u_apb_regs/core_rdata[19]``
+     - ``int-b70002a``
+   * - route_detail, finish, eco
+     - 0.1 ns
+     - 0.060 ns
+     - averager term registers
+     - ``margins-85f8034``
+
+::
+
+   $ python3 checks/stage_margins.py --runs .../margins-85f8034/build/xpic .../int-b70002a/build/xpic --margins flow/stage_margins.csv
+   PASS stage_margins: 14 stages and modes within their margins in 2 runs
+
 Seen to fail
 ------------
 
@@ -163,7 +220,7 @@ matches nothing, and an SDC without clocks.
 Not checked
 -----------
 
-The margins rest on this one run, and the ECO repaired nothing in it, so the
+The margins rest on two runs, and the ECO repaired nothing in either, so the
 finish and ECO rows show only the difference between the two extractions.
 
 The reference was compared once with the sign-off's own timing of the same
