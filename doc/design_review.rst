@@ -196,3 +196,13 @@ The block and interface specifications carry every fix.
        the frame where the disable takes effect the coefficients clear and
        any pass, solve or pending update is cancelled.
      - ``guards``: disable and enable again
+   * - S5
+     - medium
+     - The first edge after scan shift runs on shifted enables, so with
+       ``A_MEN`` gated only by ``scan_en`` one pilot word is written with
+       shifted data. Seen in the routed netlist from two of four start states
+       (sign-off gate simulation, run ``final-fdee574``).
+     - ``A_MEN`` held low while ``scan_mode`` is high, and the resets held
+       for four edges of each clock before ``scan_mode`` falls.
+     - ``apb_map``: pilot words read back after a scan shift with a pilot
+       write on the bus

@@ -3,7 +3,7 @@ XPIC interface specification
 
 This page gives everything that can be seen at the ports and registers of
 ``xpic``, fully enough to verify the block from. L is ``CHIP_LANES`` (1 as
-built). All arithmetic is given in the block specification (doc/spec.rst).
+built). All arithmetic is given in the block specification.
 
 Ports
 -----
@@ -151,8 +151,21 @@ Every output has a defined value in every cycle. ``m_axis_tdata``,
 ``m_axis_tkeep`` and ``m_axis_tuser`` hold their last value while
 ``m_axis_tvalid`` is low. These rules hold in functional use, with
 ``scan_en`` and ``scan_mode`` low. While ``scan_en`` is high every flip-flop
-shifts, so the outputs change arbitrarily, and the SRAMs are disabled. The
-state after a scan test is arbitrary, so both resets must follow it.
+shifts, so the outputs change arbitrarily. While ``scan_mode`` is high the
+SRAMs are disabled. The state of the flip-flops after a scan test is
+arbitrary, so you leave scan test in this order:
+
+1. Set ``scan_en`` low.
+2. Assert ``rst_n`` and ``apb_presetn``, and hold them low for at least four
+   rising edges of ``clk`` and of ``apb_pclk``.
+3. Set ``scan_mode`` low.
+4. Release the resets as in functional use.
+
+While ``scan_mode`` is high the reset pins act directly, so the flip-flops and
+the reset synchronizers are all in reset before ``scan_mode`` falls. The pilot
+and segment stores keep their contents through a scan test left in this
+order. If ``scan_mode`` falls before the resets have been held, the first
+edges run on shifted state and can write the stores.
 
 Input stream
 ~~~~~~~~~~~~

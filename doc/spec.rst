@@ -270,7 +270,7 @@ Memories
    * - ``u_pilot0``, ``u_pilot1``
      - RM_IHPSG13_1P_512x16_c2_bm_bist
      - pilot chips of polarization 0 and 1: 4 variants x 128 words of 8 chips
-   * - ``u_segment0`` to ``u_segment3``
+   * - ``g_segment[0].u_segment`` to ``g_segment[3].u_segment``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - term t: 32 slots x 16 segments of complex sums
 
@@ -288,8 +288,10 @@ meet there except when a pass is abandoned, and then the correlator wins.
 The SRAM's clock-to-output is 6.45 ns at the slow corner, so every ``A_DOUT``
 goes straight to a flip-flop at the macro's pin edge. Address, data and
 enables come from flip-flops. ``A_DLY`` is tied to 1, the BIST inputs to 0 and
-``A_BM`` to all ones. ``A_MEN`` is held low while ``scan_en`` is high, so that
-scan shift does not write the stores.
+``A_BM`` to all ones. ``A_MEN`` is held low while ``scan_mode`` is high, so
+that a scan test does not write the stores. Holding it low only while
+``scan_en`` is high was not enough, because the first edge after shift then
+ran on shifted enables and could write one word.
 
 Clocks and resets
 -----------------
@@ -354,7 +356,8 @@ Full scan in eight chains, stitched by location after global placement.
 Chains 0 to 6 hold the core domain and chain 7 the APB domain, so no chain
 crosses clocks and no lockup latch is needed. No chain ends on a
 synchronizer's first stage. ``scan_en`` drives the scan-enable tree and the
-clock gates' test enable. Both resets must follow a scan test.
+clock gates' test enable. Both resets must follow a scan test, asserted
+before ``scan_mode`` falls (interface specification, section Ports).
 
 Floorplan
 ---------
@@ -375,9 +378,9 @@ and repair, and 409,498 um² of SRAMs:
 
 The macros stand in two rows along the core's north and south edges, flush
 with the edges and starting at the west edge, with 40 um channels between
-them. The north row holds ``u_pilot0``, ``u_segment0`` and ``u_segment1`` in R0,
+them. The north row holds ``u_pilot0``, ``g_segment[0].u_segment`` and ``g_segment[1].u_segment`` in R0,
 so that their pins face south into the core. The south row holds
-``u_pilot1``, ``u_segment2`` and ``u_segment3``, mirrored (MX), so that their
+``u_pilot1``, ``g_segment[2].u_segment`` and ``g_segment[3].u_segment``, mirrored (MX), so that their
 pins face north. The rows end near x = 1,150 um, and the east third of the
 die is free of macros. A strip of 20 um along each pin edge is kept for the
 read flip-flops and hold buffers.

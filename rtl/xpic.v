@@ -205,25 +205,25 @@ module xpic #(
     );
 
     xpic_sram_512x16 u_pilot0 (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .men     (pilot0_men),
-        .wen     (pilot0_wen),
-        .ren     (pilot0_ren),
-        .addr    (pilot0_addr),
-        .din     (pilot0_din),
-        .dout    (pilot0_dout)
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .men       (pilot0_men),
+        .wen       (pilot0_wen),
+        .ren       (pilot0_ren),
+        .addr      (pilot0_addr),
+        .din       (pilot0_din),
+        .dout      (pilot0_dout)
     );
 
     xpic_sram_512x16 u_pilot1 (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .men     (pilot1_men),
-        .wen     (pilot1_wen),
-        .ren     (pilot1_ren),
-        .addr    (pilot1_addr),
-        .din     (pilot1_din),
-        .dout    (pilot1_dout)
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .men       (pilot1_men),
+        .wen       (pilot1_wen),
+        .ren       (pilot1_ren),
+        .addr      (pilot1_addr),
+        .din       (pilot1_din),
+        .dout      (pilot1_dout)
     );
 
     // Coherent averager and segment stores
@@ -276,14 +276,14 @@ module xpic #(
     generate
         for (store = 0; store < 4; store = store + 1) begin : g_segment
             xpic_sram_512x32 u_segment (
-                .clk     (clk),
-                .scan_en (scan_en),
-                .men     (seg_men[store]),
-                .wen     (seg_wen[store]),
-                .ren     (seg_ren[store]),
-                .addr    (seg_addr[9*store+8:9*store]),
-                .din     (seg_din[32*store+31:32*store]),
-                .dout    (seg_dout[32*store+31:32*store])
+                .clk       (clk),
+                .scan_mode (scan_mode),
+                .men       (seg_men[store]),
+                .wen       (seg_wen[store]),
+                .ren       (seg_ren[store]),
+                .addr      (seg_addr[9*store+8:9*store]),
+                .din       (seg_din[32*store+31:32*store]),
+                .dout      (seg_dout[32*store+31:32*store])
             );
         end
     endgenerate

@@ -2,7 +2,7 @@
 
 module xpic_sram_512x32 (
     input  wire        clk,
-    input  wire        scan_en,
+    input  wire        scan_mode,
     input  wire        men,
     input  wire        wen,
     input  wire        ren,
@@ -11,8 +11,10 @@ module xpic_sram_512x32 (
     output wire [31:0] dout
 );
 
-    // Hold the macro off during scan shift, so shift cannot write it
-    wire enable = men & ~scan_en;
+    // Hold the macro off through the whole scan test
+    // Shift alone was not enough: the first edge after shift ran on shifted
+    // enables and could write one word.
+    wire enable = men & ~scan_mode;
 
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
