@@ -2057,11 +2057,31 @@ module xpic_tb;
         apb_penable = 1'b0;
         apb_pwrite = 1'b0;
         repeat (20) @(negedge clk);
+
+        // Leave scan test in the interface specification's order
+        $display("[%t] leave scan test under both resets", $realtime);
         scan_en = 1'b0;
-        scan_mode = 1'b0;
         scan_in = 8'h0;
-        reset_both();
+        @(negedge clk);
+        initial_reset_done = 1'b0;
+        rst_n = 1'b0;
+        apb_presetn = 1'b0;
+        repeat (8) @(posedge clk);
+        repeat (8) @(posedge apb_pclk);
+        @(negedge clk);
+        scan_mode = 1'b0;
+
+        // Release as reset_both does
+        @(posedge apb_pclk);
+        #2.0;
+        apb_presetn = 1'b1;
+        @(posedge clk);
+        #1.5;
+        rst_n = 1'b1;
+        initial_reset_done = 1'b1;
+        repeat (40) @(posedge clk);
         scan_test = 1'b0;
+
         for (int i = 0; i < 512; i++)
             apb_expect(ADDR_PILOT + 12'(4 * i), pilot_mem[i], "pilot word after scan shift");
     endtask
