@@ -1,10 +1,16 @@
 XPIC integration notes
 ======================
 
-These notes are for the chip team that places ``xpic`` in the terminal ASIC.
-The block is one flat level, hardened in IHP SG13G2, with six SRAM macros
-inside it. Everything seen at its ports is specified in the interface
-specification (doc/interface.rst).
+``xpic`` is one flat hard block in IHP SG13G2 with six SRAM macros inside. Its
+data path runs on ``clk`` at 115 MHz and its register file on ``apb_pclk`` at
+50 MHz, and it takes its supply on TopMetal2 straps. You place it in the
+terminal ASIC as a macro from the views below. The interface specification
+gives everything that can be seen at its ports and registers.
+
+The figures of the layout come from run ``int-b70002a``, a complete routed
+build of commit ``b70002a`` up to the hand-off views. The power and drop
+figures come from run ``rc-layout``, which has the same grid and placement
+settings.
 
 Hand-off views
 --------------
@@ -30,7 +36,7 @@ streamed, so its hash changes with every stream of the same layout.
      - written from the final database, with every layer in use blocked over
        the die except TopMetal2, which holds only the supply straps
    * - ``xpic_slow.lib``, ``xpic_fast.lib``
-     - timing models at 1.08 V and 125 C, and at 1.32 V and -40 C
+     - timing models at 1.08 V and 125 C, and at 1.32 V and -40 C (the SRAMs' fast view is at -55 C)
      - written from the final database with that corner's SPEF, in a session
        of its own corner, with the scan controls free and no driving cells
    * - ``xpic.v``, ``xpic_pg.v``
@@ -244,83 +250,574 @@ These were not compared:
   item covers them.
 - A typical corner, for which no model is written.
 
+Outline and pins
+----------------
+
+The abstract is a block of 1,638.72 x 1,092.42 um with its origin at the
+lower-left corner. The core, which holds the rows, the SRAMs and the grid, runs
+from (28.32, 18.90) to (1,610.40, 1,073.52), 1,582.08 x 1,054.62 um. The block
+specification derives this outline from the requirements' 1.5 : 1 at 54%
+(section Floorplan).
+
+Place the block in R0, with its origin on the site grid (x a multiple of
+0.48 um, y a multiple of 3.78 um). The pin sides and strap positions below
+hold for R0, and on that grid every pin lies on a Metal2 or Metal3 track of
+the kit's pitches (0.48 um and 0.42 um) counted from your origin.
+
+.. list-table:: Signal pins, run ``int-b70002a``
+   :header-rows: 1
+
+   * - interface
+     - side
+     - layer
+     - pins
+     - pitch (um)
+     - order
+     - first pin centre (um)
+     - last pin centre (um)
+   * - interpolator
+     - west
+     - Metal3
+     - 47
+     - 2.52
+     - south to north: ``s_axis_tdata[0]`` to ``[39]``, ``s_axis_tuser[0]``
+       to ``[4]``, ``s_axis_tvalid``, ``s_axis_tready``
+     - ``s_axis_tdata[0]`` (0.36, 488.46)
+     - ``s_axis_tready`` (0.36, 604.38)
+   * - combiner
+     - east
+     - Metal3
+     - 58
+     - 2.52
+     - south to north: ``m_axis_tdata[0]`` to ``[47]``, ``m_axis_tkeep[0]``
+       to ``[5]``, ``m_axis_tuser[0]``, ``[1]``, ``m_axis_tvalid``,
+       ``m_axis_tready``
+     - ``m_axis_tdata[0]`` (1,638.36, 474.60)
+     - ``m_axis_tready`` (1,638.36, 618.24)
+   * - core clock, reset and carrier recovery
+     - north
+     - Metal2
+     - 35
+     - 2.88
+     - west to east: ``clk``, ``rst_n``, ``cr_valid``,
+       ``cr_frame_phase[0]`` to ``[15]``, ``cr_doppler_phase[0]`` to ``[15]``
+     - ``clk`` (1,218.72, 1,092.06)
+     - ``cr_doppler_phase[15]`` (1,316.64, 1,092.06)
+   * - APB
+     - north
+     - Metal2
+     - 83
+     - 2.88
+     - west to east: ``apb_pclk``, ``apb_presetn``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to ``[11]``,
+       ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``,
+       ``apb_pready``, ``apb_pslverr``
+     - ``apb_pclk`` (1,319.52, 1,092.06)
+     - ``apb_pslverr`` (1,555.68, 1,092.06)
+   * - scan and test
+     - south
+     - Metal2
+     - 18
+     - 2.88
+     - west to east: ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[7]``,
+       ``scan_out[0]`` to ``[7]``
+     - ``scan_en`` (1,218.72, 0.36)
+     - ``scan_out[7]`` (1,267.68, 0.36)
+
+Each pin is a rectangle 0.20 um wide that reaches 0.72 um in from the edge.
+The west and east rows are centred on the middle of the core, in the logic
+band between the two SRAM rows. The north and south rows start one 40 um
+channel east of the SRAM rows, in the macro-free part of the block. The only
+pins inside the outline are ``VDD`` and ``VSS``, the supply straps described
+under Supplies. In run ``int-b70002a`` the hand-off check found all 243 pins of
+the abstract equal to those of the routed DEF in direction, use, layer, side
+and shape.
+
+Keep-outs and routing
+---------------------
+
+The block needs no placement halo. Its rows, cells and grid stop at the core,
+28.32 um inside the west and east edges and 18.90 um inside the north and
+south edges, and only the wires from the pins to their port buffers cross that
+margin. Your standard cells can abut the outline.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline. TopMetal2
+carries no obstruction, only the supply straps, because your grid joins them on
+that layer. Your signals therefore cannot cross the block on Metal1 to
+TopMetal1, and TopMetal2 over it is kept for the supply connection. Route chip
+signals around the block, and put a routing blockage for signals on TopMetal2
+over the outline, since the abstract alone leaves that layer open to your
+router.
+
+Every pin is reached from outside the edge on its layer. Keep your macros,
+blockages and supply wiring off Metal3 in front of the west and east rows, and
+off Metal2 in front of the north and south rows, so that each pin has a
+straight approach.
+
+The block holds no metal fill, and the kit's density rules were not run on it.
+Its TopMetal1 straps (2.2 um every 30 um) and TopMetal2 straps (5.0 um every
+30 um) cover about 7% and 17% of the area, below the 25% minimum density that
+the kit's technology LEF gives for both layers. Fill the block's area on every
+layer in your fill step, on the merged GDS.
+
 Supplies
 --------
 
-The supply pins are the TopMetal2 straps, ``VDD`` and ``VSS``, running across
-the whole block. Connect the chip grid to them from above. Metal1 to Metal5
-inside the block carry signals; TopMetal1 carries the block's own straps, so
-keep chip wiring off TopMetal1 and TopMetal2 over the block except for the
-supply connections. The block's own static IR drop is measured with ideal
-supplies at its straps; the chip's grid adds its own drop, so the chip must
-keep its share of the 3% per rail (the README gives the block's figure).
+Supply pins and the chip grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clocks and resets
------------------
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 5.0 um wide, that run
+across the core from x = 28.32 um to x = 1,610.40 um. Each net has one strap
+every 60 um, and the two nets alternate every 30 um.
 
-``clk`` (115 MHz) and ``apb_pclk`` (50 MHz) are asynchronous to each other.
-Drive each from a clock tree of the chip; the block's own tree has its latency
-in the timing models. Both resets are asynchronous at the pins and are
-synchronized inside, so any pulse that lasts one edge of its clock is taken.
-Assert both resets together at power-up. Either may be asserted alone later;
-the interface specification gives what each does alone.
+.. list-table:: Supply pins, run ``int-b70002a``
+   :header-rows: 1
 
-Port timing
------------
+   * - net
+     - straps
+     - lowest centre, y (um)
+     - highest centre, y (um)
+   * - ``VSS``
+     - 18
+     - 33.90
+     - 1,053.90
+   * - ``VDD``
+     - 17
+     - 63.90
+     - 1,023.90
 
-The budgets below are the specification's, measured from the mean clock
-arrival at the block's registers.
+TopMetal2 is the kit's top metal, so no layer lies above the straps and your
+grid must join them on TopMetal2 itself. Your grid must do the following:
+
+- Run a horizontal TopMetal2 strap, 5.0 um wide, on the centre line of each of
+  the 35 straps, and continue it into the outline until it overlaps the
+  strap's end at x = 28.32 um on the west and x = 1,610.40 um on the east.
+  With the block's origin at (X, Y), the centre lines lie at Y + 33.90 + 60k um
+  for ``VSS`` (k = 0 to 17) and Y + 63.90 + 60k um for ``VDD`` (k = 0 to 16).
+- Join these straps to your grid outside the outline, for example by TopVia2
+  to vertical TopMetal1 straps that run along the west and east edges. Feed
+  every strap at both ends.
+- Stop your TopMetal1 straps at the outline, and draw no other TopMetal2 shape
+  over the block.
+
+A chip grid with horizontal TopMetal2 straps of 5.0 um every 30 um, alternating
+``VDD`` and ``VSS``, can run straight through the block when you place the
+block so that its straps fall on that grid.
+
+Grid inside the block
+~~~~~~~~~~~~~~~~~~~~~
+
+The block specification sizes each layer (section Power grid). Offsets count
+from the core's lower-left corner.
 
 .. list-table::
    :header-rows: 1
 
+   * - layer
+     - straps
+     - width (um)
+     - pitch (um)
+     - offset (um)
+   * - Metal1
+     - rails along every row
+     - 0.44
+     - 3.78
+     -
+   * - Metal5
+     - horizontal pairs over the logic, ``VSS`` on one rail and ``VDD`` on the
+       rail above, joined to the rails by single-cut stacks every 4.8 um
+     - 1.2
+     - 60.48 a pair
+     - 30.24
+   * - Metal5
+     - horizontal, over each SRAM, across its Metal4 supply pins
+     - 2.0
+     - 20
+     -
+   * - TopMetal1
+     - vertical, alternating nets
+     - 2.2
+     - 60 a net
+     - 15
+   * - TopMetal2
+     - horizontal, alternating nets, the supply pins
+     - 5.0
+     - 60 a net
+     - 15
+
+IR drop
+~~~~~~~
+
+The requirements allow a static drop of 3% on each rail, and the drops of the
+levels of a hierarchy add. The block specification gives the block 1%
+(12 mV) of it and leaves 2% (24 mV) to your grid and the package (section
+Power grid). Run ``rc-layout`` measured the block's share with ideal supplies
+on every TopMetal2 strap, at the workload of the testbench and the typical
+corner (1.2 V, 25 C).
+
+.. list-table:: Power and static drop, run ``rc-layout``
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power
+     - 20.9 mW
+   * - worst drop on ``VDD``
+     - 0.83 mV (0.069%)
+   * - worst drop on ``VSS``
+     - 1.03 mV (0.086%)
+
+The block thus uses 0.086% of the 3%, under a tenth of its 1%. Keep the drop
+from the package to the block's straps within 2% (24 mV) on each rail. The
+analysis holds each strap at the ideal supply along its whole length, so the
+drop along a strap from the points where you feed it counts in your share.
+Estimated from the kit's 0.0145 ohm per square and the current of
+``rc-layout``, a ``VDD`` strap (4.6 ohm end to end, about 1.0 mA) loses about
+0.6 mV at its middle when fed at both ends, and 2.4 mV when fed at one end.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+``clk`` (115 MHz, 8.695 ns) and ``apb_pclk`` (50 MHz, 20 ns) are
+asynchronous. Every path between them inside the block passes a synchronizer
+or a qualified handshake, so you can drive them from separate trees with any
+phase and frequency relation. The constraints reserve 0.26 ns of clock
+uncertainty for setup and 0.05 ns for hold (block specification, section
+Clocks and resets), which must cover the jitter of your clocks.
+
+.. list-table:: Mean clock arrival at the block's registers, run ``int-b70002a``
+   :header-rows: 1
+
+   * - clock
+     - slow, 1.08 V, 125 C (ns)
+     - fast, 1.32 V, -40 C (ns)
+   * - ``clk``
+     - 1.217
+     - 0.520
+   * - ``apb_pclk``
+     - 0.560
+     - 0.244
+
+These come from the hand-off checks, with the routed wires and an ideal edge at
+the clock pin. A slower edge adds to them. With a ``sg13g2_buf_2`` driving
+``clk``, as the constraints assume, the flip-flops' mean arrival is 1.309 ns
+at the slow corner (spread 1.263 to 1.346 ns) and 0.554 ns at the fast one
+(finish stage of the same run). The timing models' clock tree arcs give the
+latency for the slew of your edge.
+
+The port budgets count from this mean arrival, so your registers that face the
+block's ports must be clocked at the same moment as the block's registers.
+Balance your trees to the block's registers, not to its clock pins. Give each
+clock pin the insertion delay of the models' clock tree arcs, so that your
+tree reaches the pin earlier by the block's latency. Any skew left between
+your registers and the block's mean arrival comes out of the margins listed
+under What was compared.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the ``apb_pclk``
+domain, both active low. You can assert and release either pin at any time
+relative to its clock. Each pin passes a two-flop synchronizer of its
+clock, and the logic takes reset at clock edges, so both assertion and release
+take effect a few edges later, as the interface specification gives (section
+Resets). The clock must run while its reset is low.
+
+A pin is seen only if it is low at a rising edge of its clock. A pulse shorter
+than one period can fall between two edges, and one that just covers an edge
+can be lost in the synchronizer's first stage. Hold each pin low for at least
+two periods of its clock, 17.39 ns for ``rst_n`` and 40 ns for
+``apb_presetn``.
+
+Once the pin is seen, the block stretches the reset itself. The core stays in
+reset for at least 8 ``clk`` cycles after the synchronizer last saw
+``rst_n`` low, and the APB side for at least 2 ``apb_pclk`` cycles after
+``apb_presetn``. The core's hold is longer than three APB periods, so the APB
+side sees every core reset however short the pulse at the pin (design review,
+S1), and you need not stretch ``rst_n`` for it.
+
+At power-up:
+
+1. Hold both resets low while ``VDD`` comes up.
+2. Run both clocks, and keep the resets low until each clock has given at
+   least five rising edges at a stable supply. The synchronizers and reset
+   counters carry no reset, and the port flip-flops take reset on
+   the fourth edge and the logic on the fifth.
+3. Release the resets in either order. After a core reset the block drops
+   beats until the configuration has reached the core and a start of frame is
+   seen.
+4. Load the pilot words through the ``PILOT`` window before you set
+   ``CTRL.ENABLE``. The SRAMs start with arbitrary contents and keep them
+   through either reset.
+
+Tie ``scan_mode`` and ``scan_en`` low in functional use. ``scan_mode`` high
+bypasses the reset synchronizers, opens the ``scan_out`` gates and disables
+the SRAMs, and ``scan_en`` high shifts every register. ``scan_mode``
+is static and is timed in neither mode, so change it only while the clocks are
+stopped.
+
+Port budgets
+------------
+
+The budgets are the requirements', as the constraints of the modes ``func``
+and ``shift`` write them. Each one is the part of the period used outside the
+block, counted from the mean clock arrival at the block's registers, and
+fractions of a period are rounded up to 1 ps. Every minimum delay is 0 ns. The
+block assumes each input driven by a ``sg13g2_buf_2`` (pin X) and each output
+loaded with 0.020 pF. In mode ``shift`` both clocks run at 40 ns and every
+port has 16 ns (40%) in and out.
+
+.. list-table:: Interpolator, on ``clk``
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - budget, ``func``
+     - outside the block
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``
+     - in
+     - 5.652 ns (65%)
+     - driven from the interpolator's logic, not from a register
+   * - ``s_axis_tready``
+     - out
+     - 5.652 ns (65%)
+     - used by the interpolator in the same cycle, through logic ahead of its
+       registers
+
+The block keeps the other 35% (3.043 ns) for the port buffers and wires, for
+the capture register, which loads from the pins every cycle, and for the
+flip-flop that drives ``s_axis_tready``.
+
+.. list-table:: Combiner, on ``clk``
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - budget, ``func``
+     - outside the block
+   * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``, ``m_axis_tvalid``
+     - out
+     - 3.9 ns
+     - the combiner's logic ahead of its registers
+   * - ``m_axis_tready``
+     - in
+     - 3.9 ns
+     - driven through the combiner's logic after its clock edge
+
+The outputs come from the output register through a port buffer, and
+``m_axis_tready`` drives only the output skid buffer.
+
+.. list-table:: Carrier recovery, on ``clk``
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - budget, ``func``
+     - outside the block
+   * - ``cr_valid``, ``cr_frame_phase``, ``cr_doppler_phase``
+     - in
+     - 3.5 ns
+     - carrier recovery's launch and wire
+
+.. list-table:: APB, on ``apb_pclk``
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - budget, ``func``
+     - outside the block
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``
+     - in
+     - 10 ns
+     - the bridge's launch and the bus
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 10 ns
+     - the bus and the bridge's capture
+
+The outputs come from flip-flops. ``apb_paddr[1]``, ``apb_paddr[0]`` and
+``apb_penable`` are not read, because the block decodes every transfer from
+``apb_psel`` and its own ``apb_pready``.
+
+.. list-table:: Scan and test
+   :header-rows: 1
+
    * - ports
      - clock
-     - input
-     - output
-   * - ``s_axis_*``
+     - budget, ``func``
+     - budget, ``shift``
+   * - ``scan_en``, ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 65% of the period (5.652 ns)
-     - 65% (``s_axis_tready``)
-   * - ``m_axis_*``
-     - ``clk``
-     - 3.9 ns (``m_axis_tready``)
-     - 3.9 ns
-   * - ``cr_*``
-     - ``clk``
-     - 3.5 ns
-     -
-   * - ``apb_*``
+     - 3.478 ns (40%)
+     - 16 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
      - ``apb_pclk``
-     - 10 ns
-     - 10 ns
-   * - ``scan_*`` outside shift
-     - the pin's clock
-     - 40%
-     - 40%
+     - 8 ns (40%)
+     - 16 ns
+   * - ``scan_mode``
+     -
+     - none, held at 0
+     - none, held at 1
 
-Every port is buffered inside the block, and every output comes from a
-flip-flop through its port buffer, except ``scan_out``, which passes a gate
-opened by ``scan_mode``.
+``scan_en`` is timed on ``clk``, and its paths into the ``apb_pclk`` registers
+are bounded like the other crossings.
 
-Carrier recovery must send a frame's pair of words after at least four further
-beats of that frame have been accepted. Frames need at least 3,200 cycles from
-start to start for an estimate with one lane.
+.. list-table:: Resets
+   :header-rows: 1
 
-Pins
-----
+   * - ports
+     - budget, ``func`` and ``shift``
+     - outside the block
+   * - ``rst_n``, ``apb_presetn``
+     - none. The path from each pin is bounded by ``set_max_delay 8.695
+       -ignore_clock_latency``, with no hold check.
+     - asynchronous, with no timing relation to either clock
 
-The interpolator pins sit on the west edge and the combiner pins on the east
-edge, both centred in the logic band between the SRAM rows and in bit order.
-The carrier-recovery, APB, clock and reset pins sit on the north edge, and the
-scan pins on the south edge, both in the macro-free east part.
+The section Using the views gives how to time these bounded paths at the
+chip.
 
 Scan
 ----
 
-Eight chains: 0 to 6 on ``clk``, 7 on ``apb_pclk``; ``scan_in[i]`` feeds chain
-i and ``scan_out[i]`` ends it. Shift with ``scan_mode`` and ``scan_en`` high
-and both clocks at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so
-the reset pins act directly in test. The SRAMs are disabled while ``scan_en``
-is high. The state after shift is arbitrary: assert both resets after a scan
-test. The chain order is written to ``build/xpic/scan_stitch/scan_chains.rpt``.
+Eight chains hold all 3,356 flip-flops of the block. Shift them with
+``scan_mode`` and ``scan_en`` high and both clocks at 25 MHz.
+
+.. list-table:: Scan chains, run ``int-b70002a``
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - input
+     - output
+   * - 0
+     - ``clk``
+     - 452
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - ``clk``
+     - 453
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - ``clk``
+     - 452
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - ``clk``
+     - 453
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - ``clk``
+     - 452
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - ``clk``
+     - 453
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - ``clk``
+     - 453
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``apb_pclk``
+     - 188
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+A load of the longest chain takes 453 shift cycles, 18.1 us at 25 MHz. The
+``clk`` chains are cut from one serpentine through bands of ten rows, from the
+south edge up, so chain 0 holds the southern registers. No chain crosses
+clocks, and none needs a lockup latch. Each chain ends on a register of its
+clock that is neither a synchronizer's first stage nor one that captures
+straight from an input pin or the other clock. That register drives its
+``scan_out`` through an AND gate opened by ``scan_mode``, so the pin reads 0 in
+functional use. The order of each chain changes with the layout, and
+``build/xpic/scan_stitch/scan_chains.rpt`` lists it.
+
+In test, ``scan_mode`` bypasses the reset synchronizers and the reset pins act
+directly on the logic, so change them away from clock edges. The SRAMs are not
+on the chains and are disabled while ``scan_mode`` is high. Capture, with
+``scan_mode`` high and ``scan_en`` low, has no separate mode, and its paths
+between registers are those of ``func``, timed at 115 MHz. Leave scan test in
+the order that the interface specification gives (section Ports), with both
+resets held for four edges of each clock before ``scan_mode`` falls. The
+registers then start from reset, and the SRAMs keep their contents.
+
+SRAMs
+-----
+
+The six SRAMs stand in two rows along the north and south edges of the core,
+starting at its west edge. Positions are the lower-left corners of the placed
+macros.
+
+.. list-table:: SRAM macros, run ``int-b70002a``
+   :header-rows: 1
+
+   * - instance
+     - master
+     - position (um)
+     - orientation
+   * - ``u_pilot0/u_macro``
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - (28.32, 882.18)
+     - R0
+   * - ``g_segment[0].u_segment/u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - (305.28, 882.18)
+     - R0
+   * - ``g_segment[1].u_segment/u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - (762.24, 882.18)
+     - R0
+   * - ``u_pilot1/u_macro``
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - (28.32, 18.90)
+     - MX
+   * - ``g_segment[2].u_segment/u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - (305.28, 18.90)
+     - MX
+   * - ``g_segment[3].u_segment/u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - (762.24, 18.90)
+     - MX
+
+The macros need nothing from you beyond ``VDD`` and ``VSS``. Their
+requirements are met inside the block as follows:
+
+- Supplies. ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to
+  ``VSS``, through the Metal5 straps across the macros' Metal4 supply pins. The
+  array has no separate supply, so it cannot be kept up while the rest is
+  off.
+- Ties. ``A_DLY`` is tied to 1 and ``A_BM`` to all ones. The macros have one
+  port, so there is no ``B_DLY``.
+- BIST. The wrappers tie every BIST input (``A_BIST_CLK``, ``A_BIST_EN``,
+  ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+  ``A_BIST_DIN``, ``A_BIST_BM``) to 0. The memories therefore have no test
+  access from the chip. Only the pilot stores can be written and read back,
+  through the ``PILOT`` window (interface specification, section Register
+  map).
+- Enable. ``A_MEN`` is held low while ``scan_mode`` is high, so that no
+  edge of a scan test writes the stores (design review, S5).
+- Clock. Each SRAM has a dedicated clock buffer, fed from an early point of
+  the ``clk`` tree, so that its clock leads the flip-flops and covers the
+  macros' input hold at the fast corner (design review, R10). The lead is
+  0.644 to 0.810 ns at the slow corner and 0.276 to 0.348 ns at the fast one
+  (finish stage of run ``int-b70002a``).
+
+Every SRAM figure here rests on the kit's Liberty views of these macros, slow
+(1.08 V, 125 C) and fast (1.32 V, -55 C) for timing and typical (1.2 V, 25 C)
+for power. None is an estimate. Note that the kit's fast view of the SRAMs is
+at -55 C while that of the standard cells is at -40 C, so the block's fast
+corner pairs the two temperatures.
