@@ -261,6 +261,33 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
 }
 
+# Size up a trimmed buffer whose SRAM clock pin slews too slowly
+# Trimming can leave a weak buffer on a long wire, and the SRAM allows
+# 0.595 ns at its pins at the slow corner. Repair does not touch clock nets,
+# so the pin is held to three quarters of the limit here, which covers the
+# difference between the placement estimate and the sign-off extraction.
+set sram_slew_limit 0.5952
+set sram_slew_target [expr {0.75 * $sram_slew_limit}]
+proc pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+dict for {inst buffer} $sram_buffers {
+    set pin [get_pins [string map {\\ ""} [$inst getName]]/$sram_clock_pin]
+    set size [lsearch $buffer_sizes [[$buffer getMaster] getName]]
+    while {[pin_slew $pin] > $sram_slew_target && $size < [llength $buffer_sizes] - 1} {
+        incr size
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $size]]
+        estimate_parasitics -placement
+        puts [format "cts: %s now %s for the slew at %s, %.3f ns" [$buffer getName] \
+            [lindex $buffer_sizes $size] [get_full_name $pin] [pin_slew $pin]]
+    }
+    if {[pin_slew $pin] > $sram_slew_target} {
+        flow_fail [format "slew %.3f ns at %s with the largest buffer" [pin_slew $pin] [get_full_name $pin]]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Measure the SRAM lead over the flip-flops
 proc report_sram_lead {file} {
     set handle [open $file w]
