@@ -214,16 +214,19 @@ if {[regexp -indices {\nNETS [0-9]+ ;} $def_text found]} {
 }
 verdict routing_layers [expr {$high == 0}] "$high signal shapes above Metal5"
 
-# Tell whether a net comes from the scan_mode port, through buffers
+# Tell whether a net follows the scan_mode port, through buffers and pairs of inverters
 proc from_scan_mode {net} {
+    set inverted 0
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [expr {[$bterm getName] eq "scan_mode"}]
+            return [expr {[$bterm getName] eq "scan_mode" && !$inverted}]
         }
         set next "NULL"
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} $master]} {
                 set next [[[$iterm getInst] findITerm A] getNet]
+                set inverted [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
             }
         }
         set net $next
@@ -245,7 +248,7 @@ proc opened_by_scan_mode {inst through} {
 proc is_scan_flop {inst} {
     return [regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]
 }
-proc follow {net} {
+proc follow {net {inverted 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -254,11 +257,17 @@ proc follow {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
-            lappend found [list flop $inst]
+            lappend found [list [expr {$inverted ? "inverted" : "flop"}] $inst]
         } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] || ([regexp {^sg13g2_and2} $master] && [opened_by_scan_mode $inst $iterm])} {
             set out [$inst findITerm X]
             if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-                lappend found {*}[follow [$out getNet]]
+                lappend found {*}[follow [$out getNet] $inverted]
+            }
+        } elseif {[regexp {^sg13g2_inv_} $master]} {
+            # Repair may carry a chain through a pair of inverters
+            set out [$inst findITerm Y]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                lappend found {*}[follow [$out getNet] [expr {!$inverted}]]
             }
         }
     }
@@ -329,6 +338,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lassign [lindex $next 0] kind what
         if {$kind eq "port"} {
             set ended $what
+            break
+        }
+        if {$kind eq "inverted"} {
+            set ended "inverted data at [$what getName]"
             break
         }
         incr length
