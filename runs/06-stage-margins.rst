@@ -196,6 +196,56 @@ both runs, again as the worst loss plus a quarter, rounded up to 0.1 ns:
    $ python3 checks/stage_margins.py --runs .../margins-85f8034/build/xpic .../int-b70002a/build/xpic --margins flow/stage_margins.csv
    PASS stage_margins: 14 stages and modes within their margins in 2 runs
 
+Run ``final-c164b34`` and the margins over three runs
+-----------------------------------------------------
+
+The first whole sign-off run on the new layout lost more on the averager's
+term registers, whose paths run through long, double-spaced nets::
+
+   stage_margins: build/xpic: cts          func  worst loss 0.736 ns at u_averager/term_real[1]$_DFF_P_/D, 7050 endpoints compared, margin 0.70 ns, 1 over
+   stage_margins: build/xpic: route_global func  worst loss 1.071 ns at u_averager/term_real[1]$_DFF_P_/D, 7050 endpoints compared, margin 1.10 ns, 0 over
+
+The margins in ``flow/stage_margins.csv`` are now the worst loss over runs
+``margins-85f8034``, ``int-b70002a`` and ``final-c164b34``, plus a quarter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin, both modes
+     - worst loss
+     - endpoint
+     - run
+   * - place_global, place_detail
+     - 2.1 ns
+     - 1.653 ns
+     - canceller lane 0 clock gate enable
+     - ``final-c164b34``
+   * - cts
+     - 1.0 ns
+     - 0.736 ns
+     - ``u_averager/term_real[1]``
+     - ``final-c164b34``
+   * - route_global
+     - 1.4 ns
+     - 1.071 ns
+     - ``u_averager/term_real[1]``
+     - ``final-c164b34``
+   * - route_detail, finish, eco
+     - 0.1 ns
+     - 0.060 ns
+     - averager term registers
+     - ``margins-85f8034``
+
+::
+
+   PASS stage_margins: 14 stages and modes within their margins in 3 runs
+
+The margins before routing grew with each run of the new layout, because the
+global router does not see the double spacing of the long nets. A flow that
+wants tighter margins at global route would have to give the global router
+that spacing, which overflowed here (record "RC correlation").
+
 Seen to fail
 ------------
 
@@ -220,7 +270,7 @@ matches nothing, and an SDC without clocks.
 Not checked
 -----------
 
-The margins rest on two runs, and the ECO repaired nothing in either, so the
+The margins rest on three runs, and the ECO repaired nothing in any, so the
 finish and ECO rows show only the difference between the two extractions.
 
 The reference was compared once with the sign-off's own timing of the same

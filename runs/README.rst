@@ -6,7 +6,8 @@ the slow corner and hold at the fast corner, with placement parasitics before
 routing and extracted parasitics after it. Area is the standard-cell area
 without fill. The records beside this table give the runs that decided
 something, failed ones too. ``runs/signoff.csv`` holds the figures that the
-sign-off's record check compares against, written by ``signoff-1`` and renewed unchanged by ``signoff-2``.
+sign-off's record check compares against, written by the last whole run with
+``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +166,124 @@ sign-off's record check compares against, written by ``signoff-1`` and renewed u
      - 0
      - 489,013
      - Sign-off run 2
+   * - ``rc-base``
+     - ``c347b0e``
+     - 1
+     - GDS, RC check
+     - +1.137
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 488,992
+     - RC correlation
+   * - ``rc-ports``
+     - ``5426a52`` with the density of ``c00cf95``
+     - 1
+     - GDS, RC check
+     - +1.139
+     - 0
+     - +0.091
+     - 1 track
+     - 0
+     -
+     - RC correlation
+   * - ``rc-spacing``
+     - ``c00cf95``
+     - 1
+     - GDS, RC check
+     - +1.079
+     - 0
+     - +0.086
+     - 1 track
+     - 0
+     - 491,018
+     - RC correlation; Power grid
+   * - ``rc-layout``
+     - ``bbcaabf``
+     - 1
+     - GDS, RC, power and drop
+     - +1.053
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 490,977
+     - RC correlation; Power grid
+   * - ``rc-fit-slow``
+     - ``884fbbc``
+     - 1
+     - GDS, RC check
+     - +1.028
+     - 0
+     - +0.082
+     - 0
+     - 0
+     -
+     - RC correlation
+   * - ``lanes2-602f3b6``
+     - ``602f3b6``
+     - 2
+     - synthesis and bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - two-lane build (testbench guide)
+   * - ``margins-85f8034``
+     - ``85f8034``
+     - 1
+     - GDS, stage margins
+     - +1.137
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 488,992
+     - Stage setup margins
+   * - ``handoff-c948f2d``
+     - ``c948f2d``
+     - 1
+     - GDS, hand-off views
+     - +1.137
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 488,992
+     - integration notes, Hand-off views
+   * - ``int-b70002a``
+     - ``b70002a``
+     - 1
+     - GDS, stage margins, RC, hand-off, extra-rule DRC
+     - +1.028
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 489,050
+     - Stage setup margins; Extra DRC rules
+   * - ``final-fdee574``
+     - ``fdee574``
+     - 1
+     - sign-off: 27 passed, gatesim failed
+     - +1.097
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 489,050
+     - Sign-off run final-fdee574
+   * - ``final-c164b34``
+     - ``c164b34``
+     - 1
+     - sign-off: 28 passed, electrical failed
+     - +1.029
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 491,383
+     - Sign-off run final-c164b34

@@ -3,16 +3,16 @@ xpic,bench_chips_per_lane_cycle,1
 xpic,bench_latency_cycles,6
 xpic,bench_stream_end_ns,383341
 xpic,bench_stream_start_ns,104163
-xpic,cell_area_um2,489013
+xpic,cell_area_um2,488358
 xpic,core_area_um2,1.66849e+06
 xpic,die_area_um2,1.79017e+06
 xpic,excepted_endpoints,2540
 xpic,exceptions,16
-xpic,hold_slack_ns,0.084204
+xpic,hold_slack_ns,0.079152
 xpic,max_delays_ns,8.695
 xpic,period_ns,8.695
-xpic,power_mw,21.0888
-xpic,setup_slack_ns,1.19919
-xpic,synth_cells,27732
+xpic,power_mw,20.9263
+xpic,setup_slack_ns,0.991097
+xpic,synth_cells,27825
 xpic,timed_endpoints,13872
-xpic,wire_length_um,1.5552e+06
+xpic,wire_length_um,1.85885e+06

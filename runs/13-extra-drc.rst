@@ -1,0 +1,41 @@
+Extra DRC rules
+===============
+
+The sign-off configuration leaves the kit's extra DRC rules out
+(``[decks] extra_rules = false``), because they run on one core and take most
+of a whole run. They were run on their own, with a scratch copy of the
+configuration that sets ``extra_rules = true`` and its own output folder:
+
+::
+
+   signoff run SCRATCH/xpic_extra.toml --only drc --out SCRATCH/extra_drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - rules
+     - markers
+     - time
+   * - ``extra-drc-base``
+     - ``rc-base`` (``c347b0e``), the layout of ``signoff-2``
+     - main and extra
+     - 0
+     - 1,399 s
+   * - ``extra-drc-int``
+     - ``int-b70002a``, with the Metal5 straps, port buffers and spaced nets
+     - 862 KLayout rules
+     - 0
+     - 1,439 s
+
+::
+
+   PASS  drc          3 of 3 items passed, 1439 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Every marker database (front, back, wells and extra0 to extra5) is empty. The
+SRAMs are the kit's and were not checked inside. The density rules were not
+run, and the block has no metal fill, so the minimum densities of Metal1 to
+TopMetal2 are left to the chip's fill (integration notes, Keep-outs).
