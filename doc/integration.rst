@@ -7,10 +7,8 @@ data path runs on ``clk`` at 115 MHz and its register file on ``apb_pclk`` at
 terminal ASIC as a macro from the views below. The interface specification
 gives everything that can be seen at its ports and registers.
 
-The figures of the layout come from run ``int-b70002a``, a complete routed
-build of commit ``b70002a`` up to the hand-off views. The power and drop
-figures come from run ``rc-layout``, which has the same grid and placement
-settings.
+The figures come from the signed-off run ``final-631c34c`` (commit
+``631c34c``), unless a table names another run.
 
 Hand-off views
 --------------
@@ -80,9 +78,14 @@ signals off TopMetal2 over the block.
 What was compared
 ~~~~~~~~~~~~~~~~~
 
-Every figure below comes from run ``handoff-c948f2d``, which ran ``make
+The figures below come from run ``handoff-c948f2d``, which ran ``make
 handoff`` and ``make handoff-faults`` from a clean build folder, and ``signoff
-run signoff/xpic.toml --only drc,lvs`` on the GDS of that run.
+run signoff/xpic.toml --only drc,lvs`` on the GDS of that run. ``make
+signoff`` runs ``make handoff`` too, and in the signed-off run
+``final-631c34c`` every one of these checks passed again on the final layout:
+all 243 LEF pins matched, 31,469 instances and 31,764 nets of the netlists
+matched the layout, and the models agreed with the routed timing within
+3.2 ps for setup and 1.5 ps for clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +267,7 @@ Place the block in R0, with its origin on the site grid (x a multiple of
 hold for R0, and on that grid every pin lies on a Metal2 or Metal3 track of
 the kit's pitches (0.48 um and 0.42 um) counted from your origin.
 
-.. list-table:: Signal pins, run ``int-b70002a``
+.. list-table:: Signal pins, run ``final-631c34c``
    :header-rows: 1
 
    * - interface
@@ -329,7 +332,7 @@ The west and east rows are centred on the middle of the core, in the logic
 band between the two SRAM rows. The north and south rows start one 40 um
 channel east of the SRAM rows, in the macro-free part of the block. The only
 pins inside the outline are ``VDD`` and ``VSS``, the supply straps described
-under Supplies. In run ``int-b70002a`` the hand-off check found all 243 pins of
+under Supplies. In run ``final-631c34c`` the hand-off check found all 243 pins of
 the abstract equal to those of the routed DEF in direction, use, layer, side
 and shape.
 
@@ -370,7 +373,7 @@ Supply pins and the chip grid
 across the core from x = 28.32 um to x = 1,610.40 um. Each net has one strap
 every 60 um, and the two nets alternate every 30 um.
 
-.. list-table:: Supply pins, run ``int-b70002a``
+.. list-table:: Supply pins, run ``final-631c34c``
    :header-rows: 1
 
    * - net
@@ -451,11 +454,11 @@ IR drop
 The requirements allow a static drop of 3% on each rail, and the drops of the
 levels of a hierarchy add. The block specification gives the block 1%
 (12 mV) of it and leaves 2% (24 mV) to your grid and the package (section
-Power grid). Run ``rc-layout`` measured the block's share with ideal supplies
+Power grid). Run ``final-631c34c`` measured the block's share with ideal supplies
 on every TopMetal2 strap, at the workload of the testbench and the typical
 corner (1.2 V, 25 C).
 
-.. list-table:: Power and static drop, run ``rc-layout``
+.. list-table:: Power and static drop, run ``final-631c34c``
    :header-rows: 1
 
    * - figure
@@ -463,16 +466,16 @@ corner (1.2 V, 25 C).
    * - power
      - 20.9 mW
    * - worst drop on ``VDD``
-     - 0.83 mV (0.069%)
+     - 0.91 mV (0.076%)
    * - worst drop on ``VSS``
-     - 1.03 mV (0.086%)
+     - 0.76 mV (0.064%)
 
-The block thus uses 0.086% of the 3%, under a tenth of its 1%. Keep the drop
+The block thus uses 0.076% of the 3%, under a tenth of its 1%. Keep the drop
 from the package to the block's straps within 2% (24 mV) on each rail. The
 analysis holds each strap at the ideal supply along its whole length, so the
 drop along a strap from the points where you feed it counts in your share.
 Estimated from the kit's 0.0145 ohm per square and the current of
-``rc-layout``, a ``VDD`` strap (4.6 ohm end to end, about 1.0 mA) loses about
+``final-631c34c``, a ``VDD`` strap (4.6 ohm end to end, about 1.0 mA) loses about
 0.6 mV at its middle when fed at both ends, and 2.4 mV when fed at one end.
 
 Clocks and resets
@@ -488,23 +491,23 @@ phase and frequency relation. The constraints reserve 0.26 ns of clock
 uncertainty for setup and 0.05 ns for hold (block specification, section
 Clocks and resets), which must cover the jitter of your clocks.
 
-.. list-table:: Mean clock arrival at the block's registers, run ``int-b70002a``
+.. list-table:: Mean clock arrival at the block's registers, run ``final-631c34c``
    :header-rows: 1
 
    * - clock
      - slow, 1.08 V, 125 C (ns)
      - fast, 1.32 V, -40 C (ns)
    * - ``clk``
-     - 1.217
-     - 0.520
+     - 1.402
+     - 0.592
    * - ``apb_pclk``
-     - 0.560
-     - 0.244
+     - 0.580
+     - 0.250
 
 These come from the hand-off checks, with the routed wires and an ideal edge at
 the clock pin. A slower edge adds to them. With a ``sg13g2_buf_2`` driving
-``clk``, as the constraints assume, the flip-flops' mean arrival is 1.309 ns
-at the slow corner (spread 1.263 to 1.346 ns) and 0.554 ns at the fast one
+``clk``, as the constraints assume, the flip-flops' mean arrival is 1.483 ns
+at the slow corner (spread 1.437 to 1.556 ns) and 0.619 ns at the fast one
 (finish stage of the same run). The timing models' clock tree arcs give the
 latency for the slew of your edge.
 
@@ -686,7 +689,7 @@ Scan
 Eight chains hold all 3,356 flip-flops of the block. Shift them with
 ``scan_mode`` and ``scan_en`` high and both clocks at 25 MHz.
 
-.. list-table:: Scan chains, run ``int-b70002a``
+.. list-table:: Scan chains, run ``final-631c34c``
    :header-rows: 1
 
    * - chain
@@ -761,7 +764,7 @@ The six SRAMs stand in two rows along the north and south edges of the core,
 starting at its west edge. Positions are the lower-left corners of the placed
 macros.
 
-.. list-table:: SRAM macros, run ``int-b70002a``
+.. list-table:: SRAM macros, run ``final-631c34c``
    :header-rows: 1
 
    * - instance
@@ -813,8 +816,8 @@ requirements are met inside the block as follows:
 - Clock. Each SRAM has a dedicated clock buffer, fed from an early point of
   the ``clk`` tree, so that its clock leads the flip-flops and covers the
   macros' input hold at the fast corner (design review, R10). The lead is
-  0.644 to 0.810 ns at the slow corner and 0.276 to 0.348 ns at the fast one
-  (finish stage of run ``int-b70002a``).
+  0.626 to 0.952 ns at the slow corner and 0.273 to 0.401 ns at the fast one
+  (finish stage of run ``final-631c34c``).
 
 Every SRAM figure here rests on the kit's Liberty views of these macros, slow
 (1.08 V, 125 C) and fast (1.32 V, -55 C) for timing and typical (1.2 V, 25 C)

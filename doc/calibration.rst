@@ -1,0 +1,181 @@
+XPIC flow calibration tables
+============================
+
+The flow estimates wire capacitance from one value per routing layer, and each
+stage of the flow has a written setup margin. Both are calibrated against the
+sign-off on the routed XPIC layout, and both hold on the signed-off run
+``final-631c34c`` (commit ``631c34c``). You can start the next block on IHP
+SG13G2 from these tables, provided that it keeps the routing rules listed
+below, and you must measure them again on its own first routed layout.
+
+Wire capacitance per layer
+--------------------------
+
+The values are the slow-corner capacitance that ``flow/tech/make_tech.py``
+writes into the technology set-up. They were fitted by least squares, by
+relative error, to the sign-off's slow extraction of run ``rc-layout``
+(record "RC correlation"), and checked on every later layout.
+
+.. list-table:: Per-layer capacitance and its error on run ``final-631c34c``
+   :header-rows: 1
+
+   * - layer
+     - flow value (fF/um)
+     - refit on this run (fF/um)
+     - routed wire (um)
+     - nets
+     - median error
+     - 90th percentile
+   * - Metal1
+     - 0.1301
+     - 0.1303
+     - 49,288
+     - 10
+     - +8.4%
+     - 11.0%
+   * - Metal2
+     - 0.1401
+     - 0.1395
+     - 183,862
+     - 76
+     - +5.9%
+     - 14.2%
+   * - Metal3
+     - 0.1254
+     - 0.1266
+     - 283,290
+     - 321
+     - +0.9%
+     - 13.5%
+   * - Metal4
+     - 0.1240
+     - 0.1244
+     - 352,706
+     - 547
+     - +1.6%
+     - 12.9%
+   * - Metal5
+     - 0.1170
+     - 0.1177
+     - 352,691
+     - 549
+     - +0.8%
+     - 12.8%
+   * - all nets over 100 um
+     -
+     -
+     -
+     - 5,212
+     - -0.9%
+     - 12.6%
+
+A layer's row counts the nets with 60% or more of their wire on that layer.
+The error is (estimate - extracted) / extracted. The requirements ask for the
+median within 10% and nine nets in ten within 20%, and the table meets both.
+Resistance per layer is the technology LEF's and was not correlated.
+
+.. list-table:: Error by place and by crowding on run ``final-631c34c``
+   :header-rows: 1
+
+   * - group
+     - nets
+     - median error
+     - 90th percentile
+     - extracted (fF/um)
+   * - port nets
+     - 0
+     -
+     -
+     -
+   * - over an SRAM (Metal5)
+     - 3
+     - +20.2%
+     - 25.8%
+     - 0.1006
+   * - pin-edge strips of the SRAMs
+     - 106
+     - +6.3%
+     - 13.2%
+     - 0.1179
+   * - logic band
+     - 5,103
+     - -1.1%
+     - 12.5%
+     - 0.1273
+   * - next track free along 95% or more of the wire
+     - 5,119
+     - -0.8%
+     - 12.0%
+     - 0.1269
+   * - next track taken along 5 to 25% of the wire
+     - 93
+     - -17.9%
+     - 23.6%
+     - 0.1550
+
+The values hold only with the routing rules that made the environment of a
+long wire uniform:
+
+- port buffers in the core row beside their pins, so that no port net is a
+  long lone wire;
+- global placement at the logic band's own density (0.42 here);
+- double spacing, for the detailed router, on every net whose global route is
+  longer than 100 um;
+- Metal5 supply straps over the logic as well as over the SRAMs.
+
+Without them the same kind of fit missed the 90th percentile, at 27.2% (run
+``rc-fit-54``), because crowded buses extract up to twice the capacitance per
+micron of lone wires.
+
+Stage setup margins
+-------------------
+
+Each stage's margin is the most setup slack that any endpoint may lose between
+that stage and the final layout timed on the sign-off's extraction, in the
+sign-off's own modes. ``make stage-margins`` checks it, and the margins are in
+``flow/stage_margins.csv``.
+
+.. list-table:: Stage margins, and the worst loss on run ``final-631c34c``
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - worst loss over the three runs
+     - endpoint
+     - worst loss on ``final-631c34c``
+   * - place_global
+     - 2.1 ns
+     - 1.653 ns
+     - canceller lane 0 clock gate enable
+     - 1.563 ns
+   * - place_detail
+     - 2.1 ns
+     - 1.640 ns
+     - canceller lane 0 clock gate enable
+     - 1.550 ns
+   * - cts
+     - 1.0 ns
+     - 0.736 ns
+     - ``u_averager/term_real[1]``
+     - 0.729 ns
+   * - route_global
+     - 1.4 ns
+     - 1.071 ns
+     - ``u_averager/term_real[1]``
+     - 0.946 ns
+   * - route_detail, finish, eco
+     - 0.1 ns
+     - 0.060 ns
+     - averager term registers
+     - 0.027 ns
+
+The margins are the worst loss over runs ``margins-85f8034``, ``int-b70002a``
+and ``final-c164b34`` plus a quarter, rounded up to 0.1 ns, and the same in
+``func`` and ``shift``. The target is that no endpoint loses more than its
+stage's margin, and ``final-631c34c``, which they were not taken from, meets
+it in both modes at every stage. Before the clock tree the loss is the tree's
+latency, which ideal clocks do not show. From the tree to global route it is
+mostly the detours of the detailed router around double-spaced nets, which the
+global router does not see. After routing only the difference between the
+flow's extraction and the sign-off's remains. Hold and the fast corner are not
+covered by these margins.
