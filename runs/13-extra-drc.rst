@@ -28,10 +28,15 @@ configuration that sets ``extra_rules = true`` and its own output folder:
      - 862 KLayout rules
      - 0
      - 1,439 s
+   * - ``extra-drc-final``
+     - ``final-631c34c`` (``631c34c``), the signed-off layout
+     - 862 KLayout rules
+     - 0
+     - 1,296 s
 
 ::
 
-   PASS  drc          3 of 3 items passed, 1439 s
+   PASS  drc          3 of 3 items passed, 1296 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
 

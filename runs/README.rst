@@ -287,3 +287,36 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 491,383
      - Sign-off run final-c164b34
+   * - ``final-631c34c``
+     - ``631c34c``
+     - 1
+     - sign-off: SIGNOFF PASS, 29 passed, own checks pass
+     - +0.991
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 488,358
+     - Sign-off run final-631c34c
+   * - ``extra-drc-final``
+     - ``631c34c``
+     - 1
+     - extra-rule DRC of ``final-631c34c``
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Extra DRC rules
+   * - ``release-31275fd``
+     - ``31275fd``
+     - 1
+     - release sign-off: SIGNOFF PASS, 30 passed, own checks pass
+     - +0.991
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 488,358
+     - Release 1.0

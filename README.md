@@ -8,56 +8,72 @@ SG13G2 at 115 MHz with one chip lane (`CHIP_LANES = 1`).
 
 ![Routed layout of xpic: pilot and segment stores in two rows along the north and south edges, logic between them](doc/images/xpic_routed.png)
 
-**Status: not signed off.** The last whole sign-off run (`signoff-2`, commit
-`3c0651f`) ends in SIGNOFF PASS with 29 checks passed, and the project's own
-checks pass except the RC correlation, a target of the requirements that the
-sign-off command does not measure (see Open items). Figures below come from
-`signoff-2` unless a row names another run.
+**Status: signed off.** The whole sign-off run `final-631c34c` (commit
+`631c34c`) ends in SIGNOFF PASS with 29 checks passed, and every check of the
+project's own passes on the same run: the RC correlation, the stage margins,
+the floorplan and scan check, the scan shift and four-state simulations, and
+the hand-off views with the equivalence proof of the final netlist. Figures
+below come from `final-631c34c` unless a row names another run.
+
+**Release 1.0:** commit `31275fd`, run `release-31275fd` (`make signoff
+SIGNOFF_FLAGS=--release` from a clean clone): SIGNOFF PASS with 30 checks
+passed, the record check included, and every project check passing. Its
+figures equal those below.
 
 ## Targets and measured results
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow 1.08 V 125 C, 5% OCV | 8.695 ns, setup slack >= 0 | +1.199 ns | `signoff-2` |
-| hold, fast corner | slack >= 0 | +0.084 ns | `signoff-2` |
-| APB clock, scan shift | 20 ns, 40 ns | met (slack check 30 of 30 items in both modes) | `signoff-2` |
-| throughput | 1 chip per lane per polarization per cycle | 1.000 | `signoff-2` (bench `workload`) |
-| chip in to symbol out | at most 8 cycles | 6 | `signoff-2` (bench `workload`) |
-| size | about 32,000 cells | 27,732 cells at one lane, 38,337 at two | `count-52ce77b` |
-| SRAMs | 2 x 512x16, 4 x 512x32 | 409,498 um2 of macros | `signoff-2` |
-| outline | 1.5 : 1 at 54% | core 1,582.08 x 1,054.62 um, die 1,638.72 x 1,092.42 um, 53.9% | `signoff-2` |
-| standard-cell area | | 489,013 um2 (31,416 placed cells) | `signoff-2` |
-| placed timing, slow | WNS no worse than -0.43 ns | +0.672 ns | `signoff-2` (placement stage) |
-| pin sides, macro rows and orientation, chains, routing layers | as the specification's floorplan | all pass | `signoff-2` (floorplan check) |
-| scan | eight chains, by domain | 7 x 452 or 453 flops on `clk`, 188 on `apb_pclk`; shift simulation passes | `signoff-2` |
-| signal layers | Metal1 to Metal5 | no signal above Metal5 | `signoff-2` |
-| static IR drop | within 3% per rail | 0.090% (1.08 mV) at the block's TopMetal2 pins | `signoff-2` |
-| DRC, LVS | no violation | 0 markers (main rules), LVS 11 of 11 | `signoff-2` |
-| RC correlation | median within 10%, 90% of nets within 20% | median -6.3%, 90th percentile 27.2% | `rc-fit-54` (open) |
-| setup margin per stage | no endpoint loses more than its stage's margin | holds for every stage | `signoff-2` |
-| power (workload) | | 21.1 mW | `signoff-2` |
+| core clock, slow 1.08 V 125 C, 5% OCV | 8.695 ns, setup slack >= 0 | +0.991 ns | `final-631c34c`, `631c34c` |
+| hold, fast corner | slack >= 0 | +0.079 ns | `final-631c34c`, `631c34c` |
+| APB clock, scan shift | 20 ns, 40 ns | met in both modes (slack 30 of 30 items; shift setup +4.180 ns, hold +0.104 ns) | `final-631c34c`, `631c34c` |
+| throughput | 1 chip per lane per polarization per cycle | 1.000 | `final-631c34c`, `631c34c` (bench `workload`) |
+| chip in to symbol out | at most 8 cycles | 6 | `final-631c34c`, `631c34c` (bench `workload`) |
+| size | about 32,000 cells | 27,825 cells at one lane; 38,337 at two | `final-631c34c`, `631c34c`; `lanes2-602f3b6`, `602f3b6` |
+| SRAMs | 2 x 512x16, 4 x 512x32 | 409,498 um2 of macros | `final-631c34c`, `631c34c` |
+| outline | 1.5 : 1 at 54%, die area 1,788,000 to 1,792,000 um2 | die 1,638.72 x 1,092.42 um (1,790,170 um2), core 1,582.08 x 1,054.62 um, 53.8% | `final-631c34c`, `631c34c` |
+| standard-cell area | | 488,358 um2 | `final-631c34c`, `631c34c` |
+| placed timing, slow | | +1.074 ns | `final-631c34c`, `631c34c` (placement stage) |
+| pin sides, macro rows and orientation, chains, routing layers | as the specification's floorplan | all pass | `final-631c34c`, `631c34c` (floorplan check) |
+| scan | eight chains, by domain | 7 x 452 or 453 flops on `clk`, 188 on `apb_pclk`; shift simulation passes | `final-631c34c`, `631c34c` |
+| signal layers, grid layers | Metal1 to Metal5; Metal5, TopMetal1, TopMetal2 | no signal above Metal5; grid on Metal1 rails, Metal5, TopMetal1, TopMetal2 | `final-631c34c`, `631c34c` |
+| static IR drop | within 3% per rail | 0.076% (0.91 mV) at the block's TopMetal2 pins | `final-631c34c`, `631c34c` |
+| DRC, LVS | no violation | 0 markers (main rules), LVS 11 of 11; extra rules 0 markers | `final-631c34c`, `631c34c`; `extra-drc-final`, `631c34c` |
+| RC correlation | median within 10%, 90% of nets within 20% | median -0.9%, 90th percentile 12.6% (5,212 nets) | `final-631c34c`, `631c34c` |
+| setup margin per stage | no endpoint loses more than its stage's margin | holds in `func` and `shift` at every stage (margins 2.1, 1.0, 1.4 and 0.1 ns) | `final-631c34c`, `631c34c` |
+| testbench quality | | mutants 90% and 95%, lines and branches 100% | `final-631c34c`, `631c34c` |
+| power (workload) | | 20.9 mW | `final-631c34c`, `631c34c` |
 
 Flat timing across levels has nothing to judge: the block is one level, and
-the sign-off times it flat.
+the sign-off times it flat. The correlation and margin tables for the next
+block on this kit are in `doc/calibration.rst`.
 
 ## Closed and open
 
-The RTL is frozen since commit `989b9dc` ("Declare RTL freeze"); every later
-RTL change names its reason.
+The RTL was frozen at commit `989b9dc`. One change followed, for review case
+S5: the SRAMs are held off through the whole scan test (commit `37c723b`).
 
 Closed: the specification and interface specification, the reference model,
-the RTL of every unit (frozen), the testbench with twelve runs, mutants (90%
-and 95%) and coverage (100% of lines and branches), the constraints by mode,
-the flow from synthesis to GDS and hand-off views, the equivalence proof of
+the RTL of every unit, the testbench with twelve runs, mutants and coverage,
+the constraints by mode, the flow from synthesis to GDS with the Metal5 grid
+over the logic, the hand-off views and their checks, the equivalence proof of
 every stage, the floorplan and scan checks, the scan shift and four-state
-simulations, the stage margins.
+simulations, the RC correlation, the stage margins, the two-lane build and
+its bench, the extra DRC rules.
 
-Open items, each in `signoff/pending` where it has a key:
+Nothing is open in `signoff/pending`. Known weaknesses:
 
-- `rc_correlation`: the 90th percentile of the capacitance error is 27.2%
-  against 20%; three attempts are in the run record "RC correlation".
-- `cells_planned`: the locked limits give `cells = 64000`, twice the planned
-  32,000, so the size check's bound is looser than the requirements'.
+- The stage margins rest on three runs, and the route_global margin (1.4 ns)
+  is wide because the global router does not see the long nets' double
+  spacing.
+- The wire capacitance was fitted on one layout and holds only with the
+  routing rules listed in the calibration tables. Resistance was not
+  correlated.
+- Four mutants survive and are argued equivalent in `tb/README.rst`.
+- The two-lane variant was synthesized and simulated, not laid out.
+- The kit's density rules were not run, and the block has no metal fill.
+- The sign-off does not judge current density; the grid's currents were read
+  from its drop analysis by a scratch script (run record "Power grid").
 
 ## Running it
 
@@ -68,9 +84,11 @@ the synthesis, place-and-route, simulation and equivalence tools described in
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: bench, mutants and coverage through the sign-off command, the flow to detailed placement, the equivalence proof, the sign-off's early run, the floorplan and scan checks and their planted faults, the scan shift and four-state simulations | about 6 minutes |
-| `make final` | synthesis to GDS and hand-off views in `build/xpic/` | about 2 minutes |
-| `make signoff` | `make final`, the whole sign-off run and the project's own checks | about 20 minutes |
+| `make ci` | the test command: bench, mutants and coverage through the sign-off command, the flow to detailed placement, the equivalence proof, the sign-off's early run, the floorplan and scan checks and their planted faults, the scan shift and four-state simulations | about 8 minutes |
+| `make final` | synthesis to GDS, layout pictures and views in `build/xpic/` | about 5 minutes |
+| `make handoff` | every hand-off view in `build/xpic/handoff/`, checked against the layout | about 1 minute after `make final` |
+| `make signoff` | `make final`, the whole sign-off run, the hand-off views and the project's own checks | about 25 minutes |
+| `make synth bench CHIP_LANES=2` | the two-lane variant's synthesis and its twelve testbench runs | about 1 minute |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files, and a stage is redone only when the content of its inputs
@@ -80,12 +98,12 @@ changes.
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface specification, design review, integration notes |
+| `doc/` | specification, interface specification, design review, integration notes, calibration tables |
 | `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbench, reference model, case files and own simulations |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | technology set-up generator and one script per flow stage |
 | `checks/` | the project's own checks and the CI and sign-off drivers |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table and records |
 | `tools/` | everything that names the tools, with their versions |
 
