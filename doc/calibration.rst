@@ -171,7 +171,9 @@ sign-off's own modes. ``make stage-margins`` checks it, and the margins are in
 
 The margins are the worst loss over runs ``margins-85f8034``, ``int-b70002a``
 and ``final-c164b34`` plus a quarter, rounded up to 0.1 ns, and the same in
-``func`` and ``shift``. The target is that no endpoint loses more than its
+``func`` and ``shift``. Taken over all six runs that timed their stages (also
+``final-fdee574``, ``final-631c34c`` and ``release-31275fd``), the worst
+losses give the same margins. The target is that no endpoint loses more than its
 stage's margin, and ``final-631c34c``, which they were not taken from, meets
 it in both modes at every stage. Before the clock tree the loss is the tree's
 latency, which ideal clocks do not show. From the tree to global route it is

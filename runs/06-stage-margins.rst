@@ -241,6 +241,15 @@ The margins in ``flow/stage_margins.csv`` are now the worst loss over runs
 
    PASS stage_margins: 14 stages and modes within their margins in 3 runs
 
+Taken again over every routed run of this round that timed its stages (the
+three above and ``final-fdee574``, ``final-631c34c`` and ``release-31275fd``),
+the worst losses give the same margins::
+
+   PASS stage_margins: 14 stages and modes within their margins in 6 runs
+
+The runs ``rc-ports`` to ``rc-fit-slow`` were made before the stages were
+timed per mode and are not in the set.
+
 The margins before routing grew with each run of the new layout, because the
 global router does not see the double spacing of the long nets. A flow that
 wants tighter margins at global route would have to give the global router
