@@ -61,7 +61,7 @@ every stage, the floorplan and scan checks, the scan shift and four-state
 simulations, the RC correlation, the stage margins, the two-lane build and
 its bench, the extra DRC rules.
 
-Nothing is open in `signoff/pending`. Known weaknesses:
+No item is pending, so the project has no `signoff/pending`. Known weaknesses:
 
 - The stage margins rest on three runs, and the route_global margin (1.4 ns)
   is wide because the global router does not see the long nets' double
