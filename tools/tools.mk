@@ -5,6 +5,9 @@ PNR_TOOL := laypnr
 EQ_TOOL := eqcheck
 TIMER := /usr/bin/time -f "%e s wall, %M KB peak"
 
+# The place-and-route tool's own wiring check, for the functional ECO
+WIRING_TCL := tools/wiring.tcl
+
 # Commands that the flow, the checks and the sign-off need
 REQUIRED_COMMANDS := signoff $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) poppy verilator openroad python3 make
 
