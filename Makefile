@@ -200,8 +200,9 @@ define four_state_run
 	$(call run_simulation,$(SIM_DIR)/four_state_$(1),four_state_tb,NETLIST=$(3) LANES=$(CHIP_LANES))
 endef
 
+FOUR_STATE_LAYOUT ?= $(RUN_DIR)/place_detail/xpic.odb
 four-state: $(if $(filter synth,$(FOUR_STATE_RUNS)),$(RUN_DIR)/synth/xpic.v) \
-		$(if $(filter layout,$(FOUR_STATE_RUNS)),$(RUN_DIR)/place_detail/xpic.odb)
+		$(if $(filter layout,$(FOUR_STATE_RUNS)),$(FOUR_STATE_LAYOUT))
 	@[ -n "$(filter rtl synth layout,$(FOUR_STATE_RUNS))" ] || { echo "four-state: no run in FOUR_STATE_RUNS"; exit 1; }
 	$(if $(filter rtl,$(FOUR_STATE_RUNS)),$(call four_state_run,rtl,$(RTL),0))
 	$(if $(filter synth,$(FOUR_STATE_RUNS)),$(call four_state_run,synth,$(RUN_DIR)/synth/xpic.v,1))
@@ -212,8 +213,13 @@ four-state: $(if $(filter synth,$(FOUR_STATE_RUNS)),$(RUN_DIR)/synth/xpic.v) \
 # The runs and their plusargs are read from design.json. Each run has its own
 # folder with a link to the case files, because the bench reads them from
 # tests/cases below the folder it runs in.
+# BENCH_DESIGN, BENCH_TESTBENCH and BENCH_CASES name another design's runs,
+# testbench and case files.
 comma := ,
-BENCH_PLUSARGS := $(shell $(PYTHON) -c 'import json; print(*(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_DESIGN ?= design.json
+BENCH_TESTBENCH ?= tb/xpic_tb.sv
+BENCH_CASES ?= tests/cases
+BENCH_PLUSARGS := $(shell $(PYTHON) -c 'import json; print(*(run.replace(" ", ",") for run in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 BENCH_RUNS := $(foreach run,$(BENCH_PLUSARGS),$(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(run)))))
 
 .PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
@@ -224,8 +230,8 @@ bench: $(addprefix bench-,$(BENCH_RUNS))
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 	@mkdir -p $(SIM_DIR)/bench_$*/tests
-	@ln -sfn $(abspath tests/cases) $(SIM_DIR)/bench_$*/tests/cases
-	@printf '%s\n' $(abspath $(SIM_MODELS) $(RTL) tb/xpic_tb.sv) > $(SIM_DIR)/bench_$*/sources.f
+	@ln -sfn $(abspath $(BENCH_CASES)) $(SIM_DIR)/bench_$*/tests/cases
+	@printf '%s\n' $(abspath $(SIM_MODELS) $(RTL) $(BENCH_TESTBENCH)) > $(SIM_DIR)/bench_$*/sources.f
 	$(call run_simulation,$(SIM_DIR)/bench_$*,xpic_tb,,XPIC_LANES=$(CHIP_LANES),$(subst $(comma), ,$(filter +test=$* +test=$*$(comma)%,$(BENCH_PLUSARGS))),^BENCH PASS$$)
 
 # Sign-off parasitics of the final layout
@@ -250,7 +256,7 @@ rc-correlation: $(RC_SPEF)
 # Each stage from global placement on is timed on its own database and slow
 # parasitics, with clocks ideal before the tree. The reference is the final
 # layout on the sign-off's slow extraction.
-MARGIN_STAGES := place_global place_detail cts route_global route_detail finish eco
+MARGIN_STAGES ?= place_global place_detail cts route_global route_detail finish eco
 TIMING_MODES := func shift
 IDEAL_CLOCK_STAGES := place_global place_detail
 STAGE_TIMING := $(foreach stage,$(MARGIN_STAGES) reference,$(foreach mode,$(TIMING_MODES),$(RUN_DIR)/$(stage)/endpoint_slack_$(mode).csv))
@@ -271,8 +277,9 @@ $(foreach mode,$(TIMING_MODES),$(eval $(call stage_timing_rules,reference,$(mode
 stage-timing: $(STAGE_TIMING)
 
 # Hold each stage's setup slack loss to its margin against the reference
+STAGE_MARGINS ?= flow/stage_margins.csv
 stage-margins: $(STAGE_TIMING)
-	$(PYTHON) checks/stage_margins.py --runs $(RUN_DIR) --margins flow/stage_margins.csv \
+	$(PYTHON) checks/stage_margins.py --runs $(RUN_DIR) --margins $(STAGE_MARGINS) \
 		--table $(RUN_DIR)/stage_margins.csv
 
 # Hold the final layout to the floorplan and scan targets
@@ -284,8 +291,10 @@ check-floorplan-final: $(FINAL_DIR)/xpic.odb
 # Run the whole sign-off on the final layout
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff-run: final
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+SIGNOFF_LAYOUT ?= final
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+signoff-run: $(SIGNOFF_LAYOUT)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 .PHONY: check-floorplan-final signoff-run signoff
 
@@ -296,3 +305,5 @@ ci:
 # Rebuild to GDS, run the sign-off command and the project's own checks
 signoff:
 	bash checks/signoff.sh
+
+include flow/functional_eco.mk

@@ -27,14 +27,29 @@ step() {
     tail -12 "$log_dir/$name.log"
 }
 
-step final make final
-step signoff_command make signoff-run
-step handoff make handoff
-step floorplan make check-floorplan-final
-step scan_shift make scan-shift
-step four_state make four-state FOUR_STATE_RUNS="rtl synth layout"
-step rc_correlation make rc-correlation
-step stage_margins make stage-margins
+# Release 1.0, or with "eco" the functional ECO of release 1.1 on its layout
+if [ "${1:-}" = eco ]; then
+    log_dir=build/signoff_steps_eco
+    mkdir -p "$log_dir"
+    step final make eco-final
+    step signoff_command make eco-signoff-run
+    step handoff make eco-handoff
+    step floorplan make eco-check-floorplan
+    step scan_shift make eco-scan-shift
+    step four_state make eco-four-state
+    step rc_correlation make eco-rc-correlation
+    step stage_margins make eco-stage-margins
+    step bench_two_lanes make eco-bench CHIP_LANES=2
+else
+    step final make final
+    step signoff_command make signoff-run
+    step handoff make handoff
+    step floorplan make check-floorplan-final
+    step scan_shift make scan-shift
+    step four_state make four-state FOUR_STATE_RUNS="rtl synth layout"
+    step rc_correlation make rc-correlation
+    step stage_margins make stage-margins
+fi
 
 echo "signoff: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -62,7 +62,8 @@ endef
 # Collect the views, then check them against the routed layout
 # The sign-off command holds the GDS to the database (drc, lvs), so no check
 # here reads the GDS.
-handoff: final $(HANDOFF_DIR)/manifest.csv
+HANDOFF_LAYOUT ?= final
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/manifest.csv
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(call run_equivalence,eco,$(FINAL_DIR)/xpic.odb,$(RUN_DIR)/equivalence/eco,scan_out)
 	$(call handoff_check,netlist,$(PYTHON) -u checks/netlist_match.py --def $(FINAL_DIR)/xpic.def \
