@@ -232,6 +232,8 @@ Register map
 
 Registers are 32 bits wide. Bits not listed read 0 and are ignored on write.
 Addresses not listed read 0, ignore writes, and complete without error.
+A register marked "(release 1.1)" is absent from release 1.0 builds, where its
+address is unlisted.
 "Core" registers are carried out in the ``clk`` domain by the core access and
 take several ``apb_pclk`` cycles with ``apb_pready`` low. Other registers
 complete with no wait state, except that a write to a configuration register
@@ -301,7 +303,13 @@ waits, with ``apb_pready`` low, while a configuration transfer is in flight
      - ``CLEAR``
      - WO, core
      -
-     - bit 0 set clears ``SOLVES``, ``SKIPS`` and ``ABANDONED``
+     - bit 0 set clears ``SOLVES``, ``SKIPS``, ``ABANDONED`` and ``SATURATED``
+   * - 0x02C
+     - ``SATURATED``
+     - RO, core
+     - 0
+     - bits 15 to 0: output symbols with at least one clipped component,
+       saturating (release 1.1)
    * - 0x800 to 0xFFC
      - ``PILOT``
      - RW, core
@@ -317,6 +325,33 @@ frame that passes the input skid buffer. A write completed at least 600 ns
 before a start of frame is accepted applies to that frame.
 
 A core access completes within 40 ``apb_pclk`` cycles.
+
+``SATURATED`` counts the output symbols in which saturation replaced at least
+one of the four components (I and Q of y0 and y1). A component is clipped
+when its rounded value lies outside [-2,048, 2,047]. A value that rounds to
+exactly -2,048 or 2,047 is not clipped. A symbol is counted once, when its
+canceller lane passes it to the output stage, whatever the pattern of
+``m_axis_tready``. Header symbols count like any other. Beats that are
+accepted and dropped produce no symbol and add nothing. With L = 2 the count
+can rise by 2 in one cycle, and it still stops at 65,535 (65,534 plus 2 gives
+65,535). ``CLEAR`` and a core reset clear it, and an APB reset leaves it.
+
+Because symbols are counted as they enter the output stage, the count leads
+the combiner. The output stage can hold 4 beats that the combiner has not
+taken (the output register, the two skid buffer entries and the port
+register), which is up to 4L symbols. A read during an output stall includes
+the clipped ones among them, and a ``CLEAR`` during the stall loses them from
+the count although they are still transferred. The count is not taken at the
+port, to avoid ``m_axis_tready`` driving more than the output skid buffer.
+
+To check the register, let T be the number of clipped symbols transferred on
+``m_axis`` since the last clear or core reset, and cap T and its bounds at
+65,535. A read returns the count of one ``clk`` cycle within the access. If
+the output stage held no beat when the clear took effect, the count lies
+between T and T + 4L, and it equals T once the output has drained, that is
+once every symbol of the accepted chips has been transferred. A clear while
+the output stage holds beats lowers every later count by the clipped symbols
+that it held, at most 4L.
 
 Resets
 ------
@@ -396,6 +431,18 @@ Where requests meet
      - the pending coefficients are cancelled; the coefficients in use stay
    * - ``CLEAR`` and a counter increment in the same cycle
      - the clear wins; the event is not counted
+   * - read of ``SATURATED`` during an output stall
+     - returns the count including the clipped symbols, up to 4L, that the
+       output stage holds and the combiner has not taken
+   * - ``CLEAR`` during an output stall
+     - the clipped symbols already counted are lost from the count, although
+       they are still transferred. Symbols that enter the output stage after
+       the clear are counted
+   * - ``CLEAR`` in the cycle that a clipped symbol enters the output stage
+     - the clear wins; the symbol is transferred but not counted
+   * - two clipped symbols entering the output stage with ``SATURATED`` at
+       65,534
+     - the count stops at 65,535
    * - carrier-recovery pair during a pass, or before the next start of frame
      - ignored
    * - carrier-recovery pair in the cycle that a pass starts

@@ -116,6 +116,19 @@ The products keep full width. The result is formed as
 14 bits (arithmetic). It is then saturated to 12 bits, [-2,048, 2,047], for
 each of I and Q.
 
+Release 1.1 counts the symbols that saturation changes. A component is
+clipped when its rounded value lies outside [-2,048, 2,047] and saturation
+replaces it. A value that rounds to exactly -2,048 or 2,047 is not clipped.
+The result stage registers, beside y, a flag that is set when any of the four
+components of the symbol is clipped. The flag is clocked by the lane's gated
+clock like y, so it stays with its symbol while the lane is stopped. When the
+output register loads, the flags of the lanes that hold a symbol (up to L a
+cycle) are added to the ``SATURATED`` count, which stops at 65,535. This
+point lies ahead of the port, and the count leads the combiner by the beats
+that the output stage holds, at most 4 beats or 4L symbols. It is not moved to
+the port, because ``m_axis_tready`` drives only the output skid buffer
+(section Flow control).
+
 Estimation
 ----------
 
