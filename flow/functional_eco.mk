@@ -5,11 +5,12 @@ ECO_SRC := $(ECO_RUN)/src
 ECO_CONFIG := signoff/xpic_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.v)))
 ECO_LAYOUT := $(ECO_RUN)/change
 
 # Settings for a make call that works on the ECO's build folder
-ECO_MAKE = $(MAKE) --no-print-directory RUN_DIR=$(ECO_RUN) FINAL_DIR=$(ECO_LAYOUT) RTL="$(ECO_RTL)" \
+# Such a call finds the ECO's layout built, and makes no layout of its own.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_FOLDER=1 RUN_DIR=$(ECO_RUN) FINAL_DIR=$(ECO_LAYOUT) RTL="$(ECO_RTL)" \
 	CONFIG=$(ECO_CONFIG) SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.rpt RC_DIR=$(ECO_RUN)/parasitics_signoff
 
 .PHONY: eco-src eco-synth eco-bench
@@ -43,11 +44,12 @@ eco-bench: eco-src
 # Change list from the patched synthesis against the released layout
 # The released layout is 1.0's final database, which make rebuilds from 1.0's
 # sources when it is missing.
-ECO_START := $(FINAL_DIR)/xpic.odb
-ECO_CHAINS := $(RUN_DIR)/scan_stitch/scan_chains.rpt
+ECO_START := $(BUILD)/$(TOP)/eco/xpic.odb
+ECO_CHAINS := $(BUILD)/$(TOP)/scan_stitch/scan_chains.rpt
 ECO_CHANGES := $(ECO_RUN)/change_list/changes.tcl
 .PHONY: eco-changes eco-layout
 
+ifndef ECO_FOLDER
 eco-changes: $(ECO_CHANGES)
 
 $(ECO_RUN)/change_list/inputs.sha256: eco-synth $(ECO_START) FORCE
@@ -78,6 +80,7 @@ $(ECO_LAYOUT)/xpic.odb: $(ECO_LAYOUT)/inputs.sha256
 	|| { grep -h "FLOW ERROR\|^Error\|ERROR" $(ECO_LAYOUT)/functional_eco.log | tail -5; echo "functional_eco: failed, see $(ECO_LAYOUT)/functional_eco.log"; exit 1; }
 	@grep -h "^functional_eco:\|^timing\|^check_\|^scan chain" $(ECO_LAYOUT)/functional_eco.log || true
 	@echo "functional_eco: `cat $(ECO_LAYOUT)/runtime.txt`"
+endif
 
 # Views, pictures and checks of the ECO layout
 # Each runs in a make call on the ECO's folder, whose final layout is the

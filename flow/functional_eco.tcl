@@ -348,25 +348,28 @@ dict for {tie load} $tie_loads {
     dict set estimate $tie [dict get $estimate $load]
 }
 
-# List the nets of a buffer tree from its root
+# List the nets of a buffer tree that carry its root's polarity
+# Repair can carry a tree through pairs of inverters, whose middle nets are
+# inverted and never taken.
 proc tree_nets {root} {
-    set found [list $root]
+    set found [list [list $root 0]]
     set index 0
     while {$index < [llength $found]} {
-        set net [lindex $found $index]
+        lassign [lindex $found $index] net inverted
         incr index
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend found [$output getNet]
-                    }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $master]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found [list [$output getNet] [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
                 }
             }
         }
     }
-    return $found
+    return [lmap entry $found {expr {[lindex $entry 1] ? [continue] : [lindex $entry 0]}}]
 }
 proc net_sinks {net} {
     set count 0
@@ -399,11 +402,11 @@ proc clocks_registers {net} {
 
 # Find the nearest net of a tree with room for one more load
 # With leaves_only set, only nets that clock registers count.
-proc nearest_with_room {nets x y leaves_only} {
+proc nearest_with_room {nets x y leaves_only {room 1}} {
     set best ""
     set best_distance 0
     foreach net $nets {
-        if {[net_sinks $net] >= $::max_fanout || ($leaves_only && ![clocks_registers $net])} {
+        if {($room && [net_sinks $net] >= $::max_fanout) || ($leaves_only && ![clocks_registers $net])} {
             continue
         }
         lassign [driver_place $net] nx ny
@@ -418,8 +421,8 @@ proc nearest_with_room {nets x y leaves_only} {
 
 # Hang a new pin on a buffer tree near its cell
 # It joins a net of the tree with room within reach. Otherwise it shares a
-# buffer that the ECO added within reach, or gets a new one, fed from the
-# nearest net of the tree with room.
+# buffer that the ECO added within reach, or gets a new one like the nearest
+# net's driver, fed from the nearest net of the tree with room.
 set tree_reach [expr {round(60 * $dbu)}]
 set tree_buffers [dict create]
 proc hang_on_tree {iterm root kind leaves_only} {
@@ -438,7 +441,8 @@ proc hang_on_tree {iterm root kind leaves_only} {
             if {$parent eq ""} {
                 flow_fail "the tree of [$root getName] has no net with room for a new buffer"
             }
-            lassign [driver_place $parent] px py driver
+            lassign [nearest_with_room $nets $x $y $leaves_only 0] nearest
+            lassign [driver_place $nearest] px py driver
             set master [expr {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] ? [$driver getMaster] : [$::db findMaster sg13g2_buf_4]}]
             set name "$::prefix${kind}_buffer_[llength $own]"
             set buffer [odb::dbInst_create $::block $master $name]
