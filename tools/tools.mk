@@ -9,7 +9,7 @@ TIMER := /usr/bin/time -f "%e s wall, %M KB peak"
 WIRING_TCL := tools/wiring.tcl
 
 # Commands that the flow, the checks and the sign-off need
-REQUIRED_COMMANDS := signoff $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) poppy verilator openroad python3 make
+REQUIRED_COMMANDS := signoff $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) poppy verilator openroad python3 make patch
 
 # Run one synthesis
 # $(1) is the output folder, $(2) is 1 to keep each unit as a module.
