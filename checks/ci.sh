@@ -34,6 +34,7 @@ step() {
 }
 
 step function make function
+step eco_function make eco-function
 step place make place
 step equivalence make equivalence EQ_STAGE=place_detail
 step early make early
