@@ -95,7 +95,8 @@ views: $(VIEWS_DIR)/xpic.lef
 picture: $(PICTURE_DIR)/routed.png
 
 # Draw the small picture of the merged GDS that the README shows
+README_PICTURE ?= doc/images/xpic_routed.png
 readme-picture: $(GDS_DIR)/xpic.gds
 	$(PYTHON_EXE) flow/gds_picture.py $(GDS_DIR)/xpic.gds $(KIT_VIEWS)/sg13g2.lyp $(PICTURE_DIR)/xpic_gds.png
-	cp $(PICTURE_DIR)/xpic_gds.png doc/images/xpic_routed.png
+	cp $(PICTURE_DIR)/xpic_gds.png $(README_PICTURE)
 final: eco gds views picture

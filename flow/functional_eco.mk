@@ -89,13 +89,17 @@ ECO_NETLIST := $(ECO_RUN)/sim/layout_netlist/xpic.v
 ECO_LAYOUT_MAKE = $(ECO_MAKE) HANDOFF_LAYOUT="gds views picture" SIGNOFF_LAYOUT=eco-final-views \
 	SIGNOFF_OUT=$(BUILD)/signoff/xpic_eco FOUR_STATE_LAYOUT=$(ECO_LAYOUT)/xpic.odb SCAN_NETLIST=$(ECO_NETLIST) \
 	MARGIN_STAGES=change STAGE_MARGINS=flow/functional_eco_margins.csv
-.PHONY: eco-final eco-final-views eco-handoff eco-check-floorplan eco-scan-shift eco-four-state \
+.PHONY: eco-final eco-final-views eco-readme-picture eco-handoff eco-check-floorplan eco-scan-shift eco-four-state \
 	eco-rc-correlation eco-stage-margins eco-signoff-run eco-signoff eco-function eco-early
 
 eco-final: eco-layout
 	$(ECO_LAYOUT_MAKE) eco-final-views
 
 eco-final-views: gds views picture
+
+# Draw the README's picture of the ECO layout
+eco-readme-picture: eco-final
+	$(ECO_LAYOUT_MAKE) readme-picture README_PICTURE=doc/images/xpic_eco_routed.png
 
 $(ECO_NETLIST): $(ECO_LAYOUT)/xpic.odb
 	$(call write_layout_netlist,$<,$@)
