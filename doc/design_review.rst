@@ -206,3 +206,69 @@ The block and interface specifications carry every fix.
        for four edges of each clock before ``scan_mode`` falls.
      - ``apb_map``: pilot words read back after a scan shift with a pilot
        write on the bus
+
+Release 1.1: saturated-symbol count
+-----------------------------------
+
+The functional change of release 1.1, the ``SATURATED`` register, was reviewed
+once against the requirements and the released design's documents before the
+ECO was made. The change request carries every fix. Runs named
+``eco-NAME`` are sign-off runs of the ECO configuration, and the bench runs
+are those of the release 1.1 bench (the bench guide, section Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - medium
+     - With L = 1, every symbol clipped and ``m_axis_tready`` held low from an
+       empty output stage, four symbols enter the output stage and are
+       counted while the combiner has taken none, so ``SATURATED`` reads 4,
+       and a ``CLEAR`` then loses them for good. With L = 2 at spreading
+       factor 1 the lead is 8.
+     - The count point is kept, because counting at the port transfer would
+       let ``m_axis_tready`` drive more than the output skid buffer. The
+       interface specification states the lead of up to 4 beats (4L symbols)
+       and gives a row under Where requests meet for a read and a ``CLEAR``
+       during an output stall.
+     - ``backpressure``: ready low for 60 cycles with clipped symbols in
+       flight, a read (passed count plus four held beats) and a ``CLEAR``
+       during the stall, then the drain against the model, at L = 1 and
+       L = 2
+   * - E2
+     - medium
+     - 0x02C is an unlisted address in 1.0 (no wait state, no error). Making
+       it a core register changes the APB decode, so copied cones remove
+       start cells and the frozen placement fails on each. The 16 counter
+       flops and the lane's flag flop are new clock sinks. No goal bounds
+       removed or resized cells. A flag flop on the free-running clock takes
+       the next symbol's flag while the lane's data stages are gated.
+     - The ECO configuration's frozen table keeps ports, pins, pin order,
+       outline, placement and clock tree, and excepts the ECO's cells (prefix
+       ``eco_``), the new flops and the swept gates, each with its reason.
+       Goals bound cells added, removed, resized and moved and nets rerouted.
+       The flag flop sits on the lane's gated clock beside y. New flops join
+       tree leaves below the fanout limit of 8, and the new leaf buffers are
+       listed in the ECO stage's clock report.
+     - ECO sign-off run: ``frozen``, ``goals``, ``equiv``, ``rtl``,
+       ``clocks``; ``core_reset``: 0x02C read during a core reset
+       (``apb_pslverr``) and in the first cycle after it; ``apb_reset``:
+       0x02C read in the first cycle after the APB reset
+   * - E3
+     - medium
+     - The ECO adds 17 scan flops. The scan shift reads the 1.0 chain report
+       (3,356 flops) and stops on the ECO netlist (3,373), or shifts the 1.0
+       database instead. All new flops on one chain make it 470 long against
+       the 453 in the integration notes.
+     - The ECO stage writes its own chain report in the stitching stage's
+       format and puts at most three new flops on each chain, next to a flop
+       near them (longest chain at most 456). The scan shift and four-state
+       simulations, and the floorplan and scan check, run on the ECO netlist
+       and layout. The integration notes give the new chain lengths.
+     - ECO sign-off steps ``scan_shift``, ``four_state`` and ``floorplan``
