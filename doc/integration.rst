@@ -10,6 +10,63 @@ gives everything that can be seen at its ports and registers.
 The figures come from the signed-off run ``final-631c34c`` (commit
 ``631c34c``), unless a table names another run.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ``SATURATED`` register at 0x02C, which counts the output
+symbols that saturation clipped (interface specification, section Register
+map). It was made by a functional ECO on the routed 1.0 layout, so the
+ports, pins, pin order and outline are those of release 1.0. The sign-off's
+frozen check found no change in any of them, and every section below that
+describes the outline, the pins, the keep-outs and the supplies holds for both
+releases. ``make eco-handoff`` builds the 1.1 views into
+``build/xpic_eco/handoff/`` with the same checks as ``make handoff``. The 1.1
+figures below come from run ``eco-cd6b8b0``.
+
+The ECO changed the APB decode and added the count's read path, so some port
+paths moved. The table gives the smallest slack at the slow corner among the
+ports of each group whose slack changed by more than 20 ps. Every port still
+meets its budget with room, and no other port moved by more than 20 ps.
+
+.. list-table:: Port slack at the slow corner, 1.0 (``final-631c34c``) and 1.1 (``eco-cd6b8b0``)
+   :header-rows: 1
+
+   * - ports
+     - check
+     - 1.0 (ns)
+     - 1.1 (ns)
+   * - ``apb_paddr[2]`` to ``[11]``
+     - setup
+     - 5.639
+     - 4.424
+   * - ``apb_pwdata``
+     - setup
+     - 8.165
+     - 7.489
+   * - ``apb_psel``
+     - setup
+     - 6.670
+     - 6.060
+   * - ``apb_presetn``
+     - bounded delay
+     - 5.043
+     - 4.384
+   * - ``apb_pwdata``
+     - hold
+     - 0.688
+     - 0.654
+   * - ``cr_doppler_phase``
+     - setup
+     - 4.144
+     - 4.038
+   * - ``apb_pready``
+     - clock to output
+     - 8.529
+     - 8.459
+
+The chains keep their inputs and outputs. Each chain of ``clk`` except chain 0
+holds two or three more flip-flops (section Scan).
+
 Hand-off views
 --------------
 
@@ -686,59 +743,70 @@ chip.
 Scan
 ----
 
-Eight chains hold all 3,356 flip-flops of the block. Shift them with
-``scan_mode`` and ``scan_en`` high and both clocks at 25 MHz.
+Eight chains hold all 3,356 flip-flops of the block, and 3,373 in release
+1.1. Shift them with ``scan_mode`` and ``scan_en`` high and both clocks at
+25 MHz.
 
-.. list-table:: Scan chains, run ``final-631c34c``
+.. list-table:: Scan chains, runs ``final-631c34c`` (1.0) and ``eco-cd6b8b0`` (1.1)
    :header-rows: 1
 
    * - chain
      - clock
-     - flip-flops
+     - flip-flops, 1.0
+     - flip-flops, 1.1
      - input
      - output
    * - 0
      - ``clk``
+     - 452
      - 452
      - ``scan_in[0]``
      - ``scan_out[0]``
    * - 1
      - ``clk``
      - 453
+     - 456
      - ``scan_in[1]``
      - ``scan_out[1]``
    * - 2
      - ``clk``
      - 452
+     - 455
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
      - ``clk``
      - 453
+     - 456
      - ``scan_in[3]``
      - ``scan_out[3]``
    * - 4
      - ``clk``
      - 452
+     - 455
      - ``scan_in[4]``
      - ``scan_out[4]``
    * - 5
      - ``clk``
      - 453
+     - 456
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
      - ``clk``
      - 453
+     - 455
      - ``scan_in[6]``
      - ``scan_out[6]``
    * - 7
      - ``apb_pclk``
      - 188
+     - 188
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-A load of the longest chain takes 453 shift cycles, 18.1 us at 25 MHz. The
+A load of the longest chain takes 453 shift cycles, 18.1 us at 25 MHz, and
+456 cycles (18.2 us) in release 1.1. The
 ``clk`` chains are cut from one serpentine through bands of ten rows, from the
 south edge up, so chain 0 holds the southern registers. No chain crosses
 clocks, and none needs a lockup latch. Each chain ends on a register of its
@@ -746,7 +814,10 @@ clock that is neither a synchronizer's first stage nor one that captures
 straight from an input pin or the other clock. That register drives its
 ``scan_out`` through an AND gate opened by ``scan_mode``, so the pin reads 0 in
 functional use. The order of each chain changes with the layout, and
-``build/xpic/scan_stitch/scan_chains.rpt`` lists it.
+``build/xpic/scan_stitch/scan_chains.rpt`` lists it. In release 1.1 each of
+the 17 new flip-flops stands in a chain of its clock next to a nearby flip-flop
+of that chain, at most three to a chain, and
+``build/xpic_eco/change/scan_chains.rpt`` lists the order.
 
 In test, ``scan_mode`` bypasses the reset synchronizers and the reset pins act
 directly on the logic, so change them away from clock edges. The SRAMs are not
