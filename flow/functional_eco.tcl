@@ -400,6 +400,23 @@ proc clocks_registers {net} {
     return 0
 }
 
+# Tell whether a net drives a buffer whose net clocks registers
+# A new leaf buffer hangs from such a net, so that its registers see the
+# clock at the depth of the other leaves.
+proc feeds_leaf {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [clocks_registers $output]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Find the nearest net of a tree with room for one more load
 # With leaves_only set, only nets that clock registers count.
 proc nearest_with_room {nets x y leaves_only {room 1}} {
@@ -422,7 +439,8 @@ proc nearest_with_room {nets x y leaves_only {room 1}} {
 # Hang a new pin on a buffer tree near its cell
 # It joins a net of the tree with room within reach. Otherwise it shares a
 # buffer that the ECO added within reach, or gets a new one like the nearest
-# net's driver, fed from the nearest net of the tree with room.
+# net's driver, fed from the nearest net of the tree with room (for a clock,
+# one that feeds leaves).
 set tree_reach [expr {round(60 * $dbu)}]
 set tree_buffers [dict create]
 proc hang_on_tree {iterm root kind leaves_only} {
@@ -437,7 +455,11 @@ proc hang_on_tree {iterm root kind leaves_only} {
         }
         lassign [nearest_with_room [lmap buffer $own {[$buffer findITerm X] getNet}] $x $y 0] net distance
         if {$net eq "" || $distance > $::tree_reach} {
-            lassign [nearest_with_room $nets $x $y 0] parent
+            set parents $nets
+            if {$leaves_only} {
+                set parents [lmap net $nets {expr {[feeds_leaf $net] ? $net : [continue]}}]
+            }
+            lassign [nearest_with_room $parents $x $y 0] parent
             if {$parent eq ""} {
                 flow_fail "the tree of [$root getName] has no net with room for a new buffer"
             }
@@ -725,12 +747,14 @@ puts "check_placement: clean"
 if {![design_is_routed -verbose]} {
     flow_fail "nets are left unrouted"
 }
-# Route the looped nets again, with their vias inside the Metal1 pins
-# The router's usual way into the output of some cells builds the same ring
-# again, and a ring can come back where neighbouring wires moved, so the nets
-# are routed up to three times until the wiring check is clean.
+# Route the looped nets again
+# The first pass keeps the vias inside the Metal1 pins, because the router's
+# usual way into the output of some cells builds the same ring again. A net
+# that still loops has its ring at a pin where its double spacing tapers, so
+# it loses that rule and is routed the usual way in the next pass.
 lassign [check_wires $stage_dir/wiring_routed.rpt] wiring_faults loops
 set loop_passes 3
+set unspaced {}
 for {set pass 1} {$pass <= $loop_passes && [llength $loops]} {incr pass} {
     global_route -start_incremental
     foreach name $loops {
@@ -738,14 +762,25 @@ for {set pass 1} {$pass <= $loop_passes && [llength $loops]} {incr pass} {
         if {$net eq "NULL" || [$net getWire] eq "NULL"} {
             flow_fail "net $name has no wire to route again"
         }
+        if {$pass > 1 && [$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            lappend unspaced $name
+        }
         odb::dbWire_destroy [$net getWire]
         lappend rerouted $name
     }
     global_route -end_incremental
-    detailed_route -output_drc $stage_dir/loop_route_drc.rpt -or_seed 1 -verbose 1 \
-        -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1
+    if {$pass == 1} {
+        detailed_route -output_drc $stage_dir/loop_route_drc.rpt -or_seed 1 -verbose 1 \
+            -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1
+    } else {
+        detailed_route -output_drc $stage_dir/loop_route_drc.rpt -or_seed 1 -verbose 1
+    }
     puts "functional_eco: pass $pass, [llength $loops] looped nets routed again: [join $loops {, }]"
     lassign [check_wires $stage_dir/wiring_routed.rpt] wiring_faults loops
+}
+if {[llength $unspaced]} {
+    puts "functional_eco: [llength $unspaced] looped nets routed without double spacing: [join $unspaced {, }]"
 }
 set rerouted [lsort -unique $rerouted]
 set handle [open $stage_dir/rerouted_nets.rpt w]
@@ -819,6 +854,7 @@ puts $summary "new flops per chain: $added_per_chain"
 puts $summary "DRC markers: $drc_before before, $drc_markers after"
 puts $summary "wiring faults: $faults_before before ([llength $loops_before] loops: [join $loops_before {, }]), $wiring_faults after"
 puts $summary "longest scan chain: $longest flops, $longest_before before"
+puts $summary "looped nets routed without double spacing: [llength $unspaced] [join $unspaced {, }]"
 puts $summary "antenna nets: $antennas"
 puts $summary [string trim [read [open $stage_dir/utilization.rpt]]]
 close $summary
