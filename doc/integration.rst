@@ -21,14 +21,14 @@ frozen check found no change in any of them, and every section below that
 describes the outline, the pins, the keep-outs and the supplies holds for both
 releases. ``make eco-handoff`` builds the 1.1 views into
 ``build/xpic_eco/handoff/`` with the same checks as ``make handoff``. The 1.1
-figures below come from run ``eco-cd6b8b0``.
+figures below come from run ``eco-5e929c5``.
 
 The ECO changed the APB decode and added the count's read path, so some port
 paths moved. The table gives the smallest slack at the slow corner among the
 ports of each group whose slack changed by more than 20 ps. Every port still
 meets its budget with room, and no other port moved by more than 20 ps.
 
-.. list-table:: Port slack at the slow corner, 1.0 (``final-631c34c``) and 1.1 (``eco-cd6b8b0``)
+.. list-table:: Port slack at the slow corner, 1.0 (``final-631c34c``) and 1.1 (``eco-5e929c5``)
    :header-rows: 1
 
    * - ports
@@ -38,31 +38,31 @@ meets its budget with room, and no other port moved by more than 20 ps.
    * - ``apb_paddr[2]`` to ``[11]``
      - setup
      - 5.639
-     - 4.424
+     - 4.581
    * - ``apb_pwdata``
      - setup
-     - 8.165
-     - 7.489
+     - 8.204
+     - 7.403
    * - ``apb_psel``
      - setup
      - 6.670
-     - 6.060
+     - 6.183
    * - ``apb_presetn``
      - bounded delay
      - 5.043
-     - 4.384
+     - 4.473
    * - ``apb_pwdata``
      - hold
-     - 0.688
-     - 0.654
+     - 0.646
+     - 0.650
    * - ``cr_doppler_phase``
      - setup
      - 4.144
-     - 4.038
+     - 4.037
    * - ``apb_pready``
      - clock to output
      - 8.529
-     - 8.459
+     - 8.465
 
 The chains keep their inputs and outputs. Each chain of ``clk`` except chain 0
 holds two or three more flip-flops (section Scan).
@@ -747,7 +747,7 @@ Eight chains hold all 3,356 flip-flops of the block, and 3,373 in release
 1.1. Shift them with ``scan_mode`` and ``scan_en`` high and both clocks at
 25 MHz.
 
-.. list-table:: Scan chains, runs ``final-631c34c`` (1.0) and ``eco-cd6b8b0`` (1.1)
+.. list-table:: Scan chains, runs ``final-631c34c`` (1.0) and ``eco-5e929c5`` (1.1)
    :header-rows: 1
 
    * - chain

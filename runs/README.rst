@@ -320,3 +320,25 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 488,358
      - Release 1.0
+   * - ``eco-cd6b8b0``
+     - ``cd6b8b0``
+     - 1
+     - release 1.1 ECO, sign-off: SIGNOFF PASS, 30 passed, own checks pass
+     - +0.874
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 490,354
+     - Release 1.1 functional ECO (clock skew 0.336 ns, superseded)
+   * - ``eco-5e929c5``
+     - ``5e929c5``
+     - 1
+     - release 1.1 ECO, sign-off: SIGNOFF PASS, 30 passed, own checks pass
+     - +0.884
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 490,351
+     - Release 1.1 functional ECO

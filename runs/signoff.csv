@@ -20,16 +20,16 @@ xpic_eco,bench_chips_per_lane_cycle,1
 xpic_eco,bench_latency_cycles,6
 xpic_eco,bench_stream_end_ns,383341
 xpic_eco,bench_stream_start_ns,104163
-xpic_eco,cell_area_um2,490354
+xpic_eco,cell_area_um2,490351
 xpic_eco,core_area_um2,1.66849e+06
 xpic_eco,die_area_um2,1.79017e+06
 xpic_eco,excepted_endpoints,2572
 xpic_eco,exceptions,16
-xpic_eco,hold_slack_ns,0.044911
+xpic_eco,hold_slack_ns,0.079192
 xpic_eco,max_delays_ns,8.695
 xpic_eco,period_ns,8.695
-xpic_eco,power_mw,21.0716
-xpic_eco,setup_slack_ns,0.873805
+xpic_eco,power_mw,21.0677
+xpic_eco,setup_slack_ns,0.883771
 xpic_eco,synth_cells,27859
 xpic_eco,timed_endpoints,13940
-xpic_eco,wire_length_um,1.90588e+06
+xpic_eco,wire_length_um,1.90457e+06
