@@ -63,8 +63,12 @@ one run of 221 s (1.0 GB):
   buffer;
 - stitches each new flop into the nearest chain of its clock after a flop
   near it, at most three to a chain, and writes its own chain report;
-- repairs setup and hold on placement estimates with the start cells held
-  (nothing needed repair), drops the wires of every net whose pins changed,
+- repairs setup and hold on placement estimates with the start cells held,
+  at the slow corner for setup and the fast one for hold, on the functional
+  constraints with the scan controls free, as every stage of the flow does,
+  so that the shift paths are held to hold too (nothing needed repair; the
+  sign-off then times both modes at both corners), drops the wires of every
+  net whose pins changed,
   routes them with the long nets' double spacing where they are over 100 um,
   and routes again the nets whose wire closes a loop;
 - checks placement, routing, wiring, antennas and DRC, and stops on any fault.

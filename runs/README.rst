@@ -342,3 +342,25 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 490,351
      - Release 1.1 functional ECO
+   * - ``release11-abcbf93``
+     - ``abcbf93``
+     - 1
+     - release 1.1 sign-off: SIGNOFF PASS, 31 passed, own checks pass
+     - +0.884
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 490,351
+     - Release 1.1
+   * - ``signoff-abcbf93``
+     - ``abcbf93``
+     - 1
+     - release 1.0 sign-off on the 1.1 commit: SIGNOFF PASS, 30 passed, own checks pass
+     - +0.991
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 488,358
+     - Release 1.1

@@ -4,90 +4,132 @@ The XPIC block despreads the chips of both polarizations of the terminal
 demodulator, estimates the coupling between them from the Walsh-Hadamard
 spread frame headers, and subtracts the estimated cross-polar part from each
 despread symbol. It is one flat level, `xpic`, with six SRAMs, built in IHP
-SG13G2 at 115 MHz with one chip lane (`CHIP_LANES = 1`).
+SG13G2 at 115 MHz with one chip lane (`CHIP_LANES = 1`). Release 1.1 adds the
+`SATURATED` register, a count of the output symbols that saturation clipped,
+by a functional ECO on the routed layout of release 1.0.
 
-![Routed layout of xpic: pilot and segment stores in two rows along the north and south edges, logic between them](doc/images/xpic_routed.png)
+![Routed layout of xpic release 1.1: pilot and segment stores in two rows along the north and south edges, logic between them](doc/images/xpic_eco_routed.png)
 
-**Status: signed off.** The whole sign-off run `final-631c34c` (commit
-`631c34c`) ends in SIGNOFF PASS with 29 checks passed, and every check of the
-project's own passes on the same run: the RC correlation, the stage margins,
-the floorplan and scan check, the scan shift and four-state simulations, and
-the hand-off views with the equivalence proof of the final netlist. Figures
-below come from `final-631c34c` unless a row names another run.
+**Status: both releases are signed off.**
 
-**Release 1.0:** commit `31275fd`, run `release-31275fd` (`make signoff
-SIGNOFF_FLAGS=--release` from a clean clone): SIGNOFF PASS with 30 checks
-passed, the record check included, and every project check passing. Its
-figures equal those below.
+- **Release 1.0:** commit `31275fd`, run `release-31275fd` (`make signoff
+  SIGNOFF_FLAGS=--release` from a clean clone), SIGNOFF PASS with 30 checks
+  and every project check passing. Its record is run `final-631c34c`.
+- **Release 1.1:** commit `abcbf93`, run `release11-abcbf93` (`make eco-signoff
+  SIGNOFF_FLAGS=--release` from a clean clone), SIGNOFF PASS with
+  31 checks, the lock and record checks included, and all 9 project steps
+  passing. On another clean clone of the same commit, release 1.0's `make
+  signoff` (run `signoff-abcbf93`) gave SIGNOFF PASS with 30 checks, its
+  record check included, and all 8 project steps passing. The 1.1 record is
+  run `eco-5e929c5` (commit `5e929c5`, `make eco-signoff
+  SIGNOFF_FLAGS=--record`), whose figures are below. The record file
+  `runs/signoff.csv` holds both releases' figures, by configuration name.
 
 ## Targets and measured results
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.0, `final-631c34c` | release 1.1, `eco-5e929c5` |
 |---|---|---|---|
-| core clock, slow 1.08 V 125 C, 5% OCV | 8.695 ns, setup slack >= 0 | +0.991 ns | `final-631c34c`, `631c34c` |
-| hold, fast corner | slack >= 0 | +0.079 ns | `final-631c34c`, `631c34c` |
-| APB clock, scan shift | 20 ns, 40 ns | met in both modes (slack 30 of 30 items; shift setup +4.180 ns, hold +0.104 ns) | `final-631c34c`, `631c34c` |
-| throughput | 1 chip per lane per polarization per cycle | 1.000 | `final-631c34c`, `631c34c` (bench `workload`) |
-| chip in to symbol out | at most 8 cycles | 6 | `final-631c34c`, `631c34c` (bench `workload`) |
-| size | about 32,000 cells | 27,825 cells at one lane; 38,337 at two | `final-631c34c`, `631c34c`; `lanes2-602f3b6`, `602f3b6` |
-| SRAMs | 2 x 512x16, 4 x 512x32 | 409,498 um2 of macros | `final-631c34c`, `631c34c` |
-| outline | 1.5 : 1 at 54%, die area 1,788,000 to 1,792,000 um2 | die 1,638.72 x 1,092.42 um (1,790,170 um2), core 1,582.08 x 1,054.62 um, 53.8% | `final-631c34c`, `631c34c` |
-| standard-cell area | | 488,358 um2 | `final-631c34c`, `631c34c` |
-| placed timing, slow | | +1.074 ns | `final-631c34c`, `631c34c` (placement stage) |
-| pin sides, macro rows and orientation, chains, routing layers | as the specification's floorplan | all pass | `final-631c34c`, `631c34c` (floorplan check) |
-| scan | eight chains, by domain | 7 x 452 or 453 flops on `clk`, 188 on `apb_pclk`; shift simulation passes | `final-631c34c`, `631c34c` |
-| signal layers, grid layers | Metal1 to Metal5; Metal5, TopMetal1, TopMetal2 | no signal above Metal5; grid on Metal1 rails, Metal5, TopMetal1, TopMetal2 | `final-631c34c`, `631c34c` |
-| static IR drop | within 3% per rail | 0.076% (0.91 mV) at the block's TopMetal2 pins | `final-631c34c`, `631c34c` |
-| DRC, LVS | no violation | 0 markers (main rules), LVS 11 of 11; extra rules 0 markers | `final-631c34c`, `631c34c`; `extra-drc-final`, `631c34c` |
-| RC correlation | median within 10%, 90% of nets within 20% | median -0.9%, 90th percentile 12.6% (5,212 nets) | `final-631c34c`, `631c34c` |
-| setup margin per stage | no endpoint loses more than its stage's margin | holds in `func` and `shift` at every stage (margins 2.1, 1.0, 1.4 and 0.1 ns) | `final-631c34c`, `631c34c` |
-| testbench quality | | mutants 90% and 95%, lines and branches 100% | `final-631c34c`, `631c34c` |
-| power (workload) | | 20.9 mW | `final-631c34c`, `631c34c` |
+| core clock, slow 1.08 V 125 C, 5% OCV | 8.695 ns, setup slack >= 0 | +0.991 ns | +0.884 ns |
+| hold, fast corner | slack >= 0 | +0.079 ns | +0.079 ns |
+| APB clock, scan shift | 20 ns, 40 ns | met in both modes (shift setup +4.180 ns, hold +0.104 ns) | met in both modes (shift setup +4.148 ns, hold +0.104 ns) |
+| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 (bench `workload`) |
+| chip in to symbol out | at most 8 cycles | 6 | 6 (bench `workload`) |
+| size | about 32,000 cells | 27,825 cells at one lane; 38,337 at two (`lanes2-602f3b6`) | 27,859 cells synthesized from the patched RTL; 31,580 placed |
+| SRAMs | 2 x 512x16, 4 x 512x32 | 409,498 um2 of macros | unchanged |
+| outline | 1.5 : 1 at 54%, die area 1,788,000 to 1,792,000 um2 | die 1,638.72 x 1,092.42 um (1,790,170 um2), 53.8% | unchanged, 53.9% |
+| standard-cell area | | 488,358 um2 | 490,351 um2 |
+| pin sides, macro rows and orientation, chains, routing layers | as the specification's floorplan | all pass | all pass |
+| scan | eight chains, by domain | 7 x 452 or 453 flops on `clk`, 188 on `apb_pclk` | 452 to 456 flops on `clk`, 188 on `apb_pclk`; shift simulation passes |
+| signal layers, grid layers | Metal1 to Metal5; Metal5, TopMetal1, TopMetal2 | no signal above Metal5 | unchanged |
+| static IR drop | within 3% per rail | 0.076% (0.91 mV) | 0.076% (0.91 mV) |
+| DRC, LVS | no violation | 0 markers, LVS 11 of 11 | 0 markers, LVS 11 of 11 |
+| RC correlation | median within 10%, 90% of nets within 20% | median -0.9%, 90th percentile 12.6% (5,212 nets) | median -1.8%, 90th percentile 13.4% (5,389 nets) |
+| setup margin per stage | no endpoint loses more than its stage's margin | holds at every stage | the ECO stage loses at most 0.050 ns against its 0.1 ns margin, in `func` and `shift` |
+| testbench quality | | mutants 90% and 95%, lines and branches 100% | mutants 90% and 95%, lines and branches 100% (patched RTL) |
+| power (workload) | | 20.9 mW | 21.1 mW |
 
-Flat timing across levels has nothing to judge: the block is one level, and
-the sign-off times it flat. The correlation and margin tables for the next
-block on this kit are in `doc/calibration.rst`.
+## The release 1.1 ECO
+
+The change is made on the routed 1.0 database by one scripted stage (`make
+eco-layout`, `flow/functional_eco.tcl`). The RTL, model, case and bench
+changes are patches in `eco/`, which make applies to a copy in
+`build/xpic_eco/src/`. The sign-off configuration `signoff/xpic_eco.toml`
+includes the same limits, and its frozen table keeps the ports, pins, pin
+order, outline, placement and clock tree of release 1.0, except the ECO's own
+cells, its new flops and the gates it swept. The run record "Release 1.1
+functional ECO" gives the method and what failed on the way.
+
+| figure | bound | `eco-5e929c5` |
+|---|---|---|
+| cells added (copied logic, 17 flops, ties, tree buffers) | at most 350 | 333 |
+| cells removed (gates swept) | at most 216 | 216 |
+| cells resized, moved | 0 | 0, 0 |
+| nets rerouted (sign-off's count) | at most 3,000 | 2,854 |
+| new flops per scan chain | at most 3 | 0, 3, 3, 3, 3, 3, 2, 0 |
+| equivalence with the patched RTL and its synthesis | proved | `equiv`, `rtl` and the project's proof pass |
+| run time of the stage | | 221 s |
 
 ## Closed and open
 
-The RTL was frozen at commit `989b9dc`. One change followed, for review case
-S5: the SRAMs are held off through the whole scan test (commit `37c723b`).
+Release 1.0 froze its RTL at commit `989b9dc`, with one change after it for
+review case S5 (commit `37c723b`). Release 1.1 changes nothing in `rtl/`,
+`tb/`, `model/` or `tests/`: its changes are the patches in `eco/`.
 
-Closed: the specification and interface specification, the reference model,
-the RTL of every unit, the testbench with twelve runs, mutants and coverage,
-the constraints by mode, the flow from synthesis to GDS with the Metal5 grid
-over the logic, the hand-off views and their checks, the equivalence proof of
-every stage, the floorplan and scan checks, the scan shift and four-state
-simulations, the RC correlation, the stage margins, the two-lane build and
-its bench, the extra DRC rules.
+Closed for release 1.1: the register and its counting rule in the interface
+specification and the specification, design review E1 to E3, the model and
+case patches, the bench patch with its new tests at one and two lanes, the
+ECO stage with its own chain report, the ECO's sign-off configuration with
+its frozen table and goals, the hand-off views of the ECO layout with the
+same checks, the integration notes for 1.1, and the five Metal1 loops of 1.0,
+rerouted in the ECO. CI runs the patched RTL's bench, mutants and coverage
+besides the 1.0 steps.
 
 No item is pending, so the project has no `signoff/pending`. Known weaknesses:
 
-- The stage margins rest on three runs, and the route_global margin (1.4 ns)
-  is wide because the global router does not see the long nets' double
-  spacing.
-- The wire capacitance was fitted on one layout and holds only with the
-  routing rules listed in the calibration tables. Resistance was not
+- Release 1.0's layout holds five small Metal1 wire loops, on nets `_07972_`,
+  `_08594_`, `_20002_`, `_21119_` and `_03407_`, which the router's wiring
+  check lists at the finish and ECO stages. At each, the detailed router
+  reached the driving cell's output pin at two points, so the pin's own metal
+  closes a ring of redundant wire. None is an open or a short, and 1.0's DRC
+  and LVS passed with them. Release 1.1 routes them again and has none; one of
+  them, `_03407_`, lost its double spacing to clear its loop.
+- The ECO's change list is chosen by simulation on random patterns; only the
+  equivalence proofs of the result show that it is complete.
+- The ECO moved the wires of 2,854 nets, far more than the 480 it
+  rerouted itself, because the detailed router moves neighbouring wires to
+  clear the spacing of the new routes. The APB address and write-data inputs
+  lost up to 1.17 ns of setup slack (4.58 ns is left at the slow corner),
+  which the integration notes list.
+- The bench reads 0x02C in the first cycle after a core reset, but that read
+  always ends with `apb_pslverr`, so the cleared count is only shown by a
+  later read. A clear that keeps the increment of its own cycle is not told
+  apart from a clear one cycle earlier (bench guide, Limits).
+- Four mutants survive in the sign-off's draw on the patched RTL, all in 1.0
+  logic: three are argued equivalent in the bench guide, and `core_up` stuck
+  in the configuration request is not reached by any run.
+- The stage margins rest on three runs for 1.0 and one run for the ECO stage.
+  The wire capacitance was fitted on one layout, and resistance was not
   correlated.
-- Four mutants survive and are argued equivalent in `tb/README.rst`.
 - The two-lane variant was synthesized and simulated, not laid out.
-- The kit's density rules were not run, and the block has no metal fill.
-- The sign-off does not judge current density; the grid's currents were read
-  from its drop analysis by a scratch script (run record "Power grid").
+- The kit's density rules were not run, and the block has no metal fill. The
+  sign-off does not judge current density.
 
 ## Running it
 
 The project needs these tools on the machine: the sign-off command `signoff`,
 the synthesis, place-and-route, simulation and equivalence tools described in
-`tools/README.rst`, OpenROAD, KLayout, Verilator, the IHP SG13G2 kit in
-`$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
+`tools/README.rst`, OpenROAD, KLayout, Verilator, `patch`, the IHP SG13G2 kit
+in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: bench, mutants and coverage through the sign-off command, the flow to detailed placement, the equivalence proof, the sign-off's early run, the floorplan and scan checks and their planted faults, the scan shift and four-state simulations | about 8 minutes |
-| `make final` | synthesis to GDS, layout pictures and views in `build/xpic/` | about 5 minutes |
-| `make handoff` | every hand-off view in `build/xpic/handoff/`, checked against the layout | about 1 minute after `make final` |
-| `make signoff` | `make final`, the whole sign-off run, the hand-off views and the project's own checks | about 25 minutes |
+| `make ci` | the test command: bench, mutants and coverage of 1.0 and of the patched RTL through the sign-off command, the flow to detailed placement, the equivalence proof, the sign-off's early run, the floorplan and scan checks and their planted faults, the scan shift and four-state simulations | about 12 minutes |
+| `make final` | release 1.0: synthesis to GDS, layout pictures and views in `build/xpic/` | about 6 minutes |
+| `make handoff` | every hand-off view of release 1.0 in `build/xpic/handoff/`, checked against the layout | about 1 minute after `make final` |
+| `make signoff` | release 1.0: `make final`, the whole sign-off run, the hand-off views and the project's own checks | about 25 minutes |
+| `make eco-final` | release 1.1: the patched copy, its synthesis and change list, the ECO stage on the 1.0 layout (built first if missing), GDS, views and pictures in `build/xpic_eco/` | about 6 minutes after `make final` |
+| `make eco-handoff` | every hand-off view of release 1.1 in `build/xpic_eco/handoff/`, with the same checks | about 1 minute after `make eco-final` |
+| `make eco-signoff` | release 1.1: `make eco-final`, the sign-off run of `signoff/xpic_eco.toml`, the hand-off views, the project's own checks and the bench at two lanes | about 20 minutes after `make final` |
 | `make synth bench CHIP_LANES=2` | the two-lane variant's synthesis and its twelve testbench runs | about 1 minute |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
@@ -99,13 +141,15 @@ changes.
 | folder | content |
 |---|---|
 | `doc/` | specification, interface specification, design review, integration notes, calibration tables |
-| `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbench, reference model, case files and own simulations |
+| `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbench, reference model, case files and own simulations of release 1.0 |
+| `eco/` | release 1.1's patches to the RTL, model, cases and testbench, and its design description |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | technology set-up generator and one script per flow stage |
+| `flow/` | technology set-up generator, one script per flow stage, and the functional ECO |
 | `checks/` | the project's own checks and the CI and sign-off drivers |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of both releases and the locked limits |
 | `runs/` | run table and records |
 | `tools/` | everything that names the tools, with their versions |
 
-The picture above is drawn from the GDS of the run by `make readme-picture`
-(`flow/gds_picture.py`).
+The picture above is drawn from the GDS of the ECO layout by `make
+eco-readme-picture` (`flow/gds_picture.py`); `make readme-picture` draws that
+of release 1.0.
