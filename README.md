@@ -105,8 +105,12 @@ No item is pending, so the project has no `signoff/pending`. Known weaknesses:
   later read. A clear that keeps the increment of its own cycle is not told
   apart from a clear one cycle earlier (bench guide, Limits).
 - Four mutants survive in the sign-off's draw on the patched RTL, all in 1.0
-  logic: three are argued equivalent in the bench guide, and `core_up` stuck
-  in the configuration request is not reached by any run.
+  logic, and the draw moves with the build folder's path. In `eco-5e929c5`
+  all four (`seg_ren`, a phase-table reset bit, `core_up` in the request
+  toggles, `pa_wdata`) are argued equivalent in the release 1.1 bench guide.
+  In `release11-abcbf93` `!kill` stuck at 1 in the estimator's `solve_done`
+  takes the place of `core_up`; it changes a solve cancelled in its last
+  cycle, which no run aims at.
 - The stage margins rest on three runs for 1.0 and one run for the ECO stage.
   The wire capacitance was fitted on one layout, and resistance was not
   correlated.
