@@ -127,7 +127,7 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: bench, mutants and coverage of 1.0 and of the patched RTL through the sign-off command, the flow to detailed placement, the equivalence proof, the sign-off's early run, the floorplan and scan checks and their planted faults, the scan shift and four-state simulations | about 12 minutes |
+| `make ci` | the test command: bench, mutants and coverage of 1.0 and of the patched RTL through the sign-off command, the flow to detailed placement, the equivalence proof, the sign-off's early run, the floorplan and scan checks and their planted faults, the scan shift and four-state simulations | about 10 minutes |
 | `make final` | release 1.0: synthesis to GDS, layout pictures and views in `build/xpic/` | about 6 minutes |
 | `make handoff` | every hand-off view of release 1.0 in `build/xpic/handoff/`, checked against the layout | about 1 minute after `make final` |
 | `make signoff` | release 1.0: `make final`, the whole sign-off run, the hand-off views and the project's own checks | about 25 minutes |
