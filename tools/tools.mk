@@ -34,7 +34,7 @@ define run_stage
 	$(TIMER) -o $(RUN_DIR)/$(1)/runtime.txt \
 	$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/$(1).tcl > $(RUN_DIR)/$(1)/$(1).log 2>&1 \
 	|| { grep -h "FLOW ERROR\|^Error\|ERROR" $(RUN_DIR)/$(1)/$(1).log | tail -5; echo "$(1): failed, see $(RUN_DIR)/$(1)/$(1).log"; exit 1; }
-	@grep -h "^timing\|^utilization\|^check_\|^scan\|^macros\|^floorplan:\|^pin-edge" $(RUN_DIR)/$(1)/$(1).log || true
+	@grep -h "^timing\|^utilization\|^check_\|^scan\|^macros\|^floorplan:\|^pin-edge\|^lane\|^spare" $(RUN_DIR)/$(1)/$(1).log || true
 	@echo "$(1): `cat $(RUN_DIR)/$(1)/runtime.txt`"
 endef
 
