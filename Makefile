@@ -18,9 +18,12 @@ RUN_DIR := $(BUILD)/$(TOP)_lanes$(CHIP_LANES)
 endif
 TECH_DIR := $(BUILD)/tech
 TECH := $(TECH_DIR)/xpic_sg13g2.tcl
-FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
+# A variant's own settings, read after the released ones
+VARIANT_SETTINGS ?=
+export FLOW_VARIANT_SETTINGS := $(if $(VARIANT_SETTINGS),$(abspath $(VARIANT_SETTINGS)))
+FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl $(VARIANT_SETTINGS)
 
-.PHONY: all tech synth floorplan scan_swap pdn place_global gpl scan_stitch place_detail place equivalence clean-flow tool-versions FORCE
+.PHONY: all tech synth floorplan scan_swap pdn place_global gpl spares scan_stitch place_detail place equivalence clean-flow tool-versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -67,8 +70,10 @@ $(RUN_DIR)/synth/xpic.v: $(RUN_DIR)/synth/inputs.sha256
 
 # Layout stages, in order
 # The flops are swapped before the power grid is built, and the chains are
-# stitched by location after global placement.
-LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail
+# stitched by location after global placement. With SPARES=1 the spare cells
+# are placed after global placement and stitched with the rest.
+SPARES ?= 0
+STITCH_FROM := $(if $(filter 1,$(SPARES)),spares,place_global)
 
 $(RUN_DIR)/floorplan/inputs.sha256: $(RUN_DIR)/synth/xpic.v FORCE
 	$(call stamp,$< flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC) $(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt,$(THREADS))
@@ -90,10 +95,15 @@ $(RUN_DIR)/place_global/inputs.sha256: $(RUN_DIR)/pdn/xpic.odb FORCE
 $(RUN_DIR)/place_global/xpic.odb: $(RUN_DIR)/place_global/inputs.sha256
 	$(call run_stage,place_global,$(RUN_DIR)/pdn/xpic.odb)
 
-$(RUN_DIR)/scan_stitch/inputs.sha256: $(RUN_DIR)/place_global/xpic.odb FORCE
+$(RUN_DIR)/spares/inputs.sha256: $(RUN_DIR)/place_global/xpic.odb FORCE
+	$(call stamp,$< flow/spares.tcl $(FLOW_SCRIPTS) $(SDC),$(THREADS))
+$(RUN_DIR)/spares/xpic.odb: $(RUN_DIR)/spares/inputs.sha256
+	$(call run_stage,spares,$(RUN_DIR)/place_global/xpic.odb)
+
+$(RUN_DIR)/scan_stitch/inputs.sha256: $(RUN_DIR)/$(STITCH_FROM)/xpic.odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(SDC),$(THREADS))
 $(RUN_DIR)/scan_stitch/xpic.odb: $(RUN_DIR)/scan_stitch/inputs.sha256
-	$(call run_stage,scan_stitch,$(RUN_DIR)/place_global/xpic.odb)
+	$(call run_stage,scan_stitch,$(RUN_DIR)/$(STITCH_FROM)/xpic.odb)
 
 $(RUN_DIR)/place_detail/inputs.sha256: $(RUN_DIR)/scan_stitch/xpic.odb FORCE
 	$(call stamp,$< flow/place_detail.tcl flow/layout_image.tcl $(FLOW_SCRIPTS) $(SDC),$(THREADS))
@@ -109,6 +119,7 @@ floorplan: $(RUN_DIR)/floorplan/xpic.odb
 scan_swap: $(RUN_DIR)/scan_swap/xpic.odb
 pdn: $(RUN_DIR)/pdn/xpic.odb
 place_global gpl: $(RUN_DIR)/place_global/xpic.odb
+spares: $(RUN_DIR)/spares/xpic.odb
 scan_stitch: $(RUN_DIR)/scan_stitch/xpic.odb
 place_detail place: $(RUN_DIR)/place_detail/xpic.odb
 
@@ -146,12 +157,14 @@ PLACED_DEF := $(RUN_DIR)/place_detail/xpic.def
 .PHONY: function early check-floorplan check-floorplan-fault scan-shift four-state ci
 
 # Run the bench, its mutants and coverage, the lock and design.json checks
+FUNCTION_OUT ?= $(BUILD)/signoff/function
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(FUNCTION_OUT)
 
 # Judge the constraints on the placed layout
+EARLY_OUT ?= $(BUILD)/signoff/early
 early: $(RUN_DIR)/place_detail/xpic.odb
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 # Hold the placed layout and the flow settings to the floorplan and scan targets
 check-floorplan: $(RUN_DIR)/place_detail/xpic.odb
@@ -159,16 +172,18 @@ check-floorplan: $(RUN_DIR)/place_detail/xpic.odb
 	$(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl > $(RUN_DIR)/place_detail/floorplan_check.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(RUN_DIR)/place_detail/floorplan_check.log; exit $$status
 
+FAULT_DIR ?= $(BUILD)/faults
+
 # Show that the floorplan check fails on a layout with one macro turned and one chain cut
 check-floorplan-fault: $(RUN_DIR)/place_detail/xpic.odb
-	@mkdir -p $(BUILD)/faults
-	$(PYTHON) checks/plant_floorplan_faults.py $(PLACED_DEF) $(BUILD)/faults/xpic.def
-	CHECK_DEF=$(BUILD)/faults/xpic.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed \
-	$(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl > $(BUILD)/faults/floorplan_check.log 2>&1; \
-	status=$$?; grep -E "^(FAIL|FLOORPLAN)" $(BUILD)/faults/floorplan_check.log; \
+	@mkdir -p $(FAULT_DIR)
+	$(PYTHON) checks/plant_floorplan_faults.py $(PLACED_DEF) $(FAULT_DIR)/xpic.def
+	CHECK_DEF=$(FAULT_DIR)/xpic.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed \
+	$(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl > $(FAULT_DIR)/floorplan_check.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|FLOORPLAN)" $(FAULT_DIR)/floorplan_check.log; \
 	if [ $$status -eq 0 ]; then echo "check-floorplan-fault: the check passed a faulty layout"; exit 1; fi; \
 	for item in macro_u_pilot0/u_macro chain_3; do \
-		grep -q "^FAIL $$item:" $(BUILD)/faults/floorplan_check.log || { echo "check-floorplan-fault: $$item not caught"; exit 1; }; \
+		grep -q "^FAIL $$item:" $(FAULT_DIR)/floorplan_check.log || { echo "check-floorplan-fault: $$item not caught"; exit 1; }; \
 	done; echo "check-floorplan-fault: both planted faults caught"
 
 # Simulation inputs
@@ -307,3 +322,4 @@ signoff:
 	bash checks/signoff.sh
 
 include flow/functional_eco.mk
+include flow/derivative.mk

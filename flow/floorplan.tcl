@@ -158,10 +158,42 @@ proc bus_bits {name} {
     return [lsort -dictionary $bits]
 }
 
+# Cut a lane bus into its lanes' bits, lane 0 first
+proc lane_bits {name lanes} {
+    set bits [bus_bits $name]
+    set width [expr {[llength $bits] / $lanes}]
+    set cut {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend cut [lrange $bits [expr {$lane * $width}] [expr {($lane + 1) * $width - 1}]]
+    }
+    return $cut
+}
+
+# Order a pin group: the south lanes, the sideband, then the north lanes
+# Each lane's data and keep bits stay together and in bit order, so that with
+# two lanes lane 0 takes the south half of the group and lane 1 the north half.
+proc lane_group {buses sideband lanes} {
+    set south {}
+    set north {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set bits {}
+        foreach bus $buses {
+            lappend bits {*}[lindex [lane_bits $bus $lanes] $lane]
+        }
+        if {$lane < ($lanes + 1) / 2} {
+            lappend south {*}$bits
+        } else {
+            lappend north {*}$bits
+        }
+    }
+    return [concat $south $sideband $north]
+}
+
 # Centre the streaming pins in the logic band
 set band_centre [expr {($core_y0 + $core_y1) / 2.0}]
-set west [concat [bus_bits s_axis_tdata] [bus_bits s_axis_tuser] s_axis_tvalid s_axis_tready]
-set east [concat [bus_bits m_axis_tdata] [bus_bits m_axis_tkeep] [bus_bits m_axis_tuser] m_axis_tvalid m_axis_tready]
+set lanes [expr {[llength [bus_bits s_axis_tdata]] / 40}]
+set west [lane_group s_axis_tdata [concat [bus_bits s_axis_tuser] s_axis_tvalid s_axis_tready] $lanes]
+set east [lane_group {m_axis_tdata m_axis_tkeep} [concat [bus_bits m_axis_tuser] m_axis_tvalid m_axis_tready] $lanes]
 foreach {edge ports} [list west $west east $east] {
     set start [expr {$band_centre - ([llength $ports] - 1) * $pin_spacing_west_east / 2.0}]
     place_pin_row $ports $edge $pin_layer_west_east $start $pin_spacing_west_east

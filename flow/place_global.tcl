@@ -25,6 +25,11 @@ foreach net $read_nets {
 }
 puts "place_global: [llength $read_nets] SRAM read nets kept unbuffered"
 
+# Guide the canceller lanes into their stripes, where the settings give them
+if {[info exists lane_stripe_west]} {
+    source $flow_dir/lane_stripes.tcl
+}
+
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 

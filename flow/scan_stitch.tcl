@@ -185,13 +185,13 @@ foreach chain $chains {
 }
 close $report
 
-# Remove the ties and buffers that drive nothing now
+# Remove the ties and buffers that drive nothing now, spares aside
 set removed 0
 set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^sg13g2_(tielo|tiehi|buf_[0-9]+)$} [[$inst getMaster] getName]]} {
+        if {![regexp {^sg13g2_(tielo|tiehi|buf_[0-9]+)$} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set loads 0

@@ -62,3 +62,10 @@ set place_seed 1
 # Scan
 set scan_chains 8
 set scan_core_chains 7
+
+# A variant's own settings
+# The two-lane derivative names its file through make, and it overrides the
+# values above.
+if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne ""} {
+    source $::env(FLOW_VARIANT_SETTINGS)
+}
