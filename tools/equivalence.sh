@@ -87,6 +87,9 @@ cp -r "$EQ_HINTS" "$work/inputs/stages"
 # Registers are paired one to one by name, which synthesis keeps. Once the
 # chains are stitched, the scan path adds readers to flops that drive clears,
 # which the control rule cannot tell from a glitch, so it is turned off there.
+# With EQ_REGISTERS=free the registers are matched in settled mode instead,
+# for a layout whose spare flops have no partner in the RTL: they load a tied
+# value, so they settle after one tick.
 clocks=$(printf "'%s', " $EQ_CLOCKS)
 constants=$(printf "%s: 0, " $EQ_HELD)
 cat > "$work/job.yaml" <<EOF
@@ -96,7 +99,7 @@ input_paths:
 verilog_design1_top: '$EQ_TOP'
 verilog_design2_top: '$EQ_TOP'
 liberty_files: [$lib_list]
-registers: paired
+$(if [[ ${EQ_REGISTERS:-paired} == free ]]; then printf 'registers: free\nmode: settled'; else printf 'registers: paired'; fi)
 golden_x: free
 coarse_cells: true
 clock: [${clocks%, }]

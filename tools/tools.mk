@@ -70,7 +70,7 @@ tool-versions:
 define run_equivalence
 	@EQ_STAGE=$(1) EQ_INPUT=$(2) EQ_DIR=$(3) EQ_SCAN_OUTPUTS="$(4)" EQ_TOP=$(TOP) \
 	EQ_RTL="$(abspath $(RTL))" EQ_SDC=$(abspath $(SDC)) EQ_HINTS=$(RUN_DIR)/synth/stages \
-	EQ_CLOCKS="$(EQ_CLOCKS)" EQ_HELD="$(EQ_HELD)" EQ_BUDGET=$(EQ_BUDGET) \
+	EQ_CLOCKS="$(EQ_CLOCKS)" EQ_HELD="$(EQ_HELD)" EQ_BUDGET=$(EQ_BUDGET) EQ_REGISTERS=$(EQ_REGISTERS) \
 	TECH_TCL=$(abspath $(TECH)) CHIP_LANES=$(CHIP_LANES) THREADS=$(EQ_THREADS) \
 	SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQ_TOOL=$(EQ_TOOL) \
 	bash tools/equivalence.sh
