@@ -136,6 +136,7 @@ EQ_THREADS ?= 4
 EQ_BUDGET ?= 1800
 EQ_CLOCKS := clk apb_pclk
 EQ_HELD := scan_en
+EQ_REGISTERS ?= paired
 EQ_UNSTITCHED := synth floorplan scan_swap pdn place_global
 EQ_INPUT ?= $(if $(filter synth,$(EQ_STAGE)),$(RUN_DIR)/synth/xpic.v,$(RUN_DIR)/$(EQ_STAGE)/xpic.odb)
 EQ_DIR ?= $(RUN_DIR)/equivalence/$(EQ_STAGE)
@@ -173,6 +174,7 @@ check-floorplan: $(RUN_DIR)/place_detail/xpic.odb
 	status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(RUN_DIR)/place_detail/floorplan_check.log; exit $$status
 
 FAULT_DIR ?= $(BUILD)/faults
+FLOORPLAN_FAULT_ITEMS ?= macro_u_pilot0/u_macro chain_3
 
 # Show that the floorplan check fails on a layout with one macro turned and one chain cut
 check-floorplan-fault: $(RUN_DIR)/place_detail/xpic.odb
@@ -182,9 +184,9 @@ check-floorplan-fault: $(RUN_DIR)/place_detail/xpic.odb
 	$(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl > $(FAULT_DIR)/floorplan_check.log 2>&1; \
 	status=$$?; grep -E "^(FAIL|FLOORPLAN)" $(FAULT_DIR)/floorplan_check.log; \
 	if [ $$status -eq 0 ]; then echo "check-floorplan-fault: the check passed a faulty layout"; exit 1; fi; \
-	for item in macro_u_pilot0/u_macro chain_3; do \
+	for item in $(FLOORPLAN_FAULT_ITEMS); do \
 		grep -q "^FAIL $$item:" $(FAULT_DIR)/floorplan_check.log || { echo "check-floorplan-fault: $$item not caught"; exit 1; }; \
-	done; echo "check-floorplan-fault: both planted faults caught"
+	done; echo "check-floorplan-fault: all $(words $(FLOORPLAN_FAULT_ITEMS)) planted faults caught"
 
 # Simulation inputs
 # SIM_DIR holds the runs. SCAN_NETLIST shifts a given netlist in place of the

@@ -13,36 +13,76 @@ if ! make -s check-commands; then
     exit 1
 fi
 
-# Run each step, keep its log, and count the results
-passed=0
-failed=0
-failures=""
+# Run each step, keep its log, and count the results in the list's own file
 step() {
-    local name=$1
-    shift
-    echo "ci: $name: $*"
+    local list=$1
+    local name=$2
+    shift 2
     local start=$SECONDS
+    local result
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - start)) s"
+        result=passed
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+        result=FAILED
     fi
-    tail -15 "$log_dir/$name.log"
+    {
+        echo "ci: $name: $*"
+        echo "ci: $name $result in $((SECONDS - start)) s$([ $result = FAILED ] && echo "; last lines of $log_dir/$name.log:")"
+        tail -15 "$log_dir/$name.log"
+    } >> "$log_dir/$list.out"
+    echo "$name $result" >> "$log_dir/$list.results"
+    echo "ci: $name $result in $((SECONDS - start)) s"
 }
 
-step function make function
-step eco_function make eco-function
-step place make place
-step equivalence make equivalence EQ_STAGE=place_detail
-step early make early
-step floorplan make check-floorplan
-step floorplan_fault make check-floorplan-fault
-step scan_shift make scan-shift
-step four_state make four-state FOUR_STATE_RUNS="rtl synth layout"
+# Releases 1.0 and 1.1
+released() {
+    step released function make function
+    step released eco_function make eco-function
+    step released place make place
+    step released equivalence make equivalence EQ_STAGE=place_detail
+    step released early make early
+    step released floorplan make check-floorplan
+    step released floorplan_fault make check-floorplan-fault
+    step released scan_shift make scan-shift
+    step released four_state make four-state FOUR_STATE_RUNS="rtl synth layout"
+}
 
+# The two-lane derivative
+# Its flow runs beside the released one, with its own build folder and
+# sign-off folders, so the two lists share no file.
+derivative() {
+    step derivative l2_function make l2-function
+    step derivative l2_place make l2-place
+    step derivative l2_equivalence make l2-equivalence EQ_STAGE=place_detail
+    step derivative l2_early make l2-early
+    step derivative l2_floorplan make l2-check-floorplan
+    step derivative l2_floorplan_fault make l2-check-floorplan-fault
+}
+
+# Run both lists side by side, then print their logs in order
+# The technology set-up is shared, so it is made first.
+if ! make tech > "$log_dir/tech.log" 2>&1; then
+    tail -15 "$log_dir/tech.log"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+rm -f "$log_dir"/*.out "$log_dir"/*.results
+released &
+released_job=$!
+derivative &
+derivative_job=$!
+wait $released_job $derivative_job
+cat "$log_dir/released.out" "$log_dir/derivative.out"
+
+# Count the results
+passed=$(cat "$log_dir"/*.results | grep -c " passed$")
+failed=$(cat "$log_dir"/*.results | grep -c " FAILED$")
+failures=$(cat "$log_dir"/*.results | awk '$2 == "FAILED" {printf " %s", $1}')
+expected=15
+if [ $((passed + failed)) -ne $expected ]; then
+    echo "ci: $((passed + failed)) of $expected steps reported a result"
+    failed=$((failed + expected - passed - failed))
+fi
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -372,6 +372,153 @@ foreach inst [$block getInsts] {
 }
 verdict chain_cover [expr {$on_chain == $flops && $plain == 0}] "$on_chain of $flops scan flops on chains, $plain plain flops left; lengths $lengths"
 
+# Read the variant's settings, where make names them
+set variant_text ""
+if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne ""} {
+    set handle [open $::env(FLOW_VARIANT_SETTINGS)]
+    set variant_text [read $handle]
+    close $handle
+}
+
+# Check that each canceller lane's registers lie in its stripe
+# Lane 0 keeps the south half of the logic band and lane 1 the north half,
+# east of the stripes' west edge.
+if {[regexp -line {^set lane_stripe_west\s+(\S+)} $variant_text -> stripe_west]} {
+    set middle [expr {($core_y0 + $core_y1) / 2.0}]
+    set stripe_x0 [expr {$core_x0 + $stripe_west - 1.0}]
+    array set in_stripe {}
+    array set lane_registers {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^g_lane\[([0-9]+)\]\.u_lane/} [string map {\\ ""} [$inst getName]] -> lane]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set inside [expr {$x >= $stripe_x0 && ($lane == 0 ? $y < $middle : $y >= $middle)}]
+        incr lane_registers($lane)
+        incr in_stripe($lane) $inside
+    }
+    foreach lane [lsort [array names lane_registers]] {
+        set share [expr {100.0 * $in_stripe($lane) / $lane_registers($lane)}]
+        verdict lane_stripe_$lane [expr {$share >= 90.0}] [format "%d of %d registers (%.1f%%) in the lane's half of the band east of x = %.2f um; bar 90%%" \
+            $in_stripe($lane) $lane_registers($lane) $share $stripe_x0]
+    }
+    verdict lane_stripes [expr {[array size lane_registers] == 2}] "[array size lane_registers] canceller lanes found"
+}
+
+# Check the spare cells: groups, ties, clocks, area and reach
+# Every logic cell must have a group within the reach along the routes,
+# counted from the middle of the group's cells.
+if {[regexp -line {^set spare_tile\s+(\S+)} $variant_text -> reach]} {
+    regexp -line {^set spare_apb_groups\s+(\S+)} $variant_text -> apb_groups_needed
+    set group_kinds {nand nor inverter aoi xor mux buffer flop0 flop1}
+    array set group_cells {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_([0-9]+)_(.*)$} [$inst getName] -> group kind]} {
+            lappend group_cells($group) [list $kind $inst]
+        }
+    }
+    set incomplete 0
+    set loose_pins 0
+    set clock_groups [dict create]
+    set clock_area [dict create]
+    set clock_flops [dict create]
+    set middles {}
+    foreach group [lsort -integer [array names group_cells]] {
+        set kinds {}
+        set x0 1e18
+        set y0 1e18
+        set x1 -1e18
+        set y1 -1e18
+        set area 0.0
+        set clock ""
+        foreach entry $group_cells($group) {
+            lassign $entry kind inst
+            lappend kinds $kind
+            set box [$inst getBBox]
+            set master [$inst getMaster]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+            set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+            if {[string match flop* $kind]} {
+                set clock [clock_of $inst]
+                dict incr clock_flops $clock
+            }
+
+            # Every input but clock and scan must come from a tie cell
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {![$iterm isInputSignal] || $pin in {CLK SCD SCE}} {
+                    continue
+                }
+                set tied 0
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[[$other getInst] getMaster] getName]]} {
+                            set tied 1
+                        }
+                    }
+                }
+                if {!$tied} {
+                    incr loose_pins
+                    if {$loose_pins <= 5} {
+                        puts "spare pin not tied: [$inst getName]/$pin"
+                    }
+                }
+            }
+        }
+        foreach kind $group_kinds {
+            if {$kind ni $kinds} {
+                incr incomplete
+                puts "spare group $group lacks its $kind"
+            }
+        }
+        dict incr clock_groups $clock
+        dict set clock_area $clock [expr {[dict exists $clock_area $clock] ? [dict get $clock_area $clock] + $area : $area}]
+        lappend middles [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    }
+    set groups [array size group_cells]
+    verdict spare_groups [expr {$groups > 0 && $incomplete == 0 && $loose_pins == 0}] \
+        "$groups groups, $incomplete cells missing, $loose_pins inputs not tied"
+    set by_clock {}
+    dict for {clock count} $clock_groups {
+        lappend by_clock [format "%s %d groups, %d flops, %.0f um2" $clock $count [dict get $clock_flops $clock] [dict get $clock_area $clock]]
+    }
+    set apb_flops [expr {[dict exists $clock_flops apb_pclk] ? [dict get $clock_flops apb_pclk] : 0}]
+    set known [expr {[llength [dict keys $clock_groups]] > 0 && [lsort [dict keys $clock_groups]] in {{clk} {apb_pclk clk}}}]
+    verdict spare_clocks [expr {$known && $apb_flops >= 2 * $apb_groups_needed}] "[join $by_clock {; }]; bar: at least [expr {2 * $apb_groups_needed}] flops on apb_pclk"
+
+    # Find the logic cell farthest from its nearest group
+    set farthest 0.0
+    set farthest_cell none
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match spare_* [$inst getName]] || [regexp {fill|decap|tap|antenna} [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set nearest 1e18
+        foreach middle $middles {
+            lassign $middle mx my
+            set distance [expr {abs($x - $mx) + abs($y - $my)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
+        }
+    }
+    verdict spare_reach [expr {$groups > 0 && $farthest <= $reach}] [format "farthest logic cell %.1f um from a group along the routes (%s); bar %.0f um" $farthest $farthest_cell $reach]
+}
+
 if {$failures} {
     puts "FLOORPLAN FAIL: $failures checks failed"
     exit 1

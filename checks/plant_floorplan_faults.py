@@ -16,7 +16,25 @@ if port_net:
     buffer = re.escape(port_net.group(1))
     text, cut = re.subn(r"(- \S+ \( %s X \)[^;]*?)\( \S+ SCD \)" % buffer, r"\1", text, count=1)
 
-if turned != 1 or cut != 1:
+# Move the spare groups within 200 um of the core's middle onto another group, where the layout has spares
+moved = 0
+places = {}
+for match in re.finditer(r"- spare_(\d+)_\S+ \S+ \+ PLACED \( (\d+) (\d+) \)", text):
+    places.setdefault(int(match.group(1)), (int(match.group(2)), int(match.group(3))))
+if places:
+    units = int(re.search(r"\nUNITS DISTANCE MICRONS (\d+) ;", text).group(1))
+    die = re.search(r"\nDIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    middle_x = (int(die.group(1)) + int(die.group(3))) / 2
+    middle_y = (int(die.group(2)) + int(die.group(4))) / 2
+    target_x, target_y = places[min(places)]
+    for group, (x, y) in sorted(places.items()):
+        if abs(x - middle_x) + abs(y - middle_y) <= 200 * units:
+            text, count = re.subn(r"(- spare_%d_\S+ \S+ \+ PLACED \( )\d+ \d+( \))" % group,
+                                  r"\g<1>%d %d\2" % (target_x, target_y), text)
+            moved += count
+    print("plant_floorplan_faults: %d spare cells near the middle moved onto group %d" % (moved, min(places)))
+
+if turned != 1 or cut != 1 or (places and moved == 0):
     sys.exit("plant_floorplan_faults: a fault could not be planted (turned %d, cut %d)" % (turned, cut))
 open(target, "w").write(text)
 print("plant_floorplan_faults: pilot store 0 turned to MX, chain 3 cut at scan_in[3]")

@@ -27,8 +27,20 @@ step() {
     tail -12 "$log_dir/$name.log"
 }
 
-# Release 1.0, or with "eco" the functional ECO of release 1.1 on its layout
-if [ "${1:-}" = eco ]; then
+# Release 1.0, with "eco" the functional ECO of release 1.1 on its layout, or
+# with "l2" the two-lane derivative
+if [ "${1:-}" = l2 ]; then
+    log_dir=build/signoff_steps_l2
+    mkdir -p "$log_dir"
+    step final make l2-final
+    step signoff_command make l2-signoff-run
+    step handoff make l2-handoff
+    step floorplan make l2-check-floorplan-final
+    step scan_shift make l2-scan-shift
+    step four_state make l2-four-state FOUR_STATE_RUNS="rtl synth layout"
+    step rc_correlation make l2-rc-correlation
+    step stage_margins make l2-stage-margins
+elif [ "${1:-}" = eco ]; then
     log_dir=build/signoff_steps_eco
     mkdir -p "$log_dir"
     step final make eco-final

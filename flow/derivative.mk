@@ -14,7 +14,8 @@ L2_MAKE = $(MAKE) --no-print-directory L2_FOLDER=1 RUN_DIR=$(L2_RUN) CHIP_LANES=
 	CONFIG=$(L2_CONFIG) VARIANT_SETTINGS=flow/settings_l2.tcl SPARES=1 \
 	BENCH_DESIGN=derivative/design.json BENCH_TESTBENCH=$(L2_SRC)/tb/xpic_tb.sv BENCH_CASES=$(L2_SRC)/tests/cases \
 	FUNCTION_OUT=$(BUILD)/signoff/l2_function EARLY_OUT=$(BUILD)/signoff/l2_early FAULT_DIR=$(L2_RUN)/faults \
-	RC_DIR=$(L2_RUN)/parasitics_signoff SIGNOFF_OUT=$(BUILD)/signoff/xpic_l2
+	RC_DIR=$(L2_RUN)/parasitics_signoff SIGNOFF_OUT=$(BUILD)/signoff/xpic_l2 \
+	FLOORPLAN_FAULT_ITEMS="macro_u_pilot0/u_macro chain_3 spare_reach" EQ_REGISTERS=free
 
 .PHONY: l2-src l2-signoff
 
