@@ -179,7 +179,8 @@ if {$count < $spare_apb_groups} {
 
 # Make the groups
 # Gate inputs and flop data are tied low and the flops' resets high, by tie
-# cells of at most eight loads each. The gates and ties are kept from repair;
+# cells of at most eight loads each. A tie's net never takes the tie's own
+# name, which netlist readers refuse. The gates and ties are kept from repair;
 # the flops are left free for the tree builder, which refuses fixed sinks.
 # Find the scan enable net at the nearest functional flop
 # Global placement has already buffered scan_en, so a spare flop takes the
@@ -237,9 +238,9 @@ foreach place $places {
         set tie_master [expr {$value eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
         set tie_pin [expr {$value eq "low" ? "L_LO" : "L_HI"}]
         for {set first 0} {$first < [llength $pins]} {incr first 8} {
-            set name spare_${index}_tie_${value}_[expr {$first / 8}]
-            set tie [odb::dbInst_create $block [$db findMaster $tie_master] $name]
-            set net [odb::dbNet_create $block $name]
+            set number [expr {$first / 8}]
+            set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_${index}_tie_${value}_$number]
+            set net [odb::dbNet_create $block spare_${index}_${value}_$number]
             [$tie findITerm $tie_pin] connect $net
             foreach iterm [lrange $pins $first [expr {$first + 7}]] {
                 $iterm connect $net
