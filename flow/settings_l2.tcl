@@ -1,12 +1,13 @@
 # XPIC two-lane derivative settings
 
 # Floorplan
-# First full pass on the estimate of the architecture: 690,000 um2 of cells
-# with spares and 409,500 um2 of macros at 54% need a core of 2,036,000 um2.
-# The core is 3,642 sites by 308 rows (1,748.16 x 1,164.24 um, 1.5015 : 1),
-# with the margins of one lane.
-set core_sites 3642
-set core_rows 308
+# The outline is fixed from the derivative's first full pass (run
+# pass1-b8a6fe0): 672,121 um2 of cells with the spares and 409,498 um2 of
+# macros need a core of 2,002,998 um2 at 54%. The core is 3,611 sites by 306
+# rows (1,733.28 x 1,156.68 um, 1.4985 : 1), with the margins of one lane, so
+# the die is 1,789.92 x 1,194.48 um.
+set core_sites 3611
+set core_rows 306
 
 # Canceller lane stripes
 # Each lane's stripe starts east of the despreader and is as tall as its cells
