@@ -272,3 +272,79 @@ are those of the release 1.1 bench (the bench guide, section Release 1.1).
        simulations, and the floorplan and scan check, run on the ECO netlist
        and layout. The integration notes give the new chain lengths.
      - ECO sign-off steps ``scan_shift``, ``four_state`` and ``floorplan``
+
+Release 2.0: two-lane derivative
+--------------------------------
+
+The plan of the two-lane derivative (specification, section Two-lane
+derivative) was reviewed once against the requirements, the whole plan and
+the released design's documents, with the budgets in view, before its layout.
+The plan carries every fix. Runs named ``l2-NAME`` are runs of the derivative's
+configuration, and the floorplan and scan check is the project's own
+(``make l2-check-floorplan``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - Every spare flip-flop is on ``clk``, but the 188 flip-flops of the APB
+       domain hold every configuration register. A metal-only change that
+       adds one bit to a register finds no ``apb_pclk`` spare, a ``clk``
+       spare would make an unlisted crossing, and tapping ``apb_pclk`` is a
+       change of the tree. A grid over the logic band alone also leaves the
+       APB register file in the north-east corner 220 to 290 um from the
+       nearest group.
+     - The groups in the tiles that hold most of the APB flip-flops (at least
+       four groups, eight flip-flops) carry ``apb_pclk`` flip-flops, balanced
+       by that tree. The grid covers every standard-cell row outside the
+       macros. The spare count is given for each clock.
+     - Floorplan and scan check: ``spare_clocks`` (count and area for each
+       clock) and ``spare_reach``; sign-off ``clocks`` with the sinks of both
+       trees
+   * - D2
+     - minor
+     - One group of each listed cell, two reset scan flip-flops and ties is
+       about 240 um². 60 groups over the band leave the east part north and
+       south of the band bare, and all rows need about 72 groups (2.5%). The
+       stated reach of 110 um is a straight-line half-diagonal, and along
+       routes the worst case is about 150 um.
+     - A grid of tiles of at most 150 um over every row outside the macros,
+       with the group area counted in the utilization and the reach given as
+       150 um along the routes. The group content is stated.
+     - ``spare_groups``, ``spare_reach`` (farthest logic cell from a group),
+       and ``make l2-check-floorplan-fault``, which moves the groups near the
+       core's middle away and sees ``spare_reach`` fail
+   * - D3
+     - minor
+     - The plan's 595 flip-flops a chain counted the 188 APB flip-flops twice.
+       4,145 - 188 + 16 + 2 = 3,975 core flip-flops give about 568 a chain
+       before the spares.
+     - Corrected in the plan.
+     - Chain report of the scan stitching stage, ``chain_0`` to ``chain_7``
+       and the scan shift simulation of the derivative
+   * - D4
+     - minor
+     - Spare scan flip-flops outside every chain pass the scan check only by
+       being left out of it, and a metal-only change that uses one leaves a
+       working flip-flop on no chain.
+     - Spare flip-flops are stitched into the chains of their clock by
+       location, so that a used spare needs only its data input rewired. The
+       scan-enable tree carries their loads too.
+     - ``chain_cover`` with every flip-flop, spares included, on a chain; the
+       scan shift simulation
+   * - D5
+     - minor
+     - The other nets cannot keep their wires with the router as used in
+       release 1.1, which moved the wires of 2,854 nets to reroute 480.
+     - A metal-only change is routed with every other net held as fixed
+       wiring. Its configuration keeps the base layers and the TopMetal1 and
+       TopMetal2 grid exactly and bounds the nets rerouted.
+     - The trial of a metal-only change (``make l2-metal-trial``): ``frozen``
+       with ``base_layers`` and the held layers, and a goal on nets rerouted

@@ -482,3 +482,140 @@ pins. TopMetal1 and TopMetal2 keep 60 um, so that rails are fed every 60 um
 and the chip can join a regular grid. The measured drop is 1.03 mV (0.086%)
 at the workload (run ``rc-layout``), against 1.08 mV (0.090%) before the Metal5
 straps over the logic (run ``rc-base``).
+
+Two-lane derivative
+-------------------
+
+The derivative of release 2.0 is the same design at L = 2, with the function
+of release 1.1, on an outline of its own and with spare cells for later
+metal-only changes. It takes a beat of the interpolator in every cycle, 230
+Mchip/s for each polarization, and its rates are those of the L = 2 column of
+the table in section Sizing. Its sources are the released RTL, testbench,
+model and cases with the release 1.1 patches and its own applied to a copy,
+and its sign-off configuration is ``signoff/xpic_l2.toml``. Releases 1.0 and
+1.1 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width at L = 2
+   * - ``s_axis_tdata``
+     - 80
+   * - ``m_axis_tdata``
+     - 96
+   * - ``m_axis_tkeep``
+     - 12
+
+Clocks, modes, resets, port budgets and SRAMs are those of one lane.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section Floorplan from the derivative's first
+full pass (run ``l2-pass1-b8a6fe0``), which measured 672,121 um² of standard
+cells, spares, scan, clock tree, hold buffers and repair included, and
+409,498 um² of SRAMs:
+
+- core area at 54%: (672,121 + 409,498) / 0.54 = 2,002,998 um²;
+- at 1.5 : 1: 1,733.3 x 1,155.6 um, taken to whole sites and rows as 3,611
+  sites by 306 rows, 1,733.28 x 1,156.68 um (2,004,851 um², 1.4985 : 1);
+- die: the margins of one lane, 28.32 um and 18.90 um on each side, so
+  1,789.92 x 1,194.48 um (2,138,024 um²).
+
+The first pass ran on the plan's estimate of 3,642 sites by 308 rows. The
+outline above is kept for every later run of the derivative.
+
+Floorplan
+~~~~~~~~~
+
+The macro rows are those of one lane, so they still end at x = 1,178.88 um
+and the macro-free east part is about 555 um wide. The interpolator pins stay
+in bit order on the west edge and the combiner pins on the east edge, each
+group centred in the logic band. Each lane's bits (``s_axis_tdata`` 39 to 0
+for lane 0, and on the east edge ``m_axis_tdata`` 47 to 0 with
+``m_axis_tkeep`` 5 to 0) lie together south of the sideband pins
+(``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``, ``m_axis_tuser``,
+``m_axis_tvalid``, ``m_axis_tready``), and lane 1's bits north of them.
+
+The despreader adds both lanes' chips for spreading factors 2 and 4, so the
+lanes meet there. From its output on, each canceller lane keeps a stripe of
+the logic band: lane 0 along the south pin-edge strips and lane 1 along the
+north ones, from 240 um east of the core's west edge to its east edge. A lane
+is taken as its own registers and the logic that feeds only them, about 7,500
+cells and 86,000 um² each, and its stripe is as tall as that area needs at a
+density of 0.5 (about 117 um). The stripes are fences for global placement
+alone, and are removed before the spare cells go in, so that legalization,
+the clock tree and repair can use every row. The averager and estimator keep
+the middle of the band between the stripes, and the APB register file sits
+in the north-east corner by its pins.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later logic change be made in Metal1 to Metal5 and their
+vias alone. They are placed after global placement, one group in each tile of
+a grid of 12 by 8 tiles (144.4 x 144.6 um) that holds standard-cell rows
+outside the pin-edge strips, at the free row place nearest the tile's middle.
+Tiles over the macros get a group only where a channel between macros gives
+rows. Every logic cell then has a group within 150 um along the routes.
+
+.. list-table:: Content of one group
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``,
+       ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - the most used gate of each kind in the netlist
+   * - ``sg13g2_buf_8``
+     - a strong buffer
+   * - two ``sg13g2_sdfrbp_1``
+     - scan flip-flops with asynchronous reset
+   * - two ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - ties, at most eight loads each
+
+A group is 246.8 um². The 88 groups take 21,715 um², 3.2% of the standard-cell
+area, and count in the utilization. Names begin with ``spare_N_``, where N is
+the group.
+
+Gate inputs and flip-flop data inputs are tied low and the flip-flops' resets
+high. Gates and ties are dont-touch, so repair leaves them, while the
+flip-flops stay free for the tree builder. Each spare flip-flop takes the
+clock of its place from the tree's root net before the tree is built, so the
+tree balances it like every other sink. The groups in the tiles that hold the
+most APB flip-flops (at least four, and every tile where they outnumber the
+core's) take ``apb_pclk``, and the others ``clk``. The spare flip-flops take
+their scan enable from the nearest functional flip-flop, and they are
+stitched into the chains of their clock by location like every other
+flip-flop, so that a used spare needs only its data input rewired.
+
+.. list-table:: Spares by clock
+   :header-rows: 1
+
+   * - clock
+     - groups
+     - flip-flops
+     - area
+   * - ``clk``
+     - 83
+     - 166
+     - 20,481 um²
+   * - ``apb_pclk``
+     - 5
+     - 10
+     - 1,234 um²
+
+A metal-only change rewires spares in Metal1 to Metal5 and their vias. Every
+cell, its place, the fill and the TopMetal1 and TopMetal2 grid stay as they
+were. The router moves neighbouring wires to clear the spacing of new routes,
+so the change is routed with every other net held as fixed wiring, and its
+configuration bounds the nets rerouted.
+
+Scan
+~~~~
+
+The derivative has 4,163 functional flip-flops, 188 of them in the APB
+domain, and 176 spare flip-flops. Chains 0 to 6 hold the 3,975 functional and
+166 spare flip-flops of the core domain, 591 or 592 each, and chain 7 the 188
+APB flip-flops and the 10 spare ones, 198 in all.
