@@ -205,9 +205,14 @@ and the last none).
      - 
      - change list 62 s, ECO stage 221 s, sign-off command 810 s
 
-What was not checked: the ECO layout's extra DRC rules and density rules
-(neither was run on 1.0's either), and the two-lane variant of the patched
+What was not checked: the ECO layout's extra DRC rules and density rules,
+and the two-lane variant of the patched
 RTL, which was simulated by ``make eco-bench CHIP_LANES=2`` but neither
 synthesized into the ECO nor laid out. The frozen check compares against the
 1.0 DEF that make rebuilt, which equals the released one because the 1.0
 flow repeats exactly (a clean clone gave the same change list, byte for byte).
+
+Correction: an earlier form of this record said that the extra DRC rules had
+not been run on 1.0's layout either. They had: the record "Extra DRC rules"
+ran them on ``final-631c34c`` with no marker. The same record now gives their
+run on the ECO layout.
