@@ -33,3 +33,20 @@ xpic_eco,setup_slack_ns,0.883771
 xpic_eco,synth_cells,27859
 xpic_eco,timed_endpoints,13940
 xpic_eco,wire_length_um,1.90457e+06
+xpic_l2,bench_chips_per_lane_cycle,1
+xpic_l2,bench_latency_cycles,6
+xpic_l2,bench_stream_end_ns,347723
+xpic_l2,bench_stream_start_ns,104163
+xpic_l2,cell_area_um2,675369
+xpic_l2,core_area_um2,2.00485e+06
+xpic_l2,die_area_um2,2.13802e+06
+xpic_l2,excepted_endpoints,2676
+xpic_l2,exceptions,16
+xpic_l2,hold_slack_ns,0.082636
+xpic_l2,max_delays_ns,8.695
+xpic_l2,period_ns,8.695
+xpic_l2,power_mw,30.5349
+xpic_l2,setup_slack_ns,0.33099
+xpic_l2,synth_cells,38802
+xpic_l2,timed_endpoints,17562
+xpic_l2,wire_length_um,2.90316e+06

@@ -1,0 +1,88 @@
+Two-lane derivative on its own outline
+======================================
+
+Run ``l2-f15fbd9`` is the derivative's second full pass, on the outline that
+the first pass fixed (3,611 sites by 306 rows, die 1,789.92 x 1,194.48 um),
+and with the spare ties' nets named apart from their cells. ``make l2-final``
+built it at commit ``f15fbd9``, and ``make l2-signoff-run
+SIGNOFF_FLAGS=--record`` ran the whole sign-off on it, in a clone of the same
+commit with a copy of the build folder. It gave SIGNOFF PASS with 29 checks::
+
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  slack        30 of 30 items passed, 498 s
+   PASS  clocks       16 of 16 items passed, 696 s
+   PASS  rtl          7 of 7 items passed, 811 s
+   PASS  gatesim      24 of 24 items passed, 864 s
+   PASS  mutants      2 of 2 items passed, 1006 s
+   PASS  routing      6 of 6 items passed, 1014 s
+   PASS  ir           2 of 2 items passed, 1021 s
+   PASS  lvs          11 of 11 items passed, 1208 s
+   PASS  drc          3 of 3 items passed, 1217 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xpic_l2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own steps ran on the same layout in the main build folder, with
+a copy of the same database: ``l2-check-floorplan-final``, ``l2-scan-shift``,
+``l2-four-state`` (RTL, synthesis and layout), ``l2-handoff``,
+``l2-rc-correlation`` and ``l2-stage-margins`` all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass, ``l2-pass1-b8a6fe0``
+     - ``l2-f15fbd9``
+   * - core
+     - 1,748.16 x 1,164.24 um
+     - 1,733.28 x 1,156.68 um
+   * - standard cells, utilization
+     - 672,121 um², 53.1%
+     - 675,369 um², 54.1%
+   * - setup, slow corner (``func``, ``shift``)
+     - +0.355 ns
+     - +0.331 ns, +2.886 ns
+   * - hold, fast corner
+     - +0.056 ns
+     - +0.083 ns
+   * - global route: setup, hold buffers, overflow
+     - +0.794 ns, 33, 0
+     - +0.856 ns, 62, 0
+   * - detailed route: time, router violations, Metal1 loops
+     - 418 s, 0, 1
+     - 311 s, 0, 3
+   * - clock skew, latency
+     - 0.146 ns
+     - 0.182 ns, 1.527 ns
+   * - power at the workload, IR drop
+     - not run
+     - 30.5 mW, 0.83 mV (0.069%)
+   * - RC correlation (median, 90th percentile)
+     - not run
+     - -5.0%, 14.3% over 7,487 nets
+   * - farthest logic cell from a spare group
+     - 147.0 um (placed)
+     - 148.1 um
+   * - sign-off
+     - FAIL, 9 checks
+     - PASS, 29 checks
+
+The stage margins of release 1.0 held on this run, at both modes. The largest
+losses against the sign-off's extraction were 1.70 ns at detailed placement
+(margin 2.1), 0.81 ns after the clock tree (1.0), 1.32 ns at global route
+(1.4, in ``shift``) and 0.034 ns once routed (0.1). The global-route loss
+comes closest to its margin, at ``u_estimator/w1[6]``.
+
+The RC correlation splits as in release 1.0: nets beside a crowded track read
+low (-18.7% at 5 to 25% crowding) and the seven nets in macro channels high
+(+23.4%), while the 7,357 nets of the logic band read -5.1%.
+
+Four mutants of the draw survived, the same four in both runs: ``seg_ren``
+and bit 7 of the phase table's write data in the averager, ``access_take`` in
+the logic of ``pa_wdata``, and ``|product[12:0]`` inverted in lane 1's
+``out_clipped``. The last is new at two lanes. The bench guide of the
+derivative gives what was done about each.
+
+What was not checked on this run: the kit's extra DRC rules and density
+rules, and metal fill. The three Metal1 loops (nets whose wire reaches a
+driver's output pin twice) are neither opens nor shorts, and DRC and LVS pass
+with them. They were left in place.

@@ -10,7 +10,9 @@ by a functional ECO on the routed layout of release 1.0.
 
 ![Routed layout of xpic release 1.1: pilot and segment stores in two rows along the north and south edges, logic between them](doc/images/xpic_eco_routed.png)
 
-**Status: both releases are signed off.**
+**Status: both releases are signed off. The two-lane derivative of release
+2.0 passes its sign-off on its own outline (run `l2-f15fbd9`); release 2.0
+itself is not marked.**
 
 - **Release 1.0:** commit `31275fd`, run `release-31275fd` (`make signoff
   SIGNOFF_FLAGS=--release` from a clean clone), SIGNOFF PASS with 30 checks
@@ -68,6 +70,43 @@ functional ECO" gives the method and what failed on the way.
 | new flops per scan chain | at most 3 | 0, 3, 3, 3, 3, 3, 2, 0 |
 | equivalence with the patched RTL and its synthesis | proved | `equiv`, `rtl` and the project's proof pass |
 | run time of the stage | | 221 s |
+
+## The two-lane derivative (release 2.0, under way)
+
+The derivative is the same design at `CHIP_LANES = 2`, with the function of
+release 1.1, so it takes an 80-bit beat in every cycle. Its sources are the
+released RTL, bench, model and cases with the patches of `eco/` and of
+`derivative/` applied to a copy in `build/xpic_l2/src/`. Its configuration is
+`signoff/xpic_l2.toml`, which includes the locked
+`signoff/xpic_l2.limits.toml`, and its flow runs the released stage scripts
+with `flow/settings_l2.tcl`, a stage that places spare cells, and lane
+stripes for global placement. Its outline was fixed from its first full pass
+(run `l2-pass1-b8a6fe0`), and its die-area goal is not yet in its limits.
+
+| target | specification | `l2-f15fbd9` |
+|---|---|---|
+| core clock, slow 1.08 V 125 C, 5% OCV | 8.695 ns, setup slack >= 0 | +0.331 ns |
+| hold, fast corner | slack >= 0 | +0.083 ns |
+| scan shift, 40 ns | setup and hold >= 0 | +2.886 ns, +0.083 ns |
+| throughput | 1 chip per lane per polarization per cycle | 1.000 (bench `workload`) |
+| chip in to symbol out | at most 8 cycles | 6 |
+| size | about 32,000 cells, ceiling 64,000 | 38,802 cells synthesized, 44,820 placed with 1,056 spare cells |
+| outline | 1.5 : 1 at 54% from the first full pass | die 1,789.92 x 1,194.48 um (2,138,024 um2), core 1.4985 : 1, 54.1% |
+| standard-cell area | | 675,369 um2, spares 21,715 um2 |
+| spare cells | groups on a grid of at most 150 um, every logic cell within 150 um | 88 groups (83 on `clk`, 5 on `apb_pclk`), farthest logic cell 148.1 um |
+| scan | eight chains, by domain | 591 or 592 flops on `clk` in chains 0 to 6, 198 on `apb_pclk`; shift simulation passes |
+| pin sides, pin halves, macro rows, routing layers | as the specification's floorplan | all pass; 98.7% of each lane's registers in its stripe |
+| static IR drop | within 3% per rail | 0.069% (0.83 mV) |
+| DRC, LVS | no violation | 0 markers, LVS 11 of 11 |
+| RC correlation | median within 10%, 90% of nets within 20% | median -5.0%, 90th percentile 14.3% (7,487 nets) |
+| setup margin per stage | no endpoint loses more than its stage's margin | holds with the release 1.0 margins, in `func` and `shift` |
+| power (workload) | | 30.5 mW |
+
+A trial of a metal-only change (`make l2-metal-trial`) wired one spare
+buffer into a net on a copy of the routed derivative, with every other net
+held as fixed wiring. Only the three changed nets were rerouted, and the
+frozen check with `base_layers` and the TopMetal1 and TopMetal2 layers
+passed (record "Metal-only change trial").
 
 ## Closed and open
 
