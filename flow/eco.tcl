@@ -170,6 +170,52 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0 || [dict get $be
 }
 check_supply_pins
 
+# List the nets whose wire closes a loop
+proc looped_nets {file} {
+    tee -file $file {check_wiring -verbose}
+    set handle [open $file]
+    set found [regexp -all -inline -line {^Loop (\S+) } [read $handle]]
+    close $handle
+    return [lsort -unique [lmap {line net} $found {set net}]]
+}
+
+# Route the looped nets again, where the settings ask for it
+# The detailed router can reach a driver's output pin at two points, so the
+# pin's own metal closes a ring of redundant wire. The first pass keeps the
+# vias inside the Metal1 pins, which avoids the ring; a net that still loops
+# loses its double spacing and is routed the usual way. Release 1.0's layout
+# keeps its loops, so that it stays as released.
+if {[info exists reroute_loops] && $reroute_loops} {
+    set loops [looped_nets $stage_dir/wiring_before.rpt]
+    puts "eco: [llength $loops] looped nets: [join $loops {, }]"
+    set loops_rerouted 0
+    for {set pass 1} {$pass <= 3 && [llength $loops]} {incr pass} {
+        global_route -start_incremental
+        foreach name $loops {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+                flow_fail "looped net $name has no wire to route again"
+            }
+            if {$pass > 1 && [$net getNonDefaultRule] ne "NULL"} {
+                $net setNonDefaultRule NULL
+                puts "eco: $name routed without its double spacing"
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr loops_rerouted
+        }
+        global_route -end_incremental
+        if {$pass == 1} {
+            detailed_route -output_drc $stage_dir/loop_route_drc.rpt -or_seed 1 -verbose 1 \
+                -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1
+        } else {
+            detailed_route -output_drc $stage_dir/loop_route_drc.rpt -or_seed 1 -verbose 1
+        }
+        puts "eco: pass $pass, [llength $loops] looped nets routed again"
+        set loops [looped_nets $stage_dir/wiring_pass$pass.rpt]
+    }
+    incr changed_nets $loops_rerouted
+}
+
 # Check the layout
 if {[catch {check_placement -verbose -report_file_name $stage_dir/check_placement.rpt} message]} {
     flow_fail "placement is not legal: $message"

@@ -28,3 +28,7 @@ set spare_tile 150.0
 set spare_apb_groups 4
 set spare_buffer sg13g2_buf_8
 set spare_flop sg13g2_sdfrbp_1
+
+# Routed ECO
+# Nets whose wire closes a loop at a driver's pin are routed again.
+set reroute_loops 1
