@@ -33,6 +33,12 @@ configuration that sets ``extra_rules = true`` and its own output folder:
      - 862 KLayout rules
      - 0
      - 1,296 s
+   * - ``extra-drc-eco``
+     - the release 1.1 ECO layout, rebuilt by ``make eco-signoff`` in a clean
+       clone of ``f15fbd9``
+     - 862 KLayout rules
+     - 0
+     - 2,026 s
 
 ::
 
@@ -40,7 +46,15 @@ configuration that sets ``extra_rules = true`` and its own output folder:
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
 
-Every marker database (front, back, wells and extra0 to extra5) is empty. The
+The run on the release 1.1 layout used a scratch copy of
+``signoff/xpic_eco.toml`` in the same way, while other runs shared the
+machine, which explains its longer time::
+
+   PASS  drc          3 of 3 items passed, 2026 s
+           note: density was not checked
+
+Every marker database (front, back, wells and extra0 to extra5) is empty, in
+each of the runs above. The
 SRAMs are the kit's and were not checked inside. The density rules were not
 run, and the block has no metal fill, so the minimum densities of Metal1 to
 TopMetal2 are left to the chip's fill (integration notes, Keep-outs).

@@ -39,4 +39,5 @@ ECO's targets, and variables that let a target take another layout), and the
 The figures equal those of ``eco-5e929c5`` and of ``final-631c34c``
 respectively: setup +0.884 ns and +0.991 ns at the slow corner, hold +0.079 ns
 at the fast corner for both, 21.1 mW and 20.9 mW at the workload. The
-extra DRC rules were not run on the ECO layout.
+extra DRC rules were not run by these runs. They were run later on the ECO
+layout, with no marker (record "Extra DRC rules", run ``extra-drc-eco``).
