@@ -82,7 +82,39 @@ the logic of ``pa_wdata``, and ``|product[12:0]`` inverted in lane 1's
 ``out_clipped``. The last is new at two lanes. The bench guide of the
 derivative gives what was done about each.
 
-What was not checked on this run: the kit's extra DRC rules and density
-rules, and metal fill. The three Metal1 loops (nets whose wire reaches a
-driver's output pin twice) are neither opens nor shorts, and DRC and LVS pass
-with them. They were left in place.
+Bench additions and looped nets
+-------------------------------
+
+Run ``l2-5fcee50`` is the whole sign-off on the same layout with the
+derivative's bench patch (``derivative/tb.patch``), which aims ``guards`` at a
+solve cancelled by a disabled start of frame in its last cycle and
+``fullscale`` at every rounding edge in both lanes. It gave SIGNOFF PASS with
+29 checks and the same figures. The lane 1 clip-flag mutant was caught, and
+the four survivors (``seg_ren``, the phase table's bit 7, ``core_up`` in the
+request toggles, ``pa_wdata``) are argued in the derivative's bench guide.
+``!kill`` stuck at 1 was not in the draw, and it was shown to fail ``guards``
+on a copy of the RTL with the mutant written in by hand.
+
+The router's wiring check found three Metal1 loops in ``l2-f15fbd9``, on nets
+``_01866_``, ``_11878_`` and ``_12211_``: at each, the detailed router reached
+the driving cell's output pin at two points, so the pin's own metal closes a
+ring of redundant wire. None is an open or a short, and DRC and LVS passed
+with them. The routed ECO stage now routes such nets again with their vias
+kept inside the Metal1 pins, where the derivative's settings ask for it
+(commit ``46f884d``), as release 1.1's ECO did for 1.0's loops::
+
+   eco: 3 looped nets: _01866_, _11878_, _12211_
+   eco: pass 1, 3 looped nets routed again
+   eco: 0 DRC markers, 0 wiring faults, 0 antenna nets
+
+The settings are part of every stage's inputs, so make rebuilt the derivative
+from the floorplan on. Every stage repeated its figures exactly (the same
+spare choices, +0.856 ns at global route, +0.269 ns and three loops after
+detailed routing), and the loops' routes moved no slack. Run ``l2-46f884d``
+is the whole sign-off of that layout with ``--record``, and the project's own
+steps on it: see the README for its figures. The stage margins held again,
+with the routed stages' loss up from 0.034 ns to 0.084 ns at one endpoint
+(margin 0.1 ns), since the reference now carries the three new routes.
+
+What was not checked on these runs: the kit's extra DRC rules and density
+rules, and metal fill.

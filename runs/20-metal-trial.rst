@@ -58,6 +58,10 @@ Three faults were met on the way:
   the cells caught it, and the trial now copies its start first and compares
   it again before the frozen check.
 
+The trial was repeated on the layout of ``l2-46f884d``, whose loops were
+routed again, with the same change, the same three nets and the same verdict
+(run ``trial-46f884d``, ``PASS  frozen  10 of 10 items passed, 209 s``).
+
 ``make l2-metal-trial-fault`` moves a point of one unchanged net in the
 trial's DEF, and the splice's comparison fails on it.
 

@@ -364,3 +364,91 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 488,358
      - Release 1.1
+   * - ``l2-pass1-b8a6fe0``
+     - ``b8a6fe0``
+     - 2
+     - derivative's first full pass, sign-off: SIGNOFF FAIL (9 checks, spare tie names)
+     - +0.355
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 672,121
+     - Two-lane derivative, first full pass
+   * - ``l2-f15fbd9``
+     - ``f15fbd9``
+     - 2
+     - derivative on its own outline, sign-off: SIGNOFF PASS, 29 passed, own checks pass
+     - +0.331
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 675,369
+     - Two-lane derivative on its own outline
+   * - ``trial-f15fbd9``
+     - ``1fd6be2``
+     - 2
+     - metal-only change on a copy of ``l2-f15fbd9``: frozen 10 of 10, 3 nets rerouted
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Metal-only change trial
+   * - ``signoff-f15fbd9``, ``eco-f15fbd9``
+     - ``f15fbd9``
+     - 1
+     - releases 1.0 and 1.1 rebuilt in a clean clone: every check passes but ``lvs``, whose Magic crashed (exit -11) and passed when run again
+     - +0.991, +0.884
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 488,358, 490,351
+     - Two-lane derivative on its own outline
+   * - ``extra-drc-eco``
+     - ``f15fbd9``
+     - 1
+     - release 1.1 layout, kit's extra DRC rules: 0 markers
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Extra DRC rules
+   * - ``l2-5fcee50``
+     - ``5fcee50``
+     - 2
+     - derivative with its bench patch, same layout: SIGNOFF PASS, 29 passed
+     - +0.331
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 675,369
+     - Two-lane derivative on its own outline
+   * - ``l2-46f884d``
+     - ``46f884d``
+     - 2
+     - derivative rebuilt with its loops routed again, sign-off with ``--record``: SIGNOFF PASS, 29 passed, own checks pass
+     - +0.331
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 675,369
+     - Two-lane derivative on its own outline
+   * - ``trial-46f884d``
+     - ``46f884d``
+     - 2
+     - metal-only change on a copy of ``l2-46f884d``: frozen 10 of 10, 3 nets rerouted
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Metal-only change trial

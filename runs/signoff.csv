@@ -42,11 +42,11 @@ xpic_l2,core_area_um2,2.00485e+06
 xpic_l2,die_area_um2,2.13802e+06
 xpic_l2,excepted_endpoints,2676
 xpic_l2,exceptions,16
-xpic_l2,hold_slack_ns,0.082636
+xpic_l2,hold_slack_ns,0.08266
 xpic_l2,max_delays_ns,8.695
 xpic_l2,period_ns,8.695
-xpic_l2,power_mw,30.5349
-xpic_l2,setup_slack_ns,0.33099
+xpic_l2,power_mw,30.5397
+xpic_l2,setup_slack_ns,0.331024
 xpic_l2,synth_cells,38802
 xpic_l2,timed_endpoints,17562
-xpic_l2,wire_length_um,2.90316e+06
+xpic_l2,wire_length_um,2.90414e+06

@@ -11,7 +11,7 @@ by a functional ECO on the routed layout of release 1.0.
 ![Routed layout of xpic release 1.1: pilot and segment stores in two rows along the north and south edges, logic between them](doc/images/xpic_eco_routed.png)
 
 **Status: both releases are signed off. The two-lane derivative of release
-2.0 passes its sign-off on its own outline (run `l2-f15fbd9`); release 2.0
+2.0 passes its sign-off on its own outline (run `l2-46f884d`); release 2.0
 itself is not marked.**
 
 - **Release 1.0:** commit `31275fd`, run `release-31275fd` (`make signoff
@@ -83,7 +83,7 @@ with `flow/settings_l2.tcl`, a stage that places spare cells, and lane
 stripes for global placement. Its outline was fixed from its first full pass
 (run `l2-pass1-b8a6fe0`), and its die-area goal is not yet in its limits.
 
-| target | specification | `l2-f15fbd9` |
+| target | specification | `l2-46f884d` |
 |---|---|---|
 | core clock, slow 1.08 V 125 C, 5% OCV | 8.695 ns, setup slack >= 0 | +0.331 ns |
 | hold, fast corner | slack >= 0 | +0.083 ns |
@@ -97,10 +97,17 @@ stripes for global placement. Its outline was fixed from its first full pass
 | scan | eight chains, by domain | 591 or 592 flops on `clk` in chains 0 to 6, 198 on `apb_pclk`; shift simulation passes |
 | pin sides, pin halves, macro rows, routing layers | as the specification's floorplan | all pass; 98.7% of each lane's registers in its stripe |
 | static IR drop | within 3% per rail | 0.069% (0.83 mV) |
-| DRC, LVS | no violation | 0 markers, LVS 11 of 11 |
-| RC correlation | median within 10%, 90% of nets within 20% | median -5.0%, 90th percentile 14.3% (7,487 nets) |
+| DRC, LVS | no violation | 0 markers, LVS 11 of 11, no wire loop |
+| RC correlation | median within 10%, 90% of nets within 20% | median -5.0%, 90th percentile 14.4% (7,486 nets) |
 | setup margin per stage | no endpoint loses more than its stage's margin | holds with the release 1.0 margins, in `func` and `shift` |
 | power (workload) | | 30.5 mW |
+
+The figures come from the whole sign-off run `l2-46f884d` (`make
+l2-signoff-run SIGNOFF_FLAGS=--record` on commit `46f884d`, SIGNOFF PASS with
+29 checks), whose figures `runs/signoff.csv` keeps under `xpic_l2`, and from
+the project's own steps on the same layout, which all pass. Commit `46f884d`
+routes the router's three Metal1 loops again in the ECO stage; the runs before
+it (`l2-f15fbd9`, `l2-5fcee50`) gave the same timing with the loops in place.
 
 A trial of a metal-only change (`make l2-metal-trial`) wired one spare
 buffer into a net on a copy of the routed derivative, with every other net
@@ -122,6 +129,24 @@ its frozen table and goals, the hand-off views of the ECO layout with the
 same checks, the integration notes for 1.1, and the five Metal1 loops of 1.0,
 rerouted in the ECO. CI runs the patched RTL's bench, mutants and coverage
 besides the 1.0 steps.
+
+Closed for the derivative, in this job: its sources as patches on a copy at
+two lanes, its configuration with the locked limits, its section of the
+specification with the outline rule and figures, design review D1 to D5,
+the lane pin halves and stripes, the spare-cell stage with its report and
+planted fault in the floorplan and scan check, chains with every spare
+flip-flop, its own make targets and sign-off steps (`make l2-signoff`), the
+full flow and a whole sign-off run that passes (`l2-46f884d`), the project's
+own checks on the same layout, the bench additions that catch `!kill` stuck
+at 1 and the lane 1 clip flag (as `derivative/tb.patch`), the router's three
+Metal1 loops rerouted in the ECO stage, and the trial of a metal-only change.
+CI runs the derivative's function checks, flow to detailed placement,
+equivalence proof, early run and floorplan check beside the released steps.
+The kit's extra DRC rules were run on the release 1.1 layout, with no marker.
+
+Open for release 2.0: the derivative's die-area goal joins its locked limits,
+then the release run itself. The integration notes have no section for the
+derivative yet.
 
 No item is pending, so the project has no `signoff/pending`. Known weaknesses:
 
@@ -153,7 +178,21 @@ No item is pending, so the project has no `signoff/pending`. Known weaknesses:
 - The stage margins rest on three runs for 1.0 and one run for the ECO stage.
   The wire capacitance was fitted on one layout, and resistance was not
   correlated.
-- The two-lane variant was synthesized and simulated, not laid out.
+- The derivative's spare groups reach every logic cell within 148.1 um of
+  the 150 um allowed. The reach is measured from the middle of each group,
+  so a tile grid of 144 um leaves little room once legalization moves a
+  group.
+- The derivative's bench aims a cancelled solve at its last cycle only with
+  a disabled start of frame, not with a pilot write, whose cycle the ports
+  cannot set (derivative bench guide). Its equivalence proof matches
+  registers in settled mode rather than one to one, because the spare flops
+  have no partner in the RTL; the sign-off's `equiv` and `rtl` checks pass
+  on the same netlist.
+- The derivative's stage margins are those of release 1.0, and held on one
+  run; its global-route loss (1.32 ns) comes within 0.08 ns of its margin,
+  and its routed stages' loss (0.084 ns) within 0.016 ns.
+- The metal-only trial was judged by the frozen check alone, and its goal on
+  nets rerouted is shown, not judged, since a frozen-only run leaves goals out.
 - The kit's density rules were not run, and the block has no metal fill. The
   sign-off does not judge current density.
 
@@ -166,14 +205,18 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: bench, mutants and coverage of 1.0 and of the patched RTL through the sign-off command, the flow to detailed placement, the equivalence proof, the sign-off's early run, the floorplan and scan checks and their planted faults, the scan shift and four-state simulations | about 10 minutes |
+| `make ci` | the test command: bench, mutants and coverage of 1.0, of the patched RTL and of the derivative through the sign-off command; for 1.0 and, side by side, for the derivative, the flow to detailed placement, the equivalence proof, the sign-off's early run, and the floorplan and scan checks with their planted faults; for 1.0 the scan shift and four-state simulations | about 15 minutes |
 | `make final` | release 1.0: synthesis to GDS, layout pictures and views in `build/xpic/` | about 6 minutes |
 | `make handoff` | every hand-off view of release 1.0 in `build/xpic/handoff/`, checked against the layout | about 1 minute after `make final` |
 | `make signoff` | release 1.0: `make final`, the whole sign-off run, the hand-off views and the project's own checks | about 25 minutes |
 | `make eco-final` | release 1.1: the patched copy, its synthesis and change list, the ECO stage on the 1.0 layout (built first if missing), GDS, views and pictures in `build/xpic_eco/` | about 6 minutes after `make final` |
 | `make eco-handoff` | every hand-off view of release 1.1 in `build/xpic_eco/handoff/`, with the same checks | about 1 minute after `make eco-final` |
 | `make eco-signoff` | release 1.1: `make eco-final`, the sign-off run of `signoff/xpic_eco.toml`, the hand-off views, the project's own checks and the bench at two lanes | about 20 minutes after `make final` |
-| `make synth bench CHIP_LANES=2` | the two-lane variant's synthesis and its twelve testbench runs | about 1 minute |
+| `make synth bench CHIP_LANES=2` | the released RTL at two lanes: synthesis and its twelve testbench runs | about 1 minute |
+| `make l2-final` | the two-lane derivative: patched copy, synthesis to GDS, views and pictures in `build/xpic_l2/` | about 15 minutes |
+| `make l2-signoff` | the derivative: `make l2-final`, its whole sign-off run, hand-off views and own checks | about 40 minutes |
+| `make l2-TARGET` | any target above on the derivative's folder, such as `l2-place` or `l2-check-floorplan` | |
+| `make l2-metal-trial` | the metal-only change on a copy of the routed derivative, and its frozen check | about 3 minutes after `make l2-final` |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files, and a stage is redone only when the content of its inputs
@@ -186,6 +229,7 @@ changes.
 | `doc/` | specification, interface specification, design review, integration notes, calibration tables |
 | `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbench, reference model, case files and own simulations of release 1.0 |
 | `eco/` | release 1.1's patches to the RTL, model, cases and testbench, and its design description |
+| `derivative/` | the two-lane derivative's patches (lane count, bench) and its design description |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | technology set-up generator, one script per flow stage, and the functional ECO |
 | `checks/` | the project's own checks and the CI and sign-off drivers |
