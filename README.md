@@ -73,6 +73,8 @@ functional ECO" gives the method and what failed on the way.
 
 ## The two-lane derivative (release 2.0, under way)
 
+![Routed layout of the two-lane derivative: the same macro rows on a wider outline, spare groups over every row](doc/images/xpic_l2_routed.png)
+
 The derivative is the same design at `CHIP_LANES = 2`, with the function of
 release 1.1, so it takes an 80-bit beat in every cycle. Its sources are the
 released RTL, bench, model and cases with the patches of `eco/` and of
@@ -237,6 +239,7 @@ changes.
 | `runs/` | run table and records |
 | `tools/` | everything that names the tools, with their versions |
 
-The picture above is drawn from the GDS of the ECO layout by `make
+The first picture above is drawn from the GDS of the ECO layout by `make
 eco-readme-picture` (`flow/gds_picture.py`); `make readme-picture` draws that
-of release 1.0.
+of release 1.0, and `make l2-readme-picture
+README_PICTURE=doc/images/xpic_l2_routed.png` that of the derivative.
