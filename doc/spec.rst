@@ -546,9 +546,13 @@ is taken as its own registers and the logic that feeds only them, about 7,500
 cells and 86,000 um² each, and its stripe is as tall as that area needs at a
 density of 0.5 (about 117 um). The stripes are fences for global placement
 alone, and are removed before the spare cells go in, so that legalization,
-the clock tree and repair can use every row. The averager and estimator keep
-the middle of the band between the stripes, and the APB register file sits
-in the north-east corner by its pins.
+the clock tree and repair can use every row. The averager's data path and
+the estimator keep the middle of the band between the stripes. In the layout
+of run ``l2-46f884d``, global placement put the phase table and the
+carrier-recovery words in the macro-free part north of the band, by the
+carrier-recovery pins, and the averager's accumulators (208 flip-flops) in
+the part south of it, by the estimator. The APB side of the register file
+sits in the north-east corner by its pins, and its core side in the band.
 
 Spare cells
 ~~~~~~~~~~~

@@ -220,6 +220,9 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 | `make l2-TARGET` | any target above on the derivative's folder, such as `l2-place` or `l2-check-floorplan` | |
 | `make l2-metal-trial` | the metal-only change on a copy of the routed derivative, and its frozen check | about 3 minutes after `make l2-final` |
 
+The sign-off's LVS runs Magic, which crashes (exit -11) when `HOME` is not
+set, so run the sign-off with `HOME` set, to an empty folder if you like.
+
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files, and a stage is redone only when the content of its inputs
 changes.
