@@ -400,7 +400,7 @@ sign-off's record check compares against, written by the last whole run with
    * - ``signoff-f15fbd9``, ``eco-f15fbd9``
      - ``f15fbd9``
      - 1
-     - releases 1.0 and 1.1 rebuilt in a clean clone: every check passes but ``lvs``, whose Magic crashed (exit -11) and passed when run again
+     - releases 1.0 and 1.1 rebuilt in a clean clone with ``HOME`` unset: every check passes but ``lvs``, whose Magic crashes without ``HOME`` (exit -11); ``lvs`` alone with ``HOME`` set passed for both
      - +0.991, +0.884
      - 0
      - +0.079
