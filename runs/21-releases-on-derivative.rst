@@ -31,5 +31,14 @@ clean clone of ``46f884d``, the commit of the derivative's recorded run, with
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The figures equal the releases' records: setup +0.991 ns and hold +0.079 ns
-for 1.0, 27,825 cells and 488,358 um² of standard cells, 20.9 mW.
+and for release 1.1::
+
+   PASS  frozen       7 of 7 items passed, 409 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xpic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+All 8 project steps of 1.0 and all 9 of 1.1 passed. The figures equal the
+releases' records: setup +0.991 ns and +0.884 ns at the slow corner, hold
++0.079 ns at the fast corner for both, 27,825 and 27,859 cells synthesized,
+20.9 mW and 21.1 mW at the workload.

@@ -452,3 +452,14 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      -
      - Metal-only change trial
+   * - ``signoff-46f884d``, ``eco-46f884d``
+     - ``46f884d``
+     - 1
+     - releases 1.0 and 1.1 rebuilt in a clean clone, ``HOME`` set: SIGNOFF PASS, 30 and 31 passed, own checks pass
+     - +0.991, +0.884
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 488,358, 490,351
+     - Releases 1.0 and 1.1 beside the derivative

@@ -26,6 +26,11 @@ itself is not marked.**
   run `eco-5e929c5` (commit `5e929c5`, `make eco-signoff
   SIGNOFF_FLAGS=--record`), whose figures are below. The record file
   `runs/signoff.csv` holds both releases' figures, by configuration name.
+- **Beside the derivative:** on a clean clone of commit `46f884d`, `make
+  signoff` and `make eco-signoff` (runs `signoff-46f884d` and `eco-46f884d`)
+  gave SIGNOFF PASS with 30 and 31 checks, record checks included, and all
+  their project steps passing (record "Releases 1.0 and 1.1 beside the
+  derivative").
 
 ## Targets and measured results
 
