@@ -116,5 +116,15 @@ steps on it: see the README for its figures. The stage margins held again,
 with the routed stages' loss up from 0.034 ns to 0.084 ns at one endpoint
 (margin 0.1 ns), since the reference now carries the three new routes.
 
+Run ``l2signoff-6051e7d`` is ``make l2-signoff`` on a clean clone of commit
+``6051e7d`` with an empty build folder. Make rebuilt the derivative from the
+patched copy on, and its routed DEF equals that of ``l2-46f884d`` byte for
+byte. The sign-off compared its figures with the record::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xpic_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: failed steps: none
+   8 passed, 0 failed
+
 What was not checked on these runs: the kit's extra DRC rules and density
 rules, and metal fill.

@@ -463,3 +463,14 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 488,358, 490,351
      - Releases 1.0 and 1.1 beside the derivative
+   * - ``l2signoff-6051e7d``
+     - ``6051e7d``
+     - 2
+     - ``make l2-signoff`` on a clean clone: SIGNOFF PASS, 30 passed with the record check, 8 own steps pass
+     - +0.331
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 675,369
+     - Two-lane derivative on its own outline

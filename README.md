@@ -112,7 +112,10 @@ stripes for global placement. Its outline was fixed from its first full pass
 The figures come from the whole sign-off run `l2-46f884d` (`make
 l2-signoff-run SIGNOFF_FLAGS=--record` on commit `46f884d`, SIGNOFF PASS with
 29 checks), whose figures `runs/signoff.csv` keeps under `xpic_l2`, and from
-the project's own steps on the same layout, which all pass. Commit `46f884d`
+the project's own steps on the same layout, which all pass. On a clean clone
+of commit `6051e7d`, `make l2-signoff` (run `l2signoff-6051e7d`) rebuilt the
+same layout byte for byte and gave SIGNOFF PASS with 30 checks, its record
+check included, and all 8 project steps passing, in 39 minutes. Commit `46f884d`
 routes the router's three Metal1 loops again in the ECO stage; the runs before
 it (`l2-f15fbd9`, `l2-5fcee50`) gave the same timing with the loops in place.
 
