@@ -6,7 +6,9 @@ spread frame headers, and subtracts the estimated cross-polar part from each
 despread symbol. It is one flat level, `xpic`, with six SRAMs, built in IHP
 SG13G2 at 115 MHz with one chip lane (`CHIP_LANES = 1`). Release 1.1 adds the
 `SATURATED` register, a count of the output symbols that saturation clipped,
-by a functional ECO on the routed layout of release 1.0.
+by a functional ECO on the routed layout of release 1.0. The derivative of
+release 2.0 is the same design at two lanes, with the function of 1.1, on an
+outline of its own and with spare cells for later metal-only changes.
 
 ![Routed layout of xpic release 1.1: pilot and segment stores in two rows along the north and south edges, logic between them](doc/images/xpic_eco_routed.png)
 
