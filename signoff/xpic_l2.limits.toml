@@ -103,3 +103,10 @@ max = 8
 [[goal]]
 figure = "macro_area_um2"
 min = 409000
+
+# Outline fixed from the first full pass: 1.5 : 1 at 54% utilization,
+# die 1,789.92 x 1,194.48 um
+[[goal]]
+figure = "die_area_um2"
+min = 2136000
+max = 2140000
