@@ -19,11 +19,23 @@ read_db $env(CHECK_DB)
 # Read the constraints and the wires of the timing model
 # As when the model was written, the scan controls stay free and the ports
 # have no driving cell, so both see the same paths and the same port slews.
+# With CHECK_AS_SIGNOFF the mode keeps its case analysis and the wires come
+# first, so that each budget's reference pin is chosen on the extracted tree.
+# They are read again after the constraints, because the timer keeps the
+# reduced wire models of the arrival queries, which the port loads miss.
 set ::clock_tree_built 1
-set ::test_pins_free 1
-read_sdc $env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-read_spef $env(CHECK_SPEF)
+if {[info exists env(CHECK_AS_SIGNOFF)]} {
+    set ::test_pins_free 0
+    read_spef $env(CHECK_SPEF)
+    read_sdc $env(CHECK_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $env(CHECK_SPEF)
+} else {
+    set ::test_pins_free 1
+    read_sdc $env(CHECK_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $env(CHECK_SPEF)
+}
 
 # Write each port's worst path to and from every clock
 set clock_ports {}

@@ -35,11 +35,13 @@ if [ "${1:-}" = l2 ]; then
     step final make l2-final
     step signoff_command make l2-signoff-run
     step handoff make l2-handoff
+    step handoff_faults make l2-handoff-faults
     step floorplan make l2-check-floorplan-final
     step scan_shift make l2-scan-shift
     step four_state make l2-four-state FOUR_STATE_RUNS="rtl synth layout"
     step rc_correlation make l2-rc-correlation
     step stage_margins make l2-stage-margins
+    step port_slack make l2-port-slack PORT_SLACK_RUN=${PORT_SLACK_RUN:-l2-$(git rev-parse --short=7 HEAD)}
 elif [ "${1:-}" = eco ]; then
     log_dir=build/signoff_steps_eco
     mkdir -p "$log_dir"

@@ -5,8 +5,9 @@ HANDOFF_CHECKS := $(RUN_DIR)/handoff_checks
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_VIEWS := xpic.lef xpic.v xpic_pg.v $(foreach corner,$(HANDOFF_CORNERS),xpic_$(corner).lib xpic_$(corner).spef)
-HANDOFF_FILES := xpic.gds $(HANDOFF_VIEWS) $(foreach mode,$(HANDOFF_MODES),xpic_$(mode).sdc)
-HANDOFF_FAULTS := $(BUILD)/faults/handoff
+HANDOFF_FILES := xpic.gds $(HANDOFF_VIEWS) $(foreach mode,$(HANDOFF_MODES),xpic_$(mode).sdc) \
+	$(if $(filter 1,$(SPARES)),xpic_spares.csv)
+HANDOFF_FAULTS := $(RUN_DIR)/faults/handoff
 STA ?= sta
 
 # Copy the layout and the views
@@ -30,6 +31,18 @@ $(HANDOFF_DIR)/xpic_func.sdc $(HANDOFF_DIR)/xpic_shift.sdc &: $(HANDOFF_CHECKS)/
 		|| { grep -h "FLOW ERROR\|^Error\|ERROR" $(HANDOFF_CHECKS)/sdc_$$mode.log | tail -5; echo "handoff: $$mode constraints failed"; exit 1; }; \
 		grep -h "^views:" $(HANDOFF_CHECKS)/sdc_$$mode.log; \
 	done
+
+# List the spare cells with their places and clocks
+$(HANDOFF_CHECKS)/spares_inputs.sha256: $(VIEWS_DIR)/xpic.lef FORCE
+	$(call stamp,$(FINAL_DIR)/xpic.odb flow/spare_list.tcl flow/common.tcl,)
+$(HANDOFF_DIR)/xpic_spares.csv: $(HANDOFF_CHECKS)/spares_inputs.sha256
+	@mkdir -p $(@D)
+	@FLOW_TECH=$(abspath $(TECH)) FLOW_SDC=$(abspath $(SDC)) FLOW_STAGE_DIR=$(abspath $(HANDOFF_CHECKS)) \
+	FLOW_INPUT=$(abspath $(FINAL_DIR)/xpic.odb) FLOW_OUTPUT=$(abspath $@).new \
+	$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/spare_list.tcl > $(HANDOFF_CHECKS)/spare_list.log 2>&1 \
+		|| { grep -h "FLOW ERROR\|^Error\|ERROR" $(HANDOFF_CHECKS)/spare_list.log | tail -5; echo "handoff: spare list failed"; exit 1; }
+	@grep -h "^spare list:" $(HANDOFF_CHECKS)/spare_list.log
+	@mv $@.new $@
 
 # List every file with its size and hash
 $(HANDOFF_DIR)/manifest.csv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
@@ -102,3 +115,30 @@ handoff-faults: handoff
 	$(call handoff_fault,swapped,nets,$(PYTHON) checks/netlist_match.py --def $(FINAL_DIR)/xpic.def \
 		--verilog $(HANDOFF_FAULTS)/swapped.v --pg-verilog $(HANDOFF_DIR)/xpic_pg.v --cell-lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef)
 	@echo "handoff-faults: every planted fault was caught"
+
+# Time each port on the signed-off layout with the sign-off's wires
+# Each mode's constraints keep their case analysis here, as in the sign-off.
+# The table goes to the integration notes, named after PORT_SLACK_RUN.
+PORT_SLACK_DIR := $(RUN_DIR)/port_slack
+PORT_SLACK_RUN ?= $(notdir $(RUN_DIR))
+PORT_SLACK_CASES := func_slow func_fast shift_slow shift_fast
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+.PHONY: port-slack
+port-slack: $(VIEWS_DIR)/xpic.lef
+	@mkdir -p $(PORT_SLACK_DIR)
+	@for case in $(PORT_SLACK_CASES); do \
+		mode=$${case%_*}; corner=$${case#*_}; \
+		spef=$(SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo $(SIGNOFF_CORNER_slow) || echo $(SIGNOFF_CORNER_fast) ).spef; \
+		[ -f $$spef ] || { echo "port-slack: no sign-off wires $$spef, so run the sign-off first"; exit 1; }; \
+		CHECK_TECH=$(abspath $(TECH)) CHECK_CORNER=$$corner CHECK_DB=$(abspath $(FINAL_DIR)/xpic.odb) \
+		CHECK_SDC=$(abspath constraints)/$$mode.sdc CHECK_AS_SIGNOFF=1 CHECK_SPEF=$(abspath $$spef) \
+		CHECK_OUTPUT=$(abspath $(PORT_SLACK_DIR))/$$case.json \
+		$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit checks/port_timing.tcl > $(PORT_SLACK_DIR)/$$case.log 2>&1 \
+			|| { grep -h "^Error\|ERROR" $(PORT_SLACK_DIR)/$$case.log | tail -5; echo "port-slack: $$case failed"; exit 1; }; \
+		echo "port-slack: $$mode, `grep -h "^port timing" $(PORT_SLACK_DIR)/$$case.log`"; \
+	done
+	$(PYTHON) doc/port_slack.py --timing $(foreach case,$(PORT_SLACK_CASES),$(PORT_SLACK_DIR)/$(case).json) \
+		--run $(PORT_SLACK_RUN) --signoff $(SIGNOFF_OUT) > $(PORT_SLACK_DIR)/port_slack.rst
+	@echo "port-slack: table in $(PORT_SLACK_DIR)/port_slack.rst"

@@ -1,0 +1,85 @@
+# XPIC spare cell list
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_db $env(FLOW_INPUT)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Follow a clock pin back through the tree to its port
+# Tree cells have one input, apart from clock gates, whose clock is pin CLK.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inputs {}
+        foreach pin [[$driver getInst] getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs $pin
+            }
+        }
+        if {[llength $inputs] > 1} {
+            set inputs [lsearch -all -inline -exact $inputs [[$driver getInst] findITerm CLK]]
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# List every spare cell with its place and, for flip-flops, its clock
+set rows {}
+set groups {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(.+)$} [$inst getName] -> group kind]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill* $master]} {
+        continue
+    }
+    set clock ""
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+        set clock [clock_port $clock_pin]
+        if {$clock eq ""} {
+            flow_fail "spare list: the clock of [$inst getName] reaches no port"
+        }
+    }
+    lassign [$inst getLocation] x y
+    lappend rows [list $group $kind [$inst getName] $master [format %.2f [expr {double($x) / $micron}]] \
+        [format %.2f [expr {double($y) / $micron}]] [$inst getOrient] [$inst isDoNotTouch] $clock]
+    dict incr groups $group
+}
+if {[llength $rows] == 0} {
+    flow_fail "spare list: the layout holds no spare cell"
+}
+
+# Write them by group
+set handle [open $env(FLOW_OUTPUT) w]
+puts $handle "group,kind,cell,master,x_um,y_um,orientation,dont_touch,clock"
+foreach row [lsort -integer -index 0 [lsort -index 1 $rows]] {
+    puts $handle [join $row ,]
+}
+close $handle
+puts "spare list: [llength $rows] cells in [dict size $groups] groups, $env(FLOW_OUTPUT)"
