@@ -135,7 +135,7 @@ that stage and the final layout timed on the sign-off's extraction, in the
 sign-off's own modes. ``make stage-margins`` checks it, and the margins are in
 ``flow/stage_margins.csv``.
 
-.. list-table:: Stage margins, and the worst loss on run ``final-631c34c``
+.. list-table:: Stage margins, and the worst loss on release 1.0 and the derivative
    :header-rows: 1
 
    * - stage
@@ -143,31 +143,50 @@ sign-off's own modes. ``make stage-margins`` checks it, and the margins are in
      - worst loss over the three runs
      - endpoint
      - worst loss on ``final-631c34c``
+     - worst loss on ``l2-46f884d``, ``func`` / ``shift``
+     - headroom on ``l2-46f884d``
    * - place_global
      - 2.1 ns
      - 1.653 ns
      - canceller lane 0 clock gate enable
      - 1.563 ns
+     - 1.730 / 1.694 ns (estimator parts clock gate enable)
+     - 0.370 ns
    * - place_detail
      - 2.1 ns
      - 1.640 ns
      - canceller lane 0 clock gate enable
      - 1.550 ns
+     - 1.701 / 1.700 ns (estimator parts clock gate enable)
+     - 0.400 ns
    * - cts
      - 1.0 ns
      - 0.736 ns
      - ``u_averager/term_real[1]``
      - 0.729 ns
+     - 0.808 / 0.808 ns (``u_averager/seg_addr[8]``)
+     - 0.192 ns
    * - route_global
      - 1.4 ns
      - 1.071 ns
      - ``u_averager/term_real[1]``
      - 0.946 ns
-   * - route_detail, finish, eco
+     - 1.182 / 1.317 ns (``u_estimator/w1[6]``)
+     - 0.083 ns
+   * - route_detail, finish
      - 0.1 ns
      - 0.060 ns
      - averager term registers
      - 0.027 ns
+     - 0.084 / 0.041 ns (``u_averager/slot_mask[24]`` in ``func``)
+     - 0.016 ns
+   * - eco
+     - 0.1 ns
+     - 0.060 ns
+     - averager term registers
+     - 0.027 ns
+     - 0.034 / 0.034 ns (``u_averager/term_imag[13]``)
+     - 0.066 ns
 
 The margins are the worst loss over runs ``margins-85f8034``, ``int-b70002a``
 and ``final-c164b34`` plus a quarter, rounded up to 0.1 ns, and the same in
@@ -181,3 +200,16 @@ mostly the detours of the detailed router around double-spaced nets, which the
 global router does not see. After routing only the difference between the
 flow's extraction and the sign-off's remains. Hold and the fast corner are not
 covered by these margins.
+
+The derivative runs the same margins (``flow/stage_margins.csv``), and
+``make l2-stage-margins`` holds its layout to them. Its worst losses, from
+the one run ``l2-46f884d``, are larger than release 1.0's at every stage up
+to detailed routing, since the two-lane logic band is wider and the placer
+moves the estimator's and averager's registers further between stages. The
+headroom is the margin less the larger loss of the two modes. It is thin at
+global route (0.083 ns in ``shift``) and after detailed routing (0.016 ns in
+``func``). The rule that set the margins, the worst loss plus a quarter
+rounded up to 0.1 ns, would give the derivative 2.2, 2.2, 1.1, 1.7 and
+0.2 ns up to the finish stage. The margins were not changed for it, because
+they rest on one derivative run, and a later run that loses more than a
+margin fails ``make l2-stage-margins``.

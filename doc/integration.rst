@@ -67,6 +67,480 @@ meets its budget with room, and no other port moved by more than 20 ps.
 The chains keep their inputs and outputs. Each chain of ``clk`` except chain 0
 holds two or three more flip-flops (section Scan).
 
+Two-lane derivative, release 2.0
+--------------------------------
+
+Release 2.0 is the block at two chip lanes (``xpic_l2``), with the function
+of release 1.1, on an outline of its own and with spare cells for later
+metal-only changes. It takes an 80-bit beat of the interpolator in every
+cycle. Clocks, modes, resets, port budgets, registers and SRAMs are those of
+release 1.1, so the sections after this one hold for it except where this
+section gives other figures. Only the lane buses are wider.
+
+.. list-table:: Ports that differ from release 1.1
+   :header-rows: 1
+
+   * - port
+     - width
+     - lane 0
+     - lane 1
+   * - ``s_axis_tdata``
+     - 80
+     - ``[39:0]``
+     - ``[79:40]``
+   * - ``m_axis_tdata``
+     - 96
+     - ``[47:0]``
+     - ``[95:48]``
+   * - ``m_axis_tkeep``
+     - 12
+     - ``[5:0]``
+     - ``[11:6]``
+
+``make l2-handoff`` builds the derivative's views into
+``build/xpic_l2/handoff/`` with the checks of ``make handoff``, and adds the
+spare cell list ``xpic_spares.csv``. The figures of this section come from
+run ``l2-46f884d`` (commit ``46f884d``) and its hand-off checks, unless a table
+names another run. Run ``l2signoff-6051e7d`` rebuilt the same routed DEF byte
+for byte from a clean clone and passed the same checks.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The abstract is a block of 1,789.92 x 1,194.48 um (2,138,024 um²). The core
+runs from (28.32, 18.90) to (1,761.60, 1,175.58), 1,733.28 x 1,156.68 um,
+with the margins of release 1.0. Place it in R0 on the site grid, as for
+release 1.0 (section Outline and pins).
+
+.. list-table:: Signal pins, run ``l2-46f884d``
+   :header-rows: 1
+
+   * - interface
+     - side
+     - layer
+     - pins
+     - pitch (um)
+     - order
+     - first pin centre (um)
+     - last pin centre (um)
+   * - interpolator
+     - west
+     - Metal3
+     - 87
+     - 2.52
+     - south to north: ``s_axis_tdata[0]`` to ``[39]`` (lane 0),
+       ``s_axis_tuser[0]`` to ``[4]``, ``s_axis_tvalid``, ``s_axis_tready``,
+       ``s_axis_tdata[40]`` to ``[79]`` (lane 1)
+     - ``s_axis_tdata[0]`` (0.36, 488.88)
+     - ``s_axis_tdata[79]`` (0.36, 705.60)
+   * - combiner
+     - east
+     - Metal3
+     - 112
+     - 2.52
+     - south to north: ``m_axis_tdata[0]`` to ``[47]``, ``m_axis_tkeep[0]``
+       to ``[5]`` (lane 0), ``m_axis_tuser[0]``, ``[1]``, ``m_axis_tvalid``,
+       ``m_axis_tready``, ``m_axis_tdata[48]`` to ``[95]``,
+       ``m_axis_tkeep[6]`` to ``[11]`` (lane 1)
+     - ``m_axis_tdata[0]`` (1,789.56, 457.38)
+     - ``m_axis_tkeep[11]`` (1,789.56, 737.10)
+   * - core clock, reset and carrier recovery
+     - north
+     - Metal2
+     - 35
+     - 2.88
+     - as release 1.0
+     - ``clk`` (1,218.72, 1,194.12)
+     - ``cr_doppler_phase[15]`` (1,316.64, 1,194.12)
+   * - APB
+     - north
+     - Metal2
+     - 83
+     - 2.88
+     - as release 1.0
+     - ``apb_pclk`` (1,319.52, 1,194.12)
+     - ``apb_pslverr`` (1,555.68, 1,194.12)
+   * - scan and test
+     - south
+     - Metal2
+     - 18
+     - 2.88
+     - as release 1.0
+     - ``scan_en`` (1,218.72, 0.36)
+     - ``scan_out[7]`` (1,267.68, 0.36)
+
+Each lane's bits thus lie together, lane 0 south of the sideband pins and
+lane 1 north of them, on both the west and the east edge. Bring each lane's
+bus to its own half. The north and south rows keep their x positions of
+release 1.0, so they start one 40 um channel east of the SRAM rows. The pins
+have the shape and reach of release 1.0, and the LEF gives each pin exactly.
+The hand-off check found all 337 pins of the abstract (335 signal pins,
+``VDD`` and ``VSS``) equal to those of the routed DEF in direction, use,
+layer, side and shape. The keep-outs and obstructions are those of release
+1.0 (section Keep-outs and routing).
+
+The six SRAMs keep their columns. The south row stands at y = 18.90 um in MX,
+and the north row at y = 984.24 um in R0, along the taller core's north edge
+(``u_pilot0``, ``g_segment[0]`` and ``g_segment[1]`` at x = 28.32, 305.28 and
+762.24 um). Each SRAM's clock leads the flip-flops by 0.618 to 0.979 ns at
+the slow corner and 0.283 to 0.406 ns at the fast one (finish stage).
+
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Mean clock arrival at the block's registers, run ``l2-46f884d``
+   :header-rows: 1
+
+   * - clock
+     - slow, ideal edge (ns)
+     - fast, ideal edge (ns)
+     - slow, ``sg13g2_buf_2`` edge (ns)
+     - fast, ``sg13g2_buf_2`` edge (ns)
+   * - ``clk``
+     - 1.443
+     - 0.621
+     - 1.527
+     - 0.650
+   * - ``apb_pclk``
+     - 0.630
+     - 0.283
+     - 0.724
+     - 0.317
+
+The ideal-edge figures come from the hand-off checks and the others from the
+sign-off, with the driving cell that the constraints assume. At the slow
+corner the ``clk`` flip-flops are clocked from 1.456 to 1.637 ns (finish
+stage). The sign-off measured a clock skew of 0.185 ns and a spread of
+0.057 ns in the arrival at the port registers. Balance your trees to the mean
+arrival, as for release 1.0 (section Clocks).
+
+The table gives the smallest slack of each interface group in mode ``func``,
+setup at the slow corner and hold at the fast one. It was timed on the routed
+block with the sign-off's extraction of each corner and the constraints of
+each mode, whose case analysis holds ``scan_en`` and ``scan_mode``, so the scan
+data ports are timed in ``shift`` and the others in ``func``. ``make
+l2-port-slack`` writes the table with ``doc/port_slack.py`` after ``make
+l2-signoff-run``. At the ports where the sign-off's own paths start or end,
+this timing reads from 0.105 ns less (``s_axis_tready``) to 0.004 ns more
+slack than the sign-off, so the table errs on the safe side.
+
+.. Generated by make l2-port-slack (doc/port_slack.py) from run l2signoff-6051e7d
+
+.. list-table:: Port slack by interface group, run ``l2signoff-6051e7d``
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - mode
+     - ports in group
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - interpolator, lane 0
+     - in
+     - ``func``
+     - 40
+     - 1.794 (``s_axis_tdata[26]``)
+     - 0.133 (``s_axis_tdata[17]``)
+   * - interpolator, lane 1
+     - in
+     - ``func``
+     - 40
+     - 1.816 (``s_axis_tdata[65]``)
+     - 0.093 (``s_axis_tdata[78]``)
+   * - interpolator sideband
+     - in
+     - ``func``
+     - 6
+     - 1.827 (``s_axis_tvalid``)
+     - 0.134 (``s_axis_tvalid``)
+   * - interpolator ready
+     - out
+     - ``func``
+     - 1
+     - 1.924 (``s_axis_tready``)
+     - 0.174 (``s_axis_tready``)
+   * - combiner, lane 0
+     - out
+     - ``func``
+     - 54
+     - 3.224 (``m_axis_tdata[9]``)
+     - 0.146 (``m_axis_tdata[41]``)
+   * - combiner, lane 1
+     - out
+     - ``func``
+     - 54
+     - 3.546 (``m_axis_tkeep[8]``)
+     - 0.138 (``m_axis_tdata[49]``)
+   * - combiner sideband
+     - out
+     - ``func``
+     - 3
+     - 3.689 (``m_axis_tvalid``)
+     - 0.146 (``m_axis_tuser[1]``)
+   * - combiner ready
+     - in
+     - ``func``
+     - 1
+     - 1.404 (``m_axis_tready``)
+     - 0.164 (``m_axis_tready``)
+   * - carrier recovery
+     - in
+     - ``func``
+     - 33
+     - 4.059 (``cr_doppler_phase[12]``)
+     - 0.114 (``cr_doppler_phase[15]``)
+   * - APB inputs
+     - in
+     - ``func``
+     - 44
+     - 4.849 (``apb_paddr[7]``)
+     - 0.235 (``apb_pwdata[4]``)
+   * - APB outputs
+     - out
+     - ``func``
+     - 34
+     - 8.350 (``apb_pready``)
+     - 0.128 (``apb_prdata[17]``)
+   * - scan inputs
+     - in
+     - ``shift``
+     - 8
+     - 22.076 (``scan_in[4]``)
+     - 0.128 (``scan_in[1]``)
+   * - scan outputs
+     - out
+     - ``shift``
+     - 8
+     - 21.425 (``scan_out[6]``)
+     - 0.294 (``scan_out[0]``)
+   * - resets, bounded delay
+     - in
+     - ``func``
+     - 2
+     - 7.953 (``rst_n``)
+     - none, bounded delay only
+
+A group's hold slack at an input counts from a minimum delay of 0 ns at the
+pin. The reset pins are bounded by ``set_max_delay`` and have no hold check.
+
+Power and supplies
+~~~~~~~~~~~~~~~~~~
+
+The supply pins are the horizontal TopMetal2 straps of release 1.0, 5.0 um
+wide, one per net every 60 um, across the core from x = 28.32 um to
+x = 1,761.60 um. With the block's origin at (X, Y), their centre lines lie at
+Y + 33.90 + 60k um for ``VSS`` (k = 0 to 19, 20 straps) and Y + 63.90 + 60k um
+for ``VDD`` (k = 0 to 18, 19 straps). Join them as section Supply pins and
+the chip grid gives. The grid inside the block is that of release 1.0.
+
+.. list-table:: Power and static drop, run ``l2signoff-6051e7d``
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power, workload of the testbench, typical corner
+     - 30.5 mW
+   * - worst drop on ``VDD``
+     - 0.83 mV (0.069%)
+   * - worst drop on ``VSS``
+     - 0.81 mV (0.068%)
+
+The block uses 0.069% of the 3%, within its 1%, and your grid keeps the same
+2% as for release 1.0.
+
+Scan
+~~~~
+
+Eight chains hold all 4,339 flip-flops, of which 176 are spare. Shift them as
+for release 1.0. A load of the longest chain takes 592 shift cycles, 23.7 us
+at 25 MHz.
+
+.. list-table:: Scan chains, run ``l2-46f884d``
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - input
+     - output
+   * - 0, 2, 4
+     - ``clk``
+     - 591 each
+     - ``scan_in[0]``, ``[2]``, ``[4]``
+     - ``scan_out[0]``, ``[2]``, ``[4]``
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 592 each
+     - ``scan_in[1]``, ``[3]``, ``[5]``, ``[6]``
+     - ``scan_out[1]``, ``[3]``, ``[5]``, ``[6]``
+   * - 7
+     - ``apb_pclk``
+     - 198
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The spare flip-flops are stitched by location like the others, so a spare
+put to use keeps its place in its chain. ``build/xpic_l2/scan_stitch/scan_chains.rpt``
+lists the order.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 88 spare groups, one in each tile of a grid of 12 by 8
+tiles (144.4 x 144.6 um) that has free rows. Every logic cell has a group
+within 148.1 um along the routes (floorplan check). The block specification
+gives the rules (section Two-lane derivative, Spare cells).
+
+.. list-table:: Content of one group
+   :header-rows: 1
+
+   * - kind in ``xpic_spares.csv``
+     - cell
+     - inputs at rest
+   * - ``nand``, ``nor``, ``inverter``, ``aoi``, ``xor``, ``mux``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``,
+       ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - tied low
+   * - ``buffer``
+     - ``sg13g2_buf_8``
+     - tied low
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbp_1``
+     - data low, reset high, clock, scan enable and scan data connected
+   * - ``tie_low_0``, ``tie_low_1``, ``tie_high_0``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - at most eight loads each
+
+The cells are named ``spare_N_KIND``, with N the group. Every gate and tie is
+dont-touch. The outputs of the gates and the ``Q_N`` outputs of the
+flip-flops load nothing.
+
+.. list-table:: Groups by row of tiles, run ``l2-46f884d``
+   :header-rows: 1
+
+   * - tile row
+     - groups
+     - y of the group centres (um)
+     - x of the group centres (um)
+     - groups on ``apb_pclk``
+   * - 0 (south)
+     - 0 to 7
+     - 90 to 105
+     - 275 to 1,674
+     -
+   * - 1
+     - 8 to 19
+     - 228 to 239
+     - 84 to 1,675
+     -
+   * - 2
+     - 20 to 31
+     - 380 to 385
+     - 88 to 1,674
+     -
+   * - 3
+     - 32 to 43
+     - 521 to 527
+     - 85 to 1,681
+     -
+   * - 4
+     - 44 to 55
+     - 667 to 675
+     - 83 to 1,675
+     - 52
+   * - 5
+     - 56 to 67
+     - 811 to 816
+     - 89 to 1,674
+     - 61, 63, 64
+   * - 6
+     - 68 to 79
+     - 958 to 967
+     - 90 to 1,675
+     -
+   * - 7 (north)
+     - 80 to 87
+     - 1,102 to 1,108
+     - 274 to 1,673
+     - 83
+
+Tile rows 0 and 7 run over the SRAM rows, so west of x = 1,180 um only the
+channels between the macros hold their groups. The flip-flops of the five ``apb_pclk`` groups sit on chain 7 and the others on the ``clk``
+chains. ``xpic_spares.csv`` gives each spare cell's group, kind, name, master,
+lower-left corner, orientation, dont-touch flag and, for flip-flops, the clock
+port that its tree starts from. ``flow/spare_list.tcl`` writes it from the
+final database, and ``make l2-handoff`` lists it in ``manifest.csv``.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change on this layout may alter Metal1 to Metal5 and the vias Via1 to Via4.
+It must leave every base layer, the contacts, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 as they are, so the cells, the SRAMs and the supply grid stay.
+Proceed as follows:
+
+1. Choose the spare cells nearest the logic to be changed from
+   ``xpic_spares.csv``, and take a flip-flop on the clock that the logic
+   needs.
+2. Move each used input of a spare off its tie net onto the functional net,
+   and move the loads to be changed onto the spare's output. Add, move and
+   resize no cell.
+3. Route only the changed nets, with every other net held as fixed wiring.
+   ``make l2-metal-trial`` shows the method (``flow/metal_trial.tcl``): each
+   unchanged net is turned into special wiring in a scratch session, the
+   changed nets are routed globally and in detail, and ``flow/splice_def.py``
+   puts their new wiring into a copy of the routed DEF and fails if any other
+   net differs from the start. A plain detailed route on the routed database
+   moves neighbouring wires as well, which the release 1.1 ECO showed.
+4. Check the result with a configuration made after
+   ``signoff/xpic_l2_trial.toml``. Its ``[frozen]`` table starts from the
+   routed DEF, keeps ports, clock tree, placement, base layers, pins, pin
+   order and outline and the layers TopMetal1 and TopMetal2, and its
+   ``nets_rerouted`` goal bounds the change. The trial keeps ``logic`` too,
+   because its buffer changes no function. A real change drops ``logic``
+   from the list and is proved against its changed RTL by the whole sign-off
+   (``equiv`` and ``rtl``), as release 1.1 was.
+5. Run the whole sign-off on the changed layout. The trial ran the frozen
+   check alone, so its DRC, LVS and timing were left to the router's own
+   checks.
+
+In the trial the spare buffer of group 69 went into
+``u_apb_regs/pa_wdata[15]``, and 3 nets were rerouted with 10 of 10 frozen
+items passing (record "Metal-only change trial").
+
+Hand-off views and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are those of release 1.0 (section Hand-off views), built from the
+derivative's final database, plus ``xpic_spares.csv``. In run
+``l2signoff-6051e7d`` every hand-off check passed on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equivalence of the final netlist with the synthesized one
+     - equivalent, with registers matched in settled mode, since the spare
+       flip-flops have no partner in the synthesized netlist
+   * - netlists against the layout
+     - 44,826 instances and 44,545 nets matched, 83,350 fill cells left out
+   * - LEF against the layout
+     - 337 of 337 pins, supply straps on TopMetal2, obstructions over the
+       die on Metal1 to TopMetal1, every edge pin reached from the edge
+   * - SPEF against the netlist, each corner
+     - every loaded net has wires; 792 spare outputs load nothing
+   * - Liberty against the budgets and the routed timing, each corner
+     - 327 budgeted ports with every margin >= 0 in ``func`` and ``shift``;
+       input hold and clock-to-output within 5 ps of the routed timing
+       (173 and 154 paths)
+
+The sign-off's own ``drc`` and ``lvs`` checks read the GDS. The kit's extra
+DRC rules were run once on this layout (record "Extra DRC rules"). ``make
+l2-handoff-faults`` plants the six faults of ``make handoff-faults`` in copies
+of the derivative's views, and each check failed on its fault in a run on the
+layout of ``l2-46f884d``.
+
 Hand-off views
 --------------
 

@@ -2,7 +2,7 @@
 
 # Floorplan
 # The outline is fixed from the derivative's first full pass (run
-# pass1-b8a6fe0): 672,121 um2 of cells with the spares and 409,498 um2 of
+# l2-pass1-b8a6fe0): 672,121 um2 of cells with the spares and 409,498 um2 of
 # macros need a core of 2,002,998 um2 at 54%. The core is 3,611 sites by 306
 # rows (1,733.28 x 1,156.68 um, 1.4985 : 1), with the margins of one lane, so
 # the die is 1,789.92 x 1,194.48 um.

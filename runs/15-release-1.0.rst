@@ -29,6 +29,7 @@ compares against it.
 
 The figures equal those of ``final-631c34c``: setup +0.991 ns at the slow
 corner, hold +0.079 ns at the fast corner, 27,825 synthesized cells,
-488,358 um2 of standard cells, 20.9 mW at the workload and a static drop of
-0.076%. The extra DRC rules, which the release leaves out, were run on the
+488,358 um2 of standard cells at a utilization of 53.8%, a die of
+1,638.72 x 1,092.42 um (1,790,170 um2), 20.9 mW at the workload and a static
+drop of 0.076% (0.91 mV). The extra DRC rules, which the release leaves out, were run on the
 same layout in run ``extra-drc-final`` with no marker.

@@ -3,10 +3,13 @@ Release 1.1 functional ECO
 
 Release 1.1 adds the ``SATURATED`` count by a functional ECO on the routed
 1.0 database (``build/xpic/eco/xpic.odb``, the layout of release 1.0). The RTL,
-model, case and bench changes are the patches in ``eco/``. ``make eco-layout``
-applies the change to a copy of the 1.0 layout in one stage, and ``make
-eco-signoff`` runs the ECO configuration ``signoff/xpic_eco.toml`` with the
-project's own steps on the result.
+model, case and bench changes are the patches in ``eco/``, which make applies
+to a copy in ``build/xpic_eco/src/``. ``make eco-layout`` applies the change
+to a copy of the 1.0 layout in one stage, and ``make eco-signoff`` runs the
+ECO configuration ``signoff/xpic_eco.toml`` with the project's own steps on
+the result. The configuration includes the limits of release 1.0, and its
+frozen table keeps the ports, pins, pin order, outline, placement and clock
+tree of 1.0, except the ECO's own cells, its new flops and the gates it swept.
 
 Size before the change
 ----------------------
@@ -154,7 +157,43 @@ The frozen check's own figures: 333 cells added, 216 removed, none resized
 or moved, and 2,854 nets whose wires changed. The stage rerouted 480 nets
 itself; the rest are neighbours whose wires the detailed router moved to clear
 the spacing of the new routes (its first iteration showed 7,875 violations,
-and the last none).
+and the last none). The APB address and write-data inputs lost up to 1.17 ns
+of setup slack, and 4.58 ns is left at the slow corner (integration notes,
+section Release 1.1).
+
+.. list-table:: ECO figures and their bounds
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - ``eco-5e929c5``
+   * - cells added (copied logic, 17 flops, ties, tree buffers)
+     - at most 350
+     - 333
+   * - cells removed (gates swept)
+     - at most 216
+     - 216
+   * - cells resized, moved
+     - 0
+     - 0, 0
+   * - nets rerouted (frozen check's count)
+     - at most 3,000
+     - 2,854
+   * - new flops per scan chain
+     - at most 3
+     - 0, 3, 3, 3, 3, 3, 2, 0
+   * - equivalence with the patched RTL and its synthesis
+     - proved
+     - ``equiv``, ``rtl`` and the project's proof pass
+   * - run time of the ECO stage
+     -
+     - 221 s
+
+Four mutants of the sign-off's draw on the patched RTL survived, all in 1.0
+logic: ``seg_ren``, a reset bit of the phase table, ``core_up`` in the
+request toggles and ``pa_wdata``. The release 1.1 bench guide argues each of
+them equivalent. The draw moves with the build folder's path, so another
+folder can draw other mutants (record "Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +219,9 @@ and the last none).
    * - flip-flops
      - 3,356
      - 3,373
+   * - scan chains (``clk``, ``apb_pclk``)
+     - 452 or 453 flops, 188
+     - 452 to 456 flops, 188
    * - standard-cell area, utilization
      - 488,358 um2, 53.8%
      - 490,351 um2, 53.9%

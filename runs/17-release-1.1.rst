@@ -36,6 +36,12 @@ ECO's targets, and variables that let a target take another layout), and the
    SIGNOFF PASS xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
    8 passed, 0 failed
 
+The mutant draw moves with the build folder's path, and the clean clone's
+draw differed from that of ``eco-5e929c5`` in one survivor. ``!kill`` stuck
+at 1 in the estimator's ``solve_done`` took the place of ``core_up`` in the
+request toggles. It changes only a solve cancelled in its last cycle, which no
+run aims at (release 1.1 bench guide).
+
 The figures equal those of ``eco-5e929c5`` and of ``final-631c34c``
 respectively: setup +0.884 ns and +0.991 ns at the slow corner, hold +0.079 ns
 at the fast corner for both, 21.1 mW and 20.9 mW at the workload. The

@@ -9,6 +9,12 @@ layout (``make l2-signoff-run``, in a clone of the same commit with a copy of
 the build folder). Its measured cell area fixed the derivative's outline
 (specification, section Two-lane derivative).
 
+The derivative's sources are the patches of ``eco/`` and ``derivative/``
+applied to a copy in ``build/xpic_l2/src/``. Its configuration
+``signoff/xpic_l2.toml`` includes the locked ``signoff/xpic_l2.limits.toml``,
+and its flow runs the released stage scripts with ``flow/settings_l2.tcl``,
+lane stripes for global placement and a stage that places the spare cells.
+
 Flow
 ----
 

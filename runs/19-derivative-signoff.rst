@@ -110,11 +110,44 @@ kept inside the Metal1 pins, where the derivative's settings ask for it
 The settings are part of every stage's inputs, so make rebuilt the derivative
 from the floorplan on. Every stage repeated its figures exactly (the same
 spare choices, +0.856 ns at global route, +0.269 ns and three loops after
-detailed routing), and the loops' routes moved no slack. Run ``l2-46f884d``
-is the whole sign-off of that layout with ``--record``, and the project's own
-steps on it: see the README for its figures. The stage margins held again,
-with the routed stages' loss up from 0.034 ns to 0.084 ns at one endpoint
-(margin 0.1 ns), since the reference now carries the three new routes.
+detailed routing), and the loops' routes moved no slack. The runs before it
+(``l2-f15fbd9``, ``l2-5fcee50``) gave the same timing with the loops in
+place.
+
+Run ``l2-46f884d`` is ``make l2-signoff-run SIGNOFF_FLAGS=--record`` on
+commit ``46f884d``, the whole sign-off of that layout, with SIGNOFF PASS on 29
+checks. ``runs/signoff.csv`` keeps its figures under ``xpic_l2``. The
+project's own steps on the same layout all passed. The stage margins held
+again, with the routed stages' loss up from 0.034 ns to 0.084 ns at one
+endpoint (margin 0.1 ns), since the reference now carries the three new
+routes.
+
+.. list-table:: Figures of ``l2-46f884d``
+   :header-rows: 1
+
+   * - figure
+     - ``l2-46f884d``
+   * - setup, slow corner (``func``, ``shift``)
+     - +0.331 ns, +2.886 ns
+   * - hold, fast corner (``func``, ``shift``)
+     - +0.083 ns, +0.083 ns
+   * - cells
+     - 38,802 synthesized, 44,820 placed with 1,056 spare cells
+   * - standard cells, utilization
+     - 675,369 um², of which spares 21,715 um², 54.1%
+   * - spare groups
+     - 88 (83 on ``clk``, 5 on ``apb_pclk``), farthest logic cell 148.1 um
+   * - scan chains
+     - 591 or 592 flops on ``clk`` in chains 0 to 6, 198 on ``apb_pclk``,
+       shift simulation passes
+   * - each lane's registers inside its stripe
+     - 98.7%
+   * - power at the workload, IR drop
+     - 30.5 mW, 0.83 mV (0.069%)
+   * - DRC markers, LVS, wire loops
+     - 0, 11 of 11, 0
+   * - RC correlation (median, 90th percentile)
+     - -5.0%, 14.4% over 7,486 nets
 
 Run ``l2signoff-6051e7d`` is ``make l2-signoff`` on a clean clone of commit
 ``6051e7d`` with an empty build folder. Make rebuilt the derivative from the
@@ -125,6 +158,8 @@ byte. The sign-off compared its figures with the record::
    SIGNOFF PASS xpic_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults
    signoff: failed steps: none
    8 passed, 0 failed
+
+The whole target took 39 minutes.
 
 What was not checked on these runs: the kit's extra DRC rules and density
 rules, and metal fill.
