@@ -39,6 +39,12 @@ configuration that sets ``extra_rules = true`` and its own output folder:
      - 862 KLayout rules
      - 0
      - 2,026 s
+   * - ``extra-drc-l2``
+     - the derivative's layout of ``l2-46f884d``, whose routed DEF (sha256
+       ``63fa2ffc``) ``l2signoff-6051e7d`` and the release run rebuilt
+     - 862 KLayout rules
+     - 0
+     - 2,126 s
 
 ::
 
@@ -51,6 +57,14 @@ The run on the release 1.1 layout used a scratch copy of
 machine, which explains its longer time::
 
    PASS  drc          3 of 3 items passed, 2026 s
+           note: density was not checked
+
+The run on the derivative used a scratch copy of ``signoff/xpic_l2.toml`` in
+the same way, with the same rule decks as ``extra-drc-final``, while the
+derivative's views and the release runs shared the machine::
+
+   PASS  drc          3 of 3 items passed, 2126 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
 
 Every marker database (front, back, wells and extra0 to extra5) is empty, in

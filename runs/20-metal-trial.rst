@@ -62,6 +62,11 @@ The trial was repeated on the layout of ``l2-46f884d``, whose loops were
 routed again, with the same change, the same three nets and the same verdict
 (run ``trial-46f884d``, ``PASS  frozen  10 of 10 items passed, 209 s``).
 
+It was repeated once more after the release run, in the same clone, on the
+layout of ``release2-1bf22d5`` (run ``trial-1bf22d5``), with the same change,
+the same three nets and the same verdict (``PASS  frozen  10 of 10 items
+passed, 164 s``, 44,543 nets held as 1,151,336 boxes).
+
 ``make l2-metal-trial-fault`` moves a point of one unchanged net in the
 trial's DEF, and the splice's comparison fails on it.
 

@@ -474,3 +474,47 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 675,369
      - Two-lane derivative on its own outline
+   * - ``extra-drc-l2``
+     - ``46f884d``
+     - 2
+     - derivative layout of ``l2-46f884d``, kit's extra DRC rules: 0 markers
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Extra DRC rules
+   * - ``release2-1bf22d5``
+     - ``1bf22d5``
+     - 2
+     - release 2.0 sign-off: SIGNOFF PASS, 30 passed with the die-area goal and the record check, 10 own steps pass
+     - +0.331
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 675,369
+     - Release 2.0
+   * - ``signoff-1bf22d5``
+     - ``1bf22d5``
+     - 1
+     - release 1.0 rebuilt in a clean clone: SIGNOFF PASS, 30 passed, 8 own steps pass
+     - +0.991
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 488,358
+     - Release 2.0
+   * - ``eco-1bf22d5``
+     - ``1bf22d5``
+     - 1
+     - release 1.1 rebuilt in a clean clone: SIGNOFF PASS, 31 passed, 9 own steps pass
+     - +0.884
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 490,351
+     - Release 2.0

@@ -12,11 +12,13 @@ own and with spare cells for later metal-only changes.
 
 ![Routed layout of the two-lane derivative, with spare groups over every row](doc/images/xpic_l2_routed.png)
 
-**Status: releases 1.0 and 1.1 are signed off. Release 2.0 (the two-lane derivative) passes its sign-off on run `l2-46f884d`; its release run is under way.**
+**Status: releases 1.0, 1.1 and 2.0 are signed off.** Release 2.0 is commit
+`1bf22d5`, run `release2-1bf22d5`, SIGNOFF PASS with 30 checks, its die-area
+goal and record check included, and all 10 project steps passing.
 
 ## Targets and measured results
 
-| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `l2-46f884d` |
+| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` |
 |---|---|---|---|---|
 | core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns |
 | hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns |
@@ -24,7 +26,7 @@ own and with spare cells for later metal-only changes.
 | throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 |
 | latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 |
 | cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 |
-| outline, die | 1.5 : 1 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um |
+| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) |
 | standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 |
 | utilization | 54% | 53.8% | 53.9% | 54.1% |
 | static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% |
@@ -33,12 +35,15 @@ own and with spare cells for later metal-only changes.
 | stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins |
 | power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW |
 | spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um |
-| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | `mutants` check passes |
+| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% |
 
-The release runs are `make signoff SIGNOFF_FLAGS=--release` on commit
-`31275fd` (run `release-31275fd`) and `make eco-signoff SIGNOFF_FLAGS=--release`
-on commit `abcbf93` (run `release11-abcbf93`), each on a clean clone. The
-release run of 2.0 is pending.
+The release runs, each on a clean clone, are `make signoff
+SIGNOFF_FLAGS=--release` on commit `31275fd` (run `release-31275fd`), `make
+eco-signoff SIGNOFF_FLAGS=--release` on commit `abcbf93` (run
+`release11-abcbf93`) and `make l2-signoff SIGNOFF_FLAGS=--release` on commit
+`1bf22d5` (run `release2-1bf22d5`, record "Release 2.0"). The 2.0 run rebuilt
+the routed layout of its record run `l2-46f884d` byte for byte. On the same
+commit, `make signoff` and `make eco-signoff` still pass.
 
 ## Closed and open
 
@@ -47,16 +52,13 @@ release run of 2.0 is pending.
 - Release 1.1: the register in both specifications, design review E1 to E3,
   the patches in `eco/`, the ECO stage, its sign-off configuration, hand-off
   views and integration notes.
-- Release 2.0: the two-lane patches and locked limits, the specification's
-  section, design review D1 to D5, lane pin halves and stripes, spare cells,
-  the sign-off run `l2-46f884d` with the project's own checks, and a
-  metal-only trial.
+- Release 2.0: the two-lane patches and locked limits with the die-area
+  goal, the specification's section, design review D1 to D5, lane pin halves
+  and stripes, spare cells with their list in the hand-off, the release run
+  with the project's own checks, the kit's extra DRC rules on its layout (0
+  markers, run `extra-drc-l2`), integration notes and a metal-only trial.
 
-Open for release 2.0 are the release run itself, the kit's extra DRC rules on
-the derivative (running), and its stage margins, which are those of 1.0 and
-rest on one run, with little headroom at global route (1.32 ns lost against
-1.4 ns in `shift`) and at the routed stages (0.084 ns against 0.1 ns in
-`func`).
+Nothing is open in the releases.
 
 No item is pending, so the project has no `signoff/pending`. Known weaknesses:
 
@@ -71,7 +73,8 @@ No item is pending, so the project has no `signoff/pending`. Known weaknesses:
   `apb_pslverr`, and a clear that keeps its own cycle's increment looks like
   one a cycle earlier (release 1.1 bench guide, Limits).
 - Four mutants survive in the draw on the patched RTL, all in 1.0 logic, and
-  the draw moves with the build folder's path (record "Release 1.1").
+  the draw moves with the build folder's path (record "Release 1.1"). The
+  derivative's four survivors are argued in its bench guide.
 - The 1.0 stage margins rest on three runs and the ECO stage's on one. Wire
   capacitance was fitted on one layout, and resistance was not correlated
   (record "RC correlation").
@@ -81,6 +84,13 @@ No item is pending, so the project has no `signoff/pending`. Known weaknesses:
   disabled start of frame (derivative bench guide), and its equivalence proof
   matches registers in settled mode (record "Two-lane derivative, first full
   pass").
+- The derivative's stage margins are those of 1.0 and held on one run, with
+  little headroom at global route (1.317 ns lost against 1.4 ns in `shift`)
+  and after detailed routing (0.084 ns against 0.1 ns in `func`), so a later
+  run can fail them (calibration tables, Stage setup margins).
+- The derivative's port slack table comes from the project's own timing on
+  the sign-off's wires, which reads up to 0.105 ns less slack than the
+  sign-off (integration notes, Clocks and port timing).
 - The metal-only trial was judged by the frozen check alone (record
   "Metal-only change trial").
 - The kit's density rules were not run, there is no metal fill, and the
@@ -103,7 +113,7 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 | `make eco-signoff` | release 1.1, as `make signoff`, with the bench at two lanes | 20 min after `final` |
 | `make synth bench CHIP_LANES=2` | the released RTL at two lanes, synthesis and twelve bench runs | 1 min |
 | `make l2-final` | the derivative from synthesis to GDS in `build/xpic_l2/` | 15 min |
-| `make l2-signoff` | the derivative, as `make signoff` | 40 min |
+| `make l2-signoff` | the derivative, as `make signoff`, with the planted view faults and the port slack table | 46 min |
 | `make l2-TARGET` | any target above on the derivative, such as `l2-place` | |
 | `make l2-metal-trial` | a metal-only change on a copy of the routed derivative | 3 min after `l2-final` |
 
@@ -115,7 +125,7 @@ be a link to a folder elsewhere.
 
 | folder | content |
 |---|---|
-| `doc/` | specifications, design review, integration notes, calibration |
+| `doc/` | specifications, design review, integration notes, calibration, and the generator of the port slack table |
 | `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbench, reference model, cases and simulations of release 1.0 |
 | `eco/` | release 1.1's patches and design description |
 | `derivative/` | the derivative's patches and design description |
@@ -128,8 +138,8 @@ be a link to a folder elsewhere.
 
 The ECO is described in the records "Release 1.1 functional ECO" and
 "Release 1.1", and the derivative in "Two-lane derivative, first full pass",
-"Two-lane derivative on its own outline", "Metal-only change trial" and
-"Releases 1.0 and 1.1 beside the derivative". Each release's hand-off is in
+"Two-lane derivative on its own outline", "Metal-only change trial",
+"Releases 1.0 and 1.1 beside the derivative" and "Release 2.0". Each release's hand-off is in
 `doc/integration.rst`, and the derivative's design in the section "Two-lane
 derivative" of `doc/spec.rst`.
 
