@@ -108,6 +108,12 @@ The changes since release 1.1 that reach them are in the hand-off make file
 (the planted view faults now go to each run's folder) and the port timing
 check, whose default is unchanged.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``be18669``, the commit that marks the
+release, with an empty ``HOME`` passed 15 of 15 steps in 9 min 38 s.
+
 Not run
 -------
 
