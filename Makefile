@@ -326,3 +326,4 @@ signoff:
 include flow/functional_eco.mk
 include flow/derivative.mk
 include flow/metal_trial.mk
+include flow/hold.mk
