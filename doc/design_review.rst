@@ -348,3 +348,117 @@ configuration, and the floorplan and scan check is the project's own
        TopMetal2 grid exactly and bounds the nets rerouted.
      - The trial of a metal-only change (``make l2-metal-trial``): ``frozen``
        with ``base_layers`` and the held layers, and a goal on nets rerouted
+
+Release 2.1: coefficient hold
+-----------------------------
+
+The plan of the coefficient hold (specification, section Coefficient hold
+(release 2.1)) was reviewed once by one reviewer, who had the requirements,
+the whole plan, the released design's documents and the RTL that it changes,
+and looked for faults at limits, errors and mode changes. The routed netlist
+was not at hand, so F3 and F4 rest on its likely structure. The plan carries
+every fix. The sign-off runs are those of the release 2.1 configuration
+(``xpic_l2_metal``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - The bit crosses from an ``apb_pclk`` spare flip-flop, whose output net
+       the stitching stage named, to a ``clk`` spare. The sign-off finds
+       crossings in the final netlist by instance and net names, and the
+       qualified entry of the configuration transfer names only
+       ``u_apb_regs.config_hold`` and ``u_apb_regs.cfg_*``, so the new
+       crossing is unlisted and ``crossings`` fails. Renaming the spares
+       would fail ``placement`` and the cell goals.
+     - The qualified entry of the release 2.1 configuration names both spare
+       flip-flops of the bit beside the RTL names, with its reason.
+     - Sign-off ``crossings``, with the new crossing listed
+   * - F2
+     - medium
+     - A configuration made from the metal-only trial's keeps release 2.0's
+       ``files.synth`` and design file. ``equiv`` then compares the layout
+       that holds the coefficients with a netlist without ``HOLD``, ``rtl``
+       reads RTL without it, and the bench runs without the new cases. The
+       project's own hand-off proof matches the spares in settled mode, which
+       no longer holds for a used spare.
+     - The changed copy is synthesized on its own as ``files.synth``, and the
+       configuration's design file lists the changed copy's sources.
+     - Sign-off ``equiv``, ``rtl``, ``bench``, ``mutants`` and ``coverage``
+       on the changed RTL; hand-off equivalence of the changed netlist with
+       that synthesis
+   * - F3
+     - medium
+     - Taps on the reset trees, ``config_take`` (44 loads), ``config_load``
+       (43) and the start of frame land on leaves that may already carry 8
+       loads, the kit's fanout limit, so ``electrical`` fails, and no buffer
+       may be added. A wire of 1.5 to 1.8 mm is 0.19 to 0.23 pF against the
+       0.3 pF limit of a ``_1`` output, before detours round the held wiring.
+     - Taps only at leaves with at most 7 loads. The change list gives the
+       loads of each tapped net before and after, and the length of each new
+       wire against its driver's limit, with a spare ``buf_8`` where needed.
+     - The change list's table; sign-off ``electrical`` on the changed layout
+   * - F4
+     - medium
+     - Gating the take condition on ``sym_sof_load``, which arrives late from
+       the output stage through the despreader, puts a ``_1`` spare gate up
+       to 150 um away in front of the select of 64 coefficient flip-flops.
+       That endpoint lost most at global route in release 2.0
+       (``u_estimator/w1[6]``, 1.317 ns against a margin of 1.4 ns). Synthesis may also have
+       folded the condition into the 64 bit cones.
+     - The hold term gates the early input, ``pending`` and the frame's hold,
+       both flip-flop outputs. The netlist is read first for a single take
+       net, and further spares build the cut where synthesis left none.
+     - The change list names the cut; sign-off ``slack``, setup at the
+       coefficient flip-flops
+   * - F5
+     - medium
+     - The makefiles gather ``derivative/*.patch`` and ``eco/*.patch`` by
+       wildcard. A patch saved there enters the copy of release 2.0 (or 1.1),
+       sorts before ``lanes.patch``, and rebuilds a release 2.0 layout with
+       ``HOLD``, which is no longer the one in masks.
+     - The release 2.1 patches live in a folder of their own, ``eco/hold/``,
+       which no wildcard of the released rules matches, and only the release
+       2.1 rule applies them, after the release 2.0 patches. The released
+       patches are locked.
+     - Sign-off ``lock``; release 2.0's routed DEF rebuilt byte for byte on
+       the release 2.1 commit
+   * - F6
+     - minor
+     - The plan keeps TopVia1 and TopVia2, but the frozen layers named only
+       TopMetal1 and TopMetal2, so a change of a top via would not fail.
+     - ``layers`` names TopVia1, TopMetal1, TopVia2 and TopMetal2.
+     - Sign-off ``frozen``
+   * - F7
+     - minor
+     - A solve that ends in the cycle in which a held frame's start reaches
+       the canceller keeps ``pending`` set, because ``solve_done`` wins, so
+       its coefficients are taken at the next start without ``HOLD``. This
+       matches the released rule for the same cycle, but no row gave it.
+     - The interface specification gives the row under Where requests meet,
+       and the bench aims a case at it.
+     - Bench case: a solve that ends in the cycle of a held start of frame,
+       then a start without ``HOLD`` that takes its coefficients
+
+Checked and found sound by the review:
+
+- five flip-flops at the depth of ``ENABLE``, with the 600 ns rule unchanged
+- ``ENABLE`` and ``HOLD`` written together
+- a discarded solve, which is never applied later
+- each reset alone, and both, with ``HOLD`` set
+- the used spare flip-flops in scan with their reset pins tied off, since
+  every reset of the RTL is synchronous
+- hold at the fast corner on the new paths
+- the constraints, which bound the crossings from clock to clock and need no
+  spare names
+- the supply of spare flip-flops and multiplexers
+- the read-back, which needs no reset gate
+- the frozen items and the cell goals, by the method of the metal-only trial
+- the GDS merge, which adds no fill

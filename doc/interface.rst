@@ -233,7 +233,8 @@ Register map
 Registers are 32 bits wide. Bits not listed read 0 and are ignored on write.
 Addresses not listed read 0, ignore writes, and complete without error.
 A register marked "(release 1.1)" is absent from release 1.0 builds, where its
-address is unlisted.
+address is unlisted. A field marked "(release 2.1)" is absent from builds
+of earlier releases, where its bits read 0 and are ignored on write.
 "Core" registers are carried out in the ``clk`` domain by the core access and
 take several ``apb_pclk`` cycles with ``apb_pready`` low. Other registers
 complete with no wait state, except that a write to a configuration register
@@ -252,7 +253,7 @@ waits, with ``apb_pready`` low, while a configuration transfer is in flight
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``ENABLE``
+     - bit 0 ``ENABLE``, bit 1 ``HOLD`` (release 2.1)
    * - 0x004
      - ``CODE``
      - RW
@@ -322,7 +323,26 @@ in the APB domain. The core holds a copy, loaded whole by a handshake after
 each write to one of them, after each domain's reset ends, and after the
 other domain is seen leaving reset. The copy is applied at the next start of
 frame that passes the input skid buffer. A write completed at least 600 ns
-before a start of frame is accepted applies to that frame.
+before a start of frame is accepted applies to that frame. A read of ``CTRL``
+returns the bits as written, which the core may not use yet.
+
+``HOLD`` lets you freeze the cancellation across a beam or satellite handover,
+where a frame's header estimate would mix two links. It is a configuration bit
+like ``ENABLE``, carried to the core and applied with the others, so the
+600 ns rule holds for it. When the start of a frame whose configuration has
+``HOLD`` set enters the canceller's multiply stage, ``W0`` and ``W1`` keep
+their values, and coefficients pending from a solve that ended before that
+cycle are discarded. Discarded coefficients never apply later, even if the
+next frame has ``HOLD`` clear. The coefficients in use change only at a start
+of frame, so a held frame is cancelled with those of the frame before it. A
+solve that ends in the held start's cycle or later is pending as usual.
+Wherever this specification says that pending coefficients apply at a start of
+frame, a start with ``HOLD`` set discards them instead. Everything else goes
+on as with ``HOLD`` clear: the slot mask, the averager pass, the solve and its
+guards, the counters ``SOLVES``, ``SKIPS``, ``ABANDONED`` and ``SATURATED``,
+and the pilot and segment stores. A disabled frame's start still sets the
+coefficients to 0, whatever ``HOLD`` says. If you enable the block again with
+``HOLD`` set, they stay 0 until a frame with ``HOLD`` clear takes a solve.
 
 A core access completes within 40 ``apb_pclk`` cycles.
 
@@ -356,7 +376,8 @@ that it held, at most 4L.
 Resets
 ------
 
-A reset of one domain alone is handled as follows.
+A reset of one domain alone is handled as follows. The last row gives both
+resets together.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +414,22 @@ A reset of one domain alone is handled as follows.
      - the APB side sends the default configuration, which the core applies at
        its next start of frame. An access whose setup phase comes in the first
        cycle after the reset ends completes normally.
+   * - ``rst_n`` low with ``HOLD`` set
+     - the core's copy of ``HOLD`` clears with the rest of its copy, and the
+       coefficients in use and any pending ones reset to 0. ``CTRL`` keeps
+       ``HOLD`` set, and the configuration sent after the reset carries it, so
+       the first frames after the reset are held. The coefficients stay 0
+       until a frame with ``HOLD`` clear takes a solve.
+   * - ``apb_presetn`` low with ``HOLD`` set
+     - ``HOLD`` returns to 0 in ``CTRL`` with the other configuration bits.
+       The core keeps its copy with ``HOLD`` set, and keeps holding the
+       coefficients, until the default configuration arrives after the reset
+       ends. That configuration has ``ENABLE`` low, so the first start of frame
+       that takes it sets the coefficients to 0.
+   * - ``rst_n`` and ``apb_presetn`` low together with ``HOLD`` set
+     - ``HOLD`` returns to 0 in ``CTRL`` and in the core's copy, and the
+       coefficients reset to 0. Whichever reset ends first, the core takes the
+       default configuration, with ``ENABLE`` and ``HOLD`` low.
 
 Where requests meet
 -------------------
@@ -419,7 +456,8 @@ Where requests meet
        beat
      - the cut frame's slot stays invalid; the new frame starts normally
    * - solve ends in the cycle that a start of frame enters the multiply stage
-     - the new coefficients apply from the following start of frame
+     - the new coefficients apply from the following start of frame, or are
+       discarded there if that frame has ``HOLD`` set
    * - configuration copy loaded in the cycle of a start of frame
      - the frame takes the old copy; the new one applies from the following
        start of frame
@@ -429,6 +467,36 @@ Where requests meet
        and not counted, and the pass starts no solve and counts no skip
    * - pilot write in the cycle that pending coefficients would apply
      - the pending coefficients are cancelled; the coefficients in use stay
+   * - ``HOLD`` written around a start of frame
+     - applied like any configuration bit. A write completed at least 600 ns
+       before the start of frame is accepted applies to that frame. A write
+       completed later applies to that frame or from a later one. Setting and
+       clearing ``HOLD`` follow the same rule
+   * - ``HOLD`` written while a configuration transfer is in flight
+     - the transfer in flight carries the value held when it started. A
+       further transfer carries the new value, which applies from the first
+       start of frame after it reaches the core
+   * - ``ENABLE`` and ``HOLD`` changed by one ``CTRL`` write
+     - both travel in one transfer and apply from the same start of frame.
+       Setting both on a disabled block keeps the coefficients at 0 for as
+       long as ``HOLD`` stays set. Clearing ``ENABLE`` with ``HOLD`` set still
+       sets them to 0
+   * - solve ends in the cycle that a start of frame with ``HOLD`` set enters
+       the multiply stage
+     - the coefficients in use stay. The solve's end wins over the start's
+       clear, so its coefficients stay pending. They apply from the following
+       start of frame if that frame has ``HOLD`` clear, and are discarded there
+       if it has ``HOLD`` set
+   * - coefficients pending from an earlier solve when a start of frame with
+       ``HOLD`` set enters the multiply stage
+     - the start discards them and the coefficients in use stay. The
+       discarded ones never apply, even if the next frame has ``HOLD`` clear.
+       ``SOLVES`` has counted the solve
+   * - start of frame with ``ENABLE`` low and ``HOLD`` set
+     - the coefficients in use and any pending ones clear to 0 and a running
+       pass or solve is cancelled, as with ``HOLD`` clear. If the block is
+       enabled again with ``HOLD`` set, the coefficients stay 0 until a frame
+       with ``HOLD`` clear takes a solve
    * - ``CLEAR`` and a counter increment in the same cycle
      - the clear wins; the event is not counted
    * - read of ``SATURATED`` during an output stall

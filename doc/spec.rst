@@ -254,8 +254,10 @@ as a = num, b = den: ``w = a conj(b) / |b|^2``. Each part is
 (Q2.14). The solve ends within 150 cycles of the pass end. The new
 coefficients are then pending, and take effect at the first start of frame
 that reaches the canceller's multiply stage after the solve ends, for both
-lanes at once. The coefficients reset to 0, so the canceller passes despread
-symbols unchanged (only rounded and saturated) until the first estimate.
+lanes at once. From release 2.1, a start of frame whose configuration has
+``HOLD`` set discards them instead (section Coefficient hold (release 2.1)).
+The coefficients reset to 0, so the canceller passes despread symbols
+unchanged (only rounded and saturated) until the first estimate.
 
 Enabling and disabling
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -623,3 +625,148 @@ The derivative has 4,163 functional flip-flops, 188 of them in the APB
 domain, and 176 spare flip-flops. Chains 0 to 6 hold the 3,975 functional and
 166 spare flip-flops of the core domain, 591 or 592 each, and chain 7 the 188
 APB flip-flops and the 10 spare ones, 198 in all.
+
+Coefficient hold (release 2.1)
+------------------------------
+
+Release 2.1 is release 2.0 with one more configuration bit, ``CTRL`` bit 1
+``HOLD``. At every start of frame whose configuration has it set, the
+coefficients in use are kept and the pending ones are discarded, so that the
+terminal's software can freeze the cancellation across a beam or satellite
+handover, where a frame's header estimate would mix two links. The interface
+specification gives the behaviour at the registers (sections Register map,
+Resets and Where requests meet). The change is made in the metal layers of
+release 2.0's routed layout, so the ports, pins, outline, cells, clock trees,
+scan chains and supply grid of release 2.0 stay. Its sources are those of
+release 2.0 with the change's own patch applied after the released ones, and
+its sign-off configuration is ``signoff/xpic_l2_metal.toml``.
+
+Function
+~~~~~~~~
+
+``HOLD`` travels beside ``ENABLE`` through registers of the same depth, so the
+600 ns rule of the configuration is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - loaded
+     - reset
+   * - ``reg_hold``
+     - ``apb_pclk``
+     - by a write of ``CTRL``, from bit 1 of the write data
+     - APB reset, to 0
+   * - ``config_hold[43]``
+     - ``apb_pclk``
+     - with the rest of the held configuration, before each transfer
+     - none
+   * - ``cfg_hold``
+     - ``clk``
+     - with the core's copy, when the transfer's request is taken
+     - core reset, to 0
+   * - ``copy_hold``
+     - ``clk``
+     - in every cycle, from ``cfg_hold``
+     - none
+   * - ``frame_hold``
+     - ``clk``
+     - at every start of frame, with ``frame_enable``
+     - core reset, to 0
+
+``CTRL`` reads ``reg_hold`` back in bit 1. The despreader passes
+``frame_hold`` to the estimator as ``sym_sof_hold``, beside
+``sym_sof_enable``.
+
+The estimator loads the pending coefficients into ``w0`` and ``w1`` on
+``sym_sof_load && pending && !sym_sof_hold && !cancel``. The zeroing at a
+disabled frame's start keeps priority over this take. As in release 2.0,
+every start of frame clears ``pending``, held or not, unless a solve ends in
+the same cycle. A solve that ended before a held start is therefore discarded
+there, and one that ends in the held start's cycle stays pending for the next
+start of frame. The correlator, the averager, the guards and the counters do
+not see the bit.
+
+The hold term is joined to ``pending`` (``take_ready``) and not to
+``sym_sof_load``. ``pending`` and ``frame_hold`` are flip-flop outputs and
+settle early in the cycle. ``sym_sof_load`` arrives late, from the output
+stage's advance through the despreader, and selects all 64 coefficient
+flip-flops. These hold the endpoint that came closest to its stage margin in
+release 2.0, ``u_estimator/w1[6]`` with 1.317 ns lost at global route in
+``shift`` against 1.4 ns (calibration tables, section Stage setup margins),
+and a spare gate up to 150 um away on the late input would add its delay to
+that path. Synthesis may have folded the take condition into the 64 cones, so
+the netlist is read first for a single net that carries it. Where there is
+none, further spare gates build the cut. The change list of the release names
+the net.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The change alters Metal1 to Metal5 and Via1 to Via4 alone. Every base layer,
+the contacts, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay, so a product
+already in masks needs new metal masks only. No cell is added, removed,
+resized or moved. The new logic takes five flip-flops and about ten gates from
+release 2.0's spare cells (section Spare cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - spare cells
+   * - ``reg_hold``, ``config_hold[43]``
+     - two ``apb_pclk`` flip-flops of the groups over the APB register file
+   * - ``cfg_hold``, ``copy_hold``, ``frame_hold``
+     - three ``clk`` flip-flops
+   * - load enables
+     - multiplexers
+   * - synchronous resets, read-back of ``CTRL`` bit 1
+     - gates
+   * - hold term of the take condition
+     - one gate in the estimator
+   * - a long wire, if timing asks
+     - the group's ``sg13g2_buf_8``
+
+The change list, which is kept with the release, gives the spare taken for
+each item, the nets tapped and the nets rerouted.
+
+A used spare flip-flop keeps its clock, its branch of the clock tree and its
+place in its scan chain, and only its data input is wired. Its asynchronous
+reset pin stays tied off. Every reset of the RTL is synchronous, and spare
+gates ahead of the data input build it.
+
+A new load is taken from an existing net (a reset tree, the configuration
+transfer's take and load enables, the start of frame) only at a leaf that
+carries at most 7 loads, because the kit's fanout limit is 8 and no buffer may
+be added. The longest new wires run from the APB register file in the
+north-east corner to the configuration copy and the despreader on the west
+side, about 1.5 mm, and on to the estimator. A wire of 1.5 to 1.8 mm loads its
+driver with 0.19 to 0.23 pF against the 0.3 pF that a ``_1`` output may
+drive, before any detour round the held wiring. The change list gives the
+loads of each tapped net before and after, and the length of each new wire
+against its driver's limit, with a spare ``sg13g2_buf_8`` where a wire needs
+one.
+
+Only the changed nets are routed, with every other net held as fixed wiring,
+by the method of the metal-only trial (integration notes, section Making a
+metal-only change).
+
+The bit joins the qualified crossing of the configuration transfer
+(section Crossings). The sign-off finds crossings in the final netlist by
+instance and net names, and a used spare keeps its spare name, so the release
+2.1 configuration's entry for this crossing names the two spare flip-flops of
+the bit beside the RTL names. The constraints are unchanged, because they bound
+the crossings from clock to clock and name no cell.
+
+The sign-off configuration ``xpic_l2_metal`` includes the locked limits
+``signoff/xpic_l2.limits.toml`` and builds in ``build/xpic_l2_metal/``. Its
+``[frozen]`` table starts from release 2.0's routed DEF and keeps the layers
+TopVia1, TopMetal1, TopVia2 and TopMetal2. It does not keep ``logic``, since
+the function changes. The changed copy is synthesized on its own and serves
+as the configuration's synthesized netlist, and its design file lists the
+changed copy's sources, so ``equiv``, ``rtl`` and the bench run on the changed
+RTL. The goals allow no cell added, removed, resized or moved, and at most the
+change list's count of nets rerouted. The change's patches are kept in a
+folder of their own that no rule of the released builds reads, so release 2.0
+is rebuilt unchanged.
