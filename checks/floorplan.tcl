@@ -414,6 +414,25 @@ if {[regexp -line {^set spare_tile\s+(\S+)} $variant_text -> reach]} {
     regexp -line {^set spare_apb_groups\s+(\S+)} $variant_text -> apb_groups_needed
     set group_kinds {nand nor inverter aoi xor mux buffer flop0 flop1}
     array set group_cells {}
+
+    # Read the spares that a metal-only change has used
+    # Each cell of its change list's third column counts as used, and only
+    # those may have inputs that no tie cell drives.
+    set used_spares {}
+    if {[info exists ::env(CHECK_SPARES_USED)]} {
+        set handle [open $::env(CHECK_SPARES_USED)]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^[^#].*?,(?:[0-9]*),(spare_[0-9]+_[a-z_0-9]+),} $line -> cell] && $cell ni $used_spares} {
+                lappend used_spares $cell
+            }
+        }
+        close $handle
+        if {[llength $used_spares] == 0} {
+            verdict spare_use 0 "no spare cell read from $::env(CHECK_SPARES_USED)"
+        }
+    }
+    set used_found {}
+    set used_by_clock [dict create]
     foreach inst [$block getInsts] {
         if {[regexp {^spare_([0-9]+)_(.*)$} [$inst getName] -> group kind]} {
             lappend group_cells($group) [list $kind $inst]
@@ -446,6 +465,11 @@ if {[regexp -line {^set spare_tile\s+(\S+)} $variant_text -> reach]} {
             if {[string match flop* $kind]} {
                 set clock [clock_of $inst]
                 dict incr clock_flops $clock
+            }
+            if {[$inst getName] in $used_spares} {
+                lappend used_found [$inst getName]
+                dict lappend used_by_clock $group $kind
+                continue
             }
 
             # Every input but clock and scan must come from a tie cell
@@ -482,6 +506,29 @@ if {[regexp -line {^set spare_tile\s+(\S+)} $variant_text -> reach]} {
         lappend middles [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
     }
     set groups [array size group_cells]
+    if {[llength $used_spares] > 0} {
+        set missing {}
+        foreach cell $used_spares {
+            if {$cell ni $used_found} {
+                lappend missing $cell
+            }
+        }
+        set used_flops 0
+        set lines {}
+        dict for {group kinds} $used_by_clock {
+            incr used_flops [llength [lsearch -all -glob $kinds flop*]]
+            lappend lines "$group: [join [lsort $kinds] {, }]"
+        }
+        set total_cells 0
+        foreach group [array names group_cells] {
+            incr total_cells [llength $group_cells($group)]
+        }
+        puts "spare cells used: [join $lines {; }]"
+        verdict spare_use [expr {[llength $missing] == 0}] [format \
+            "%d of %d spare cells used in %d groups (%d flops, %d gates), %d free; %d listed cells missing" \
+            [llength $used_found] $total_cells [dict size $used_by_clock] $used_flops \
+            [expr {[llength $used_found] - $used_flops}] [expr {$total_cells - [llength $used_found]}] [llength $missing]]
+    }
     verdict spare_groups [expr {$groups > 0 && $incomplete == 0 && $loose_pins == 0}] \
         "$groups groups, $incomplete cells missing, $loose_pins inputs not tied"
     set by_clock {}

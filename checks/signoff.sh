@@ -27,9 +27,28 @@ step() {
     tail -12 "$log_dir/$name.log"
 }
 
-# Release 1.0, with "eco" the functional ECO of release 1.1 on its layout, or
-# with "l2" the two-lane derivative
-if [ "${1:-}" = l2 ]; then
+# Release 1.0, with "eco" the functional ECO of release 1.1 on its layout,
+# with "l2" the two-lane derivative, or with "hold" the metal-only change of
+# release 2.1 on the derivative's layout
+if [ "${1:-}" = hold ]; then
+    log_dir=build/signoff_steps_hold
+    mkdir -p "$log_dir"
+    step final make hold-final
+    step timing make hold-timing
+    step signoff_command make hold-signoff-run
+    step handoff make hold-handoff
+    step handoff_faults make hold-handoff-faults
+    step masks make hold-masks
+    step masks_fault make hold-masks-fault
+    step floorplan make hold-check-floorplan
+    step floorplan_fault make hold-check-floorplan-fault
+    step scan_shift make hold-scan-shift
+    step four_state make hold-four-state
+    step gates make hold-gates
+    step rc_correlation make hold-rc-correlation
+    step stage_margins make hold-stage-margins
+    step port_slack make hold-port-slack PORT_SLACK_RUN=${PORT_SLACK_RUN:-hold-$(git rev-parse --short=7 HEAD)}
+elif [ "${1:-}" = l2 ]; then
     log_dir=build/signoff_steps_l2
     mkdir -p "$log_dir"
     step final make l2-final

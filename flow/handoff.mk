@@ -6,7 +6,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_VIEWS := xpic.lef xpic.v xpic_pg.v $(foreach corner,$(HANDOFF_CORNERS),xpic_$(corner).lib xpic_$(corner).spef)
 HANDOFF_FILES := xpic.gds $(HANDOFF_VIEWS) $(foreach mode,$(HANDOFF_MODES),xpic_$(mode).sdc) \
-	$(if $(filter 1,$(SPARES)),xpic_spares.csv)
+	$(if $(filter 1,$(SPARES)),xpic_spares.csv) $(HANDOFF_EXTRA)
 HANDOFF_FAULTS := $(RUN_DIR)/faults/handoff
 STA ?= sta
 
@@ -34,7 +34,7 @@ $(HANDOFF_DIR)/xpic_func.sdc $(HANDOFF_DIR)/xpic_shift.sdc &: $(HANDOFF_CHECKS)/
 
 # List the spare cells with their places and clocks
 $(HANDOFF_CHECKS)/spares_inputs.sha256: $(VIEWS_DIR)/xpic.lef FORCE
-	$(call stamp,$(FINAL_DIR)/xpic.odb flow/spare_list.tcl flow/common.tcl,)
+	$(call stamp,$(FINAL_DIR)/xpic.odb flow/spare_list.tcl flow/common.tcl $(FLOW_CHANGES),)
 $(HANDOFF_DIR)/xpic_spares.csv: $(HANDOFF_CHECKS)/spares_inputs.sha256
 	@mkdir -p $(@D)
 	@FLOW_TECH=$(abspath $(TECH)) FLOW_SDC=$(abspath $(SDC)) FLOW_STAGE_DIR=$(abspath $(HANDOFF_CHECKS)) \

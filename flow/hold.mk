@@ -105,3 +105,110 @@ hold-timing: $(HOLD_LAYOUT)/xpic.odb
 		[ $$status -eq 0 ] || { echo "hold-timing: $$mode at $$corner failed, see $(HOLD_LAYOUT)/timing_$${mode}_$$corner.log"; exit 1; }; \
 	done; done
 endif
+
+# Views, pictures and checks of the changed layout
+# Each runs in a make call on the change's folder, whose final layout is the
+# metal-only stage's, so none of them builds a layout of its own. The chains
+# are release 2.0's, since no flip-flop moves between chains.
+HOLD_NETLIST := $(HOLD_RUN)/sim/layout_netlist/xpic.v
+HOLD_LAYOUT_MAKE = $(HOLD_MAKE) FINAL_DIR=$(HOLD_LAYOUT) HANDOFF_LAYOUT="gds views picture" SIGNOFF_LAYOUT=hold-final-views \
+	FOUR_STATE_LAYOUT=$(HOLD_LAYOUT)/xpic.odb SCAN_NETLIST=$(HOLD_NETLIST) SCAN_CHAINS=$(L2_RUN)/scan_stitch/scan_chains.rpt \
+	MARGIN_STAGES=metal STAGE_MARGINS=flow/metal_margins.csv FLOW_CHANGES=$(abspath $(HOLD_CHANGES)) \
+	CHECK_SPARES_USED=$(abspath $(HOLD_CHANGES)) HANDOFF_EXTRA=xpic_masks.csv
+.PHONY: hold-final hold-final-views hold-readme-picture hold-handoff hold-handoff-faults hold-check-floorplan \
+	hold-check-floorplan-fault hold-masks-fault hold-scan-shift hold-four-state hold-rc-correlation hold-stage-margins hold-port-slack \
+	hold-gates hold-signoff-run hold-function hold-masks
+
+hold-final-views: gds views picture
+
+# List the masks that differ from release 2.0's, layer by layer
+# Only Metal1 to Metal5 and Via1 to Via4 may differ.
+HOLD_MASKS_ALLOWED := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+$(HANDOFF_DIR)/xpic_masks.csv: $(GDS_DIR)/xpic.gds flow/mask_diff.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/mask_diff.py --start $(L2_RUN)/gds/xpic.gds --changed $(GDS_DIR)/xpic.gds --top $(TOP) \
+		--layers $(KIT_VIEWS)/sg13g2.lyp --allowed "$(HOLD_MASKS_ALLOWED)" --out $@.new
+	@mv $@.new $@
+
+ifndef L2_FOLDER
+$(HOLD_NETLIST): $(HOLD_LAYOUT)/xpic.odb
+	$(call write_layout_netlist,$<,$@)
+
+hold-final: hold-layout hold-synth
+	$(HOLD_LAYOUT_MAKE) hold-final-views
+
+# Draw the README's picture of the changed layout
+hold-readme-picture: hold-final
+	$(HOLD_LAYOUT_MAKE) readme-picture README_PICTURE=$(or $(README_PICTURE),doc/images/xpic_l2_metal_routed.png)
+
+hold-masks: hold-final
+	$(HOLD_LAYOUT_MAKE) $(HOLD_RUN)/handoff/xpic_masks.csv
+
+# Show that the mask list fails a change on a base layer
+hold-masks-fault: hold-final
+	@mkdir -p $(HOLD_RUN)/faults
+	@if $(PYTHON_EXE) flow/mask_diff.py --start $(L2_RUN)/gds/xpic.gds --changed $(HOLD_RUN)/gds/xpic.gds --top $(TOP) \
+		--layers $(KIT_VIEWS)/sg13g2.lyp --allowed "$(HOLD_MASKS_ALLOWED)" --plant GatPoly \
+		--out $(HOLD_RUN)/faults/masks.csv > $(HOLD_RUN)/faults/masks.log 2>&1; then \
+		echo "hold-masks-fault: the mask list passed a change of GatPoly"; exit 1; fi
+	@grep "^FAIL" $(HOLD_RUN)/faults/masks.log
+	@grep -q "^FAIL GatPoly:" $(HOLD_RUN)/faults/masks.log || { echo "hold-masks-fault: GatPoly not caught"; exit 1; }
+	@echo "hold-masks-fault: planted GatPoly box caught"
+
+hold-handoff: hold-final
+	$(HOLD_LAYOUT_MAKE) handoff
+
+hold-handoff-faults: hold-final
+	$(HOLD_LAYOUT_MAKE) handoff-faults
+
+hold-check-floorplan: hold-layout
+	$(HOLD_LAYOUT_MAKE) check-floorplan-final
+
+# Show that the spare check fails on a change list that names a cell the
+# layout lacks, and on one that leaves out a used cell
+hold-check-floorplan-fault: hold-layout
+	@mkdir -p $(HOLD_RUN)/faults
+	@{ cat $(HOLD_CHANGES); echo "fault,99,spare_99_mux,A0,hold_fault,0,1"; } > $(HOLD_RUN)/faults/unknown_spare.csv
+	@grep -v ",spare_51_nor," $(HOLD_CHANGES) > $(HOLD_RUN)/faults/missing_spare.csv
+	@for fault in unknown_spare:spare_use missing_spare:spare_groups; do \
+		name=$${fault%%:*}; item=$${fault#*:}; \
+		CHECK_DEF=$(HOLD_LAYOUT)/xpic.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=final \
+		CHECK_SPARES_USED=$(HOLD_RUN)/faults/$$name.csv FLOW_VARIANT_SETTINGS=$(abspath flow/settings_l2.tcl) \
+		$(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl > $(HOLD_RUN)/faults/$$name.log 2>&1; \
+		status=$$?; grep -h "^FAIL" $(HOLD_RUN)/faults/$$name.log; \
+		if [ $$status -eq 0 ]; then echo "hold-check-floorplan-fault: the check passed $$name"; exit 1; fi; \
+		grep -q "^FAIL $$item:" $(HOLD_RUN)/faults/$$name.log || { echo "hold-check-floorplan-fault: $$name not caught by $$item"; exit 1; }; \
+		echo "hold-check-floorplan-fault: $$name caught by $$item"; \
+	done
+
+hold-scan-shift: $(HOLD_NETLIST)
+	$(HOLD_LAYOUT_MAKE) scan-shift
+
+hold-four-state: hold-layout hold-synth
+	$(HOLD_LAYOUT_MAKE) four-state FOUR_STATE_RUNS="rtl synth layout"
+
+hold-rc-correlation: hold-layout
+	$(HOLD_LAYOUT_MAKE) rc-correlation
+
+hold-stage-margins: hold-layout
+	$(HOLD_LAYOUT_MAKE) stage-margins
+
+hold-port-slack: hold-final
+	$(HOLD_LAYOUT_MAKE) port-slack
+
+# Run the bench's runs that hold the HOLD cases on the changed netlist
+HOLD_GATE_RUNS ?= guards apb_map
+hold-gates: $(HOLD_NETLIST) hold-src
+	$(HOLD_LAYOUT_MAKE) $(addprefix bench-,$(HOLD_GATE_RUNS)) RTL=$(abspath $(HOLD_NETLIST)) SIM_DIR=$(HOLD_RUN)/sim/gates
+
+# Run the change's whole sign-off, and the function checks alone for CI
+hold-signoff-run: hold-final
+	$(HOLD_LAYOUT_MAKE) signoff-run
+
+hold-function: hold-src
+	$(SIGNOFF) run $(HOLD_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/hold_function
+endif
+
+# Rebuild to GDS, run the sign-off command and the project's own checks
+hold-signoff:
+	bash checks/signoff.sh hold

@@ -33,6 +33,16 @@ puts "metal_check: $markers DRC markers, $wiring_faults wiring faults, $antennas
 if {$markers > 0 || $antennas > 0} {
     flow_fail "the changed layout has $markers DRC markers and $antennas antenna nets (see $stage_dir)"
 }
+# Keep the spare gates and ties from repair, as the spare stage left them
+# A DEF does not carry the flag, so the database read from it has lost it.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "metal_check: $kept spare gates and ties kept from repair"
 report_utilization metal
 write_db $stage_dir/xpic.odb
 puts "wrote $stage_dir/xpic.odb"
