@@ -79,9 +79,11 @@ $(HOLD_LAYOUT)/xpic.def: $(HOLD_LAYOUT)/inputs.sha256
 	@mv $@.new $@
 
 # Check the changed layout, write its database and extract its wires
-$(HOLD_LAYOUT)/xpic.odb: $(HOLD_LAYOUT)/xpic.def flow/metal_check.tcl flow/metal_wires.py
+$(HOLD_LAYOUT)/check_inputs.sha256: $(HOLD_LAYOUT)/xpic.def FORCE
+	$(call stamp,$< flow/metal_check.tcl flow/metal_wires.py $(FLOW_SCRIPTS) flow/settings_l2.tcl $(TECH_DIR)/*.tcl,$(THREADS))
+$(HOLD_LAYOUT)/xpic.odb: $(HOLD_LAYOUT)/check_inputs.sha256
 	@FLOW_TECH=$(abspath $(TECH)) FLOW_SDC=$(abspath $(SDC)) FLOW_STAGE_DIR=$(abspath $(HOLD_LAYOUT)) \
-	FLOW_INPUT=$(abspath $<) FLOW_VARIANT_SETTINGS=$(abspath flow/settings_l2.tcl) \
+	FLOW_INPUT=$(abspath $(HOLD_LAYOUT)/xpic.def) FLOW_VARIANT_SETTINGS=$(abspath flow/settings_l2.tcl) \
 	$(TIMER) -o $(HOLD_LAYOUT)/runtime_check.txt \
 	$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/metal_check.tcl > $(HOLD_LAYOUT)/metal_check.log 2>&1 \
 	|| { grep -h "FLOW ERROR\|^Error\|ERROR" $(HOLD_LAYOUT)/metal_check.log | tail -5; echo "metal_check: failed, see $(HOLD_LAYOUT)/metal_check.log"; exit 1; }
@@ -93,7 +95,8 @@ $(HOLD_LAYOUT)/xpic.odb: $(HOLD_LAYOUT)/xpic.def flow/metal_check.tcl flow/metal
 hold-layout: $(HOLD_LAYOUT)/xpic.odb
 
 # Time the changed layout in each mode at each corner, a session each
-HOLD_CELLS = $(shell grep -v '^\#' $(HOLD_CHANGES) | $(PYTHON) -c 'import csv, sys; print(*sorted({row["cell"] for row in csv.DictReader(sys.stdin)}))')
+# Paths through the used spares are reported apart, as the new logic.
+HOLD_CELLS = $(shell grep -v '^\#' $(HOLD_CHANGES) | $(PYTHON) -c 'import csv, sys; print(*sorted({row["cell"] for row in csv.DictReader(sys.stdin) if row["cell"].startswith("spare_")}))')
 hold-timing: $(HOLD_LAYOUT)/xpic.odb
 	@for mode in $(TIMING_MODES); do for corner in $(HOLD_CORNERS); do \
 		FLOW_TECH=$(abspath $(TECH)) FLOW_SDC=$(abspath constraints)/$$mode.sdc FLOW_STAGE_DIR=$(abspath $(HOLD_LAYOUT)) \
