@@ -237,9 +237,10 @@ address is unlisted. A field marked "(release 2.1)" is absent from builds
 of earlier releases, where its bits read 0 and are ignored on write.
 "Core" registers are carried out in the ``clk`` domain by the core access and
 take several ``apb_pclk`` cycles with ``apb_pready`` low. Other registers
-complete with no wait state, except that a write to a configuration register
-waits, with ``apb_pready`` low, while a configuration transfer is in flight
-(at most 16 ``apb_pclk`` cycles), since the transfer's data must hold still.
+complete with no wait state. A write to a configuration register while a
+configuration transfer is in flight also completes at once: the transfer
+carries the held copy that it started with, which the write does not touch,
+and a further transfer follows with the new values.
 
 .. list-table::
    :header-rows: 1
