@@ -59,7 +59,14 @@ derivative() {
     step derivative l2_floorplan_fault make l2-check-floorplan-fault
 }
 
-# Run both lists side by side, then print their logs in order
+# Release 2.1
+# Its layout starts from the derivative's routed one, which CI does not build,
+# so CI runs its bench, mutants and coverage alone.
+metal_change() {
+    step metal_change hold_function make hold-function
+}
+
+# Run the lists side by side, then print their logs in order
 # The technology set-up is shared, so it is made first.
 if ! make tech > "$log_dir/tech.log" 2>&1; then
     tail -15 "$log_dir/tech.log"
@@ -71,14 +78,16 @@ released &
 released_job=$!
 derivative &
 derivative_job=$!
-wait $released_job $derivative_job
-cat "$log_dir/released.out" "$log_dir/derivative.out"
+metal_change &
+metal_change_job=$!
+wait $released_job $derivative_job $metal_change_job
+cat "$log_dir/released.out" "$log_dir/derivative.out" "$log_dir/metal_change.out"
 
 # Count the results
 passed=$(cat "$log_dir"/*.results | grep -c " passed$")
 failed=$(cat "$log_dir"/*.results | grep -c " FAILED$")
 failures=$(cat "$log_dir"/*.results | awk '$2 == "FAILED" {printf " %s", $1}')
-expected=15
+expected=16
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + expected - passed - failed))
