@@ -245,11 +245,14 @@ bench: $(addprefix bench-,$(BENCH_RUNS))
 	@[ -n "$(BENCH_RUNS)" ] || { echo "bench: no runs read from design.json"; exit 1; }
 	@echo "bench: all $(words $(BENCH_RUNS)) runs passed with CHIP_LANES = $(CHIP_LANES)"
 
+# A netlist has no lane parameter, so a run on one takes BENCH_DEFINES empty
+# and the bench's own lane count.
+BENCH_DEFINES ?= XPIC_LANES=$(CHIP_LANES)
 $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 	@mkdir -p $(SIM_DIR)/bench_$*/tests
 	@ln -sfn $(abspath $(BENCH_CASES)) $(SIM_DIR)/bench_$*/tests/cases
 	@printf '%s\n' $(abspath $(SIM_MODELS) $(RTL) $(BENCH_TESTBENCH)) > $(SIM_DIR)/bench_$*/sources.f
-	$(call run_simulation,$(SIM_DIR)/bench_$*,xpic_tb,,XPIC_LANES=$(CHIP_LANES),$(subst $(comma), ,$(filter +test=$* +test=$*$(comma)%,$(BENCH_PLUSARGS))),^BENCH PASS$$)
+	$(call run_simulation,$(SIM_DIR)/bench_$*,xpic_tb,,$(BENCH_DEFINES),$(subst $(comma), ,$(filter +test=$* +test=$*$(comma)%,$(BENCH_PLUSARGS))),^BENCH PASS$$)
 
 # Sign-off parasitics of the final layout
 # RC_CONFIG may name another configuration, for a layout outside build/.

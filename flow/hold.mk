@@ -200,9 +200,10 @@ hold-port-slack: hold-final
 	$(HOLD_LAYOUT_MAKE) port-slack
 
 # Run the bench's runs that hold the HOLD cases on the changed netlist
-HOLD_GATE_RUNS ?= guards apb_map
+HOLD_GATE_RUNS ?= guards edges core_reset apb_reset apb_map
 hold-gates: $(HOLD_NETLIST) hold-src
-	$(HOLD_LAYOUT_MAKE) $(addprefix bench-,$(HOLD_GATE_RUNS)) RTL=$(abspath $(HOLD_NETLIST)) SIM_DIR=$(HOLD_RUN)/sim/gates
+	$(HOLD_LAYOUT_MAKE) $(addprefix bench-,$(HOLD_GATE_RUNS)) RTL=$(abspath $(HOLD_NETLIST)) SIM_DIR=$(HOLD_RUN)/sim/gates \
+		BENCH_DEFINES=
 
 # Run the change's whole sign-off, and the function checks alone for CI
 hold-signoff-run: hold-final
