@@ -50,3 +50,20 @@ xpic_l2,setup_slack_ns,0.331024
 xpic_l2,synth_cells,38802
 xpic_l2,timed_endpoints,17562
 xpic_l2,wire_length_um,2.90414e+06
+xpic_l2_metal,bench_chips_per_lane_cycle,1
+xpic_l2_metal,bench_latency_cycles,6
+xpic_l2_metal,bench_stream_end_ns,347723
+xpic_l2_metal,bench_stream_start_ns,104163
+xpic_l2_metal,cell_area_um2,675369
+xpic_l2_metal,core_area_um2,2.00485e+06
+xpic_l2_metal,die_area_um2,2.13802e+06
+xpic_l2_metal,excepted_endpoints,2688
+xpic_l2_metal,exceptions,16
+xpic_l2_metal,hold_slack_ns,0.082937
+xpic_l2_metal,max_delays_ns,8.695
+xpic_l2_metal,period_ns,8.695
+xpic_l2_metal,power_mw,30.5438
+xpic_l2_metal,setup_slack_ns,0.331053
+xpic_l2_metal,synth_cells,38492
+xpic_l2_metal,timed_endpoints,17572
+xpic_l2_metal,wire_length_um,2.90742e+06
