@@ -518,3 +518,14 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 490,351
      - Release 2.0
+   * - ``hold-8a0f8cf``
+     - ``8a0f8cf``
+     - 2
+     - release 2.1 metal-only change on the routed 2.0 layout, sign-off with ``--record``: SIGNOFF PASS, 30 passed, 15 own steps pass
+     - +0.331
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 675,369
+     - Release 2.1 coefficient hold
