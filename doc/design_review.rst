@@ -404,7 +404,9 @@ every fix. The sign-off runs are those of the release 2.1 configuration
      - Taps only at leaves with at most 7 loads. The change list gives the
        loads of each tapped net before and after, and the length of each new
        wire against its driver's limit, with a spare ``buf_8`` where needed.
-     - The change list's table; sign-off ``electrical`` on the changed layout
+     - The change list's load columns, which the metal-only stage checks, and
+       its wire table ``wire_loads.csv``; sign-off ``electrical`` on the
+       changed layout
    * - F4
      - medium
      - Gating the take condition on ``sym_sof_load``, which arrives late from
@@ -416,8 +418,9 @@ every fix. The sign-off runs are those of the release 2.1 configuration
      - The hold term gates the early input, ``pending`` and the frame's hold,
        both flip-flop outputs. The netlist is read first for a single take
        net, and further spares build the cut where synthesis left none.
-     - The change list names the cut; sign-off ``slack``, setup at the
-       coefficient flip-flops
+     - The change list moves the two loads of ``pending`` that reach only the
+       coefficient flip-flops; sign-off ``slack``, setup at the coefficient
+       flip-flops (4.188 ns through the hold term in run ``hold-8a0f8cf``)
    * - F5
      - medium
      - The makefiles gather ``derivative/*.patch`` and ``eco/*.patch`` by
@@ -444,8 +447,9 @@ every fix. The sign-off runs are those of the release 2.1 configuration
        matches the released rule for the same cycle, but no row gave it.
      - The interface specification gives the row under Where requests meet,
        and the bench aims a case at it.
-     - Bench case: a solve that ends in the cycle of a held start of frame,
-       then a start without ``HOLD`` that takes its coefficients
+     - Bench run ``guards``: a held start one cycle before, in and one cycle
+       after the cycle in which the solve ends, then a start without ``HOLD``
+       that takes its coefficients
 
 Checked and found sound by the review:
 

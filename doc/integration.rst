@@ -542,6 +542,210 @@ l2-handoff-faults`` plants the six faults of ``make handoff-faults`` in copies
 of the derivative's views, and each check failed on its fault in the
 release run.
 
+Coefficient hold, release 2.1
+-----------------------------
+
+Release 2.1 (``xpic_l2_metal``) is release 2.0 with ``CTRL`` bit 1 ``HOLD``,
+made in Metal1 to Metal5 and Via1 to Via4 of release 2.0's routed layout from
+its spare cells. Every base layer, the contacts, the top vias and top metals,
+the pins and the outline are release 2.0's, so the sections on release 2.0
+hold for it except where this section gives other figures. A product already
+in masks takes the metal masks of the list below. The figures of this section
+come from run ``hold-8a0f8cf`` (``make hold-signoff`` with
+``SIGNOFF_FLAGS=--record`` on commit ``8a0f8cf``) unless a table names another
+run.
+
+Using HOLD
+~~~~~~~~~~
+
+Set ``HOLD`` before a beam or satellite handover and clear it when the new
+link's headers can be trusted. While the frames carry ``HOLD``, the canceller
+keeps the coefficients in use and the estimator goes on solving, but each
+held start of frame discards the solve that is pending, so an estimate that
+mixes two links is never applied. The first start of frame after ``HOLD`` is
+cleared takes the next solve that ends. Write ``ENABLE`` and ``HOLD`` in one
+``CTRL`` write, since both travel in the same configuration transfer.
+
+A write takes effect at a start of frame, as any configuration write does. A
+write completed at least 600 ns before a start of frame is accepted applies to
+that frame, and a later one may apply only from the next frame. ``W0`` and
+``W1`` show the coefficients in use, so you can read them to see that they
+held. With ``ENABLE`` low, a start of frame still sets the coefficients to 0,
+and if you enable the block again with ``HOLD`` set they stay 0 until a frame
+without ``HOLD`` takes a solve. An APB reset returns ``HOLD`` to 0, and the
+core receives it with the default configuration, whose ``ENABLE`` is low.
+The interface specification gives every case (sections Register map, Resets
+and Where requests meet).
+
+Spare cells used and left
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change took 20 of the 1,056 spare cells, in seven groups.
+``xpic_spares.csv`` of ``make hold-handoff`` marks each used cell in its
+column ``used`` and names the RTL line that it builds in ``builds``. The other
+81 groups are complete, and every logic cell still has a group within
+148.1 um, counted over all groups.
+
+.. list-table:: Spare cells used, run ``hold-8a0f8cf``
+   :header-rows: 1
+
+   * - group
+     - clock of its flip-flops
+     - used
+     - builds
+     - left
+   * - 48
+     - ``clk``
+     - ``mux``
+     - reset of ``frame_hold``
+     - 8 of 9
+   * - 49
+     - ``clk``
+     - ``flop0``, ``flop1``, ``mux``, ``inverter``, ``aoi``
+     - ``frame_hold``, ``copy_hold``, the hold term of the take condition
+     - 4 of 9 (``nand``, ``nor``, ``xor``, ``buffer``)
+   * - 50
+     - ``clk``
+     - ``flop0``, ``mux``, ``inverter``, ``nor``
+     - ``cfg_hold``
+     - 5 of 9, with ``flop1``
+   * - 51
+     - ``clk``
+     - ``nor``
+     - read-back of ``CTRL`` bit 1
+     - 8 of 9
+   * - 61
+     - ``apb_pclk``
+     - ``flop0``, ``mux``
+     - ``config_hold[43]``
+     - 7 of 9, with ``flop1``
+   * - 63
+     - ``apb_pclk``
+     - ``flop0``, ``mux``, ``nor``, ``nand``, ``aoi``, ``inverter``
+     - ``reg_hold`` and the read-back of ``CTRL`` bit 1
+     - 3 of 9 (``flop1``, ``xor``, ``buffer``)
+   * - 64
+     - ``apb_pclk``
+     - ``nor``
+     - read-back of ``CTRL`` bit 1
+     - 8 of 9
+
+Of the ``apb_pclk`` spare flip-flops, 8 of 10 are left, in groups 52, 61, 63,
+64 and 83. The tie cells stay in place. The tie ``spare_63_tie_low_0`` gave
+up all its loads and drives nothing now.
+
+Masks that differ from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/mask_diff.py`` compares the release 2.1 GDS with release 2.0's layer by
+layer (the cells below the top, the top's instances and the top's own
+shapes), and fails if a mask outside Metal1 to Metal5 and Via1 to Via4
+differs. ``make hold-handoff`` writes the list as ``xpic_masks.csv``.
+
+.. list-table:: Masks, run ``hold-8a0f8cf``
+   :header-rows: 1
+
+   * - masks
+     - against release 2.0
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - differ: new masks needed
+   * - every other layer, among them Activ, GatPoly, Cont, TopVia1,
+       TopMetal1, TopVia2 and TopMetal2
+     - equal: the masks of release 2.0 serve
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+The change rerouted 46 nets and moved no other wire. Timing, power and
+supply figures are release 2.0's within their rounding, except where the
+table shows otherwise.
+
+.. list-table:: Release 2.0 (``release2-1bf22d5``) and 2.1 (``hold-8a0f8cf``)
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+     - 2.1
+   * - setup slack, slow corner, ``func``
+     - +0.331 ns
+     - +0.331 ns
+   * - setup slack, slow corner, ``shift``
+     - +2.886 ns
+     - +2.796 ns, on the bounded path from ``rst_n`` to the coefficient
+       flip-flops, whose reset leaf ``net1989`` now also drives the reset of
+       ``frame_hold``
+   * - hold slack, fast corner
+     - +0.083 ns
+     - +0.083 ns
+   * - power, static IR drop
+     - 30.5 mW, 0.069%
+     - 30.5 mW, 0.069%
+   * - wire length
+     - 2,904,140 um
+     - 2,907,423 um
+   * - spare cells used
+     - 0 of 1,056
+     - 20 of 1,056
+
+The new loads on the address decode, ``apb_pwdata[1]`` and ``apb_pwrite``
+moved the slack of those ports. The table gives every APB port whose slack
+moved by more than 20 ps, timed by ``make hold-port-slack`` as the port slack
+table of release 2.0 was. Every port still meets its budget with room. The
+combiner's output ports moved by up to 27 ps either way (``m_axis_tdata[92]``
+gained 82 ps), although none of their nets was rerouted; the cause was not
+traced.
+
+.. list-table:: APB port slack that moved, 2.0 (``release2-1bf22d5``) and 2.1 (``hold-8a0f8cf``)
+   :header-rows: 1
+
+   * - port
+     - check
+     - 2.0 (ns)
+     - 2.1 (ns)
+   * - ``apb_paddr[2]``
+     - setup, slow
+     - 6.826
+     - 6.466
+   * - ``apb_paddr[3]``
+     - setup, slow
+     - 6.807
+     - 6.500
+   * - ``apb_pwdata[1]``
+     - setup, slow
+     - 7.765
+     - 7.566
+   * - ``apb_pwrite``
+     - setup, slow
+     - 6.713
+     - 6.684
+   * - ``apb_paddr[2]``
+     - hold, fast
+     - 0.326
+     - 0.495
+   * - ``apb_paddr[3]``
+     - hold, fast
+     - 0.348
+     - 0.451
+   * - ``apb_pwdata[1]``
+     - hold, fast
+     - 0.362
+     - 0.487
+
+The new paths meet timing with room: the slowest through a used spare is the
+start of frame into ``frame_hold`` (3.508 ns of setup slack at the slow corner
+on the stage's own extraction), the hold term reaches the coefficient
+flip-flops with 4.188 ns, and the configuration bit crosses to ``cfg_hold``
+with 7.147 ns left of its 8.695 ns bound. The least hold slack on a new path
+is 0.180 ns. The chains are release 2.0's, and the used spare flip-flops keep
+their places in them.
+
+``make hold-handoff`` builds the views into ``build/xpic_l2_metal/handoff/``
+with the checks of ``make handoff``, the spare list with its used cells and
+the mask list. In run ``hold-8a0f8cf`` every hand-off check passed, the
+equivalence proof of the final netlist against the changed RTL with the
+changed synthesis's hints among them, and ``make hold-handoff-faults`` caught
+each of its six planted faults.
+
 Hand-off views
 --------------
 

@@ -707,8 +707,8 @@ Metal-only change
 The change alters Metal1 to Metal5 and Via1 to Via4 alone. Every base layer,
 the contacts, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay, so a product
 already in masks needs new metal masks only. No cell is added, removed,
-resized or moved. The new logic takes five flip-flops and about ten gates from
-release 2.0's spare cells (section Spare cells):
+resized or moved. The new logic takes five flip-flops and 15 gates from seven
+of release 2.0's spare groups (section Spare cells):
 
 .. list-table::
    :header-rows: 1
@@ -720,16 +720,20 @@ release 2.0's spare cells (section Spare cells):
    * - ``cfg_hold``, ``copy_hold``, ``frame_hold``
      - three ``clk`` flip-flops
    * - load enables
-     - multiplexers
-   * - synchronous resets, read-back of ``CTRL`` bit 1
-     - gates
+     - four multiplexers
+   * - synchronous resets
+     - a multiplexer with its input tied low, or a NOR gate on the active-high
+       reset, five gates in all
+   * - read-back of ``CTRL`` bit 1
+     - five gates, which decode word 0 from the address and add
+       ``reg_hold`` to the read data of bit 1
    * - hold term of the take condition
-     - one gate in the estimator
-   * - a long wire, if timing asks
-     - the group's ``sg13g2_buf_8``
+     - an inverter and an AND-OR-invert gate beside ``pending``
 
-The change list, which is kept with the release, gives the spare taken for
-each item, the nets tapped and the nets rerouted.
+The change list (``eco/hold/changes.csv``) gives, for each pin that moves,
+the RTL line that it builds, the spare group and cell, and the loads of its
+net before and after. The metal-only stage fails when the layout disagrees
+with it. No spare buffer was needed.
 
 A used spare flip-flop keeps its clock, its branch of the clock tree and its
 place in its scan chain, and only its data input is wired. Its asynchronous
@@ -739,14 +743,14 @@ gates ahead of the data input build it.
 A new load is taken from an existing net (a reset tree, the configuration
 transfer's take and load enables, the start of frame) only at a leaf that
 carries at most 7 loads, because the kit's fanout limit is 8 and no buffer may
-be added. The longest new wires run from the APB register file in the
-north-east corner to the configuration copy and the despreader on the west
-side, about 1.5 mm, and on to the estimator. A wire of 1.5 to 1.8 mm loads its
-driver with 0.19 to 0.23 pF against the 0.3 pF that a ``_1`` output may
-drive, before any detour round the held wiring. The change list gives the
-loads of each tapped net before and after, and the length of each new wire
-against its driver's limit, with a spare ``sg13g2_buf_8`` where a wire needs
-one.
+be added. The plan expected new wires of about 1.5 mm from the APB register
+file to the despreader, but placement put the configuration copy, the
+despreader's frame latches and the estimator's ``pending`` near the middle
+of the logic band (x = 800 to 870 um), beside spare groups 49, 50 and 61, so
+the longest new net is 422 um. The stage writes each changed net's routed
+length and load against its driver's limit in ``wire_loads.csv``. The largest
+load is that of the ``apb_pwdata[1]`` input buffer, 296 fF of its 600 fF
+once it also drives ``reg_hold``.
 
 Only the changed nets are routed, with every other net held as fixed wiring,
 by the method of the metal-only trial (integration notes, section Making a

@@ -8,34 +8,41 @@ SG13G2 at 115 MHz, with one chip lane in releases 1.0 and 1.1. Release 1.1
 adds the `SATURATED` register, a count of the output symbols that saturation
 clipped, by a functional ECO on the routed 1.0 layout. Release 2.0 is the
 two-lane derivative `xpic_l2` with the function of 1.1, on an outline of its
-own and with spare cells for later metal-only changes.
+own and with spare cells for later metal-only changes. Release 2.1
+(`xpic_l2_metal`) adds `CTRL.HOLD`, which freezes the cancellation across a
+handover, to the routed 2.0 layout in Metal1 to Metal5 and Via1 to Via4
+alone, built from 20 of its spare cells.
 
 ![Routed layout of the two-lane derivative, with spare groups over every row](doc/images/xpic_l2_routed.png)
 
-**Status: releases 1.0, 1.1 and 2.0 are signed off.** Release 2.0 is commit
+**Status: releases 1.0, 1.1 and 2.0 are signed off. Release 2.1 passes its
+whole sign-off in run `hold-8a0f8cf`, and its release run on a clean clone is
+still to come, so it is not yet marked released.** Release 2.0 is commit
 `1bf22d5`, run `release2-1bf22d5`, SIGNOFF PASS with 30 checks, its die-area
-goal and record check included, and all 10 project steps passing.
+goal and record check included, and all 10 project steps passing. The 2.1
+column comes from commit `8a0f8cf`, SIGNOFF PASS with 30 checks and all 15
+project steps passing.
 
 ## Targets and measured results
 
-| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` |
-|---|---|---|---|---|
-| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns |
-| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns |
-| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns |
-| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 |
-| latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 |
-| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 |
-| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) |
-| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 |
-| utilization | 54% | 53.8% | 53.9% | 54.1% |
-| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% |
-| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
-| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% |
-| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins |
-| power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW |
-| spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um |
-| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% |
+| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` |
+|---|---|---|---|---|---|
+| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns |
+| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns |
+| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns |
+| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
+| latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 | 6 |
+| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis |
+| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) | unchanged |
+| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 |
+| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% |
+| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% |
+| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
+| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% |
+| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns |
+| power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW |
+| spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free |
+| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% |
 
 The release runs, each on a clean clone, are `make signoff
 SIGNOFF_FLAGS=--release` on commit `31275fd` (run `release-31275fd`), `make
@@ -57,8 +64,15 @@ commit, `make signoff` and `make eco-signoff` still pass.
   and stripes, spare cells with their list in the hand-off, the release run
   with the project's own checks, the kit's extra DRC rules on its layout (0
   markers, run `extra-drc-l2`), integration notes and a metal-only trial.
+- Release 2.1: `CTRL.HOLD` in both specifications, design review F1 to F7,
+  the RTL, model, case and bench patches in `eco/hold/`, the change list on
+  the spares and the metal-only stage, its sign-off configuration, the spare
+  list with used cells marked, the list of masks that differ from 2.0, the
+  gate-level run of the hold cases, integration notes and the record
+  "Release 2.1 coefficient hold".
 
-Nothing is open in the releases.
+Open: the release run of 2.1 on a clean clone, and the 1.0, 1.1 and 2.0
+sign-offs on the same commit.
 
 No item is pending, so the project has no `signoff/pending`. Known weaknesses:
 
@@ -93,8 +107,16 @@ No item is pending, so the project has no `signoff/pending`. Known weaknesses:
   sign-off (integration notes, Clocks and port timing).
 - The metal-only trial was judged by the frozen check alone (record
   "Metal-only change trial").
-- The kit's density rules were not run, there is no metal fill, and the
-  sign-off does not judge current density.
+- Release 2.1 lost 0.090 ns of `shift` setup slack on the bounded reset path
+  to the coefficients, whose reset leaf also drives the new `frame_hold`
+  reset (record "Release 2.1 coefficient hold").
+- The 2.1 bench's trial of a `HOLD` write just before a start of frame expects
+  it from the next frame, which is stricter than the specification's 600 ns
+  rule allows, and the one-cycle copy of `HOLD` in the despreader is not aimed
+  at (release 2.1 bench guide).
+- The kit's extra DRC rules were not run on the 2.1 layout. The density rules
+  were not run on any release, there is no metal fill, and the sign-off does
+  not judge current density.
 
 ## Running it
 
@@ -116,6 +138,9 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 | `make l2-signoff` | the derivative, as `make signoff`, with the planted view faults and the port slack table | 46 min |
 | `make l2-TARGET` | any target above on the derivative, such as `l2-place` | |
 | `make l2-metal-trial` | a metal-only change on a copy of the routed derivative | 3 min after `l2-final` |
+| `make hold-layout` | release 2.1: the change list on a copy of the routed derivative in `build/xpic_l2_metal/` | 1 min after `l2-final` |
+| `make hold-signoff` | release 2.1, as `make l2-signoff`, with the mask list, the spare use and the gate-level hold runs | 25 min after `l2-final` |
+| `make hold-TARGET` | any target above on release 2.1's folder, such as `hold-bench` | |
 
 You must run the sign-off with `HOME` set, to an empty folder if you like,
 because its LVS runs Magic, which crashes (exit -11) without it. `build/` may
@@ -129,8 +154,9 @@ be a link to a folder elsewhere.
 | `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbench, reference model, cases and simulations of release 1.0 |
 | `eco/` | release 1.1's patches and design description |
 | `derivative/` | the derivative's patches and design description |
+| `eco/hold/` | release 2.1's patches, design description and change list |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | technology set-up, one script per flow stage, the functional ECO |
+| `flow/` | technology set-up, one script per flow stage, the functional ECO and the metal-only change |
 | `checks/` | the project's own checks and the CI and sign-off drivers |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | run table `README.rst`, records `*.rst`, recorded figures `signoff.csv` |
@@ -139,7 +165,8 @@ be a link to a folder elsewhere.
 The ECO is described in the records "Release 1.1 functional ECO" and
 "Release 1.1", and the derivative in "Two-lane derivative, first full pass",
 "Two-lane derivative on its own outline", "Metal-only change trial",
-"Releases 1.0 and 1.1 beside the derivative" and "Release 2.0". Each release's hand-off is in
+"Releases 1.0 and 1.1 beside the derivative" and "Release 2.0", and release
+2.1 in "Release 2.1 coefficient hold". Each release's hand-off is in
 `doc/integration.rst`, and the derivative's design in the section "Two-lane
 derivative" of `doc/spec.rst`.
 
