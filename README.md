@@ -74,7 +74,8 @@ commit, `make signoff` and `make eco-signoff` still pass.
 Open: the release run of 2.1 on a clean clone, and the 1.0, 1.1 and 2.0
 sign-offs on the same commit.
 
-No item is pending, so the project has no `signoff/pending`. Known weaknesses:
+No item is pending: `tb/pending` holds no row and there is no
+`signoff/pending`. Known weaknesses:
 
 - Five small Metal1 wire loops of 1.0, none an open or a short, are routed
   again in 1.1, `_03407_` without its double spacing (record "Release 1.1
