@@ -630,6 +630,14 @@ column ``used`` and names the RTL line that it builds in ``builds``. The other
      - read-back of ``CTRL`` bit 1
      - 8 of 9
 
+.. figure:: images/xpic_l2_metal_change.png
+   :width: 100%
+
+   The 46 changed nets in the middle of the die, by layer (Metal1 blue,
+   Metal2 green, Metal3 purple, Metal4 orange, Metal5 teal), with the used
+   spares in red and the free ones in grey, drawn from the changed DEF by
+   ``make hold-change-picture``. The grid is 40 um.
+
 Of the ``apb_pclk`` spare flip-flops, 8 of 10 are left, in groups 52, 61, 63,
 64 and 83. The tie cells stay in place. The tie ``spare_63_tie_low_0`` gave
 up all its loads and drives nothing now.

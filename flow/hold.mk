@@ -120,7 +120,7 @@ HOLD_LAYOUT_MAKE = $(HOLD_MAKE) FINAL_DIR=$(HOLD_LAYOUT) HANDOFF_LAYOUT="gds vie
 	CHECK_SPARES_USED=$(abspath $(HOLD_CHANGES)) HANDOFF_EXTRA=xpic_masks.csv
 .PHONY: hold-final hold-final-views hold-readme-picture hold-handoff hold-handoff-faults hold-check-floorplan \
 	hold-check-floorplan-fault hold-masks-fault hold-scan-shift hold-four-state hold-rc-correlation hold-stage-margins hold-port-slack \
-	hold-gates hold-signoff-run hold-function hold-masks
+	hold-gates hold-signoff-run hold-function hold-masks hold-change-picture
 
 hold-final-views: gds views picture
 
@@ -143,6 +143,11 @@ hold-final: hold-layout hold-synth
 # Draw the README's picture of the changed layout
 hold-readme-picture: hold-final
 	$(HOLD_LAYOUT_MAKE) readme-picture README_PICTURE=$(or $(README_PICTURE),doc/images/xpic_l2_metal_routed.png)
+
+# Draw the changed nets and the used spares for the integration notes
+hold-change-picture: hold-layout
+	$(PYTHON_EXE) flow/change_picture.py --def $(HOLD_LAYOUT)/xpic.def --nets $(HOLD_LAYOUT)/changed_nets.txt \
+		--used $(HOLD_CHANGES) --out $(or $(CHANGE_PICTURE),doc/images/xpic_l2_metal_change.png)
 
 hold-masks: hold-final
 	$(HOLD_LAYOUT_MAKE) $(HOLD_RUN)/handoff/xpic_masks.csv
