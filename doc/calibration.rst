@@ -213,3 +213,9 @@ rounded up to 0.1 ns, would give the derivative 2.2, 2.2, 1.1, 1.7 and
 0.2 ns up to the finish stage. The margins were not changed for it, because
 they rest on one derivative run, and a later run that loses more than a
 margin fails ``make l2-stage-margins``.
+
+Release 2.1's metal-only stage extracts its own wires as the routed stages
+do, so it takes their margin of 0.1 ns (``flow/metal_margins.csv``). Run
+``hold-8a0f8cf`` lost at most 0.034 ns in both modes, at
+``u_averager/term_imag[13]``, as release 2.0's ECO stage did, since the
+change leaves every other wire where it was. The margin rests on that one run.
