@@ -137,7 +137,9 @@ ifndef L2_FOLDER
 $(HOLD_NETLIST): $(HOLD_LAYOUT)/xpic.odb
 	$(call write_layout_netlist,$<,$@)
 
+# Release 2.0's GDS is built too, since the mask list compares with it.
 hold-final: hold-layout hold-synth
+	@$(MAKE) --no-print-directory l2-gds
 	$(HOLD_LAYOUT_MAKE) hold-final-views
 
 # Draw the README's picture of the changed layout
