@@ -529,3 +529,58 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 675,369
      - Release 2.1 coefficient hold
+   * - ``release21-a17d56a``
+     - ``a17d56a``
+     - 2
+     - release 2.1 release run: SIGNOFF PASS, 31 passed; 4 own steps failed, release 2.0's GDS missing in a clean clone
+     - +0.331
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 675,369
+     - Release 2.1
+   * - ``release21-8a8c994``
+     - ``8a8c994``
+     - 2
+     - release 2.1 release run on a clean clone: SIGNOFF PASS, 31 passed with the record check, 15 own steps pass
+     - +0.331
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 675,369
+     - Release 2.1
+   * - ``signoff-8a8c994``
+     - ``8a8c994``
+     - 1
+     - release 1.0 rebuilt in a clean clone: SIGNOFF PASS, 30 passed, 8 own steps pass
+     - +0.991
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 488,358
+     - Release 2.1
+   * - ``eco-8a8c994``
+     - ``8a8c994``
+     - 1
+     - release 1.1 rebuilt in a clean clone: SIGNOFF PASS, 31 passed, 9 own steps pass
+     - +0.884
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 490,351
+     - Release 2.1
+   * - ``l2-8a8c994``
+     - ``8a8c994``
+     - 2
+     - release 2.0 rebuilt in a clean clone: SIGNOFF PASS, 30 passed, 10 own steps pass
+     - +0.331
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 675,369
+     - Release 2.1
