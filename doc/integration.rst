@@ -553,7 +553,8 @@ hold for it except where this section gives other figures. A product already
 in masks takes the metal masks of the list below. The figures of this section
 come from run ``hold-8a0f8cf`` (``make hold-signoff`` with
 ``SIGNOFF_FLAGS=--record`` on commit ``8a0f8cf``) unless a table names another
-run.
+run. The release run ``release21-8a8c994`` rebuilt the same changed DEF byte
+for byte on a clean clone and passed every check and step.
 
 Using HOLD
 ~~~~~~~~~~

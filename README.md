@@ -15,13 +15,11 @@ alone, built from 20 of its spare cells.
 
 ![Routed layout of the two-lane derivative, with spare groups over every row](doc/images/xpic_l2_routed.png)
 
-**Status: releases 1.0, 1.1 and 2.0 are signed off. Release 2.1 passes its
-whole sign-off in run `hold-8a0f8cf`, and its release run on a clean clone is
-still to come, so it is not yet marked released.** Release 2.0 is commit
-`1bf22d5`, run `release2-1bf22d5`, SIGNOFF PASS with 30 checks, its die-area
-goal and record check included, and all 10 project steps passing. The 2.1
-column comes from commit `8a0f8cf`, SIGNOFF PASS with 30 checks and all 15
-project steps passing.
+**Status: releases 1.0, 1.1, 2.0 and 2.1 are signed off.** Release 2.1 is
+commit `8a8c994`, run `release21-8a8c994`, SIGNOFF PASS with 31 checks, its
+frozen check, goals and record check included, and all 15 project steps
+passing. Its column comes from the recorded run `hold-8a0f8cf` (commit
+`8a0f8cf`), whose changed DEF the release run rebuilt byte for byte.
 
 ## Targets and measured results
 
@@ -49,8 +47,11 @@ SIGNOFF_FLAGS=--release` on commit `31275fd` (run `release-31275fd`), `make
 eco-signoff SIGNOFF_FLAGS=--release` on commit `abcbf93` (run
 `release11-abcbf93`) and `make l2-signoff SIGNOFF_FLAGS=--release` on commit
 `1bf22d5` (run `release2-1bf22d5`, record "Release 2.0"). The 2.0 run rebuilt
-the routed layout of its record run `l2-46f884d` byte for byte. On the same
-commit, `make signoff` and `make eco-signoff` still pass.
+the routed layout of its record run `l2-46f884d` byte for byte. Release 2.1's
+is `make hold-signoff SIGNOFF_FLAGS=--release` on commit `8a8c994` (run
+`release21-8a8c994`, record "Release 2.1"), and on the same commit `make
+signoff`, `make eco-signoff` and `make l2-signoff` still pass, 2.0 with its
+routed DEF as released.
 
 ## Closed and open
 
@@ -69,10 +70,9 @@ commit, `make signoff` and `make eco-signoff` still pass.
   the spares and the metal-only stage, its sign-off configuration, the spare
   list with used cells marked, the list of masks that differ from 2.0, the
   gate-level run of the hold cases, integration notes and the record
-  "Release 2.1 coefficient hold".
+  "Release 2.1 coefficient hold", and the release run (record "Release 2.1").
 
-Open: the release run of 2.1 on a clean clone, and the 1.0, 1.1 and 2.0
-sign-offs on the same commit.
+Nothing is open in the releases.
 
 No item is pending: `tb/pending` holds no row and there is no
 `signoff/pending`. Known weaknesses:
@@ -128,7 +128,7 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: bench, mutants and coverage of each release, early flow and checks of 1.0 and 2.0 | 15 min |
+| `make ci` | the test command: bench, mutants and coverage of each release, early flow and checks of 1.0 and 2.0 | 10 min |
 | `make final` | release 1.0 from synthesis to GDS in `build/xpic/` | 6 min |
 | `make handoff`, `make eco-handoff` | hand-off views of 1.0 or 1.1, checked against the layout | 1 min after the layout |
 | `make signoff` | release 1.0: `final`, the sign-off run, hand-off views and own checks | 25 min |
@@ -140,7 +140,7 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 | `make l2-TARGET` | any target above on the derivative, such as `l2-place` | |
 | `make l2-metal-trial` | a metal-only change on a copy of the routed derivative | 3 min after `l2-final` |
 | `make hold-layout` | release 2.1: the change list on a copy of the routed derivative in `build/xpic_l2_metal/` | 1 min after `l2-final` |
-| `make hold-signoff` | release 2.1, as `make l2-signoff`, with the mask list, the spare use and the gate-level hold runs | 25 min after `l2-final` |
+| `make hold-signoff` | release 2.1, as `make l2-signoff`, with the mask list, the spare use and the gate-level hold runs | 52 min, 25 after `l2-final` |
 | `make hold-TARGET` | any target above on release 2.1's folder, such as `hold-bench` | |
 
 You must run the sign-off with `HOME` set, to an empty folder if you like,
@@ -167,7 +167,7 @@ The ECO is described in the records "Release 1.1 functional ECO" and
 "Release 1.1", and the derivative in "Two-lane derivative, first full pass",
 "Two-lane derivative on its own outline", "Metal-only change trial",
 "Releases 1.0 and 1.1 beside the derivative" and "Release 2.0", and release
-2.1 in "Release 2.1 coefficient hold". Each release's hand-off is in
+2.1 in "Release 2.1 coefficient hold" and "Release 2.1". Each release's hand-off is in
 `doc/integration.rst`, and the derivative's design in the section "Two-lane
 derivative" of `doc/spec.rst`.
 
