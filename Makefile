@@ -330,3 +330,6 @@ include flow/functional_eco.mk
 include flow/derivative.mk
 include flow/metal_trial.mk
 include flow/hold.mk
+include flow/lowpower.mk
+include checks/power.mk
+include checks/lockstep.mk

@@ -1,0 +1,1 @@
+# Power budget by unit and kind
