@@ -45,6 +45,13 @@ configuration that sets ``extra_rules = true`` and its own output folder:
      - 862 KLayout rules
      - 0
      - 2,126 s
+   * - ``extra-drc-l2-metal``
+     - release 2.1's layout of ``hold-8a0f8cf``, whose routed DEF (sha256
+       ``57e30038``) ``release21-8a8c994`` rebuilt, streamed to the GDS of
+       ``hold-8a0f8cf`` (sha256 ``80e74cea``)
+     - 862 KLayout rules
+     - 0
+     - 2,067 s
 
 ::
 
@@ -64,6 +71,13 @@ the same way, with the same rule decks as ``extra-drc-final``, while the
 derivative's views and the release runs shared the machine::
 
    PASS  drc          3 of 3 items passed, 2126 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The run on release 2.1 used a scratch copy of ``signoff/xpic_l2_metal.toml``
+in the same way, with ``-j 4``, while other runs shared the machine::
+
+   PASS  drc          3 of 3 items passed, 2067 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
 

@@ -179,10 +179,132 @@ release 2.0's netlist failed (output beats of the hold case, with ``W0``
 changing in held frames), which shows that the gate-level step sees the
 change.
 
+Combiner port slack
+-------------------
+
+The port slack table of ``make hold-port-slack`` shows every combiner output
+moving against release 2.0 at the slow corner, although none of their nets
+was rerouted: 87 of the 111 ports gained 27.1 ps, 23 lost 24.6 ps and
+``m_axis_tdata[92]`` gained 82.4 ps. Their data paths did not change. The
+flip-flops' output nets, the output buffers and the port nets extract exactly
+as in release 2.0, and the data arrival at each port is 0.2 to 0.4 ps later,
+which is the clock arriving later at the launching flip-flop.
+
+The move is in the required time. The combiner's 3.9 ns output delay counts
+from a reference register, the one whose clock arrival lies nearest the mean
+arrival at the registers (``at_mean_arrival`` in ``constraints/func.sdc``).
+The clock nets kept their wiring, but 141 of them extract differently, 83
+with a coupling capacitance to a rerouted net. The largest change is on
+``clknet_4_2_0_clk``, which gained 4.7 fF: 3.8 fF of coupling to
+``hold_frame_hold_next`` and 2.9 fF to ``spare_50_flop0_scan_q``, less
+2.2 fF to ground. It delays the clock at its 297 registers by 4.6 ps on
+average. The mean arrival at the slow corner moved from 1.52608 ns to
+1.52674 ns, and the nearest register changed from
+``g_lane[0].u_lane/product_user[0]`` (0.002 ps from the mean in 2.0, 0.40 ps
+in 2.1) to ``u_output/store[0][84]`` (0.27 ps, then 0.02 ps).
+
+The flow's timer takes the early clock arrival at the reference register for
+a setup check and credits back the part of the clock tree that the launching
+flip-flop shares with it (clock reconvergence pessimism). The old reference
+register hangs below ``clkbuf_leaf_2_clk``, and the new one below
+``clkbuf_leaf_3_clk`` and ``clkbuf_6_44__f_clk``, beside the leaf buffer of
+``m_axis_tdata[92]``. The credit of the other ports below
+``clkbuf_leaf_3_clk`` rose from 49.4 ps to 76.3 ps, that of the ports below ``clkbuf_leaf_2_clk`` fell
+from 74.3 ps to 49.4 ps, and that of ``m_axis_tdata[92]`` rose to 131.5 ps.
+The new register's own early arrival is only 0.6 ps later than the old one's.
+
+.. list-table:: Setup arcs at the slow corner, 2.0 (``release2-1bf22d5``) and 2.1 (``hold-8a0f8cf``), in ns
+   :header-rows: 1
+
+   * - arc
+     - ``m_axis_tdata[92]``, 2.0
+     - ``m_axis_tdata[92]``, 2.1
+     - ``m_axis_tdata[9]``, 2.0
+     - ``m_axis_tdata[9]``, 2.1
+   * - clock at the launching flip-flop, late
+     - 1.6029
+     - 1.6033
+     - 1.6187
+     - 1.6190
+   * - clock to output
+     - 0.4294
+     - 0.4294
+     - 0.7437
+     - 0.7437
+   * - net to the output buffer
+     - 0.0012
+     - 0.0012
+     - 0.1063
+     - 0.1063
+   * - output buffer
+     - 0.2155
+     - 0.2155
+     - 0.3649
+     - 0.3649
+   * - net to the port
+     - 0.0013
+     - 0.0013
+     - 0.0013
+     - 0.0013
+   * - data arrival
+     - 2.2503
+     - 2.2507
+     - 2.8350
+     - 2.8352
+   * - clock at the reference register, early
+     - 1.4498
+     - 1.4504
+     - 1.4498
+     - 1.4504
+   * - clock reconvergence credit
+     - 0.0494
+     - 0.1315
+     - 0.0743
+     - 0.0494
+   * - required time
+     - 6.0342
+     - 6.1169
+     - 6.0591
+     - 6.0348
+   * - slack
+     - 3.7839
+     - 3.8662
+     - 3.2241
+     - 3.1996
+
+At the fast corner the reference register changed as well, but to another
+register on the same leaf buffer (``clknet_leaf_308_clk``), so the credit
+stayed at 47.0 ps and the combiner's hold slack moved by 0.2 ps at most. The
+sign-off's own timing takes the late arrival at its reference register and
+credits nothing. Its reference register changed too
+(``u_averager/term_real[6]`` to ``u_estimator/step[0]``), and there the same
+ports gained 0.3 to 0.4 ps (``m_axis_tdata[92]`` from 3.8885 ns to
+3.8888 ns). The hand-off constraints of release 2.1 also name another
+reference register than those of release 2.0
+(``u_averager/phase_table[3][4]`` in place of ``u_input/entry1[45]``). Nothing
+in the layout needs a change. Note that any change that touches the
+extraction of a clock net can move the reference register, and with it the
+port slack of the flow's timer by as much as the credit differs between
+branches of the clock tree (here up to 82 ps).
+
+Both layouts were timed again in the flow's timer as the port slack table
+times them: the routed database, the kit's slow or fast Liberty, and the
+sign-off SPEF read before and after ``constraints/func.sdc``. The SPEF files
+of the release runs ``release2-1bf22d5`` and ``release21-8a8c994`` were used,
+which equal those of the port slack runs past their headers. Each port was
+reported with ``report_checks -path_delay max -format full_clock_expanded``
+(``min`` at the fast corner), and the clock arrival at every register with
+``report_arrival``. The two SPEF files were compared net by net, and the
+routed DEF files differ in the 46 changed nets alone. In all, 3,330 nets
+whose wiring was held extract differently, 1,065 of them with a coupling capacitance to a
+rerouted net, and most of the others by less than 0.1 fF. The sign-off's
+figures are its ``sta.tsv`` for mode ``func`` at the slow corner.
+
 Not run
 -------
 
-The kit's extra DRC rules, the density rules and metal fill were not run on
-this layout. The sign-off does not judge current density. The used spares'
+The density rules and metal fill were not run on this layout. The kit's
+extra DRC rules were run on it afterwards and found no marker (record "Extra DRC
+rules"). The sign-off does not judge current density. The used spares'
 ``Q_N`` pins that the first route could not reach were not tried again with a
 rerouted neighbour, since every other net stays held.
