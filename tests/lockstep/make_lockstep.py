@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+"""Lock-step model of two releases of the XPIC RTL"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+TOP = "xpic"
+GATE_MODULE = "xpic_clock_gate"
+
+# Reset of each clock domain inside the top
+DOMAIN_RESETS = {"clk": "core_rst_n", "apb_pclk": "apb_rst_n"}
+
+# Planted faults, each a gate whose enable arrives a cycle late
+# Each names the file, the generate block holding the gate (or None) and the
+# gate instance.
+FAULTS = {
+    "phase": ("xpic_averager.v", "g_phase", "u_gate"),
+    "coefficient": ("xpic_estimator.v", None, "u_coefficient_gate"),
+}
+
+
+def fail(message):
+    print(f"lockstep: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_sources(folder):
+    sources = {path.name: path.read_text() for path in sorted(Path(folder).glob("*.v"))}
+    if f"{TOP}.v" not in sources:
+        fail(f"{folder} has no {TOP}.v")
+    return sources
+
+
+def module_names(sources):
+    names = []
+    for text in sources.values():
+        names += re.findall(r"^\s*module\s+(\w+)", text, re.M)
+    return names
+
+
+def rename(sources, names, prefix):
+    pattern = re.compile(r"\b(" + "|".join(sorted(names, key=len, reverse=True)) + r")\b")
+    return {name: pattern.sub(lambda match: prefix + match.group(1), text) for name, text in sources.items()}
+
+
+def plant_fault(sources, fault):
+    file_name, scope, instance = FAULTS[fault]
+    text = sources[file_name]
+    start = 0
+    if scope:
+        found = re.search(r"begin\s*:\s*" + scope + r"\b", text)
+        if not found:
+            fail(f"fault {fault}: no block {scope} in {file_name}")
+        start = found.end()
+    found = re.compile(r"^([ \t]*)" + GATE_MODULE + r"\s+" + instance + r"\s*\(", re.M).search(text, start)
+    if not found:
+        fail(f"fault {fault}: no gate {instance} in {file_name}")
+    end = text.index(");", found.end())
+    body = text[found.end():end]
+    clock = re.search(r"\.clk\s*\((.*)\)\s*,", body)
+    enable = re.search(r"\.enable\s*\((.*)\)\s*,", body)
+    if not clock or not enable:
+        fail(f"fault {fault}: cannot read the pins of {instance}")
+
+    # Register the enable and drive the gate from the copy
+    indent = found.group(1)
+    late = f"{indent}reg late_enable;\n\n{indent}always @(posedge {clock.group(1)}) begin\n" \
+           f"{indent}    late_enable <= {enable.group(1)};\n{indent}end\n\n"
+    body = body[:enable.start(1)] + "late_enable" + body[enable.end(1):]
+    sources[file_name] = text[:found.start()] + late + text[found.start():found.end()] + body + text[end:]
+    print(f"lockstep: fault {fault}, {instance} in {file_name} opens a cycle late")
+
+
+def gate_instances(sources):
+    """Clock gate instances by module, with generate loops expanded, and their clocks"""
+    gates = {}
+    for text in sources.values():
+        module = None
+        loop = None
+        gate = None
+        for line in text.splitlines():
+            found = re.match(r"\s*module\s+(\w+)", line)
+            if found:
+                module = found.group(1)
+                gates.setdefault(module, [])
+            found = re.match(r"\s*for\s*\(\s*\w+\s*=\s*0\s*;\s*\w+\s*<\s*(\w+)\s*;.*begin\s*:\s*(\w+)", line)
+            if found:
+                loop = (found.group(2), found.group(1))
+            if re.match(r"\s*endgenerate", line):
+                loop = None
+            found = re.match(r"\s*" + GATE_MODULE + r"\s+(\w+)\s*\(", line)
+            if found and module:
+                gate = (loop, found.group(1))
+            found = re.match(r"\s*\.clk\s*\((\w+)\)", line)
+            if found and gate:
+                gates[module].append(gate + (found.group(1),))
+                gate = None
+    return gates
+
+
+def top_instances(top_text):
+    """Instance of each unit at the top, outside generate blocks"""
+    instances = {}
+    depth = 0
+    for line in top_text.splitlines():
+        if re.match(r"\s*generate\b", line):
+            depth += 1
+        elif re.match(r"\s*endgenerate\b", line):
+            depth -= 1
+        found = re.match(r"\s*(xpic_\w+)\s*(?:#\s*\(.*\))?\s*(u_\w+)\s*\(", line)
+        if found and depth == 0:
+            instances.setdefault(found.group(1), []).append(found.group(2))
+    return instances
+
+
+def new_gates(golden, candidate):
+    """Hierarchical names of the candidate's clock gates that the golden lacks"""
+    old = gate_instances(golden)
+    new = gate_instances(candidate)
+    instances = top_instances(candidate[f"{TOP}.v"])
+    paths = []
+    for module, gates in new.items():
+        added = [gate for gate in gates if gate not in old.get(module, [])]
+        if not added:
+            continue
+        if len(instances.get(module, [])) != 1:
+            fail(f"{module} has new clock gates but is not instantiated once at the top")
+        for loop, name, clock in added:
+            if clock not in DOMAIN_RESETS:
+                fail(f"{module}.{name} runs on {clock}, which has no known reset")
+            if loop is None:
+                paths.append((f"{instances[module][0]}.{name}", clock))
+                continue
+            block, count = loop
+            if not count.isdigit():
+                fail(f"{module}: loop {block} has no fixed count")
+            paths += [(f"{instances[module][0]}.{block}[{index}].{name}", clock) for index in range(int(count))]
+    return paths
+
+
+def top_ports(top_text):
+    header = re.search(r"module\s+" + TOP + r"\s*#\s*\((.*?)\)\s*\((.*?)\);", top_text, re.S)
+    if not header:
+        fail(f"cannot read the header of {TOP}")
+    parameters = re.findall(r"parameter\s+(\w+)\s*=\s*([^,\s]+)", header.group(1))
+    ports = re.findall(r"(input|output)\s+wire\s*(\[[^\]]*\])?\s*(\w+)", header.group(2))
+    if not parameters or not ports:
+        fail(f"cannot read the parameters and ports of {TOP}")
+    return parameters, ports
+
+
+def wrapper(parameters, ports, gates):
+    outputs = [(width, name) for direction, width, name in ports if direction == "output"]
+    lines = ["// Lock-step of release 2.1 and release 2.2", "", f"module {TOP} #("]
+    lines += [",\n".join(f"    parameter {name} = {value}" for name, value in parameters), ") ("]
+    lines += [",\n".join(f"    {direction:<6} wire {width:<22}{name}" for direction, width, name in ports), ");", ""]
+    lines += [f"    wire {width:<22}r21_{name};" for width, name in outputs]
+    lines.append("")
+
+    # Both releases on the same inputs
+    overrides = ", ".join(f".{name}({name})" for name, _ in parameters)
+    for prefix, connect in (("r21", "r21_"), ("r22", "")):
+        lines.append(f"    {prefix}_{TOP} #({overrides}) u_{prefix} (")
+        lines.append(",\n".join(
+            f"        .{name:<17}({connect + name if direction == 'output' else name})"
+            for direction, _, name in ports))
+        lines += ["    );", ""]
+
+    # Compare every output at each rising edge of both clocks
+    # Scan shift is left out, because the requirement holds with scan_en low.
+    lines += [
+        "    longint clk_edges = 0;",
+        "    longint apb_edges = 0;",
+        "    longint shift_edges = 0;",
+        "",
+        "    function automatic bit compare(input string clock);",
+        "        if (scan_en !== 1'b0) begin",
+        "            shift_edges++;",
+        "            return 1'b0;",
+        "        end",
+    ]
+    for width, name in outputs:
+        lines += [
+            f"        if (r21_{name} !== {name}) begin",
+            f"            $error(\"lockstep: %0t at %0s: {name} differs, release 2.1 %h, release 2.2 %h\", "
+            f"$realtime, clock, r21_{name}, {name});",
+            "            $finish;",
+            "        end",
+        ]
+    lines += [
+        "        return 1'b1;",
+        "    endfunction",
+        "",
+        "    always @(posedge clk) if (compare(\"clk\")) clk_edges++;",
+        "    always @(posedge apb_pclk) if (compare(\"apb_pclk\")) apb_edges++;",
+        "",
+    ]
+
+    # Count the openings of the new clock gates, and those out of reset
+    lines += [f"    longint gate_opens [0:{len(gates) - 1}] = '{{default: 0}};",
+              f"    longint gate_runs [0:{len(gates) - 1}] = '{{default: 0}};", ""]
+    for index, (path, clock) in enumerate(gates):
+        lines += [
+            f"    always @(posedge u_r22.{path}.gated_clk) begin",
+            f"        if (u_r22.{path}.gated_clk === 1'b1 && scan_en === 1'b0) begin",
+            f"            gate_opens[{index}]++;",
+            f"            if (u_r22.{DOMAIN_RESETS[clock]} === 1'b1) gate_runs[{index}]++;",
+            "        end",
+            "    end",
+        ]
+    lines += ["", "    final begin"]
+    lines.append("        $display(\"lockstep: compared %0d clk edges and %0d apb_pclk edges, "
+                 "%0d edges left out in scan shift\", clk_edges, apb_edges, shift_edges);")
+    for index, (path, clock) in enumerate(gates):
+        lines.append(f"        $display(\"lockstep: gate {path} opened %0d times, %0d out of reset\", "
+                     f"gate_opens[{index}], gate_runs[{index}]);")
+    lines += ["    end", "", "endmodule", ""]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--golden", required=True, help="release 2.1 RTL folder")
+    parser.add_argument("--candidate", required=True, help="release 2.2 RTL folder")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--fault", choices=sorted(FAULTS), help="plant a late gate enable in release 2.2")
+    args = parser.parse_args()
+
+    golden = read_sources(args.golden)
+    candidate = read_sources(args.candidate)
+    names = module_names(golden)
+    if sorted(names) != sorted(module_names(candidate)):
+        fail("the two releases do not have the same modules")
+
+    gates = new_gates(golden, candidate)
+    print(f"lockstep: {len(gates)} new clock gates in release 2.2")
+    if args.fault:
+        plant_fault(candidate, args.fault)
+
+    # Write the renamed copies and the wrapper
+    out = Path(args.out)
+    files = []
+    for prefix, sources in (("r21_", golden), ("r22_", candidate)):
+        folder = out / prefix.rstrip("_")
+        folder.mkdir(parents=True, exist_ok=True)
+        for old in folder.glob("*.v"):
+            old.unlink()
+        for name, text in rename(sources, names, prefix).items():
+            (folder / name).write_text(text)
+            files.append(folder / name)
+    parameters, ports = top_ports(candidate[f"{TOP}.v"])
+    (out / "xpic_lockstep.v").write_text(wrapper(parameters, ports, gates))
+    files.append(out / "xpic_lockstep.v")
+    (out / "rtl.f").write_text("".join(f"{path.resolve()}\n" for path in files))
+    (out / "gates.txt").write_text("".join(f"{path} {clock}\n" for path, clock in gates))
+    print(f"lockstep: {len(files)} files in {out}")
+
+
+if __name__ == "__main__":
+    main()
