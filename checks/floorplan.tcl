@@ -411,6 +411,8 @@ if {[regexp -line {^set lane_stripe_west\s+(\S+)} $variant_text -> stripe_west]}
 # Every logic cell must have a group within the reach along the routes,
 # counted from the middle of the group's cells.
 if {[regexp -line {^set spare_tile\s+(\S+)} $variant_text -> reach]} {
+    # A variant may cut finer tiles than the reach that it must keep
+    regexp -line {^set spare_reach\s+(\S+)} $variant_text -> reach
     regexp -line {^set spare_apb_groups\s+(\S+)} $variant_text -> apb_groups_needed
     set group_kinds {nand nor inverter aoi xor mux buffer flop0 flop1}
     array set group_cells {}
