@@ -28,9 +28,30 @@ step() {
 }
 
 # Release 1.0, with "eco" the functional ECO of release 1.1 on its layout,
-# with "l2" the two-lane derivative, or with "hold" the metal-only change of
-# release 2.1 on the derivative's layout
-if [ "${1:-}" = hold ]; then
+# with "l2" the two-lane derivative, with "hold" the metal-only change of
+# release 2.1 on the derivative's layout, or with "lp" release 2.2, the
+# derivative implemented again at lower power
+if [ "${1:-}" = lp ]; then
+    log_dir=build/signoff_steps_lp
+    mkdir -p "$log_dir"
+    step final make lp-final
+    step signoff_command make lp-signoff-run
+    step handoff make lp-handoff
+    step handoff_faults make lp-handoff-faults
+    step floorplan make lp-check-floorplan-final
+    step floorplan_fault make lp-check-floorplan-fault
+    step pins make lp-pins
+    step pins_fault make lp-pins-fault
+    step scan_shift make lp-scan-shift
+    step four_state make lp-four-state FOUR_STATE_RUNS="rtl synth layout"
+    step gates make lp-gates
+    step rc_correlation make lp-rc-correlation
+    step stage_margins make lp-stage-margins
+    step port_slack make lp-port-slack PORT_SLACK_RUN=${PORT_SLACK_RUN:-lp-$(git rev-parse --short=7 HEAD)}
+    step function_check make lp-lockstep
+    step power_budget make power-budget POWER_RUN=${BUILD:-build}/signoff/xpic_l2_lp
+    step power_stream make lp-power-stream
+elif [ "${1:-}" = hold ]; then
     log_dir=build/signoff_steps_hold
     mkdir -p "$log_dir"
     step final make hold-final

@@ -42,3 +42,69 @@ ifndef L2_FOLDER
 lp-%: lp-src
 	$(LP_MAKE) $*
 endif
+
+# Checks of the release's layout
+LP_FINAL_DEF := $(LP_RUN)/eco/xpic.def
+LP_REFERENCE_DEF := $(L2_RUN)/eco/xpic.def
+LP_FAULT_PIN := s_axis_tvalid
+LP_NETLIST := $(LP_RUN)/sim/layout_netlist/xpic.v
+LP_GATE_RUNS ?= gating edges core_reset apb_reset apb_map
+.PHONY: lp-pins lp-pins-fault lp-gates \
+	lp-readme-picture lp-power-stream hold-power-stream lp-signoff
+
+ifndef L2_FOLDER
+# Build release 2.0's routed layout from its own rules where it is missing
+# A rebuilt layout must be the released one byte for byte, since its pins
+# and straps are the reference.
+define lp_reference
+	@$(MAKE) --no-print-directory l2-eco
+	@echo "$(HOLD_START_SHA256)  $(LP_REFERENCE_DEF)" | sha256sum --check --quiet \
+		|| { echo "$@: $(LP_REFERENCE_DEF) is not release 2.0's routed layout"; exit 1; }
+endef
+
+# Hold the pins, outline and top supply straps to release 2.0's routed layout
+lp-pins: lp-eco
+	$(lp_reference)
+	$(PYTHON) checks/pin_positions.py --reference $(LP_REFERENCE_DEF) --def $(LP_FINAL_DEF)
+
+# Show that the pin check fails on a copy of the layout with one pin moved 5 um along its edge
+lp-pins-fault: lp-eco
+	$(lp_reference)
+	@mkdir -p $(LP_RUN)/faults
+	@awk -v pin=$(LP_FAULT_PIN) '$$1 == "UNITS" { units = $$4 } $$1 == "PINS" { inside = 1 } $$1 == "END" && $$2 == "PINS" { inside = 0 } \
+		inside && $$1 == "-" { name = $$2 } inside && name == pin && $$2 ~ /^(FIXED|PLACED)$$/ { $$5 += 5 * units; moved++ } { print } \
+		END { exit moved != 1 }' $(LP_FINAL_DEF) > $(LP_RUN)/faults/moved_pin.def \
+		|| { echo "lp-pins-fault: pin $(LP_FAULT_PIN) could not be moved"; exit 1; }
+	@$(PYTHON) checks/pin_positions.py --reference $(LP_REFERENCE_DEF) --def $(LP_RUN)/faults/moved_pin.def \
+		> $(LP_RUN)/faults/pins.log 2>&1; status=$$?; grep -h "^FAIL" $(LP_RUN)/faults/pins.log; \
+	if [ $$status -eq 0 ]; then echo "lp-pins-fault: the check passed a moved pin"; exit 1; fi; \
+	grep -q "^FAIL pin $(LP_FAULT_PIN):" $(LP_RUN)/faults/pins.log || { echo "lp-pins-fault: $(LP_FAULT_PIN) not caught"; exit 1; }; \
+	echo "lp-pins-fault: moved pin $(LP_FAULT_PIN) caught"
+
+# Run the bench's runs that reach the new clock gates on the final netlist
+$(LP_NETLIST): $(LP_RUN)/eco/xpic.odb
+	$(call write_layout_netlist,$<,$@)
+
+lp-gates: lp-eco
+	@$(MAKE) --no-print-directory $(LP_NETLIST)
+	$(LP_MAKE) $(addprefix bench-,$(LP_GATE_RUNS)) RTL=$(abspath $(LP_NETLIST)) SIM_DIR=$(LP_RUN)/sim/gates BENCH_DEFINES=
+
+# Draw the README's picture of the release's layout
+# README_PICTURE always has release 1.0's picture as its default, so only a
+# value given on the command line replaces this release's own.
+LP_README_PICTURE = $(if $(filter command line,$(origin README_PICTURE)),$(README_PICTURE),doc/images/xpic_l2_lp_routed.png)
+lp-readme-picture: lp-final
+	$(LP_MAKE) readme-picture README_PICTURE=$(LP_README_PICTURE)
+
+# Power of releases 2.1 and 2.2 over the workload's stream window alone
+# The power check extracts its own wires, so it needs no other check.
+hold-power-stream: hold-layout hold-src
+	$(SIGNOFF) run signoff/xpic_l2_metal_stream.toml --only power --out $(BUILD)/signoff/xpic_l2_metal_stream
+
+lp-power-stream: lp-eco
+	$(SIGNOFF) run signoff/xpic_l2_lp_stream.toml --only power --out $(BUILD)/signoff/xpic_l2_lp_stream
+endif
+
+# Rebuild to GDS, run the sign-off command and the project's own checks
+lp-signoff:
+	bash checks/signoff.sh lp
