@@ -187,51 +187,55 @@ set guessed_delay 0.2
 set wire_delay 0.0001
 set drivers [tree_buffers]
 set delays [dict create]
-for {set pass 1} {$pass <= 4} {incr pass} {
-    set aim [expr {[mean [flop_arrivals fast]] - $sram_clock_lead}]
-    set arrivals [dict create]
-    foreach driver $drivers {
-        dict set arrivals $driver [clock_arrival [get_pins [$driver getName]/X] fast]
-    }
-    set settled 1
-    dict for {inst buffer} $sram_buffers {
-        set tap [[$buffer findITerm A] getNet]
-        if {$tap ne "NULL"} {
-            set source [[$tap getFirstOutput] getInst]
-            set at [clock_arrival [get_pins [string map {\\ ""} [$inst getName]]/$sram_clock_pin] fast]
-            if {abs($at - $aim) <= $sram_lead_tolerance} {
-                continue
-            }
-            dict set delays $inst [expr {$at - [dict get $arrivals $source] - [pin_distance $source $inst] * $wire_delay}]
-            [$buffer findITerm A] disconnect
-        }
-        set settled 0
-        set delay [expr {[dict exists $delays $inst] ? [dict get $delays $inst] : $guessed_delay}]
-        set best ""
-        set best_cost 1e9
+proc feed_srams {} {
+    global sram_clock_lead sram_lead_tolerance sram_buffers sram_clock_pin drivers delays guessed_delay wire_delay max_fanout
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set aim [expr {[mean [flop_arrivals fast]] - $sram_clock_lead}]
+        set arrivals [dict create]
         foreach driver $drivers {
-            set loads [llength [lsearch -all -inline [lmap iterm [[[$driver findITerm X] getNet] getITerms] {$iterm isInputSignal}] 1]]
-            if {$loads >= $max_fanout} {
-                continue
-            }
-            set distance [pin_distance $driver $inst]
-            set cost [expr {abs([dict get $arrivals $driver] + $delay + $distance * $wire_delay - $aim) + $distance * $wire_delay / 5}]
-            if {$cost < $best_cost} {
-                set best $driver
-                set best_cost $cost
-            }
+            dict set arrivals $driver [clock_arrival [get_pins [$driver getName]/X] fast]
         }
-        [$buffer findITerm A] connect [[$best findITerm X] getNet]
-        $buffer setLocation {*}[$best getLocation]
-        $buffer setPlacementStatus PLACED
-        puts [format "cts: pass %d, %s fed from %s" $pass [$buffer getName] [$best getName]]
+        set settled 1
+        dict for {inst buffer} $sram_buffers {
+            set tap [[$buffer findITerm A] getNet]
+            if {$tap ne "NULL"} {
+                set source [[$tap getFirstOutput] getInst]
+                set at [clock_arrival [get_pins [string map {\\ ""} [$inst getName]]/$sram_clock_pin] fast]
+                if {abs($at - $aim) <= $sram_lead_tolerance} {
+                    continue
+                }
+                dict set delays $inst [expr {$at - [dict get $arrivals $source] - [pin_distance $source $inst] * $wire_delay}]
+                [$buffer findITerm A] disconnect
+            }
+            set settled 0
+            set delay [expr {[dict exists $delays $inst] ? [dict get $delays $inst] : $guessed_delay}]
+            set best ""
+            set best_cost 1e9
+            foreach driver $drivers {
+                set loads [llength [lsearch -all -inline [lmap iterm [[[$driver findITerm X] getNet] getITerms] {$iterm isInputSignal}] 1]]
+                if {$loads >= $max_fanout} {
+                    continue
+                }
+                set distance [pin_distance $driver $inst]
+                set cost [expr {abs([dict get $arrivals $driver] + $delay + $distance * $wire_delay - $aim) + $distance * $wire_delay / 5}]
+                if {$cost < $best_cost} {
+                    set best $driver
+                    set best_cost $cost
+                }
+            }
+            [$buffer findITerm A] connect [[$best findITerm X] getNet]
+            $buffer setLocation {*}[$best getLocation]
+            $buffer setPlacementStatus PLACED
+            puts [format "cts: pass %d, %s fed from %s" $pass [$buffer getName] [$best getName]]
+        }
+        if {$settled} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
     }
-    if {$settled} {
-        break
-    }
-    detailed_placement
-    estimate_parasitics -placement
 }
+feed_srams
 
 # Trim each SRAM's lead by the size of its buffer
 # A weaker buffer drives the wire to the SRAM more slowly, which steps finer
@@ -271,22 +275,48 @@ set sram_slew_target [expr {0.75 * $sram_slew_limit}]
 proc pin_slew {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
-dict for {inst buffer} $sram_buffers {
-    set pin [get_pins [string map {\\ ""} [$inst getName]]/$sram_clock_pin]
-    set size [lsearch $buffer_sizes [[$buffer getMaster] getName]]
-    while {[pin_slew $pin] > $sram_slew_target && $size < [llength $buffer_sizes] - 1} {
-        incr size
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $size]]
-        estimate_parasitics -placement
-        puts [format "cts: %s now %s for the slew at %s, %.3f ns" [$buffer getName] \
-            [lindex $buffer_sizes $size] [get_full_name $pin] [pin_slew $pin]]
-    }
-    if {[pin_slew $pin] > $sram_slew_target} {
-        flow_fail [format "slew %.3f ns at %s with the largest buffer" [pin_slew $pin] [get_full_name $pin]]
+proc fix_sram_slews {} {
+    global sram_buffers sram_clock_pin sram_slew_target buffer_sizes
+    dict for {inst buffer} $sram_buffers {
+        set pin [get_pins [string map {\\ ""} [$inst getName]]/$sram_clock_pin]
+        set size [lsearch $buffer_sizes [[$buffer getMaster] getName]]
+        while {[pin_slew $pin] > $sram_slew_target && $size < [llength $buffer_sizes] - 1} {
+            incr size
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $size]]
+            estimate_parasitics -placement
+            puts [format "cts: %s now %s for the slew at %s, %.3f ns" [$buffer getName] \
+                [lindex $buffer_sizes $size] [get_full_name $pin] [pin_slew $pin]]
+        }
+        if {[pin_slew $pin] > $sram_slew_target} {
+            flow_fail [format "slew %.3f ns at %s with the largest buffer" [pin_slew $pin] [get_full_name $pin]]
+        }
     }
 }
+fix_sram_slews
 detailed_placement
 estimate_parasitics -placement
+
+# Feed the SRAMs again where the slew moved their lead
+# A buffer sized up for the slew drives its wire faster, which can take its
+# SRAM's lead out of the tolerance. The feed points are then chosen again
+# with the new sizes, and the slews checked again.
+proc lead_settled {} {
+    set aim [expr {[mean [flop_arrivals fast]] - $::sram_clock_lead}]
+    dict for {inst buffer} $::sram_buffers {
+        set at [clock_arrival [get_pins [string map {\\ ""} [$inst getName]]/$::sram_clock_pin] fast]
+        if {abs($at - $aim) > 2 * $::sram_lead_tolerance} {
+            return 0
+        }
+    }
+    return 1
+}
+for {set round 1} {$round <= 3 && ![lead_settled]} {incr round} {
+    puts "cts: round $round, SRAMs fed again after the slew check"
+    feed_srams
+    fix_sram_slews
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # Measure the SRAM lead over the flip-flops
 proc report_sram_lead {file} {
