@@ -36,10 +36,12 @@ include tools/sim.mk
 # settings. The stamp is recomputed on every call but replaced only when it
 # differs, so a stage is redone when the content of its inputs changes, and a
 # new date alone redoes nothing.
+# Each call writes a file of its own, so that make calls side by side can
+# renew one stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); printf '%s\n' "$(2)"; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 # Technology set-up

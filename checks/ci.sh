@@ -66,9 +66,23 @@ metal_change() {
     step metal_change hold_function make hold-function
 }
 
+# Release 2.2
+# Its flow runs beside the others in its own build and sign-off folders. The
+# lock-step check compares its RTL with release 2.1's.
+power_recovery() {
+    step power_recovery lp_function make lp-function
+    step power_recovery lp_lockstep make lp-lockstep
+    step power_recovery lp_place make lp-place
+    step power_recovery lp_equivalence make lp-equivalence EQ_STAGE=place_detail
+    step power_recovery lp_early make lp-early
+    step power_recovery lp_floorplan make lp-check-floorplan
+    step power_recovery lp_floorplan_fault make lp-check-floorplan-fault
+}
+
 # Run the lists side by side, then print their logs in order
-# The technology set-up is shared, so it is made first.
-if ! make tech > "$log_dir/tech.log" 2>&1; then
+# The technology set-up and the patched copies are shared, so they are made
+# first.
+if ! make tech l2-src hold-src lp-src > "$log_dir/tech.log" 2>&1; then
     tail -15 "$log_dir/tech.log"
     echo "0 passed, 1 failed"
     exit 1
@@ -80,14 +94,16 @@ derivative &
 derivative_job=$!
 metal_change &
 metal_change_job=$!
-wait $released_job $derivative_job $metal_change_job
-cat "$log_dir/released.out" "$log_dir/derivative.out" "$log_dir/metal_change.out"
+power_recovery &
+power_recovery_job=$!
+wait $released_job $derivative_job $metal_change_job $power_recovery_job
+cat "$log_dir/released.out" "$log_dir/derivative.out" "$log_dir/metal_change.out" "$log_dir/power_recovery.out"
 
 # Count the results
 passed=$(cat "$log_dir"/*.results | grep -c " passed$")
 failed=$(cat "$log_dir"/*.results | grep -c " FAILED$")
 failures=$(cat "$log_dir"/*.results | awk '$2 == "FAILED" {printf " %s", $1}')
-expected=16
+expected=23
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + expected - passed - failed))
