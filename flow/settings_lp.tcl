@@ -13,8 +13,12 @@ set lane_stripe_west 240.0
 set lane_stripe_density 0.5
 
 # Global placement
-# As in release 2.0. The gated groups leave about 18,000 um2 fewer cells.
-set place_density 0.42
+# Release 2.0's density of 0.42 left the averager's table and pass logic the
+# tightest area of the global route (85 to 87% of what detailed routing can
+# fill), and nets there whose cells lie within 60 um detoured by up to 70 fF
+# in detailed routing, losing more than the stage margins at the clock tree
+# and global route. A density of 0.40 spreads that area.
+set place_density 0.40
 
 # Spare cells
 # Every logic cell must have a group within 150 um along the routes. Tiles of
@@ -31,10 +35,3 @@ set spare_flop sg13g2_sdfrbp_1
 # Nets whose wire closes a loop at a driver's pin are routed again.
 set reroute_loops 1
 
-# The wires of the averager's sine-table decode detour round the crowded area
-# near (1,300, 590) um, which global routing reports as the tightest, and the
-# path into sine_low[3] lost 1.01 ns against the clock tree stage's estimate,
-# over that stage's 1.0 ns margin. Two NAND gates on it drove nets that grew
-# by about 20 fF each, and the one that the kit has in a stronger size is
-# sized up on the routed database.
-set eco_resize {_33338_ sg13g2_nand2_2}
