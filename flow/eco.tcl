@@ -118,8 +118,7 @@ set changed_nets 0
 set hold_buffers 0
 set added_cells 0
 if {[dict get $before setup] < 0 || [dict get $before hold] < 0 || [dict get $before slew] > 0 \
-        || [dict get $before capacitance] > 0 || [dict get $before fanout] > 0 || $drc_before > 0 \
-        || [info exists eco_resize]} {
+        || [dict get $before capacitance] > 0 || [dict get $before fanout] > 0 || $drc_before > 0} {
     remove_fillers
     set routed [routed_nets]
     set masters [dict create]
@@ -127,18 +126,6 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0 || [dict get $be
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-
-    # Size the cells that a variant's settings name
-    if {[info exists eco_resize]} {
-        foreach {name master} $eco_resize {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                flow_fail "eco: no cell $name to size"
-            }
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            puts "eco: $name sized to $master"
-        }
-    }
     repair_design
     repair_timing -setup
     set cells_before [llength [$block getInsts]]
