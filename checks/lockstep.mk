@@ -6,7 +6,7 @@
 LOCKSTEP_DIR := $(BUILD)/lockstep
 LOCKSTEP_RUN ?= $(LOCKSTEP_DIR)/clean
 LOCKSTEP_FAULT ?=
-LOCKSTEP_FAULTS := phase coefficient
+LOCKSTEP_FAULTS := phase frame
 LOCKSTEP_CYCLES ?= 200000
 
 # Random runs as CASE-SEED, where the case seeds the pilots, setup and stream,

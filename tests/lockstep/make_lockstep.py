@@ -17,7 +17,7 @@ DOMAIN_RESETS = {"clk": "core_rst_n", "apb_pclk": "apb_rst_n"}
 # gate instance.
 FAULTS = {
     "phase": ("xpic_averager.v", "g_phase", "u_gate"),
-    "coefficient": ("xpic_estimator.v", None, "u_coefficient_gate"),
+    "frame": ("xpic_despreader.v", None, "u_frame_gate"),
 }
 
 
