@@ -50,6 +50,23 @@ xpic_l2,setup_slack_ns,0.331024
 xpic_l2,synth_cells,38802
 xpic_l2,timed_endpoints,17562
 xpic_l2,wire_length_um,2.90414e+06
+xpic_l2_lp,bench_chips_per_lane_cycle,1
+xpic_l2_lp,bench_latency_cycles,6
+xpic_l2_lp,bench_stream_end_ns,347723
+xpic_l2_lp,bench_stream_start_ns,104163
+xpic_l2_lp,cell_area_um2,662042
+xpic_l2_lp,core_area_um2,2.00485e+06
+xpic_l2_lp,die_area_um2,2.13802e+06
+xpic_l2_lp,excepted_endpoints,2592
+xpic_l2_lp,exceptions,16
+xpic_l2_lp,hold_slack_ns,0.070584
+xpic_l2_lp,max_delays_ns,8.695
+xpic_l2_lp,period_ns,8.695
+xpic_l2_lp,power_mw,24.3874
+xpic_l2_lp,setup_slack_ns,0.242023
+xpic_l2_lp,synth_cells,36271
+xpic_l2_lp,timed_endpoints,17758
+xpic_l2_lp,wire_length_um,2.83933e+06
 xpic_l2_metal,bench_chips_per_lane_cycle,1
 xpic_l2_metal,bench_latency_cycles,6
 xpic_l2_metal,bench_stream_end_ns,347723
