@@ -219,3 +219,14 @@ do, so it takes their margin of 0.1 ns (``flow/metal_margins.csv``). Run
 ``hold-8a0f8cf`` lost at most 0.034 ns in both modes, at
 ``u_averager/term_imag[13]``, as release 2.0's ECO stage did, since the
 change leaves every other wire where it was. The margin rests on that one run.
+
+Release 2.2 runs the same margins. Its layout ``lp7-f764f2d`` lost at most
+1.871 ns at global placement (the gate enable of phase table entry 12),
+1.941 ns at detailed placement, 0.866 ns at the clock tree and 0.037 ns from
+detailed routing on, all within their margins, but 1.409 ns at global route
+at ``u_apb_regs/core_rdata[11]``, 9 ps over the 1.4 ns margin, on a path whose
+``a22oi_1`` drives a net that detailed routing made 55 fF heavier. The new
+clock gates add endpoints that lose the tree's latency below each gate before
+the tree is built, so the placement stages have less headroom than in
+release 2.0 (0.159 ns). The margins were not widened, and the miss is listed
+as open (run record "Release 2.2 power recovery", section Stage margins).

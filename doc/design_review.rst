@@ -466,3 +466,114 @@ Checked and found sound by the review:
 - the read-back, which needs no reset gate
 - the frozen items and the cell goals, by the method of the metal-only trial
 - the GDS merge, which adds no fill
+
+Release 2.2: power recovery
+---------------------------
+
+The plan of the power recovery (specification, section Power recovery
+(release 2.2)) was reviewed once by one reviewer, who had the requirements,
+the whole plan, the released design's documents, RTL, patches and flow
+scripts and the kit's Liberty, and looked for faults in ordinary operation, at
+limits and mode changes, and against the budgets. The power figures in G1 and
+G3 were the reviewer's estimates from the typical Liberty. The plan carries
+every fix. The sign-off runs are those of the release 2.2 configuration
+(``xpic_l2_lp``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - The workload runs at spreading factor 1, where the despreader's symbol
+       register and both lanes load at every beat. The correlator, the
+       averager's pass path, the estimator and the lanes are already gated,
+       and every SRAM is enabled only for an access. The plan's list left
+       about 270 flip-flops (coefficients, configuration copies, frame
+       latches, counters), about 1.1 mW against the 3.1 mW needed. The
+       averager's 512-bit phase table, clocked in every cycle and written one
+       entry a frame, is worth about 2 mW and was not on the list.
+     - The budget looks for flip-flops that are clocked in every cycle and
+       rarely load. The phase table gets a gate per entry on its own write
+       enable, and each gate opens on its group's own load enable, never
+       behind a unit's gate (R7). SRAM and operand-hold items are off the
+       list.
+     - The budget of release 2.1 by unit, kind and register group, with each
+       recovery's expected and measured saving (run record "Release 2.2
+       power recovery"); the ``power_mw`` goal in the ``xpic_l2_lp`` sign-off
+   * - G2
+     - serious
+     - The stage-margin check compares each endpoint's slack at every stage
+       with the final extracted slack, with 0.1 ns from detailed routing on,
+       and ``u_averager/slot_mask[24]`` already loses 0.084 ns in
+       ``l2-46f884d``. Downsizing after routing shows as slack lost at
+       ``route_detail`` and fails the check, or, held to the margin, recovers
+       almost nothing.
+     - Sizing runs before the first compared stage, so that every compared
+       stage sees the sized netlist. The margins stay those of release 2.0
+       for the stages that both flows have, and a new stage gets its margin
+       by the calibration tables' method, never widened to pass.
+     - ``make lp-stage-margins`` on the release 2.2 run, with no endpoint over
+       its margin
+   * - G3
+     - medium
+     - The kit's Liberty charges no clock power to an SRAM that neither reads
+       nor writes, and the RTL raises neither pin without ``A_MEN``, so an
+       SRAM clock gate saves nothing. It would also put each macro's clock
+       behind a gate, stop the clock tree script that expects the macro pins
+       on ``clk``, and lose the 0.3 ns lead that fixes the macros' input hold
+       (R10). Changing the shared flow scripts for release 2.2 would rebuild
+       release 2.0 differently, and release 2.1's stage refuses any start but
+       release 2.0's released DEF.
+     - The SRAM clocks stay as released. Release 2.2's flow changes live in
+       files or settings that only its own rules read.
+     - The SRAM clock leads at the fast corner in the release 2.2 run;
+       ``make l2-signoff`` and ``make hold-signoff`` passing on the same
+       commit with their layouts as released
+   * - G4
+     - medium
+     - Release 2.1's design file lists 12 bench runs, the most the sign-off
+       allows, so a patch that adds a run fails ``design``. An extra bench
+       does not count for mutants or coverage, and new checks put into
+       ``+test=workload`` change the window that ``power_mw`` averages.
+     - New checks go into existing runs other than the workload, whose
+       stimulus and window stay as released.
+     - Sign-off ``design`` and ``bench`` with 12 runs; the workload printing
+       ``stream_start_ns`` 104,163 and ``stream_end_ns`` 347,723 as in
+       release 2.1
+   * - G5
+     - medium
+     - The workload spends its first 104 us, about 30% of the run, loading
+       pilot words without beats, and its frames have few valid slots in a
+       pass, so a 10% cut of the whole-run average can come mostly from idle
+       time and say little about steady traffic.
+     - The locked figure stays the whole run. The record also gives releases
+       2.1 and 2.2 over the stream window alone, from a separate power-only
+       configuration.
+     - Both windows for both releases in the run record "Release 2.2 power
+       recovery"
+
+Checked and found sound by the review:
+
+- the cell area, which falls, since a clock gate replaces a multiplexer on
+  every bit of a gated group, and the utilization, which stays within its bar
+  unless sizing removes more than about 42,000 um2
+- synchronous resets folded into a recirculating multiplexer's select, which
+  stay with each domain when the gate is taken from that select
+- a gate on the configuration copies, which follows the synchronized request
+  that the qualified crossing accepts
+- a gate on the coefficients, which keeps release 2.1's take rule for
+  ``HOLD`` and ``ENABLE``
+- new gates taking ``scan_en`` as their test enable, with the SRAMs still off
+  in scan mode
+- downsizing of data cells, which does not hurt hold at the fast corner
+- the goal of 27.4 mW, 10.3% under 30.54 mW
+- the ``lowpower/`` folder, which no released wildcard matches
+
+The setup of the new enables against the +0.331 ns worst slack was not
+checked without the routed database.

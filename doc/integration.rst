@@ -701,8 +701,13 @@ moved the slack of those ports. The table gives every APB port whose slack
 moved by more than 20 ps, timed by ``make hold-port-slack`` as the port slack
 table of release 2.0 was. Every port still meets its budget with room. The
 combiner's output ports moved by up to 27 ps either way (``m_axis_tdata[92]``
-gained 82 ps), although none of their nets was rerouted; the cause was not
-traced.
+gained 82 ps), although none of their nets was rerouted. Their data paths are
+unchanged. The output budgets count from the register nearest the mean clock
+arrival, and the clock nets beside rerouted wires extract a little
+differently, so that register changed from one leaf of the tree to another,
+and with it the clock path that the table's timer credits to each port. The
+sign-off, which gives no such credit, moved the same ports by 0.4 ps at most
+(run record "Release 2.1 coefficient hold", section Combiner port slack).
 
 .. list-table:: APB port slack that moved, 2.0 (``release2-1bf22d5``) and 2.1 (``hold-8a0f8cf``)
    :header-rows: 1
@@ -754,6 +759,167 @@ the mask list. In run ``hold-8a0f8cf`` every hand-off check passed, the
 equivalence proof of the final netlist against the changed RTL with the
 changed synthesis's hints among them, and ``make hold-handoff-faults`` caught
 each of its six planted faults.
+
+Power recovery, release 2.2
+---------------------------
+
+Release 2.2 (``xpic_l2_lp``) is the two-lane derivative with the function of
+release 2.1, ``HOLD`` included, laid out again at lower power. It is a drop-in
+for release 2.1: every port behaves the same in every cycle from either
+reset on, and the outline, the pins with their positions and layers, the
+TopMetal2 supply straps, the SRAM rows and the abstract's obstructions are
+release 2.0's. The sections on release 2.0 hold for it except where this
+section gives other figures. The figures come from run ``lp7-f764f2d``
+(``make lp-signoff-run SIGNOFF_FLAGS=--record`` on the layout of commit
+``f764f2d``) unless a table names another run.
+
+``make lp-pins`` compares every pin, the die and the TopMetal2 straps of the
+routed DEF with release 2.0's and finds them equal. The function was compared
+with release 2.1's RTL by a lock-step simulation of both on the twelve bench
+runs and eleven random runs (``make lp-lockstep``), with every output
+compared at each clock edge. A sequential equivalence proof of the two
+releases ended undecided at its budget, so the comparison is simulated, not
+proved (run record "Release 2.2 power recovery", section Function check).
+The scan chains are stitched again by location, so test patterns must be
+written for release 2.2's own chains. There are still eight chains, with
+chain 7 on ``apb_pclk``, and 4,383 flip-flops on them.
+
+Power
+~~~~~
+
+The block draws 24.4 mW at the workload against 30.5 mW for release 2.1, at
+the sign-off's typical corner. Release 2.2 clocks 17 register groups that
+rarely load through 48 clock gates of their own (specification, section Power
+recovery (release 2.2)), so most of the saving is clock power in idle
+flip-flops.
+
+.. list-table:: Power at the workload, releases 2.1 (``release21-8a8c994``) and 2.2 (``lp7-f764f2d``)
+   :header-rows: 1
+
+   * - window
+     - 2.1
+     - 2.2
+   * - whole workload run, 0 to 348,883 ns (the locked figure)
+     - 30.5 mW
+     - 24.4 mW
+   * - stream window, 104,163 to 347,723 ns
+     - 36.2 mW
+     - 29.9 mW
+
+.. list-table:: Power by unit at the workload, 2.1 and 2.2 (mW)
+   :header-rows: 1
+
+   * - unit
+     - 2.1
+     - 2.2
+   * - clock trees
+     - 7.08
+     - 5.33
+   * - canceller lanes
+     - 6.75
+     - 6.76
+   * - output stage
+     - 2.78
+     - 2.76
+   * - averager
+     - 5.57
+     - 2.49
+   * - input stage
+     - 2.01
+     - 2.02
+   * - despreader
+     - 2.11
+     - 1.72
+   * - correlator
+     - 1.14
+     - 1.14
+   * - spare cells
+     - 0.87
+     - 1.06
+   * - APB register file
+     - 1.03
+     - 0.32
+   * - estimator
+     - 0.84
+     - 0.40
+   * - SRAMs, ports and reset synchronizers
+     - 0.32
+     - 0.38
+
+Static IR drop is 0.755 mV (0.063%) on the worse rail, against 0.828 mV in
+release 2.1.
+
+Clocks and spares
+~~~~~~~~~~~~~~~~~
+
+The clock tree has 811 buffers and 59 gates, against 737 and 11. The SRAM
+clocks keep their own buffers and lead the flip-flops by 0.254 to 0.396 ns at
+the fast corner (0.3 ns planned), with the flip-flops at 0.694 ns on average
+(``build/xpic_l2_lp/cts/sram_clock.rpt``). The spare plan is release 2.0's,
+with finer tiles: 107 groups, 103 on ``clk`` and 4 on ``apb_pclk`` over the
+APB register file, 1,284 cells and 26,403 um2, and every logic cell within
+137.0 um of a group along the routes. The spare list in the hand-off gives
+each group's place, and a metal-only change follows the method of section
+Making a metal-only change.
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 2.1 (``release21-8a8c994``) and 2.2 (``lp7-f764f2d``)
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 2.2
+   * - setup slack, slow corner, ``func``
+     - +0.331 ns
+     - +0.242 ns, on the canceller's multiply path
+   * - setup slack, slow corner, ``shift``
+     - +2.796 ns
+     - +4.439 ns
+   * - hold slack, fast corner
+     - +0.083 ns
+     - +0.071 ns
+   * - standard-cell area, utilization
+     - 675,369 um2, 54.1%
+     - 662,042 um2, 53.4%
+   * - cells placed
+     - 44,820
+     - 42,884
+   * - wire length
+     - 2,907,423 um
+     - 2,839,329 um
+
+The port slack by interface group, timed by ``make lp-port-slack`` as the
+table of release 2.0 was, moved by less than 0.1 ns in every group but three.
+Every port still meets its budget.
+
+.. list-table:: Port slack that moved by 0.1 ns or more, 2.0 (``release2-1bf22d5``) and 2.2 (``lp7-f764f2d``)
+   :header-rows: 1
+
+   * - ports
+     - check
+     - 2.0 (ns)
+     - 2.2 (ns)
+   * - combiner, lane 0
+     - setup, slow
+     - 3.224 (``m_axis_tdata[9]``)
+     - 3.350 (``m_axis_tdata[11]``)
+   * - combiner ready
+     - setup, slow
+     - 1.404 (``m_axis_tready``)
+     - 1.744 (``m_axis_tready``)
+   * - APB inputs
+     - setup, slow
+     - 4.849 (``apb_paddr[7]``)
+     - 5.567 (``apb_paddr[6]``)
+   * - APB inputs
+     - hold, fast
+     - 0.235 (``apb_pwdata[4]``)
+     - 0.135 (``apb_pwdata[30]``)
+
+``make lp-handoff`` builds the views into ``build/xpic_l2_lp/handoff/`` with
+the checks of ``make handoff`` and the spare list.
 
 Hand-off views
 --------------

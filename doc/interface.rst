@@ -5,6 +5,14 @@ This page gives everything that can be seen at the ports and registers of
 ``xpic``, fully enough to verify the block from. L is ``CHIP_LANES`` (1 as
 built). All arithmetic is given in the block specification.
 
+Release 2.2 behaves exactly as release 2.1 at every port, in every cycle from
+either reset on. Its power recovery changes only how registers inside the
+block are clocked, so nothing on this page differs between the two, and every
+row given for release 2.1 holds for release 2.2. The scan chains are stitched
+by location in each layout, so the order of the flip-flops on a chain is
+release 2.2's own, and test patterns must be written for it (integration
+notes, section Scan).
+
 Ports
 -----
 

@@ -774,3 +774,166 @@ RTL. The goals allow no cell added, removed, resized or moved, and at most the
 change list's count of nets rerouted. The change's patches are kept in a
 folder of their own that no rule of the released builds reads, so release 2.0
 is rebuilt unchanged.
+
+Power recovery (release 2.2)
+----------------------------
+
+Release 2.2 is the two-lane derivative with the function of release 2.1,
+implemented again at lower power. It takes the place of release 2.1 in the
+chip: every port behaves the same in every cycle from either reset on, and the
+outline, the pins, the TopMetal2 supply straps, the macros and the spare plan
+are those of release 2.0. The power at the workload must be at most 27.4 mW,
+against 30.5 mW in releases 2.0 and 2.1. Its sources are those of release 2.1
+with the power patch (``lowpower/rtl.patch``) applied last, and its sign-off
+configuration is ``signoff/xpic_l2_lp.toml``.
+
+Most of release 2.1's power is clock power in flip-flops that are clocked in
+every cycle but rarely load: the flip-flops take 17.2 mW of the 30.5 mW, and
+an idle ``clk`` flip-flop draws about 4.7 uW only from its clock pin (run
+record "Release 2.2 power recovery"). Release 2.2 clocks each such register
+group of eight bits or more through a gate of its own, which opens on the
+group's own load enable.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is an ``xpic_clock_gate`` like the released ones, with ``scan_en``
+as its test enable, so it is transparent while the chains shift. A gate takes
+the place of the load enable of its group, and the flip-flops load from the
+data alone. Where the table gives a wider enable, the group keeps its
+recirculating multiplexer and holds its value when the gate opens without a
+load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - register group
+     - bits
+     - gates
+     - enable
+   * - averager
+     - phase table, ``g_phase[i].phase_entry``
+     - 32 x 16
+     - one an entry
+     - core reset, or the pass start with ``frame_slot`` equal to the entry
+   * - averager
+     - ``frame_theta``, ``frame_delta``
+     - 32
+     - 1
+     - ``pair_take``
+   * - averager
+     - ``abandoned``
+     - 16
+     - 1
+     - core reset, counter clear, or a start of frame during a pass (wider)
+   * - averager
+     - segment store write data, ``g_din[s].din``
+     - 4 x 32
+     - one a store
+     - ``seg_wr_valid``
+   * - estimator
+     - ``pending_w``
+     - 64
+     - 1
+     - the last job of a solve (``busy && solve_end``)
+   * - estimator
+     - ``solves``, ``skips``
+     - 2 x 16
+     - one each
+     - core reset, counter clear, or the solve's last job, or the end of a
+       pass or a guard check (wider)
+   * - despreader
+     - ``copy_*``, the one-cycle copy of the configuration
+     - 44
+     - 1
+     - ``cfg_update``, the cycle after the core's copy loads
+   * - despreader
+     - ``frame_min_slots``, ``frame_floor``, ``frame_code``, ``frame_sf``,
+       ``frame_variant``
+     - 46
+     - 1
+     - ``frame_start``
+   * - APB register file
+     - core copy ``cfg_*`` but ``cfg_valid``
+     - 44
+     - 1
+     - core reset or ``config_take``
+   * - APB register file
+     - ``pa_write``, ``pa_addr``, ``pa_wdata``
+     - 42
+     - 1
+     - ``access_take``
+   * - APB register file
+     - ``core_rdata``
+     - 32
+     - 1
+     - ``status_step`` or a completed pilot access
+   * - APB register file
+     - ``config_hold`` (``apb_pclk``)
+     - 44
+     - 1
+     - ``config_load``
+   * - APB register file
+     - ``hold_write``, ``hold_pilot``, ``hold_word``, ``hold_wdata``
+       (``apb_pclk``)
+     - 43
+     - 1
+     - ``access_begin``
+
+The patch adds 48 gates and one flip-flop, ``cfg_update``, which is loaded in
+every cycle with ``!rst_n || config_take``. The despreader's copy used to load
+``cfg_*`` in every cycle; it now loads in the cycle after the core's copy
+does, which gives it the same value in every cycle once a core reset has
+passed.
+
+Every enable comes from flip-flops through a shallow cone, because a gate's
+clock pin is earlier than its sinks' and the enable's setup check is tighter
+than a flip-flop's.
+
+The coefficients in use, ``w0`` and ``w1``, stay on the free-running clock.
+They start the canceller's multiply path, the block's longest, and behind a
+gate of their own they were clocked about 0.2 ns later than the lane
+registers that they feed, which left 0.020 ns of setup slack at sign-off
+(run record "Release 2.2 power recovery", section Coefficient gate). Their
+gate would have saved about 0.36 mW. The pending coefficients ``pending_w``
+are gated, since they feed only ``w0`` and ``w1``.
+
+The gates are never placed behind a unit's gate, which design review R7 ruled
+out for the coefficients and the phase table. The SRAM clocks and enables stay
+as released: each macro is clocked from its own buffer, about 0.3 ns ahead of
+the flip-flops, and the kit's Liberty charges no clock power to a macro that
+neither reads nor writes.
+
+Layout
+~~~~~~
+
+Release 2.2 is laid out again from its own synthesis with the flow of release
+2.0 and the settings ``flow/settings_lp.tcl``. The outline, the SRAM rows,
+the pins and the supply grid come from the same scripts and settings, and the
+project's pin check holds every pin, the die and the TopMetal2 straps to
+release 2.0's routed DEF. Global placement runs at a density of 0.40 against
+release 2.0's 0.42, because the averager's table and pass logic were the
+tightest area of the global route and their nets detoured in detailed
+routing.
+
+The tree builder balances each gate's branch against the rest of the tree,
+and global placement puts each gate among its sinks, since it is connected to
+them alone. The 32 phase table gates stand beside their entries, and the
+segment store's write data has a gate beside each store. The SRAM clocks keep
+their own buffers and the lead of release 2.0. Where the slew check at an SRAM
+clock pin sizes its buffer up, the buffer is fed again from the tree so that
+the lead stays within its tolerance.
+
+The spare groups keep release 2.0's plan, a group within 150 um of every
+logic cell along the routes, with ``apb_pclk`` groups over the APB register
+file. The layout of release 2.2 places its cells differently, and tiles of
+150 um left one cell 151.9 um from its group, so the tiles are cut at 140 um,
+which gives more groups than release 2.0 has.
+
+Sizing cells down on paths with slack was tried on the global placement,
+before the first stage that the stage margins compare (run record "Release
+2.2 power recovery", section Sizing). The netlist is already built from the
+smallest drives that the cell lists allow, so the repair sized 217 cells down
+and 211 up and added 570 buffers behind tie cells, and it was not kept. No
+cell is sized down after the clock tree.
