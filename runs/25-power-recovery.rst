@@ -558,3 +558,385 @@ Not measured
 * Only the typical corner was read.
 * The 176 spare flip-flops draw 0.867 mW, plus 0.354 mW of leaf clock, in
   every cycle. They are not in the plan.
+
+What was built
+--------------
+
+The power patch (``lowpower/rtl.patch``) gates 17 register groups with 48
+clock gates, each opened by its group's own load enable (specification,
+section Power recovery (release 2.2)). Against the plan above, the
+coefficients ``w0`` and ``w1`` stay ungated (section Coefficient gate below),
+and ``reg_*`` and ``frame_slot`` are not gated, since their groups split into
+registers of fewer than eight bits by write address, or have five bits. The
+segment store's write data has a gate beside each store.
+
+The flow is release 2.0's, with ``flow/settings_lp.tcl``. The runs below
+decided the release's settings. Each is ``make lp-final`` on the commit
+named, timed by the flow's own extraction (``route_detail``) and, where
+given, by the sign-off.
+
+.. list-table:: Runs of release 2.2
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change
+     - result
+   * - ``lp1-55a960f``
+     - ``55a960f``
+     - first full pass, release 2.0's settings
+     - 24.329 mW; sign-off setup +0.137 ns, hold +0.072 ns; spare reach
+       151.9 um against 150 um; ``cts`` loses 1.014 ns at
+       ``u_averager/sine_low[3]`` against 1.0 ns
+   * - ``lp2-scratch``
+     - ``55a960f`` with scratch settings
+     - sizing on the global placement, tree without ``buf_16``
+     - stopped at the tree: SRAM lead 0.405 ns at the fast corner
+   * - ``lp4-b5704c9``
+     - ``b5704c9``
+     - spare tiles of 140 um, sizing ECO on the routed database
+     - stopped at the tree: pilot store 1's buffer, sized up for the slew,
+       led by 0.409 ns
+   * - ``lp5-c633c2d``
+     - ``c633c2d``
+     - SRAM buffers fed again after the slew check
+     - routed, setup +0.263 ns (flow); ``cts`` loses 1.037 ns, ``route_global``
+       1.433 ns, the routed stages 0.241 ns after the sizing ECO's repair
+   * - ``lp6-4d3b010``
+     - ``4d3b010``
+     - global placement density 0.40, no sizing ECO
+     - sign-off setup +0.020 ns; ``place_detail`` loses 2.360 ns, the
+       routed stages 0.221 ns after the ECO's repair of a -0.063 ns flow
+       estimate
+   * - ``lp7-f764f2d``
+     - ``f764f2d``
+     - ``w0`` and ``w1`` ungated
+     - routed, setup +0.159 ns (flow), the ECO has nothing to repair;
+       ``route_global`` loses 1.409 ns against 1.40 ns at one endpoint
+
+Sizing
+------
+
+The plan sized cells down on paths with slack before the first compared
+stage. It was tried on the global placement of ``lp1-55a960f`` with
+``repair_timing -recover_power 100`` and a setup margin of 1.0 ns (and 0.5 ns
+with sizing alone allowed), run on the stage's own database outside the
+committed flow. The repair sized 217 cells down and 211 up, and the first form
+also added 570 buffers behind tie cells. The synthesized netlist is already
+built from the smallest drives that the cell lists allow, and the repair
+buffers are ``buf_2`` and ``inv_2``, the smallest allowed, so there was
+almost nothing to recover, and the step was not kept. No cell is sized down
+after the clock tree.
+
+Clock tree
+----------
+
+The tree builder balances every gate's branch against the rest of the tree.
+With the 48 new gates it used 70 ``buf_16`` and 323 ``buf_8`` in
+``lp1-55a960f`` against 45 and 243 in release 2.0, because each gate's branch
+is balanced against the free-running leaves. A tree without ``buf_16`` was
+tried, and the flow stopped when an SRAM clock led the flip-flops by 0.405 ns
+at the fast corner, against 0.3 +/- 0.1 ns. The tree is therefore built as in
+release 2.0. The same stop came back in ``lp4-b5704c9`` for another reason:
+the slew check sized pilot store 1's clock buffer from ``buf_4`` to
+``buf_16`` after its lead was set, which made it lead by 0.409 ns. The clock
+tree stage now feeds an SRAM again from the tree when that happens, which
+release 2.0's and 2.1's layouts never need, so they are built as released
+(routed DEF of release 2.0 rebuilt byte for byte, sha256 ``63fa2ffc``).
+
+Spare reach
+-----------
+
+Tiles of 150 um left ``_43032_`` at (1,760.2, 308.1) um 151.9 um from its
+group in ``lp1-55a960f``, on the east edge and on the boundary of two tile
+rows. Release 2.0 met the rule with 148.1 um. The tiles are cut at 140 um,
+which gives 13 x 9 tiles of 133.3 x 128.5 um and 107 groups against 88. The
+floorplan check now takes the reach from ``spare_reach`` where a variant sets
+it apart from the tile.
+
+Coefficient gate
+----------------
+
+In ``lp6-4d3b010`` the worst setup path ran from ``u_estimator/w0[2]`` into
+``g_lane[0].u_lane/p0_im[28]``, the canceller's multiply. Behind their gate the
+coefficients were clocked at 1.886 ns, against 1.661 ns at the lane
+registers, and the sign-off found +0.020 ns of setup slack. The flow's own
+extraction read -0.063 ns, so the ECO stage repaired setup and hold and added
+40 hold buffers, which cost the routed stages their 0.1 ns margin. The
+coefficients were the only gated group at the start of the block's critical
+path, and their gate was worth about 0.36 mW, so they stay on the free-running
+clock. In ``lp7-f764f2d`` the flow reads +0.159 ns after routing, and the ECO
+stage has nothing to repair.
+
+Stage margins
+-------------
+
+``make lp-stage-margins`` holds every endpoint's setup loss between each
+stage and the final layout on the sign-off's extraction to release 2.0's
+margins, which were not changed. Each attempt below cured the failure it
+aimed at, and a different endpoint then went over.
+
+.. list-table:: Worst loss over a margin (ns)
+   :header-rows: 1
+
+   * - run
+     - attempt
+     - failing stages, worst loss and endpoint
+   * - ``lp1-55a960f``
+     - release 2.0's settings
+     - ``cts`` 1.014 of 1.0, ``u_averager/sine_low[3]``
+   * - ``lp5-c633c2d``
+     - 1: size the driver of the detoured net on the routed database
+     - ``cts`` 1.037 (``u_averager/sine[3]``), ``route_global`` 1.433 of 1.4
+       (``u_despreader/sym_header``), routed stages 0.241 of 0.1, after the
+       ECO's repair
+   * - ``lp6-4d3b010``
+     - 2: spread the averager's crowded area (density 0.40)
+     - ``place_detail`` 2.360 of 2.1 (``u_averager/g_phase[3]`` gate enable),
+       routed stages 0.221 of 0.1, after the ECO's repair
+   * - ``lp7-f764f2d``
+     - 3: take the coefficients off their gate, so that the ECO has nothing
+       to repair
+     - ``route_global`` 1.409 of 1.4, ``u_apb_regs/core_rdata[11]``
+
+Every failing endpoint lost its slack in detailed routing, on a net whose
+cells lie close together but whose route detours: ``u_averager/read_index[0]``
+went from 21 fF at global route to 92 fF routed in ``lp6-4d3b010``, with its
+six pins within 60 um. In ``lp7-f764f2d`` the path into
+``core_rdata[11]`` runs through ``_51721_``, an ``a22oi_1`` whose net grew from
+67 fF to 122 fF; the kit has no stronger size of that cell. The endpoint keeps
+3.0 ns of setup slack. The miss stays open in the pending list, and the
+derivative's own headroom at global route was already thin (1.317 ns lost
+against 1.4 ns in release 2.0).
+
+Result
+------
+
+Run ``lp7-f764f2d`` is ``make lp-signoff-run SIGNOFF_FLAGS=--record`` on the
+layout that ``make lp-final`` built on commit ``f764f2d``. It gave SIGNOFF
+PASS with 29 checks, the power and die-area goals among them::
+
+   PASS  power        4 of 4 items passed, 906 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... power_mw=24.387 period_ns=8.695 setup_slack_ns=0.24202 hold_slack_ns=0.070584 ...
+   SIGNOFF PASS xpic_l2_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Releases 2.1 (``release21-8a8c994``) and 2.2 (``lp7-f764f2d``)
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 2.2
+   * - power at the workload, whole run
+     - 30.544 mW
+     - 24.387 mW
+   * - clock, sequential, combinational, macro
+     - 7.103, 17.210, 6.011, 0.219 mW
+     - 5.442, 12.662, 6.065, 0.219 mW
+   * - setup slack, slow corner, ``func`` / ``shift``
+     - +0.331 / +2.796 ns
+     - +0.242 / +4.439 ns
+   * - hold slack, fast corner
+     - +0.083 ns
+     - +0.071 ns
+   * - cells synthesized, placed
+     - 38,492 (the changed copy's own synthesis), 44,820
+     - 36,271, 42,884
+   * - standard-cell area, utilization
+     - 675,369 um2, 54.1%
+     - 662,042 um2, 53.4%
+   * - spare groups, cells
+     - 88, 1,056
+     - 107, 1,284
+   * - wire length
+     - 2,907,423 um
+     - 2,839,329 um
+   * - static IR drop
+     - 0.069% (0.828 mV)
+     - 0.063% (0.755 mV)
+
+The budget of release 2.2 was summed by the same script, ``make power-budget
+POWER_RUN=<run>``, on the run's sign-off output. Each group's saving below is
+its flip-flops' power and their share of the leaf clock buffers in release
+2.1 less the same in release 2.2.
+
+.. list-table:: Expected and measured savings (mW)
+   :header-rows: 1
+
+   * - recovery
+     - expected
+     - measured
+   * - phase table, 32 gates
+     - 2.99 to 3.08
+     - 3.138
+   * - ``pending_w``
+     - 0.36 to 0.37
+     - 0.380
+   * - ``w0``, ``w1``
+     - 0.36 to 0.37
+     - not gated (0.001)
+   * - ``cfg_*``, ``copy_*``, ``config_hold``
+     - 0.61 to 0.63
+     - 0.655
+   * - despreader frame latches, ``frame_theta``, ``frame_delta``
+     - 0.44 to 0.45
+     - 0.464
+   * - ``solves``, ``skips``, ``abandoned``
+     - 0.29
+     - 0.301
+   * - ``pa_*``, ``core_rdata``, ``hold_*``
+     - 0.52 to 0.54
+     - 0.554
+   * - segment store write data, 4 gates
+     - 0.68 to 0.70
+     - 0.688
+   * - ``reg_*``, ``frame_slot``
+     - 0.15
+     - not gated
+   * - the new gates themselves
+     - counted above
+     - -0.082 (0.110 against 0.028 mW)
+   * - spare cells, 214 flip-flops against 176
+     - not planned
+     - -0.300
+   * - clock tree above the leaves and other logic
+     - 0.62 to 0.67
+     - 0.27, the rest of the 6.157 mW
+   * - sizing
+     - about 0.3
+     - not kept (section Sizing)
+   * - total
+     - 7.0 to 7.3
+     - 6.157
+
+.. list-table:: Power by kind (mW)
+   :header-rows: 1
+
+   * - kind
+     - 2.1
+     - 2.2
+   * - clock tree
+     - 7.075 (737 buffers)
+     - 5.332 (811 buffers)
+   * - clock gates
+     - 0.028 (11)
+     - 0.110 (59)
+   * - flip-flops
+     - 17.210 (4,339)
+     - 12.662 (4,383)
+   * - SRAMs
+     - 0.219
+     - 0.219
+   * - multipliers and adders
+     - 4.540
+     - 4.676
+   * - other logic
+     - 1.471
+     - 1.389
+
+.. list-table:: Power by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - 2.1
+     - 2.2
+   * - clock tree
+     - 7.075
+     - 5.332
+   * - ``u_averager``
+     - 5.571
+     - 2.491
+   * - ``g_lane[0]``, ``g_lane[1]``
+     - 3.391, 3.354
+     - 3.398, 3.363
+   * - ``u_output``
+     - 2.776
+     - 2.763
+   * - ``u_despreader``
+     - 2.113
+     - 1.718
+   * - ``u_input``
+     - 2.013
+     - 2.015
+   * - ``u_correlator``
+     - 1.142
+     - 1.144
+   * - ``u_apb_regs``
+     - 1.028
+     - 0.318
+   * - spares
+     - 0.867
+     - 1.063
+   * - ``u_estimator``
+     - 0.835
+     - 0.401
+   * - SRAMs, ports, reset synchronizers
+     - 0.321
+     - 0.380
+
+The clock tree lost less than the plan expected, because the tree builder
+balances every gated branch against the free-running leaves and used more and
+larger buffers above the gates (811 against 737).
+
+Power over the stream window
+----------------------------
+
+The locked figure averages the whole workload run, whose first 104 us load
+pilot words without beats. The power-only configurations
+``signoff/xpic_l2_metal_stream.toml`` and ``signoff/xpic_l2_lp_stream.toml``
+time the same layouts over the stream window alone, from the run's
+``stream_start_ns`` to its ``stream_end_ns`` (``make hold-power-stream`` and
+``make lp-power-stream``)::
+
+   note: activity is counted from 104163 to 347723 ns of the run's 348883
+
+.. list-table:: Power by window (mW)
+   :header-rows: 1
+
+   * - window
+     - 2.1
+     - 2.2
+     - saved
+   * - whole run (locked figure)
+     - 30.544
+     - 24.387
+     - 20.2%
+   * - stream window
+     - 36.229
+     - 29.916
+     - 17.4%
+
+Function check
+--------------
+
+``make lp-lockstep`` runs release 2.1's and release 2.2's RTL side by side
+under one wrapper and compares every output at each rising edge of both
+clocks. On commit ``f764f2d`` all 23 runs agreed: the twelve released bench
+runs, each still ending with BENCH PASS, and eleven random runs of 200,000
+core cycles, eight of them seeded from the bench's case files so that solves,
+held frames and pilot writes occur. ``make lp-lockstep-fault`` plants a gate
+enable a cycle late, once in every phase table entry and once in the
+despreader's frame latches, and both were caught (the frame fault by all 23
+runs). Edges with ``scan_en`` high are not compared. The phase table fault
+shows only as unknown bits at ``m_axis_tdata``, because its late enable loads
+the table from ``frame_theta``, which has no reset, so its catch rests on
+four-state simulation.
+
+A sequential equivalence proof of release 2.2's synthesized netlist against
+release 2.1's RTL, with the clock gates taken as load enables
+(``make lp-equivalence-release``), ended undecided twice, at 783 s and 967 s
+of its budget (``INCONCLUSIVE (exit 2): budget-exhausted``). A proof of the
+two RTLs directly was refused by the checker. The function check is
+therefore a simulation and not a proof.
+
+Mutants and coverage
+--------------------
+
+The sign-off's draw on the release 2.2 RTL caught 28 of 30 and 19 of 20, and
+the bench covered every line and branch. Two survivors are new logic, each an
+inverted enable of one phase table entry's gate (entries 6 and 12). An
+inverted entry follows ``frame_theta`` outside its own write, which shows
+only when a later pass reads that slot while the frame's phase word differs
+from the one it was written with. The third, ``~seg_wr_valid`` stuck at 1 in
+``seg_ren``, is release 1.0 logic. The draw moves with the build folder's
+path.

@@ -584,3 +584,58 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 675,369
      - Release 2.1
+   * - ``lp1-55a960f``
+     - ``55a960f``
+     - 2
+     - release 2.2 first full pass, 49 gates, release 2.0's settings: sign-off 24.329 mW, SIGNOFF PASS with --only power,slack; spare reach 151.9 um, cts margin 1.014 of 1.0 ns
+     - +0.137
+     - 0
+     - +0.072
+     - 3 tracks
+     - 0
+     - 656,635
+     - Release 2.2 power recovery
+   * - ``lp4-b5704c9``
+     - ``b5704c9``
+     - 2
+     - release 2.2, spare tiles of 140 um: clock tree stopped, pilot store 1 led by 0.409 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.2 power recovery
+   * - ``lp5-c633c2d``
+     - ``c633c2d``
+     - 2
+     - release 2.2, SRAMs fed again after the slew check, sizing ECO: margins missed at cts, route_global and the routed stages
+     - +0.263 (flow)
+     - 0
+     - +0.086 (flow)
+     - -
+     - 0
+     - 659,569
+     - Release 2.2 power recovery
+   * - ``lp6-4d3b010``
+     - ``4d3b010``
+     - 2
+     - release 2.2, placement density 0.40: margins missed at place_detail and the routed stages
+     - +0.020
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 662,192
+     - Release 2.2 power recovery
+   * - ``lp7-f764f2d``
+     - ``f764f2d``
+     - 2
+     - release 2.2, coefficients ungated, sign-off with --record: SIGNOFF PASS, 29 passed; route_global margin 1.409 of 1.4 ns
+     - +0.242
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 662,042
+     - Release 2.2 power recovery
