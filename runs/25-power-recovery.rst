@@ -932,11 +932,28 @@ therefore a simulation and not a proof.
 Mutants and coverage
 --------------------
 
-The sign-off's draw on the release 2.2 RTL caught 28 of 30 and 19 of 20, and
-the bench covered every line and branch. Two survivors are new logic, each an
-inverted enable of one phase table entry's gate (entries 6 and 12). An
-inverted entry follows ``frame_theta`` outside its own write, which shows
-only when a later pass reads that slot while the frame's phase word differs
-from the one it was written with. The third, ``~seg_wr_valid`` stuck at 1 in
-``seg_ren``, is release 1.0 logic. The draw moves with the build folder's
-path.
+The sign-off's draw on the release 2.2 RTL in ``lp7-f764f2d`` caught 28 of
+30 and 19 of 20, and the bench covered every line and branch. Two survivors
+were new logic, each an inverted enable of one phase table entry's gate
+(entries 6 and 12). An inverted entry follows ``frame_theta`` outside its own
+write, which shows only when a later pass reads that slot while the frame's
+phase word differs from the one it was written with, and no released case
+did that for those entries. The third, ``~seg_wr_valid`` stuck at 1 in
+``seg_ren``, is release 1.0 logic.
+
+The bench patch ``lowpower/tb.patch`` answers the first two in the
+``carrier`` run: 33 frames, one for each slot and one more, at quarter-turn
+phases with headers turned by the same angle, so that every slot adds the
+same terms and the coefficients are exact ratios of slot counts (``W0``
+0x6666 and ``W1`` 0x2800 after the first pass, 0x71C7 and 0x2400 after the
+second). Each of the 32 entries' enables, inverted by hand one at a time in a
+copy of the RTL, failed the run; the unchanged RTL passed. The step adds
+222 us of simulated time to ``carrier``, and the workload run is unchanged.
+With the patch, a function run of the sign-off in another folder drew 28 of
+30 and 20 of 20, with both phase table mutants in its draw caught. Its two
+survivors are release 1.0 and 2.1 logic: ``~seg_wr_valid`` in the read
+enable, which no input can reach because a pass reads only after its
+header's last write and stops before the next header's first (the bench
+guide gives the argument), and ``core_up`` stuck at 1 in the clear of the
+request toggles, argued in the derivative's bench guide. The draw moves with
+the build folder's path.
