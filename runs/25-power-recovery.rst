@@ -957,3 +957,31 @@ header's last write and stops before the next header's first (the bench
 guide gives the argument), and ``core_up`` stuck at 1 in the clear of the
 request toggles, argued in the derivative's bench guide. The draw moves with
 the build folder's path.
+
+SRAM clocks
+-----------
+
+The SRAM clocks stay on their own buffers, fed from the tree so that each
+macro leads the flip-flops by about 0.3 ns at the fast corner for its input
+hold. In ``lp7-f764f2d`` (``build/xpic_l2_lp/cts/sram_clock.rpt``)::
+
+   fast: flip-flops at 0.694 ns (mean), 0.651 to 0.723 ns
+   fast: g_segment[0].u_segment/u_macro/A_CLK     at 0.411 ns, 0.282 ns ahead
+   fast: g_segment[1].u_segment/u_macro/A_CLK     at 0.416 ns, 0.277 ns ahead
+   fast: g_segment[2].u_segment/u_macro/A_CLK     at 0.297 ns, 0.396 ns ahead
+   fast: g_segment[3].u_segment/u_macro/A_CLK     at 0.415 ns, 0.279 ns ahead
+   fast: u_pilot0/u_macro/A_CLK                   at 0.439 ns, 0.254 ns ahead
+   fast: u_pilot1/u_macro/A_CLK                   at 0.315 ns, 0.379 ns ahead
+
+Not run
+-------
+
+* The density rules and metal fill, as in every release. The sign-off does
+  not judge current density.
+* Sizing on the global placement was judged on the stage's own repair
+  report, not with a power estimate, since it changed too few cells to
+  matter.
+* The clock tree without ``buf_16`` stopped at the tree and was not judged
+  for power.
+* The stage margins rest on one release 2.2 run, ``lp7-f764f2d``, and its
+  global route misses by 9 ps at one endpoint.
