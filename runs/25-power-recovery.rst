@@ -716,7 +716,7 @@ Run ``lp7-f764f2d`` is ``make lp-signoff-run SIGNOFF_FLAGS=--record`` on the
 layout that ``make lp-final`` built on commit ``f764f2d``. It gave SIGNOFF
 PASS with 29 checks, the power and die-area goals among them::
 
-   PASS  power        4 of 4 items passed, 906 s
+   PASS  power        4 of 4 items passed, 1009 s
    PASS  goals        6 of 6 items passed, 0 s
    figures: ... power_mw=24.387 period_ns=8.695 setup_slack_ns=0.24202 hold_slack_ns=0.070584 ...
    SIGNOFF PASS xpic_l2_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
