@@ -639,3 +639,14 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 662,042
      - Release 2.2 power recovery
+   * - ``release22-9c65bbc``
+     - ``9c65bbc``
+     - 2
+     - release 2.2 release run: SIGNOFF PASS with --release, 30 passed, after a run that memory stopped; stage margins open
+     - +0.242
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 662,042
+     - Release 2.2

@@ -11,9 +11,12 @@ two-lane derivative `xpic_l2` with the function of 1.1, on an outline of its
 own and with spare cells for later metal-only changes. Release 2.1
 (`xpic_l2_metal`) adds `CTRL.HOLD`, which freezes the cancellation across a
 handover, to the routed 2.0 layout in Metal1 to Metal5 and Via1 to Via4
-alone, built from 20 of its spare cells.
+alone, built from 20 of its spare cells. Release 2.2 (`xpic_l2_lp`) is the
+two-lane derivative with the function of 2.1, laid out again with 48 clock
+gates on rarely loaded registers, on 2.0's outline, pins and supply straps,
+at 24.4 mW against 30.5 mW.
 
-![Routed layout of the two-lane derivative, with spare groups over every row](doc/images/xpic_l2_routed.png)
+![Routed layout of release 2.2, the two-lane derivative at lower power](doc/images/xpic_l2_lp_routed.png)
 
 **Status: releases 1.0, 1.1, 2.0 and 2.1 are signed off.** Release 2.1 is
 commit `8a8c994`, run `release21-8a8c994`, SIGNOFF PASS with 31 checks, its
@@ -23,24 +26,24 @@ passing. Its column comes from the recorded run `hold-8a0f8cf` (commit
 
 ## Targets and measured results
 
-| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` |
-|---|---|---|---|---|---|
-| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns |
-| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns |
-| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns |
-| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
-| latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 | 6 |
-| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis |
-| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) | unchanged |
-| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 |
-| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% |
-| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% |
-| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
-| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% |
-| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns |
-| power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW |
-| spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free |
-| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% |
+| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` |
+|---|---|---|---|---|---|---|
+| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns | +0.242 ns |
+| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns | +0.071 ns |
+| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns | +4.439, +0.071 ns |
+| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 | 6 | 6 |
+| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis | 36,271, 42,884 |
+| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) | unchanged | as 2.0 |
+| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 | 662,042 um2 |
+| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% | 53.4% |
+| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% | 0.063% |
+| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
+| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% |
+| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open |
+| power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW | 24.4 mW (goal at most 27.4) |
+| spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free | 107 groups, 1,284 cells, 137.0 um |
+| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% |
 
 The release runs, each on a clean clone, are `make signoff
 SIGNOFF_FLAGS=--release` on commit `31275fd` (run `release-31275fd`), `make
@@ -71,11 +74,28 @@ routed DEF as released.
   list with used cells marked, the list of masks that differ from 2.0, the
   gate-level run of the hold cases, integration notes and the record
   "Release 2.1 coefficient hold", and the release run (record "Release 2.1").
+- Release 2.2: the locked limits with the power goal, the budget of release
+  2.1 by unit, kind and register group, the power patch and bench patch in
+  `lowpower/`, the specifications' sections, design review G1 to G5, the
+  lock-step check against 2.1, the pin check against 2.0, its flow settings,
+  sign-off configuration and steps, the stream-window power of 2.1 and 2.2,
+  integration notes and the record "Release 2.2 power recovery". From the
+  2.1 review, the combiner port moves are traced (record "Release 2.1
+  coefficient hold", section Combiner port slack) and the kit's extra DRC
+  rules were run on the 2.1 layout (0 markers, run `extra-drc-l2-metal`).
 
-Nothing is open in the releases.
+Open in release 2.2, in `tb/pending`:
 
-No item is pending: `tb/pending` holds no row and there is no
-`signoff/pending`. Known weaknesses:
+- `stage_margins_l2_lp`: in `lp7-f764f2d` one endpoint,
+  `u_apb_regs/core_rdata[11]`, loses 1.409 ns at global route against the
+  1.4 ns margin of release 2.0, 9 ps over, with 3.0 ns of setup slack left.
+  Three attempts (a routed sizing ECO, a lower placement density, the
+  coefficients taken off their gate) each cured the endpoint they aimed at,
+  and detailed-routing detours in the averager and the APB status path then
+  put another over (record "Release 2.2 power recovery", section Stage
+  margins). `make lp-signoff` reports this step as failed.
+
+Known weaknesses:
 
 - Five small Metal1 wire loops of 1.0, none an open or a short, are routed
   again in 1.1, `_03407_` without its double spacing (record "Release 1.1
@@ -115,9 +135,18 @@ No item is pending: `tb/pending` holds no row and there is no
   it from the next frame, which is stricter than the specification's 600 ns
   rule allows, and the one-cycle copy of `HOLD` in the despreader is not aimed
   at (release 2.1 bench guide).
-- The kit's extra DRC rules were not run on the 2.1 layout. The density rules
-  were not run on any release, there is no metal fill, and the sign-off does
-  not judge current density.
+- The density rules were not run on any release, there is no metal fill, and
+  the sign-off does not judge current density.
+- Release 2.2's function is compared with 2.1's by a lock-step simulation.
+  The sequential equivalence proof ended undecided at its budget, and the
+  phase table's planted fault is caught only through unknown values in the
+  four-state simulation (record "Release 2.2 power recovery", section
+  Function check).
+- Release 2.2's setup slack is +0.242 ns, against +0.331 ns in 2.0 and 2.1,
+  and its sizing step was tried and not kept, since the netlist already uses
+  the smallest allowed drives.
+- Release 2.2's scan chains are stitched again, so its test patterns differ
+  from 2.1's, and its spare plan has 107 groups against 2.0's 88.
 
 ## Running it
 
@@ -128,7 +157,7 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: bench, mutants and coverage of each release, early flow and checks of 1.0 and 2.0 | 10 min |
+| `make ci` | the test command: bench, mutants and coverage of each release, early flow and checks of 1.0, 2.0 and 2.2, and 2.2's lock-step check | 19 min |
 | `make final` | release 1.0 from synthesis to GDS in `build/xpic/` | 6 min |
 | `make handoff`, `make eco-handoff` | hand-off views of 1.0 or 1.1, checked against the layout | 1 min after the layout |
 | `make signoff` | release 1.0: `final`, the sign-off run, hand-off views and own checks | 25 min |
@@ -142,6 +171,10 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 | `make hold-layout` | release 2.1: the change list on a copy of the routed derivative in `build/xpic_l2_metal/` | 1 min after `l2-final` |
 | `make hold-signoff` | release 2.1, as `make l2-signoff`, with the mask list, the spare use and the gate-level hold runs | 52 min, 25 after `l2-final` |
 | `make hold-TARGET` | any target above on release 2.1's folder, such as `hold-bench` | |
+| `make lp-final` | release 2.2 from synthesis to GDS in `build/xpic_l2_lp/` | 17 min |
+| `make lp-lockstep` | release 2.2's RTL against 2.1's, side by side on the bench and random runs | 2 min |
+| `make lp-signoff` | release 2.2, as `make l2-signoff`, with the pin check, the gate-level runs, the lock-step check, the power budget and the stream-window power | 80 min, with 2.0's layout for the pin check |
+| `make lp-TARGET` | any target above on release 2.2's folder, such as `lp-place` | |
 
 You must run the sign-off with `HOME` set, to an empty folder if you like,
 because its LVS runs Magic, which crashes (exit -11) without it. `build/` may
@@ -156,6 +189,7 @@ be a link to a folder elsewhere.
 | `eco/` | release 1.1's patches and design description |
 | `derivative/` | the derivative's patches and design description |
 | `eco/hold/` | release 2.1's patches, design description and change list |
+| `lowpower/` | release 2.2's power and bench patches and design description |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | technology set-up, one script per flow stage, the functional ECO and the metal-only change |
 | `checks/` | the project's own checks and the CI and sign-off drivers |
@@ -167,10 +201,11 @@ The ECO is described in the records "Release 1.1 functional ECO" and
 "Release 1.1", and the derivative in "Two-lane derivative, first full pass",
 "Two-lane derivative on its own outline", "Metal-only change trial",
 "Releases 1.0 and 1.1 beside the derivative" and "Release 2.0", and release
-2.1 in "Release 2.1 coefficient hold" and "Release 2.1". Each release's hand-off is in
+2.1 in "Release 2.1 coefficient hold" and "Release 2.1", and release 2.2 in
+"Release 2.2 power recovery" and "Release 2.2". Each release's hand-off is in
 `doc/integration.rst`, and the derivative's design in the section "Two-lane
 derivative" of `doc/spec.rst`.
 
-`make l2-readme-picture README_PICTURE=doc/images/xpic_l2_routed.png` draws
-the picture above, and `make readme-picture` and `make eco-readme-picture`
-those of 1.0 and 1.1.
+`make lp-readme-picture` draws the picture above, and `make readme-picture`,
+`make eco-readme-picture` and `make l2-readme-picture
+README_PICTURE=doc/images/xpic_l2_routed.png` those of 1.0, 1.1 and 2.0.
