@@ -18,11 +18,15 @@ at 24.4 mW against 30.5 mW.
 
 ![Routed layout of release 2.2, the two-lane derivative at lower power](doc/images/xpic_l2_lp_routed.png)
 
-**Status: releases 1.0, 1.1, 2.0 and 2.1 are signed off.** Release 2.1 is
-commit `8a8c994`, run `release21-8a8c994`, SIGNOFF PASS with 31 checks, its
-frozen check, goals and record check included, and all 15 project steps
-passing. Its column comes from the recorded run `hold-8a0f8cf` (commit
-`8a0f8cf`), whose changed DEF the release run rebuilt byte for byte.
+**Status: releases 1.0, 1.1, 2.0 and 2.1 are signed off, and release 2.2
+passes the sign-off with one project step open.** Release 2.2 is commit
+`9c65bbc`, run `release22-9c65bbc`: `make lp-signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS with 30 checks, the power goal (24.4 of at most 27.4 mW),
+the die-area goal, the lock and the record included. Its stage-margin step
+fails by 9 ps at one endpoint, the item open in `tb/pending`. Its column comes
+from the recorded run `lp7-f764f2d` (commit `f764f2d`), whose routed DEF the
+release run rebuilt byte for byte. Release 2.1 is commit `8a8c994`, run
+`release21-8a8c994`, with its column from the recorded run `hold-8a0f8cf`.
 
 ## Targets and measured results
 
@@ -54,7 +58,11 @@ the routed layout of its record run `l2-46f884d` byte for byte. Release 2.1's
 is `make hold-signoff SIGNOFF_FLAGS=--release` on commit `8a8c994` (run
 `release21-8a8c994`, record "Release 2.1"), and on the same commit `make
 signoff`, `make eco-signoff` and `make l2-signoff` still pass, 2.0 with its
-routed DEF as released.
+routed DEF as released. On commit `9c65bbc`
+release 2.2's release run ran beside `make signoff` (SIGNOFF PASS, 8 of 8
+steps), `make l2-signoff` and `make hold-signoff` (SIGNOFF PASS, release 2.0's
+routed DEF as released) and `make eco-signoff`, whose sign-off was stopped
+for memory and started again (record "Release 2.2").
 
 ## Closed and open
 
