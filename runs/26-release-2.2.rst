@@ -84,31 +84,29 @@ bench guide).
      - steps
    * - ``make lp-signoff SIGNOFF_FLAGS=--release``
      - SIGNOFF PASS, 30 checks, after the run that memory stopped
-     - final, handoff, handoff faults, floorplan, floorplan fault, pins
-       (1,777 s, release 2.0's flow included), pins fault, scan shift, four
-       states and gate-level runs passed; RC correlation, stage margins,
-       port slack, lock-step, power budget and stream power still running
+     - 15 of the other 16 steps passed (final, handoff, handoff faults,
+       floorplan, floorplan fault, pins in 1,777 s with release 2.0's flow,
+       pins fault, scan shift, four states, gate-level runs, RC correlation,
+       port slack, lock-step, power budget); stage margins failed at global
+       route, as listed open; stream power still running
    * - ``make signoff``
      - SIGNOFF PASS, 29 checks
      - 8 of 8 passed, 3,185 s
    * - ``make eco-signoff``
-     - stopped for memory, started again, still running
+     - SIGNOFF PASS, 31 checks, after the run that memory stopped
      - the other 8 of 9 passed
    * - ``make l2-signoff``
      - SIGNOFF PASS, 29 checks
-     - final, handoff, handoff faults, floorplan, scan shift and four states
-       passed, the rest still running
+     - 10 of 10 passed
    * - ``make hold-signoff``
      - SIGNOFF PASS, 30 checks
-     - final, timing and handoff passed, the rest still running
+     - final, timing, handoff, floorplan, floorplan fault, scan shift, four
+       states and gate-level runs passed, the rest still running
 
-The steps that were still running had run on the recorded layout
-``lp7-f764f2d`` in the project's own build folder, which is the same layout
-byte for byte: RC correlation passed (median -4.3%, 90th percentile 13.3%,
-7,269 nets), the lock-step check passed on commit ``f764f2d`` (23 of 23 runs,
-both planted faults caught), the power budget summed to 24.387 mW, the stream
-window gave 29.916 mW, and the stage margins fail at global route by 9 ps
-at one endpoint, the open item of the pending list (record "Release 2.2 power
+The stream window had run on the recorded layout ``lp7-f764f2d`` in the
+project's own build folder, which is the same layout byte for byte, and gave
+29.916 mW. The stage margins fail at global route by 9 ps at one endpoint,
+as in the recorded run, the open item of the pending list (record "Release 2.2 power
 recovery", section Stage margins). ``make lp-signoff`` therefore ends with one
 failed step.
 
