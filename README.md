@@ -61,8 +61,9 @@ signoff`, `make eco-signoff` and `make l2-signoff` still pass, 2.0 with its
 routed DEF as released. On commit `9c65bbc`
 release 2.2's release run ran beside `make signoff` (SIGNOFF PASS, 8 of 8
 steps), `make l2-signoff` and `make hold-signoff` (SIGNOFF PASS, release 2.0's
-routed DEF as released) and `make eco-signoff`, whose sign-off was stopped
-for memory and started again (record "Release 2.2").
+routed DEF as released) and `make eco-signoff` (SIGNOFF PASS after its first
+sign-off was stopped for memory); releases 1.0, 1.1 and 2.0 passed every step
+(record "Release 2.2").
 
 ## Closed and open
 
