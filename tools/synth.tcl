@@ -39,6 +39,12 @@ if {$hierarchical} {
 }
 
 # Read the constraints
+# A release that builds its logic for a shorter core clock than it is timed at
+# names that period, and its constraints read it.
+if {[info exists ::env(SYNTH_CLOCK_PERIOD)] && $::env(SYNTH_CLOCK_PERIOD) ne ""} {
+    set ::synthesis_clock_period $::env(SYNTH_CLOCK_PERIOD)
+    puts "synth: core clock built for $::synthesis_clock_period ns"
+}
 read_sdc -read_dir $sdc_dir $sdc_file
 
 # Keep the clock gates, also those that are always open

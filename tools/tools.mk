@@ -17,7 +17,7 @@ define run_synthesis
 	@mkdir -p $(1)
 	@echo "synth: $(1)"
 	@TECH_TCL=$(abspath $(TECH)) SYNTH_OUT=$(abspath $(1)) SYNTH_RTL="$(abspath $(RTL))" \
-	SYNTH_SDC=$(abspath $(SDC)) SYNTH_SDC_DIR=$(SIGNOFF_DIR) CHIP_LANES=$(CHIP_LANES) THREADS=$(THREADS) \
+	SYNTH_SDC=$(abspath $(SDC)) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_CLOCK_PERIOD=$(SYNTH_CLOCK_PERIOD) CHIP_LANES=$(CHIP_LANES) THREADS=$(THREADS) \
 	SYNTH_HIERARCHY=$(2) $(TIMER) -o $(1)/runtime$(2).txt \
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth$(2).log 2>&1 \
 	|| { tail -20 $(1)/synth$(2).log; echo "synth: failed, see $(1)/synth$(2).log"; exit 1; }
