@@ -5,7 +5,8 @@ BUILD ?= build
 CHIP_LANES ?= 1
 THREADS ?= 8
 KIT ?= $(PDK_ROOT)/ihp-sg13g2
-SDC ?= constraints/func.sdc
+CONSTRAINTS ?= constraints
+SDC ?= $(CONSTRAINTS)/func.sdc
 SIGNOFF_DIR ?= /opt/signoff
 RTL ?= $(sort $(wildcard rtl/*.v))
 PYTHON ?= python3
@@ -59,10 +60,13 @@ $(TECH): $(TECH_DIR)/inputs.sha256
 	$(PYTHON) flow/tech/make_tech.py --kit $(KIT) --views $(KIT_VIEWS) --out $(TECH_DIR)
 
 # Synthesis
+# SYNTH_CLOCK_PERIOD, where a release sets it, is the core period that the
+# logic is built for.
+SYNTH_CLOCK_PERIOD ?=
 synth: $(RUN_DIR)/synth/xpic.v
 
 $(RUN_DIR)/synth/inputs.sha256: $(TECH) FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl flow/cell_count.py $(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt,$(CHIP_LANES) $(THREADS))
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl flow/cell_count.py $(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt,$(CHIP_LANES) $(THREADS)$(if $(SYNTH_CLOCK_PERIOD), $(SYNTH_CLOCK_PERIOD)))
 
 $(RUN_DIR)/synth/xpic.v: $(RUN_DIR)/synth/inputs.sha256
 	$(call run_synthesis,$(RUN_DIR)/synth,0)
@@ -287,9 +291,9 @@ STAGE_TIMING := $(foreach stage,$(MARGIN_STAGES) reference,$(foreach mode,$(TIMI
 # parasitics and $(5) 1 once the clock tree is built.
 define stage_timing_rules
 $(RUN_DIR)/$(1)/timing_$(2).sha256: $(3) $(if $(filter reference,$(1)),$(4)) FORCE
-	$$(call stamp,$(3) $(4) flow/stage_timing.tcl $(FLOW_SCRIPTS) constraints/$(2).sdc $(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt,$(5))
+	$$(call stamp,$(3) $(4) flow/stage_timing.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)/$(2).sdc $(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt,$(5))
 $(RUN_DIR)/$(1)/endpoint_slack_$(2).csv: $(RUN_DIR)/$(1)/timing_$(2).sha256
-	$$(call run_stage_timing,$(1),$(2),constraints/$(2).sdc,$(3),$(4),$(5))
+	$$(call run_stage_timing,$(1),$(2),$(CONSTRAINTS)/$(2).sdc,$(3),$(4),$(5))
 endef
 $(foreach stage,$(MARGIN_STAGES),$(foreach mode,$(TIMING_MODES),$(eval $(call stage_timing_rules,$(stage),$(mode),\
 	$(RUN_DIR)/$(stage)/xpic.odb,$(RUN_DIR)/$(stage)/xpic_slow.spef,$(if $(filter $(IDEAL_CLOCK_STAGES),$(stage)),0,1)))))
@@ -333,5 +337,6 @@ include flow/derivative.mk
 include flow/metal_trial.mk
 include flow/hold.mk
 include flow/lowpower.mk
+include flow/fast.mk
 include checks/power.mk
 include checks/lockstep.mk

@@ -20,11 +20,11 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/xp
 
 # Write each mode's constraints on the routed block, a session each
 $(HANDOFF_CHECKS)/sdc_inputs.sha256: $(VIEWS_DIR)/xpic.lef FORCE
-	$(call stamp,$(FINAL_DIR)/xpic.odb $(VIEWS_DIR)/xpic_slow.spef flow/views.tcl $(FLOW_SCRIPTS) $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc),)
+	$(call stamp,$(FINAL_DIR)/xpic.odb $(VIEWS_DIR)/xpic_slow.spef flow/views.tcl $(FLOW_SCRIPTS) $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS)/$(mode).sdc),)
 $(HANDOFF_DIR)/xpic_func.sdc $(HANDOFF_DIR)/xpic_shift.sdc &: $(HANDOFF_CHECKS)/sdc_inputs.sha256
 	@mkdir -p $(HANDOFF_DIR)
 	@for mode in $(HANDOFF_MODES); do \
-		FLOW_TECH=$(abspath $(TECH)) FLOW_SDC=$(abspath constraints/$$mode.sdc) FLOW_VIEW_SDC=$(abspath constraints/$$mode.sdc) \
+		FLOW_TECH=$(abspath $(TECH)) FLOW_SDC=$(abspath $(CONSTRAINTS)/$$mode.sdc) FLOW_VIEW_SDC=$(abspath $(CONSTRAINTS)/$$mode.sdc) \
 		FLOW_STAGE_DIR=$(abspath $(HANDOFF_DIR)) FLOW_INPUT=$(abspath $(FINAL_DIR)/xpic.odb) FLOW_CORNER=slow \
 		FLOW_MODE=$$mode FLOW_SPEF=$(abspath $(VIEWS_DIR)/xpic_slow.spef) \
 		$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/views.tcl > $(HANDOFF_CHECKS)/sdc_$$mode.log 2>&1 \
@@ -133,7 +133,7 @@ port-slack: $(VIEWS_DIR)/xpic.lef
 		spef=$(SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo $(SIGNOFF_CORNER_slow) || echo $(SIGNOFF_CORNER_fast) ).spef; \
 		[ -f $$spef ] || { echo "port-slack: no sign-off wires $$spef, so run the sign-off first"; exit 1; }; \
 		CHECK_TECH=$(abspath $(TECH)) CHECK_CORNER=$$corner CHECK_DB=$(abspath $(FINAL_DIR)/xpic.odb) \
-		CHECK_SDC=$(abspath constraints)/$$mode.sdc CHECK_AS_SIGNOFF=1 CHECK_SPEF=$(abspath $$spef) \
+		CHECK_SDC=$(abspath $(CONSTRAINTS))/$$mode.sdc CHECK_AS_SIGNOFF=1 CHECK_SPEF=$(abspath $$spef) \
 		CHECK_OUTPUT=$(abspath $(PORT_SLACK_DIR))/$$case.json \
 		$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit checks/port_timing.tcl > $(PORT_SLACK_DIR)/$$case.log 2>&1 \
 			|| { grep -h "^Error\|ERROR" $(PORT_SLACK_DIR)/$$case.log | tail -5; echo "port-slack: $$case failed"; exit 1; }; \
