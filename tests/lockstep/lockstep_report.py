@@ -8,7 +8,7 @@ from pathlib import Path
 
 COMPARED = re.compile(r"^lockstep: compared (\d+) clk edges and (\d+) apb_pclk edges, (\d+) edges left out")
 GATE = re.compile(r"^lockstep: gate (\S+) opened (\d+) times, (\d+) out of reset")
-DIFFERS = re.compile(r"lockstep: ([\d.]+ ?\w*) at (\w+): (\w+) differs, release 2\.1 (\S+), release 2\.2 (\S+)")
+DIFFERS = re.compile(r"lockstep: ([\d.]+ ?\w*) at (\w+): (\w+) differs, release ([\d.]+) (\S+), release ([\d.]+) (\S+)")
 PASS = re.compile(r"^(BENCH PASS|lockstep_tb: PASS)$")
 
 
@@ -48,8 +48,9 @@ def main():
     print(f"{'run':<24} {'clk edges':>10} {'apb edges':>10} {'in shift':>9}  result")
     for run in runs:
         if run["differs"]:
-            time, clock, port, golden, candidate = run["differs"]
-            result = f"{port} differs at {time} ({clock}), release 2.1 {golden}, release 2.2 {candidate}"
+            time, clock, port, golden, golden_value, candidate, candidate_value = run["differs"]
+            result = f"{port} differs at {time} ({clock}), release {golden} {golden_value}, " \
+                     f"release {candidate} {candidate_value}"
         elif run["compared"] is None:
             result = "no comparison reported"
         else:
@@ -82,7 +83,10 @@ def main():
         missing = [name for name in names if name not in run["gates"]]
         if missing:
             problems.append(f"{run['name']}: {len(missing)} gates not counted, {missing[0]} first")
-    print(f"\n{'gate':<36} {'opened':>9} {'out of reset':>13} {'runs':>5}")
+    if not names and not totals:
+        print("\nlockstep: no new clock gates to count")
+    else:
+        print(f"\n{'gate':<36} {'opened':>9} {'out of reset':>13} {'runs':>5}")
     for name in names or sorted(totals):
         opens, out_of_reset, used = totals.get(name, [0, 0, 0])
         print(f"{name:<36} {opens:>9} {out_of_reset:>13} {used:>5}")

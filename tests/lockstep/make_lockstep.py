@@ -15,10 +15,17 @@ DOMAIN_RESETS = {"clk": "core_rst_n", "apb_pclk": "apb_rst_n"}
 # Planted faults, each a gate whose enable arrives a cycle late
 # Each names the file, the generate block holding the gate (or None) and the
 # gate instance.
-FAULTS = {
+GATE_FAULTS = {
     "phase": ("xpic_averager.v", "g_phase", "u_gate"),
     "frame": ("xpic_despreader.v", None, "u_frame_gate"),
 }
+
+# Planted faults, each the first register of a name group loaded a cycle late
+REGISTER_FAULTS = {
+    "partial": ("xpic_canceller_lane.v", "partial_"),
+}
+
+FAULTS = sorted(GATE_FAULTS) + sorted(REGISTER_FAULTS)
 
 
 def fail(message):
@@ -46,7 +53,10 @@ def rename(sources, names, prefix):
 
 
 def plant_fault(sources, fault):
-    file_name, scope, instance = FAULTS[fault]
+    if fault in REGISTER_FAULTS:
+        plant_late_register(sources, fault)
+        return
+    file_name, scope, instance = GATE_FAULTS[fault]
     text = sources[file_name]
     start = 0
     if scope:
@@ -71,6 +81,89 @@ def plant_fault(sources, fault):
     body = body[:enable.start(1)] + "late_enable" + body[enable.end(1):]
     sources[file_name] = text[:found.start()] + late + text[found.start():found.end()] + body + text[end:]
     print(f"lockstep: fault {fault}, {instance} in {file_name} opens a cycle late")
+
+
+def blank_comments(text):
+    """The text with its comments as spaces, so that offsets still match"""
+    return re.sub(r"//[^\n]*|/\*.*?\*/", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.S)
+
+
+def register_declarations(text, start):
+    """Names declared as reg or logic from start on, in order, with their type and unpacked range"""
+    found = []
+    declaration = re.compile(r"\b(?:reg|logic)\b\s*(signed\b)?\s*(\[[^\]]*\])?([^;]*);")
+    for match in declaration.finditer(text, start):
+        for item in match.group(3).split(","):
+            name = re.fullmatch(r"\s*(\w+)\s*((?:\[[^\]]*\]\s*)*)(?:=.*)?", item, re.S)
+            if name:
+                kind = " ".join(part for part in (match.group(1), match.group(2)) if part)
+                found.append((name.group(1), kind, name.group(2).strip(), match))
+    return found
+
+
+def nonblocking_targets(text, name):
+    """Offsets of the statements that assign name with <="""
+    target = re.compile(r"(?:^|(?<=[;)])|(?<=\bbegin)|(?<=\belse)|(?<=:))(\s*)(" + name +
+                        r")\b(?=(?:\s*\[[^\]]*\])*\s*<=)", re.M)
+    return [match.start(2) for match in target.finditer(text)]
+
+
+def clocked_block(text, offset):
+    """Offset and clock of the always block around offset, or None where it is not clocked"""
+    blocks = list(re.finditer(r"\b(always|always_ff|initial|function|task)\b", text[:offset]))
+    if not blocks or not blocks[-1].group(1).startswith("always"):
+        return None
+    event = re.compile(r"\s*@\s*\(\s*(?:posedge|negedge)\s+(\w+)").match(text, blocks[-1].end())
+    if not event:
+        return None
+    return blocks[-1].start(), event.group(1)
+
+
+def plant_late_register(sources, fault):
+    file_name, stem = REGISTER_FAULTS[fault]
+    if file_name not in sources:
+        fail(f"fault {fault}: no {file_name}")
+    text = sources[file_name]
+    plain = blank_comments(text)
+    header = re.search(r"\bmodule\b.*?\);", plain, re.S)
+    if not header:
+        fail(f"fault {fault}: cannot read the module header of {file_name}")
+
+    # Take the first declared name of the group that a clocked block loads
+    names = [entry for entry in register_declarations(plain, header.end()) if entry[0].startswith(stem)]
+    if not names:
+        fail(f"fault {fault}: no register named {stem}* in {file_name}")
+    chosen = None
+    for name, kind, dimensions, declaration in names:
+        targets = nonblocking_targets(plain, name)
+        blocks = {clocked_block(plain, offset) for offset in targets}
+        if targets and None not in blocks:
+            if len(blocks) != 1:
+                fail(f"fault {fault}: {name} is loaded in more than one block")
+            chosen = (name, kind, dimensions, declaration, targets, blocks.pop())
+            break
+    if not chosen:
+        fail(f"fault {fault}: {', '.join(entry[0] for entry in names)} in {file_name}, none loaded on a clock edge")
+    name, kind, dimensions, declaration, targets, (block, clock) = chosen
+    early = f"early_{name}"
+    if re.search(r"\b" + early + r"\b", plain):
+        fail(f"fault {fault}: {file_name} already has {early}")
+
+    # Load a new register in its place and copy that into it on the next edge
+    # Edits go from the end of the file back, so that earlier offsets hold.
+    line_start = plain.rfind("\n", 0, declaration.start()) + 1
+    indent = re.match(r"[ \t]*", text[line_start:]).group(0)
+    block_start = plain.rfind("\n", 0, block) + 1
+    block_indent = re.match(r"[ \t]*", text[block_start:]).group(0)
+    edits = [(offset, len(name), early) for offset in targets]
+    edits.append((block_start, 0, f"{block_indent}always @(posedge {clock}) begin\n"
+                                  f"{block_indent}    {name} <= {early};\n{block_indent}end\n\n"))
+    edits.append((declaration.end(), 0, f"\n{indent}reg {kind + ' ' if kind else ''}{early}"
+                                        f"{' ' + dimensions if dimensions else ''};"))
+    for offset, length, new in sorted(edits, key=lambda edit: edit[0], reverse=True):
+        text = text[:offset] + new + text[offset + length:]
+    sources[file_name] = text
+    print(f"lockstep: fault {fault}, {name} in {file_name} loads a cycle late on {clock}")
 
 
 def gate_instances(sources):
@@ -126,7 +219,8 @@ def new_gates(golden, candidate):
         if not added:
             continue
         if len(instances.get(module, [])) != 1:
-            fail(f"{module} has new clock gates but is not instantiated once at the top")
+            fail(f"{module} has new clock gates ({', '.join(gate[1] for gate in added)}) "
+                 f"but is not instantiated once at the top")
         for loop, name, clock in added:
             if clock not in DOMAIN_RESETS:
                 fail(f"{module}.{name} runs on {clock}, which has no known reset")
@@ -151,18 +245,24 @@ def top_ports(top_text):
     return parameters, ports
 
 
-def wrapper(parameters, ports, gates):
+def prefix(release):
+    return "r" + release.replace(".", "")
+
+
+def wrapper(parameters, ports, gates, releases):
+    golden, candidate = releases
+    first, second = prefix(golden), prefix(candidate)
     outputs = [(width, name) for direction, width, name in ports if direction == "output"]
-    lines = ["// Lock-step of release 2.1 and release 2.2", "", f"module {TOP} #("]
+    lines = [f"// Lock-step of release {golden} and release {candidate}", "", f"module {TOP} #("]
     lines += [",\n".join(f"    parameter {name} = {value}" for name, value in parameters), ") ("]
     lines += [",\n".join(f"    {direction:<6} wire {width:<22}{name}" for direction, width, name in ports), ");", ""]
-    lines += [f"    wire {width:<22}r21_{name};" for width, name in outputs]
+    lines += [f"    wire {width:<22}{first}_{name};" for width, name in outputs]
     lines.append("")
 
     # Both releases on the same inputs
     overrides = ", ".join(f".{name}({name})" for name, _ in parameters)
-    for prefix, connect in (("r21", "r21_"), ("r22", "")):
-        lines.append(f"    {prefix}_{TOP} #({overrides}) u_{prefix} (")
+    for name_prefix, connect in ((first, f"{first}_"), (second, "")):
+        lines.append(f"    {name_prefix}_{TOP} #({overrides}) u_{name_prefix} (")
         lines.append(",\n".join(
             f"        .{name:<17}({connect + name if direction == 'output' else name})"
             for direction, _, name in ports))
@@ -183,9 +283,9 @@ def wrapper(parameters, ports, gates):
     ]
     for width, name in outputs:
         lines += [
-            f"        if (r21_{name} !== {name}) begin",
-            f"            $error(\"lockstep: %0t at %0s: {name} differs, release 2.1 %h, release 2.2 %h\", "
-            f"$realtime, clock, r21_{name}, {name});",
+            f"        if ({first}_{name} !== {name}) begin",
+            f"            $error(\"lockstep: %0t at %0s: {name} differs, release {golden} %h, release {candidate} %h\", "
+            f"$realtime, clock, {first}_{name}, {name});",
             "            $finish;",
             "        end",
         ]
@@ -199,18 +299,20 @@ def wrapper(parameters, ports, gates):
     ]
 
     # Count the openings of the new clock gates, and those out of reset
-    lines += [f"    longint gate_opens [0:{len(gates) - 1}] = '{{default: 0}};",
-              f"    longint gate_runs [0:{len(gates) - 1}] = '{{default: 0}};", ""]
-    for index, (path, clock) in enumerate(gates):
-        lines += [
-            f"    always @(posedge u_r22.{path}.gated_clk) begin",
-            f"        if (u_r22.{path}.gated_clk === 1'b1 && scan_en === 1'b0) begin",
-            f"            gate_opens[{index}]++;",
-            f"            if (u_r22.{DOMAIN_RESETS[clock]} === 1'b1) gate_runs[{index}]++;",
-            "        end",
-            "    end",
-        ]
-    lines += ["", "    final begin"]
+    if gates:
+        lines += [f"    longint gate_opens [0:{len(gates) - 1}] = '{{default: 0}};",
+                  f"    longint gate_runs [0:{len(gates) - 1}] = '{{default: 0}};", ""]
+        for index, (path, clock) in enumerate(gates):
+            lines += [
+                f"    always @(posedge u_{second}.{path}.gated_clk) begin",
+                f"        if (u_{second}.{path}.gated_clk === 1'b1 && scan_en === 1'b0) begin",
+                f"            gate_opens[{index}]++;",
+                f"            if (u_{second}.{DOMAIN_RESETS[clock]} === 1'b1) gate_runs[{index}]++;",
+                "        end",
+                "    end",
+            ]
+        lines.append("")
+    lines.append("    final begin")
     lines.append("        $display(\"lockstep: compared %0d clk edges and %0d apb_pclk edges, "
                  "%0d edges left out in scan shift\", clk_edges, apb_edges, shift_edges);")
     for index, (path, clock) in enumerate(gates):
@@ -222,36 +324,49 @@ def wrapper(parameters, ports, gates):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--golden", required=True, help="release 2.1 RTL folder")
-    parser.add_argument("--candidate", required=True, help="release 2.2 RTL folder")
+    parser.add_argument("--golden", required=True, help="golden RTL folder")
+    parser.add_argument("--candidate", required=True, help="candidate RTL folder")
+    parser.add_argument("--releases", nargs=2, default=["2.1", "2.2"], metavar=("GOLDEN", "CANDIDATE"),
+                        help="release numbers, which give the module prefixes")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--fault", choices=sorted(FAULTS), help="plant a late gate enable in release 2.2")
+    parser.add_argument("--fault", choices=FAULTS, help="plant a fault in the candidate")
     args = parser.parse_args()
+    golden_release, candidate_release = args.releases
+    if prefix(golden_release) == prefix(candidate_release):
+        fail("the two releases need different numbers")
 
     golden = read_sources(args.golden)
     candidate = read_sources(args.candidate)
-    names = module_names(golden)
-    if sorted(names) != sorted(module_names(candidate)):
-        fail("the two releases do not have the same modules")
+    golden_names = module_names(golden)
+    candidate_names = module_names(candidate)
+    missing = sorted(set(golden_names) - set(candidate_names))
+    if missing:
+        fail(f"release {candidate_release} lacks {', '.join(missing)}")
+    added = sorted(set(candidate_names) - set(golden_names))
+    if added:
+        print(f"lockstep: modules new in release {candidate_release}: {', '.join(added)}")
+    parameters, ports = top_ports(candidate[f"{TOP}.v"])
+    if (parameters, ports) != top_ports(golden[f"{TOP}.v"]):
+        fail(f"{TOP} has other parameters or ports in release {candidate_release}")
 
     gates = new_gates(golden, candidate)
-    print(f"lockstep: {len(gates)} new clock gates in release 2.2")
+    print(f"lockstep: {len(gates)} new clock gates in release {candidate_release}")
     if args.fault:
         plant_fault(candidate, args.fault)
 
     # Write the renamed copies and the wrapper
     out = Path(args.out)
     files = []
-    for prefix, sources in (("r21_", golden), ("r22_", candidate)):
-        folder = out / prefix.rstrip("_")
+    for release, sources, names in ((golden_release, golden, golden_names),
+                                    (candidate_release, candidate, candidate_names)):
+        folder = out / prefix(release)
         folder.mkdir(parents=True, exist_ok=True)
         for old in folder.glob("*.v"):
             old.unlink()
-        for name, text in rename(sources, names, prefix).items():
+        for name, text in rename(sources, names, prefix(release) + "_").items():
             (folder / name).write_text(text)
             files.append(folder / name)
-    parameters, ports = top_ports(candidate[f"{TOP}.v"])
-    (out / "xpic_lockstep.v").write_text(wrapper(parameters, ports, gates))
+    (out / "xpic_lockstep.v").write_text(wrapper(parameters, ports, gates, args.releases))
     files.append(out / "xpic_lockstep.v")
     (out / "rtl.f").write_text("".join(f"{path.resolve()}\n" for path in files))
     (out / "gates.txt").write_text("".join(f"{path} {clock}\n" for path, clock in gates))
