@@ -67,22 +67,29 @@ metal_change() {
 }
 
 # Release 2.2
-# Its flow runs beside the others in its own build and sign-off folders. The
-# lock-step check compares its RTL with release 2.1's.
+# It is released and locked, so CI runs only its lock and bench checks. Its
+# mutant draw, coverage, lock-step check and early flow run in make lp-signoff.
 power_recovery() {
-    step power_recovery lp_function make lp-function
-    step power_recovery lp_lockstep make lp-lockstep
-    step power_recovery lp_place make lp-place
-    step power_recovery lp_equivalence make lp-equivalence EQ_STAGE=place_detail
-    step power_recovery lp_early make lp-early
-    step power_recovery lp_floorplan make lp-check-floorplan
-    step power_recovery lp_floorplan_fault make lp-check-floorplan-fault
+    step power_recovery lp_lock_bench make lp-lock-bench
+}
+
+# Release 2.3
+# Its flow runs beside the others in its own build and sign-off folders. The
+# lock-step check compares its RTL with release 2.2's.
+speed_grade() {
+    step speed_grade fast_function make fast-function
+    step speed_grade fast_lockstep make fast-lockstep
+    step speed_grade fast_place make fast-place
+    step speed_grade fast_equivalence make fast-equivalence EQ_STAGE=place_detail
+    step speed_grade fast_early make fast-early
+    step speed_grade fast_floorplan make fast-check-floorplan
+    step speed_grade fast_floorplan_fault make fast-check-floorplan-fault
 }
 
 # Run the lists side by side, then print their logs in order
 # The technology set-up and the patched copies are shared, so they are made
 # first.
-if ! make tech l2-src hold-src lp-src > "$log_dir/tech.log" 2>&1; then
+if ! make tech l2-src hold-src lp-src fast-src > "$log_dir/tech.log" 2>&1; then
     tail -15 "$log_dir/tech.log"
     echo "0 passed, 1 failed"
     exit 1
@@ -96,14 +103,17 @@ metal_change &
 metal_change_job=$!
 power_recovery &
 power_recovery_job=$!
-wait $released_job $derivative_job $metal_change_job $power_recovery_job
-cat "$log_dir/released.out" "$log_dir/derivative.out" "$log_dir/metal_change.out" "$log_dir/power_recovery.out"
+speed_grade &
+speed_grade_job=$!
+wait $released_job $derivative_job $metal_change_job $power_recovery_job $speed_grade_job
+cat "$log_dir/released.out" "$log_dir/derivative.out" "$log_dir/metal_change.out" "$log_dir/power_recovery.out" \
+    "$log_dir/speed_grade.out"
 
 # Count the results
 passed=$(cat "$log_dir"/*.results | grep -c " passed$")
 failed=$(cat "$log_dir"/*.results | grep -c " FAILED$")
 failures=$(cat "$log_dir"/*.results | awk '$2 == "FAILED" {printf " %s", $1}')
-expected=23
+expected=24
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + expected - passed - failed))

@@ -29,9 +29,31 @@ step() {
 
 # Release 1.0, with "eco" the functional ECO of release 1.1 on its layout,
 # with "l2" the two-lane derivative, with "hold" the metal-only change of
-# release 2.1 on the derivative's layout, or with "lp" release 2.2, the
-# derivative implemented again at lower power
-if [ "${1:-}" = lp ]; then
+# release 2.1 on the derivative's layout, with "lp" release 2.2, the
+# derivative implemented again at lower power, or with "fast" release 2.3,
+# release 2.2 closed again at 135 MHz
+if [ "${1:-}" = fast ]; then
+    log_dir=build/signoff_steps_fast
+    mkdir -p "$log_dir"
+    step final make fast-final
+    step signoff_command make fast-signoff-run
+    step handoff make fast-handoff
+    step handoff_faults make fast-handoff-faults
+    step floorplan make fast-check-floorplan-final
+    step floorplan_fault make fast-check-floorplan-fault
+    step pins make fast-pins
+    step pins_fault make fast-pins-fault
+    step scan_shift make fast-scan-shift
+    step four_state make fast-four-state FOUR_STATE_RUNS="rtl synth layout"
+    step gates make fast-gates
+    step rc_correlation make fast-rc-correlation
+    step stage_margins make fast-stage-margins
+    step port_slack make fast-port-slack PORT_SLACK_RUN=${PORT_SLACK_RUN:-fast-$(git rev-parse --short=7 HEAD)}
+    step function_check make fast-lockstep
+    step function_fault make fast-lockstep-fault
+    step power_budget make power-budget POWER_RUN=${BUILD:-build}/signoff/xpic_l2_fast
+    step power_stream make fast-power-stream
+elif [ "${1:-}" = lp ]; then
     log_dir=build/signoff_steps_lp
     mkdir -p "$log_dir"
     step final make lp-final
@@ -51,6 +73,13 @@ if [ "${1:-}" = lp ]; then
     step function_check make lp-lockstep
     step power_budget make power-budget POWER_RUN=${BUILD:-build}/signoff/xpic_l2_lp
     step power_stream make lp-power-stream
+
+    # Run the early flow, which CI leaves to this target
+    # The sign-off command above draws the mutants and measures coverage, so
+    # they need no step of their own.
+    step floorplan_placed make lp-check-floorplan
+    step equivalence_placed make lp-equivalence EQ_STAGE=place_detail
+    step early make lp-early
 elif [ "${1:-}" = hold ]; then
     log_dir=build/signoff_steps_hold
     mkdir -p "$log_dir"

@@ -7,6 +7,7 @@
 FAST_RUN := $(BUILD)/xpic_l2_fast
 FAST_SRC := $(FAST_RUN)/src
 FAST_CONFIG := signoff/xpic_l2_fast.toml
+FAST_DESIGN := speed/design.json
 FAST_PATCHES := $(LP_PATCHES) $(wildcard speed/rtl.patch speed/tb.patch)
 FAST_RTL := $(addprefix $(FAST_SRC)/,$(sort $(wildcard rtl/*.v)))
 FAST_SETTINGS := flow/settings_l2.tcl flow/settings_lp.tcl flow/settings_fast.tcl
@@ -21,10 +22,17 @@ FAST_SYNTH_CLOCK_PERIOD := 6.6
 FAST_MAKE = $(MAKE) --no-print-directory L2_FOLDER=1 RUN_DIR=$(FAST_RUN) CHIP_LANES=2 RTL="$(FAST_RTL)" \
 	CONSTRAINTS=constraints/fast SYNTH_CLOCK_PERIOD=$(FAST_SYNTH_CLOCK_PERIOD) CONFIG=$(FAST_CONFIG) VARIANT_SETTINGS=flow/settings_fast.tcl \
 	FLOW_SCRIPTS="flow/common.tcl flow/settings.tcl $(FAST_SETTINGS)" SPARES=1 \
-	BENCH_DESIGN=speed/design.json BENCH_TESTBENCH=$(FAST_SRC)/tb/xpic_tb.sv BENCH_CASES=$(FAST_SRC)/tests/cases \
+	BENCH_DESIGN=$(FAST_DESIGN) BENCH_TESTBENCH=$(FAST_SRC)/tb/xpic_tb.sv BENCH_CASES=$(FAST_SRC)/tests/cases \
 	FUNCTION_OUT=$(BUILD)/signoff/fast_function EARLY_OUT=$(BUILD)/signoff/fast_early FAULT_DIR=$(FAST_RUN)/faults \
 	RC_DIR=$(FAST_RUN)/parasitics_signoff SIGNOFF_OUT=$(BUILD)/signoff/xpic_l2_fast \
-	FLOORPLAN_FAULT_ITEMS="macro_u_pilot0/u_macro chain_3 spare_reach" EQ_REGISTERS=free
+	FLOORPLAN_FAULT_ITEMS="macro_u_pilot0/u_macro chain_3 spare_reach" EQ_REGISTERS=free \
+	BENCH_PLUSARGS="$(FAST_BENCH_PLUSARGS)"
+
+# Bench runs at the design file's core period
+# The testbench runs at 8.695 ns unless it is given +period_ns, which the
+# sign-off adds from the design file, so the project's own runs add it too.
+FAST_BENCH_PLUSARGS = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(FAST_DESIGN)")); \
+	period = design["clocks"][0]["period_ns"]; print(*(f"{run} +period_ns={period}".replace(" ", ",") for run in design["bench"]["plusargs"]))')
 
 .PHONY: fast-src
 
@@ -96,3 +104,62 @@ timing-budget-fast: fast-eco
 		BUDGET_SPEF_DIR=$(FAST_RUN)/parasitics_signoff/parasitics BUDGET_DIR=$(FAST_RUN)/timing_budget \
 		BUDGET_TITLE="release 2.3's routed layout"
 endif
+
+# Checks of the release's layout
+FAST_FINAL_DEF := $(FAST_RUN)/eco/xpic.def
+FAST_FAULT_PIN := s_axis_tvalid
+FAST_NETLIST := $(FAST_RUN)/sim/layout_netlist/xpic.v
+FAST_GATE_RUNS ?= gating edges core_reset apb_reset apb_map
+.PHONY: fast-pins fast-pins-fault fast-gates fast-readme-picture fast-power-stream fast-signoff
+
+ifndef L2_FOLDER
+# Hold the pins, outline and top supply straps to release 2.0's routed layout
+# The reference is built and checked as for release 2.2.
+fast-pins: fast-eco
+	$(lp_reference)
+	$(PYTHON) checks/pin_positions.py --reference $(LP_REFERENCE_DEF) --def $(FAST_FINAL_DEF)
+
+# Show that the pin check fails on a copy of the layout with one pin moved 5 um along its edge
+fast-pins-fault: fast-eco
+	$(lp_reference)
+	@mkdir -p $(FAST_RUN)/faults
+	@awk -v pin=$(FAST_FAULT_PIN) '$$1 == "UNITS" { units = $$4 } $$1 == "PINS" { inside = 1 } $$1 == "END" && $$2 == "PINS" { inside = 0 } \
+		inside && $$1 == "-" { name = $$2 } inside && name == pin && $$2 ~ /^(FIXED|PLACED)$$/ { $$5 += 5 * units; moved++ } { print } \
+		END { exit moved != 1 }' $(FAST_FINAL_DEF) > $(FAST_RUN)/faults/moved_pin.def \
+		|| { echo "fast-pins-fault: pin $(FAST_FAULT_PIN) could not be moved"; exit 1; }
+	@$(PYTHON) checks/pin_positions.py --reference $(LP_REFERENCE_DEF) --def $(FAST_RUN)/faults/moved_pin.def \
+		> $(FAST_RUN)/faults/pins.log 2>&1; status=$$?; grep -h "^FAIL" $(FAST_RUN)/faults/pins.log; \
+	if [ $$status -eq 0 ]; then echo "fast-pins-fault: the check passed a moved pin"; exit 1; fi; \
+	grep -q "^FAIL pin $(FAST_FAULT_PIN):" $(FAST_RUN)/faults/pins.log || { echo "fast-pins-fault: $(FAST_FAULT_PIN) not caught"; exit 1; }; \
+	echo "fast-pins-fault: moved pin $(FAST_FAULT_PIN) caught"
+
+# Run the bench's runs that reach the clock gates on the final netlist
+$(FAST_NETLIST): $(FAST_RUN)/eco/xpic.odb
+	$(call write_layout_netlist,$<,$@)
+
+fast-gates: fast-eco
+	@$(MAKE) --no-print-directory $(FAST_NETLIST)
+	$(FAST_MAKE) $(addprefix bench-,$(FAST_GATE_RUNS)) RTL=$(abspath $(FAST_NETLIST)) SIM_DIR=$(FAST_RUN)/sim/gates BENCH_DEFINES=
+
+# Draw the README's picture of the release's layout
+# README_PICTURE always has release 1.0's picture as its default, so only a
+# value given on the command line replaces this release's own.
+FAST_README_PICTURE = $(if $(filter command line,$(origin README_PICTURE)),$(README_PICTURE),doc/images/xpic_l2_fast_routed.png)
+fast-readme-picture: fast-final
+	$(FAST_MAKE) readme-picture README_PICTURE=$(FAST_README_PICTURE)
+
+# Power of release 2.3 over the workload's stream window alone
+fast-power-stream: fast-eco
+	$(SIGNOFF) run signoff/xpic_l2_fast_stream.toml --only power --out $(BUILD)/signoff/xpic_l2_fast_stream
+endif
+
+# Rebuild to GDS, run the sign-off command and the project's own checks
+fast-signoff:
+	bash checks/signoff.sh fast
+
+# Judge release 2.2's lock, design file and bench alone
+# Release 2.2 is locked, so CI keeps only these checks of it. Its mutant draw,
+# coverage, lock-step check and early flow run in make lp-signoff.
+.PHONY: lp-lock-bench
+lp-lock-bench: lp-src
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/lp_lock_bench
