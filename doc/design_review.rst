@@ -577,3 +577,101 @@ Checked and found sound by the review:
 
 The setup of the new enables against the +0.331 ns worst slack was not
 checked without the routed database.
+
+Release 2.3: faster speed grade
+-------------------------------
+
+The plan of the faster speed grade (specification, section Faster speed grade
+(release 2.3)) was reviewed once by one reviewer, who had the requirements,
+the whole plan, the released design's documents, RTL, patches, constraints,
+flow, release 2.2's sign-off configuration and records, and the kit's
+Liberty, and looked for faults in ordinary operation, at limits and mode
+changes, and against the budgets. No routed database was at hand, so path
+classes other than the lane and the SRAM reads were not checked. Figures
+marked as estimates are the reviewer's. The plan carries every fix. The
+sign-off runs are those of the release 2.3 configuration (``xpic_l2_fast``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - The sign-off clocks every bench run, the workload included, at the
+       design file's first clock, and takes the power from the workload's
+       activity. A design file with ``clk`` at 8.695 ns judges the 135 MHz
+       power goal on 115 MHz activity. The goal 27.4 x 135 / 115 is 32.165
+       mW, and 32.2 rounds it up.
+     - ``speed/design.json`` gives ``clk`` 7.407 ns, so every bench,
+       gate-level and power run is at 135 MHz. The workload's stimulus in
+       cycles stays, and its window in ns moves. The locked goal is 32.16 mW.
+     - Sign-off ``bench`` at 7.407 ns and the ``power_mw`` goal; the window
+       table of the run record "Release 2.3 faster speed grade"
+   * - H2
+     - medium
+     - Utilization is a target, not a recorded figure. The floorplan check
+       fails a placed layout above 54% and a final one outside 54 +/- 2%.
+       Registering partial products adds about 224 to 480 scan flip-flops
+       (15,400 to 33,100 um2, estimate) before upsizing, long-net buffers and
+       clock cells, against about 51,000 um2 left under the final bar.
+     - The bars of release 2.0's floorplan check hold for release 2.3, and
+       the timing budget gives each change's area.
+     - ``make fast-check-floorplan`` and ``make fast-check-floorplan-final``
+   * - H3
+     - medium
+     - The lane gates open on ``advance & (in_valid | product_valid)`` and
+       the despreader's frame gate on ``beat_valid & advance``. ``advance`` is
+       a flip-flop at the east edge loaded from the output buffer's next
+       fill, which depends on ``m_axis_tready`` in the same cycle, so an
+       enable taken from a register one cycle earlier would carry
+       ``m_axis_tready`` across the die in one cycle, or change the function.
+     - Enables built on ``advance`` take copies of the ``advance`` flip-flop
+       with the same input and reset, placed by the despreader and in each
+       lane's stripe. Only enables from a unit's own registers are
+       precomputed a cycle earlier.
+     - The gating checks in the sign-off's ``slack``; ``make fast-lockstep``
+   * - H4
+     - medium
+     - Keeping every release 2.2 gate forbids the fix that release 2.2
+       itself needed: behind their gate the coefficients were clocked 0.225
+       ns late and started the worst path. The despreader's frame and copy
+       gates clock ``frame_code``, ``frame_sf`` and ``copy_code``, which feed
+       the launch register ``sym_x`` of the worst class.
+     - A release 2.2 gate that the timing budget shows late at the start of a
+       failing class can be removed or rebalanced, and the saving it loses is
+       counted against the power goal.
+     - The timing budget and the power table of the run record "Release 2.3
+       faster speed grade"; the ``power_mw`` goal
+   * - H5
+     - minor
+     - 40.3% of 7.407 ns is 2.98502 ns, so a constraint of 2.985 ns fails the
+       locked share on all 33 carrier-recovery ports, as R17 found at 115 MHz.
+       The shared constraints hard-code the period, and the shift constraints
+       bound the reset pins and crossings at 8.695 ns, while releases 2.0 to
+       2.2 read both files.
+     - Release 2.3 has its own constraints, ``constraints/fast/``, with the
+       budgets written as fractions of the period and rounded up (2.986 ns).
+       Releases 2.0 to 2.2 read the files they read before.
+     - Sign-off ``sdc`` on ``xpic_l2_fast``; releases 2.0 to 2.2 rebuilt
+       byte for byte on the same commit
+
+Checked and found sound by the review, with the reviewer's estimates:
+
+- the port budgets at 7.407 ns from release 2.0's and 2.2's slacks
+  (interpolator inputs about 1.34 ns, ``s_axis_tready`` about 1.47 ns,
+  combiner outputs about 2.64 ns, ``m_axis_tready`` about 1.03 ns, carrier
+  recovery about 3.29 ns)
+- the SRAM reads, which close only through the SRAM clock's lead at the slow
+  corner, and the SRAM input setups, with about 5 ns left after the lead
+- the lane split, which keeps the saturation flag and ``SATURATED`` with their
+  symbol and leaves the coefficient take rule alone
+- the six registers of the latency, the core reset's length at 135 MHz
+  against two APB periods, the ``rst_n`` bound, hold at the fast corner and
+  the IR drop
+
+The SRAM's minimum cycle time is not in the Liberty and was not checked.

@@ -13,6 +13,41 @@ by location in each layout, so the order of the flip-flops on a chain is
 release 2.2's own, and test patterns must be written for it (integration
 notes, section Scan).
 
+Release 2.3 is release 2.2 on a 135 MHz core clock. Its speed patch changes
+only how the logic inside the block is split between registers, so every row
+of this page holds for it in cycles, and nothing else at the ports changes.
+Rates given in chips per cycle scale with the clock: with two lanes the block
+takes 270 Mchip/s per polarization. Its port budgets keep the share of the
+core period that release 2.2's took, rounded up to 1 ps:
+
+.. list-table:: Port budgets of the core clock
+   :header-rows: 1
+
+   * - ports
+     - share of the period
+     - releases 1.0 to 2.2, 8.695 ns
+     - release 2.3, 7.407 ns
+   * - ``s_axis_*`` in and out
+     - 65%
+     - 5.652 ns
+     - 4.815 ns
+   * - ``m_axis_*`` in and out
+     - 44.9%
+     - 3.9 ns
+     - 3.326 ns
+   * - ``cr_*`` in
+     - 40.3%
+     - 3.5 ns
+     - 2.986 ns
+   * - ``scan_*`` on ``clk`` outside shift
+     - 40%
+     - 3.478 ns
+     - 2.963 ns
+
+The APB budgets (10 ns at 50 MHz) and every port in scan shift (40% of 40 ns)
+are the same in all releases. The crossings and the reset pins are bounded by
+one core period, 7.407 ns in release 2.3.
+
 Ports
 -----
 
@@ -28,7 +63,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 115 MHz
+     - core clock, 115 MHz (135 MHz in release 2.3)
    * - ``rst_n``
      - 1
      - in
