@@ -102,10 +102,12 @@ def register_declarations(text, start):
 
 
 def nonblocking_targets(text, name):
-    """Offsets of the statements that assign name with <="""
+    """Offsets of the statements that assign name with <=, alone or in a concatenation"""
     target = re.compile(r"(?:^|(?<=[;)])|(?<=\bbegin)|(?<=\belse)|(?<=:))(\s*)(" + name +
                         r")\b(?=(?:\s*\[[^\]]*\])*\s*<=)", re.M)
-    return [match.start(2) for match in target.finditer(text)]
+    member = re.compile(r"\{[^{}<;]*?\b(" + name + r")\b[^{}<;]*\}(?=\s*<=)")
+    offsets = [match.start(2) for match in target.finditer(text)]
+    return sorted(offsets + [match.start(1) for match in member.finditer(text)])
 
 
 def clocked_block(text, offset):
