@@ -937,3 +937,98 @@ before the first stage that the stage margins compare (run record "Release
 smallest drives that the cell lists allow, so the repair sized 217 cells down
 and 211 up and added 570 buffers behind tie cells, and it was not kept. No
 cell is sized down after the clock tree.
+
+Faster speed grade (release 2.3)
+--------------------------------
+
+Release 2.3 is release 2.2 closed at 135 MHz (7.407 ns) at the slow corner,
+for the terminal's higher symbol-rate variant. It takes the place of release
+2.2 on a faster clock: every port behaves the same in every cycle from either
+reset on (latency 6 cycles, one chip per lane per polarization per cycle,
+``HOLD`` included), and the outline, the pins, the TopMetal2 supply straps,
+the macros and the spare plan are those of releases 2.0 and 2.2. With two
+lanes it takes 270 Mchip/s per polarization. Its sources are those of release
+2.2 with the speed patch (``speed/rtl.patch``) applied last, its constraints
+are ``constraints/fast/``, and its sign-off configuration is
+``signoff/xpic_l2_fast.toml``. The power at the workload must be at most
+32.16 mW, release 2.2's goal scaled with the clock.
+
+Release 2.2's routed layout timed at 7.407 ns missed by 1.046 ns, with 282
+failing endpoints in 26 classes (run record "Release 2.3 faster speed grade",
+section Budget). Every class was cell delay in an arithmetic stage: the
+products and sums had been built as ripple-carry chains, since synthesis
+found 8.695 ns met with them. Each class is shortened inside the stages that
+exist, so no register is added on a path that a port can see and no sequence
+moves by a cycle.
+
+Canceller lanes
+~~~~~~~~~~~~~~~
+
+The multiply stage no longer completes the two complex products. Each output
+component y = x - round(p / 2^14), with p the sum of two 16 x 13 products, is
+formed in the multiply stage as a carry-save pair: the coefficient's radix-4
+digits select the partial products, and a tree of carry-save adders sums
+them with the own-polarization term x * 2^14 and the rounding constant. The
+stage registers bits 29 to 10 of the pair (``partial_*_sum`` and
+``partial_*_carry``) and the carry out of bits 9 to 0 (``partial_*_low_carry``),
+41 flip-flops a component against the 43 of release 2.2, which held p and x.
+The round-and-saturate stage adds the pair with a parallel-prefix adder,
+then saturates to 12 bits and sets the clip flag as before, so the flag and
+``SATURATED`` stay with their symbol. The digit nets carry ``keep``
+attributes, because synthesis otherwise merges them into slower logic.
+
+Each lane takes its coefficients from its own registers: the estimator holds
+``w0_lane1`` and ``w1_lane1``, copies of ``w0`` and ``w1`` with the same next
+value and reset, for lane 1, so each coefficient bit drives one lane. The APB
+read-back of ``W0`` and ``W1`` keeps ``w0`` and ``w1``.
+
+Gate enables on ``advance``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane gates open on ``advance & (in_valid | product_valid)`` and the
+despreader's gates on ``advance``. ``advance`` is a flip-flop at the east edge,
+loaded from the output buffer's next fill, which depends on ``m_axis_tready``
+in the same cycle, so it cannot be taken a cycle earlier (design review H3).
+The output stage holds copies of it with the same input and reset,
+``advance_despreader`` and ``advance_lane``, one for each lane, and each is
+placed among its own loads. The input and output stages keep ``advance``.
+
+Despreader
+~~~~~~~~~~
+
+The despreader's running sum for spreading factors 2 and 4 reads its own copy
+of lane 0's symbol, ``sym_sum``, so that ``sym_x`` drives only the two lanes.
+
+Averager
+~~~~~~~~
+
+The table address is taken from a flip-flop of its own, ``sine_reverse``,
+instead of ``read_index``. Cosine and sine are stored as radix-4 digits
+(``cosine_digits``, ``sine_digits``), so no negation follows the table, and the
+derotation sums its partial products in a carry-save tree whose pair is
+registered and resolved in the accumulate stage. The accumulator select is
+one-hot, from registers loaded a stage earlier.
+
+Estimator
+~~~~~~~~~
+
+The estimator's 27 x 15 multiply is written as radix-4 digits and four levels
+of carry-save adders, and the product is registered as sum and carry
+(``product_sum``, ``product_carry``), which the shared accumulate adder takes
+as one more term. The first divide step's sign select and the subtract
+control are registered one step early from the estimator's own step count,
+and the floor compare is a tree of group compares. The job and step sequence,
+and the cycles in which ``w0``, ``w1``, ``pending``, ``SOLVES`` and ``SKIPS``
+change, are those of release 2.2.
+
+Synthesis and layout
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis builds the logic for a core clock of 6.6 ns, and every later stage
+and the sign-off time 7.407 ns. The synthesis timer reads about 0.3 ns more
+slack than the routed layout keeps, and where it finds the clock met it
+builds slower and smaller adders. Release 2.3 is then laid out with the
+flow and floorplan of release 2.2 (``flow/settings_fast.tcl``): the same
+outline, SRAM rows, pins, grid, lane stripes and spare tiles. The SRAM read
+paths close through the SRAM clocks' lead over the flip-flops, about 0.6 to
+0.7 ns at the slow corner, which the tree keeps from release 2.2.
