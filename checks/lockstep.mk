@@ -112,13 +112,21 @@ $(addprefix lockstep-random-,$(LOCKSTEP_RANDOM)): lockstep-random-%:
 # Prove release 2.2's synthesized netlist against release 2.1's RTL
 # Run it as lp-equivalence-release. Only a proof passes, and a search that
 # runs out of budget fails.
+# Release 2.3's netlist is proved against release 2.2's RTL the same way, as
+# fast-equivalence-release.
 RELEASE_EQ_DIR ?= $(RUN_DIR)/equivalence/release21
 RELEASE_EQ_BUDGET ?= 1200
+RELEASE_EQ_GOLDEN ?= $(HOLD_RTL)
 
-.PHONY: equivalence-release
+.PHONY: equivalence-release fast-equivalence-release
 equivalence-release: $(RUN_DIR)/synth/xpic.v hold-src
-	@EQ_DIR=$(RELEASE_EQ_DIR) EQ_GOLDEN_RTL="$(abspath $(HOLD_RTL))" EQ_NETLIST=$(abspath $<) \
+	@EQ_DIR=$(RELEASE_EQ_DIR) EQ_GOLDEN_RTL="$(abspath $(RELEASE_EQ_GOLDEN))" EQ_NETLIST=$(abspath $<) \
 	EQ_HINTS=$(abspath $(RUN_DIR)/synth/stages) EQ_CLOCKS="$(EQ_CLOCKS)" EQ_HELD="scan_en scan_mode" \
 	EQ_RESETS="rst_n apb_presetn" EQ_BUDGET=$(RELEASE_EQ_BUDGET) TECH_TCL=$(abspath $(TECH)) \
 	CHIP_LANES=$(CHIP_LANES) THREADS=$(EQ_THREADS) SYNTH_TOOL=$(SYNTH_TOOL) EQ_TOOL=$(EQ_TOOL) \
 	bash tools/equivalence_release.sh
+
+ifndef L2_FOLDER
+fast-equivalence-release: fast-src lp-src
+	$(FAST_MAKE) equivalence-release RELEASE_EQ_GOLDEN="$(LP_RTL)" RELEASE_EQ_DIR=$(FAST_RUN)/equivalence/release22
+endif
