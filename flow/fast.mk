@@ -66,6 +66,9 @@ BUDGET_DIR ?= $(BUILD)/timing_budget
 BUDGET_LAYOUT ?= $(LP_RUN)/eco/xpic.odb
 BUDGET_SPEF_DIR ?= $(LP_RUN)/parasitics_signoff/parasitics
 BUDGET_TITLE ?= release 2.2's routed layout at 7.407 ns
+# Paths below this slack are listed; release 2.3's own layout lists its
+# nearest classes as well.
+BUDGET_SLACK_LIMIT ?= 0
 BUDGET_CASES := func_slow shift_slow func_fast
 .PHONY: timing-budget timing-budget-lp timing-budget-fast
 
@@ -73,7 +76,7 @@ BUDGET_CASES := func_slow shift_slow func_fast
 define budget_case
 	@CHECK_TECH=$(abspath $(TECH)) CHECK_CORNER=$(lastword $(subst _, ,$(1))) CHECK_DB=$(abspath $(BUDGET_LAYOUT)) \
 	CHECK_SPEF=$(abspath $(BUDGET_SPEF_DIR))/$(SIGNOFF_CORNER_$(lastword $(subst _, ,$(1)))).spef \
-	CHECK_SDC=$(abspath constraints/fast)/$(firstword $(subst _, ,$(1))).sdc CHECK_SLACK_LIMIT=0 \
+	CHECK_SDC=$(abspath constraints/fast)/$(firstword $(subst _, ,$(1))).sdc CHECK_SLACK_LIMIT=$(BUDGET_SLACK_LIMIT) \
 	CHECK_OUTPUT=$(abspath $(BUDGET_DIR))/setup_$(1).json CHECK_SRAM_OUTPUT=$(abspath $(BUDGET_DIR))/sram_$(1).json \
 	$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit checks/timing_budget.tcl > $(BUDGET_DIR)/$(1).log 2>&1 \
 		|| { grep -h "^Error\|ERROR" $(BUDGET_DIR)/$(1).log | tail -5; echo "timing-budget: $(1) failed"; exit 1; }
@@ -87,7 +90,7 @@ timing-budget: $(BUDGET_LAYOUT)
 		[ -f $(BUDGET_SPEF_DIR)/$$spef.spef ] || { echo "timing-budget: no sign-off wires $(BUDGET_SPEF_DIR)/$$spef.spef"; exit 1; }; \
 	done
 	$(foreach case,$(BUDGET_CASES),$(call budget_case,$(case)))
-	$(PYTHON) checks/timing_budget.py --title "$(BUDGET_TITLE)" \
+	$(PYTHON) checks/timing_budget.py --title "$(BUDGET_TITLE)" --limit $(BUDGET_SLACK_LIMIT) \
 		--mode func $(BUDGET_DIR)/setup_func_slow.json --mode shift $(BUDGET_DIR)/setup_shift_slow.json \
 		--sram slow $(BUDGET_DIR)/sram_func_slow.json --sram fast $(BUDGET_DIR)/sram_func_fast.json \
 		--paths $(BUDGET_DIR)/paths.csv --classes $(BUDGET_DIR)/classes.csv --srams $(BUDGET_DIR)/srams.csv
@@ -102,7 +105,7 @@ timing-budget-fast: fast-eco
 	@$(FAST_MAKE) $(FAST_RUN)/parasitics_signoff/parasitics/$(SIGNOFF_CORNER_slow).spef
 	@$(MAKE) --no-print-directory timing-budget BUDGET_LAYOUT=$(FAST_RUN)/eco/xpic.odb \
 		BUDGET_SPEF_DIR=$(FAST_RUN)/parasitics_signoff/parasitics BUDGET_DIR=$(FAST_RUN)/timing_budget \
-		BUDGET_TITLE="release 2.3's routed layout"
+		BUDGET_TITLE="release 2.3's routed layout" BUDGET_SLACK_LIMIT=1.0
 endif
 
 # Checks of the release's layout

@@ -166,7 +166,7 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: bench, mutants and coverage of each release, early flow and checks of 1.0, 2.0 and 2.2, and 2.2's lock-step check | 19 min |
+| `make ci` | the test command: lock and bench of every release, mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 2.3, early flow and checks of 1.0, 2.0 and 2.3, and 2.3's lock-step check | 19 min |
 | `make final` | release 1.0 from synthesis to GDS in `build/xpic/` | 6 min |
 | `make handoff`, `make eco-handoff` | hand-off views of 1.0 or 1.1, checked against the layout | 1 min after the layout |
 | `make signoff` | release 1.0: `final`, the sign-off run, hand-off views and own checks | 25 min |
@@ -182,8 +182,13 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 | `make hold-TARGET` | any target above on release 2.1's folder, such as `hold-bench` | |
 | `make lp-final` | release 2.2 from synthesis to GDS in `build/xpic_l2_lp/` | 17 min |
 | `make lp-lockstep` | release 2.2's RTL against 2.1's, side by side on the bench and random runs | 2 min |
-| `make lp-signoff` | release 2.2, as `make l2-signoff`, with the pin check, the gate-level runs, the lock-step check, the power budget and the stream-window power | 80 min, with 2.0's layout for the pin check |
+| `make lp-signoff` | release 2.2, as `make l2-signoff`, with the pin check, the gate-level runs, the lock-step check, the power budget, the stream-window power and the early flow, whose placement checks CI no longer runs for 2.2 | 90 min, with 2.0's layout for the pin check |
 | `make lp-TARGET` | any target above on release 2.2's folder, such as `lp-place` | |
+| `make timing-budget-lp` | release 2.2's routed layout timed at 135 MHz on the sign-off's extraction, failing endpoints grouped by path class | 3 min after `lp-final` |
+| `make fast-final` | release 2.3 from synthesis to GDS in `build/xpic_l2_fast/` | 18 min |
+| `make fast-lockstep`, `make fast-lockstep-fault` | release 2.3's RTL against 2.2's, side by side on the bench and random runs, and with a partial product planted a cycle late | 1 min each |
+| `make fast-signoff` | release 2.3, as `make lp-signoff`, with the planted lock-step fault | 90 min, with 2.0's layout for the pin check |
+| `make fast-TARGET` | any target above on release 2.3's folder, such as `fast-place` | |
 
 You must run the sign-off with `HOME` set, to an empty folder if you like,
 because its LVS runs Magic, which crashes (exit -11) without it. `build/` may
