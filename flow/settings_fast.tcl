@@ -26,4 +26,8 @@ set spare_buffer sg13g2_buf_8
 set spare_flop sg13g2_sdfrbp_1
 
 # Routed ECO
-set reroute_loops 1
+# Looped nets keep their redundant Metal1 ring, as in release 1.0. Routing the
+# three loops of run fast1-65256d2 again moved a neighbouring long net (the
+# APB read data of bit 4 gained 30% of its capacitance) and cost 64 endpoints
+# more than the routed stages' 0.1 ns margin; a loop is no open or short.
+set reroute_loops 0
