@@ -59,14 +59,14 @@ xpic_l2_fast,core_area_um2,2.00485e+06
 xpic_l2_fast,die_area_um2,2.13802e+06
 xpic_l2_fast,excepted_endpoints,2734
 xpic_l2_fast,exceptions,16
-xpic_l2_fast,hold_slack_ns,0.082476
+xpic_l2_fast,hold_slack_ns,0.082448
 xpic_l2_fast,max_delays_ns,7.407
 xpic_l2_fast,period_ns,7.407
-xpic_l2_fast,power_mw,29.8036
-xpic_l2_fast,setup_slack_ns,0.574064
+xpic_l2_fast,power_mw,29.7928
+xpic_l2_fast,setup_slack_ns,0.577803
 xpic_l2_fast,synth_cells,37730
 xpic_l2_fast,timed_endpoints,18548
-xpic_l2_fast,wire_length_um,2.65709e+06
+xpic_l2_fast,wire_length_um,2.65313e+06
 xpic_l2_lp,bench_chips_per_lane_cycle,1
 xpic_l2_lp,bench_latency_cycles,6
 xpic_l2_lp,bench_stream_end_ns,347723
