@@ -178,3 +178,360 @@ utilization bars leave about 38,000 um2 of cells at placement (54%) and
      - all
      - 1.0
      - 20,000
+
+Judging the fixes
+-----------------
+
+Each fix was judged by the synthesis timer first: the whole design
+synthesized, and its netlist timed at 7.407 ns with ideal clocks and wires by
+fan-out. On release 2.2's RTL that timer reads -0.780 ns where the routed
+layout reads -1.046 ns, so it reads about 0.3 ns more slack than the layout
+keeps, and it ranks the classes in the same order. A change to one unit moves
+unchanged classes by up to about 0.25 ns, because synthesis draws its cells
+anew, so each figure below is one build and small differences are noise.
+
+Synthesis itself was the first cause. Its own estimate found 7.407 ns met
+with 0.08 ns to spare, so it built every adder as a ripple-carry chain, the
+cheapest form that it believed fast enough. A trial on a 27-bit adder alone
+showed that it builds a fast adder when the clock asks for one. Building the
+logic for a shorter clock moves every class at once:
+
+.. list-table:: Release 2.2's RTL built for other clocks, timed at 7.407 ns by the synthesis timer
+   :header-rows: 1
+
+   * - synthesis clock
+     - worst logic slack (ns)
+     - area with macros (um2)
+   * - 7.407 ns (release 2.2's way)
+     - -0.780
+     - 932,456
+   * - 7.407 ns, effort high
+     - -0.842
+     - 929,668
+   * - 7.407 ns, goal speed
+     - -0.702
+     - 955,134
+   * - 6.6 ns
+     - -0.003
+     - 939,978
+   * - 6.0 ns
+     - +0.704
+     - 954,191
+
+At 6.0 ns the SRAM read paths, whose clock-to-output alone is 6.45 ns without
+the SRAM clock's lead, stop the synthesis estimate, so 6.6 ns was taken: it
+gains most of the speed for 7,500 um2. Release 2.2's RTL built so and laid out
+with release 2.2's settings (run ``exp-66``, with the flow files of commit ``a713e2f``) reached
++0.009 ns at the ECO stage by the flow's own extraction, with 53.8% of the
+core. That shows the synthesis clock alone nearly closes the block, with no
+margin, so the RTL fixes below were still made, each at its class's cause.
+
+.. list-table:: Fixes, each against the slack of its class by the synthesis timer, built for 6.6 ns
+   :header-rows: 1
+
+   * - fix
+     - class
+     - before (ns)
+     - after (ns)
+     - area added (um2)
+   * - lanes: carry-save pair registered in the multiply stage, prefix adder
+       in the round-and-saturate stage
+     - lane multiply, lane round and saturate
+     - +0.117, +0.400
+     - +0.781, over +1.0
+     - +1,100 (16 flip-flops fewer)
+   * - copies of ``w0`` and ``w1`` for lane 1
+     - lane multiply
+     - +0.078
+     - -0.072 (noise); halves each bit's load for routing
+     - +3,600 (64 flip-flops)
+   * - copies of ``advance`` for the despreader and each lane
+     - gate enables
+     - no class below 1.0 ns
+     - no change by this timer; a placement fix
+     - about 200 (3 flip-flops)
+   * - despreader: ``sym_sum``, a copy of lane 0's symbol for the running sum
+     - ``sym_x`` into ``sym_x``
+     - over +1.0
+     - over +1.0; takes load off ``sym_x``
+     - +4,500 (52 flip-flops)
+   * - averager: table address from its own flip-flop, phasor as radix-4
+       digits
+     - sine table
+     - +0.22, +0.38
+     - +1.38
+     - with the next two rows, +8,700 (60 flip-flops)
+   * - averager: derotation as a carry-save tree, pair resolved in the
+       accumulate stage
+     - derotation
+     - +0.04
+     - +0.29
+     -
+   * - averager: one-hot accumulator select
+     - accumulate
+     - +0.55
+     - +1.59
+     -
+   * - estimator: radix-4 multiply kept as sum and carry
+     - multiply
+     - -0.003
+     - +0.92
+     - with the next row, +7,100 (44 flip-flops)
+   * - estimator: divide controls registered a step early, floor compare as
+       a tree
+     - accumulate and divide, skip count
+     - +0.37, +0.76
+     - +0.65, +1.74
+     -
+
+The lanes and the averager and estimator were each measured with the other
+units as in release 2.2, and the whole patch together reads: worst logic class
+the correlator's accumulate at +0.127 ns, every other class +0.59 ns or more,
+area 962,020 um2 with the macros. A precomputed correlator select (I+Q and
+I-Q in the last delay stage, a one-hot beat select) was tried and cost
+2,100 um2 for no measurable gain (-0.20 to -0.58 ns in the 7.407 ns build,
++0.30 to +0.27 ns in the 6.6 ns build), so it was left out: the correlator's
+class is closed by the synthesis clock alone. Registering the four real
+products of each lane instead of a carry-save pair left the multiply stage at
+-0.95 ns, and splitting the symbol at bit 6 at -1.1 ns, in the 7.407 ns build,
+so both were dropped. No release 2.2 gate was late at the start of a failing
+class (design review H4), so every gate of release 2.2 stays.
+
+The hand-written trees carry ``keep`` attributes on their digit nets and
+levels: without them synthesis rebuilt them into slower chains, and the lane
+multiply lost 0.5 to 0.8 ns.
+
+Function check
+--------------
+
+``make fast-lockstep`` runs release 2.2's and 2.3's RTL side by side on the
+twelve bench runs of release 2.3's design file and eleven random runs, with
+every output compared at each edge of both clocks: 23 of 23 runs agree,
+3,248,103 ``clk`` and 1,412,267 ``apb_pclk`` edges. ``make
+fast-lockstep-fault`` plants the retiming fault that the plan names, the lane
+register ``partial_y0_re_sum`` loaded a cycle late, and all 23 runs catch it.
+Most catch it through unknown bits, because the late register still holds
+unreset data at the first symbol after a reset.
+
+``make fast-equivalence-release`` proves release 2.3's synthesized netlist
+against release 2.2's RTL with the same job as release 2.2's proof. It ended
+undecided after its 1,200 s budget (exit 2): 1,101 registers have no partner
+in release 2.2, which has no carry-save pairs, and the search found no
+relation between them. A combinational proof of the old and new lane
+arithmetic alone also ran out of its 1,800 s budget with 52 points open. The
+function check therefore rests on the lock-step simulation and the bench.
+
+The mutant draw on release 2.3's RTL caught 28 of 30 and 20 of 20 in control
+logic (run ``fast1-65256d2``). One survivor is in new logic,
+``'~bits[2*j+2]' stuck at 1`` in lane 1's coefficient digits, which makes a
+run of three ones in ``w0``'s real part a digit of -2 in place of 0; the other
+is release 2.2's ``~seg_wr_valid`` survivor.
+
+Layout
+------
+
+Release 2.3 is laid out with release 2.2's settings (``flow/settings_fast.tcl``
+repeats them) from its synthesis for 6.6 ns: the same outline, SRAM rows,
+pins, grid, lane stripes, placement density of 0.40 and spare tiles of 140 um.
+
+.. list-table:: Stages of run ``fast1-65256d2``, the flow's own timing at 7.407 ns
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - utilization
+   * - global placement
+     - -0.030 (ideal clocks, before the tree)
+     - 52.0%
+   * - detailed placement
+     - +0.098 (ideal clocks)
+     - 53.5%
+   * - clock tree
+     - +0.646
+     - 54.6%, 365 hold buffers
+   * - global route
+     - +0.660, no overflow
+     - 54.6%
+   * - ECO stage
+     - +0.498
+     - 54.6%
+
+The sign-off of ``fast1-65256d2`` gave SIGNOFF PASS with 29 checks, but its
+stage-margin step failed: 64 endpoints in ``func`` lost more than the routed
+stages' 0.1 ns between detailed routing and the final layout, the worst
+``u_apb_regs/apb_prdata[4]`` with 0.639 ns. Their slack was lost in the ECO
+stage, which routed three looped nets again (``_26828_``, ``_28397_``,
+``_31092_``, each a driver's Metal1 pin closed into a ring of redundant wire).
+That route moved neighbouring wires, and the double-spaced long net from
+``_47931_`` to ``apb_prdata[4]`` went from 0.07 to 0.10 pF, so its driver's
+delay grew from 0.61 to 0.82 ns. A loop is neither an open nor a short, and
+release 1.0 keeps its own, so release 2.3's settings keep them
+(``reroute_loops 0``). Run ``fast2-9860cfb`` is the same flow with that
+setting: every stage up to the ECO stage is unchanged, the ECO stage routes
+nothing, and the stage margins hold.
+
+.. list-table:: Worst setup loss against the final layout on the sign-off's extraction, ``fast2-9860cfb``
+   :header-rows: 1
+
+   * - stage
+     - margin (ns)
+     - worst loss, ``func`` / ``shift`` (ns)
+     - endpoint
+   * - global and detailed placement
+     - 2.1
+     - 1.885 / 1.882
+     - ``u_input/entry1[48]``
+   * - clock tree
+     - 1.0
+     - 0.820 / 0.820
+     - ``u_averager/sine_digits[1]``
+   * - global route
+     - 1.4
+     - 1.275 / 1.275
+     - ``u_averager/term_imag[6]``
+   * - detailed route, finish, ECO
+     - 0.1
+     - 0.022 / 0.026
+     - ``u_averager/term_imag[12]``, ``scan_out[3]``
+
+The margins are release 2.0's and were not changed. They rest on this one run
+of release 2.3, and the headroom at global route (0.125 ns) and at the clock
+tree (0.180 ns) is thin.
+
+Result
+------
+
+Run ``fast2-9860cfb`` is ``make fast-signoff-run SIGNOFF_FLAGS=--record`` on
+the layout that ``make fast-final`` built on commit ``9860cfb``. It gave
+SIGNOFF PASS with 29 checks, the power, die-area, latency and throughput
+goals among them::
+
+   PASS  slack        30 of 30 items passed
+   PASS  mutants      2 of 2 items passed, 550 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... power_mw=29.793 period_ns=7.407 setup_slack_ns=0.5778 hold_slack_ns=0.082448 ...
+   SIGNOFF PASS xpic_l2_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Releases 2.2 (``lp7-f764f2d``) and 2.3 (``fast2-9860cfb``)
+   :header-rows: 1
+
+   * - figure
+     - 2.2, 115 MHz
+     - 2.3, 135 MHz
+   * - setup slack, slow corner, ``func`` / ``shift``
+     - +0.242 / +4.439 ns
+     - +0.578 / +2.629 ns
+   * - hold slack, fast corner
+     - +0.071 ns
+     - +0.082 ns
+   * - cells synthesized, placed
+     - 36,271, 42,884
+     - 37,730, 43,388
+   * - flip-flops on the chains
+     - 4,383
+     - 4,590
+   * - standard-cell area, utilization
+     - 662,042 um2, 53.4%
+     - 685,332 um2, 54.6%
+   * - wire length
+     - 2,839,329 um
+     - 2,653,128 um
+   * - static IR drop, worse rail
+     - 0.063% (0.755 mV)
+     - 0.060% (0.723 mV)
+   * - RC correlation, median and 90th percentile
+     - -4.3%, 13.3%
+     - -2.7%, 11.7%
+   * - spare groups, reach
+     - 107, 137.0 um
+     - 107, 134.9 um
+
+The worst setup path at 7.407 ns runs from ``u_correlator/header_beat[0]`` to
+``u_correlator/g_acc[3].acc_real[17]``, the class that no RTL fix took.
+
+.. list-table:: SRAM clock lead over the flip-flops, release 2.3 (``make timing-budget-fast``)
+   :header-rows: 1
+
+   * - SRAM
+     - read slack, slow (ns)
+     - lead at slow (ns)
+     - lead at fast (ns)
+   * - pilot store 0
+     - +0.770
+     - 0.510 to 0.534
+     - 0.229 to 0.239
+   * - pilot store 1
+     - +0.760
+     - 0.439 to 0.484
+     - 0.183 to 0.201
+   * - segment store 0
+     - +0.733
+     - 0.619 to 0.631
+     - 0.282 to 0.289
+   * - segment store 1
+     - +0.679
+     - 0.565 to 0.600
+     - 0.258 to 0.279
+   * - segment store 2
+     - +0.718
+     - 0.614 to 0.637
+     - 0.278 to 0.285
+   * - segment store 3
+     - +0.716
+     - 0.596 to 0.620
+     - 0.259 to 0.274
+
+Every class of the budget now has slack; ``runs/budget/release23_classes.csv``
+lists the 27 classes within 1.0 ns of failing, written by ``make
+timing-budget-fast``. The lanes' multiply stage keeps +0.650 ns, the
+averager's derotation +0.740 ns and the estimator's accumulate +0.808 ns.
+
+Power
+~~~~~
+
+The power check runs at the sign-off's typical corner with the activity of
+the workload run of release 2.3's bench, clocked at 7.407 ns by its design
+file (design review H1). The workload's stimulus in cycles is release 2.2's,
+so its window in ns moves with the clock, except the pilot loading at the
+start, which the 50 MHz APB clock paces.
+
+.. list-table:: Power at the workload, releases 2.2 and 2.3 (mW)
+   :header-rows: 1
+
+   * - window
+     - 2.2 at 8.695 ns (``lp7-f764f2d``)
+     - 2.2 scaled to 135 MHz
+     - 2.3 at 7.407 ns
+   * - whole workload run (the locked figure)
+     - 24.387, 0 to 348,883 ns
+     - 28.63
+     - 29.793, 0 to 302,443 ns (``fast2-9860cfb``)
+   * - stream window
+     - 29.916, 104,163 to 347,723 ns
+     - 35.12
+     - 36.735, 93,843 to 301,324 ns (``fast1-65256d2``)
+
+The scaled column is release 2.2's figure times 135 / 115, which holds only
+for the switching part. Release 2.3 draws 1.2 mW more than that over the whole
+run and 1.6 mW more over the stream window, from its 3.5% more cell area and
+the registers it adds (the carry-save pairs, the coefficient, ``advance`` and
+symbol copies, 207 flip-flops in all). The goal of 32.16 mW holds with
+2.4 mW to spare. Every release 2.2 gate stays, so no saving was lost
+(design review H4).
+
+.. list-table:: Power by kind, ``fast2-9860cfb`` (mW), from ``make power-budget``
+   :header-rows: 1
+
+   * - clock
+     - sequential
+     - combinational
+     - macro
+   * - 7.107
+     - 15.389
+     - 7.048
+     - 0.249
+
+The budget script counts arithmetic from its list of release 2.2's
+arithmetic registers, so the lanes' carry-save pairs and the averager's and
+estimator's new registers are counted as other logic in release 2.3's unit
+table.

@@ -650,3 +650,47 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 662,042
      - Release 2.2
+   * - ``extra-drc-l2-lp``
+     - ``9a984ee``
+     - 2
+     - the kit's extra DRC rules on release 2.2's layout, rebuilt by ``make lp-final``: 862 rules, 0 markers
+     -
+     -
+     -
+     -
+     - 0
+     - 662,042
+     - Release 2.3 faster speed grade
+   * - ``exp-66``
+     - files of ``a713e2f``
+     - 2
+     - release 2.2's RTL built for a 6.6 ns clock and laid out with release 2.2's settings, timed at 7.407 ns: ECO stage, flow's extraction
+     - +0.009
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 669,744
+     - Release 2.3 faster speed grade
+   * - ``fast1-65256d2``
+     - ``65256d2``
+     - 2
+     - release 2.3, sign-off with --record: SIGNOFF PASS, 29 passed; routed stage margins missed after the ECO stage routed three looped nets again
+     - +0.574
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 685,332
+     - Release 2.3 faster speed grade
+   * - ``fast2-9860cfb``
+     - ``9860cfb``
+     - 2
+     - release 2.3 with its loops kept, sign-off with --record: SIGNOFF PASS, 29 passed; stage margins held
+     - +0.578
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 685,332
+     - Release 2.3 faster speed grade

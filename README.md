@@ -14,9 +14,13 @@ handover, to the routed 2.0 layout in Metal1 to Metal5 and Via1 to Via4
 alone, built from 20 of its spare cells. Release 2.2 (`xpic_l2_lp`) is the
 two-lane derivative with the function of 2.1, laid out again with 48 clock
 gates on rarely loaded registers, on 2.0's outline, pins and supply straps,
-at 24.4 mW against 30.5 mW.
+at 24.4 mW against 30.5 mW. Release 2.3 (`xpic_l2_fast`) is release 2.2 closed
+again at 135 MHz, with the same function cycle for cycle, outline, pins and
+straps: its arithmetic is retimed inside the existing stages (the lanes'
+multiply as a carry-save pair, the averager's and estimator's products and
+controls) and built for a 6.6 ns clock.
 
-![Routed layout of release 2.2, the two-lane derivative at lower power](doc/images/xpic_l2_lp_routed.png)
+![Routed layout of release 2.3, the two-lane derivative at 135 MHz](doc/images/xpic_l2_fast_routed.png)
 
 **Status: releases 1.0, 1.1, 2.0 and 2.1 are signed off, and release 2.2
 passes the sign-off with one project step open.** Release 2.2 is commit
@@ -30,24 +34,24 @@ release run rebuilt byte for byte. Release 2.1 is commit `8a8c994`, run
 
 ## Targets and measured results
 
-| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` |
-|---|---|---|---|---|---|---|
-| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns | +0.242 ns |
-| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns | +0.071 ns |
-| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns | +4.439, +0.071 ns |
-| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
-| latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 | 6 | 6 |
-| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis | 36,271, 42,884 |
-| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) | unchanged | as 2.0 |
-| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 | 662,042 um2 |
-| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% | 53.4% |
-| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% | 0.063% |
-| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
-| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% |
-| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open |
-| power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW | 24.4 mW (goal at most 27.4) |
-| spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free | 107 groups, 1,284 cells, 137.0 um |
-| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% |
+| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` | 2.3, `fast2-9860cfb` |
+|---|---|---|---|---|---|---|---|
+| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns (2.3: 7.407 ns), slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns | +0.242 ns | +0.578 ns |
+| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns | +0.071 ns | +0.082 ns |
+| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns | +4.439, +0.071 ns | +2.629, +0.092 ns |
+| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
+| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis | 36,271, 42,884 | 37,730, 43,388 |
+| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) | unchanged | as 2.0 | as 2.0 |
+| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 | 662,042 um2 | 685,332 um2 |
+| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% | 53.4% | 54.6% |
+| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% | 0.063% | 0.060% |
+| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
+| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% | -2.7%, 11.7% |
+| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open | held with the 2.0 margins |
+| power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW | 24.4 mW (goal at most 27.4) | 29.8 mW at 135 MHz (goal at most 32.16) |
+| spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free | 107 groups, 1,284 cells, 137.0 um | 107 groups, 1,284 cells, 134.9 um |
+| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% | 93% and 100%, 100%, 100% |
 
 The release runs, each on a clean clone, are `make signoff
 SIGNOFF_FLAGS=--release` on commit `31275fd` (run `release-31275fd`), `make
@@ -165,7 +169,7 @@ the synthesis, place-and-route, simulation and equivalence tools described in
 in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 
 | command | what it does | time |
-|---|---|---|
+|---|---|---|---|
 | `make ci` | the test command: lock and bench of every release, mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 2.3, early flow and checks of 1.0, 2.0 and 2.3, and 2.3's lock-step check | 19 min |
 | `make final` | release 1.0 from synthesis to GDS in `build/xpic/` | 6 min |
 | `make handoff`, `make eco-handoff` | hand-off views of 1.0 or 1.1, checked against the layout | 1 min after the layout |
@@ -197,7 +201,7 @@ be a link to a folder elsewhere.
 ## Where things are
 
 | folder | content |
-|---|---|
+|---|---|---|
 | `doc/` | specifications, design review, integration notes, calibration, and the generator of the port slack table |
 | `rtl/`, `tb/`, `model/`, `tests/` | RTL, testbench, reference model, cases and simulations of release 1.0 |
 | `eco/` | release 1.1's patches and design description |
