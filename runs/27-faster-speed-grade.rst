@@ -535,3 +535,33 @@ The budget script counts arithmetic from its list of release 2.2's
 arithmetic registers, so the lanes' carry-save pairs and the averager's and
 estimator's new registers are counted as other logic in release 2.3's unit
 table.
+
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran once on release 2.2's layout and once on
+release 2.3's, one after the other, each with a scratch copy of its
+configuration that sets ``extra_rules = true`` and runs ``--only drc`` in a
+folder of its own (record "Extra DRC rules" gives the method).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - rules
+     - markers
+     - time, peak memory
+   * - ``extra-drc-l2-lp``
+     - release 2.2, rebuilt by ``make lp-final`` on ``9a984ee`` (routed DEF
+       sha256 ``bc3edeb6``, as released)
+     - 862 KLayout rules
+     - 0
+     - 1,293 s, 2.9 GB
+   * - ``extra-drc-l2-fast``
+     - release 2.3 of ``fast2-9860cfb`` (routed DEF sha256 ``c0343eb9``)
+     - 862 KLayout rules
+     - 0
+     - 1,110 s, 2.8 GB
+
+The density rules were not run, and there is no metal fill.

@@ -694,3 +694,14 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 685,332
      - Release 2.3 faster speed grade
+   * - ``extra-drc-l2-fast``
+     - ``9860cfb``
+     - 2
+     - the kit's extra DRC rules on release 2.3's layout of ``fast2-9860cfb``: 862 rules, 0 markers
+     -
+     -
+     -
+     -
+     - 0
+     - 685,332
+     - Release 2.3 faster speed grade
