@@ -323,9 +323,27 @@ function check therefore rests on the lock-step simulation and the bench.
 
 The mutant draw on release 2.3's RTL caught 28 of 30 and 20 of 20 in control
 logic (run ``fast1-65256d2``). One survivor is in new logic,
-``'~bits[2*j+2]' stuck at 1`` in lane 1's coefficient digits, which makes a
-run of three ones in ``w0``'s real part a digit of -2 in place of 0; the other
-is release 2.2's ``~seg_wr_valid`` survivor.
+``'~bits[2*j+2]' stuck at 1`` in lane 1's coefficient digits. In the drawn
+netlist it is one net, bit 9 of lane 1's ``w0`` copy, so digit 4 becomes -2 in
+place of 0 when bits 9 to 7 of the real part are all ones. The other is release
+2.2's ``~seg_wr_valid`` survivor. No bench run checked a lane with such a
+coefficient: every released case is generated with a coupling of
+0.2 e^(j0.7), so ``W0``'s real part at spreading factor 1 lies between 2,500 and
+2,513, and ``fullscale``, whose coupling differs, runs at spreading factor 4,
+where lane 1 carries nothing. The same stuck-at written by hand into digits 1
+to 7 of every coefficient part of both lanes (56 copies) passed all twelve
+runs in 31 copies. The bench
+patch ``speed/tb.patch`` adds case ``negative`` to the ``fullscale`` run,
+written by the case generator, whose solves put every part of ``W0`` and
+``W1`` between -8 and -1, so bits 15 to 3 of each part are ones and every
+digit recoder of both lanes meets runs of ones. The run fails when the case
+ends with other coefficients. With it, ``fullscale`` catches the survivor
+(lane 1's y0 I reads 0xE65 where 0xE58 is expected, on every beat after the
+solve) and all 48 hand-written copies in digits 2 to 7; the digit-1 copies are
+caught by ``carrier``, ``guards`` or ``workload``. Digit 0 never sees three
+ones, and digit 1 sees them only where the cases' noise puts them. The case
+adds 176 us of simulated time to ``fullscale``, and the workload's window is
+unchanged.
 
 Layout
 ------

@@ -96,6 +96,17 @@ sign-off was stopped for memory); releases 1.0, 1.1 and 2.0 passed every step
   2.1 review, the combiner port moves are traced (record "Release 2.1
   coefficient hold", section Combiner port slack) and the kit's extra DRC
   rules were run on the 2.1 layout (0 markers, run `extra-drc-l2-metal`).
+- Release 2.3: the locked limits at 135 MHz, release 2.2's timing budget at
+  7.407 ns by path class, its own constraints with budgets as shares of the
+  period, the speed patch and bench patch in `speed/`, synthesis for a 6.6 ns
+  clock, the specifications' sections, design review H1 to H5, the lock-step
+  check against 2.2 with its planted retiming fault, its flow settings,
+  sign-off configuration and steps, power in both windows, integration notes
+  and the record "Release 2.3 faster speed grade". From the 2.2 review, the
+  kit's extra DRC rules ran on the 2.2 and 2.3 layouts (0 markers each, runs
+  `extra-drc-l2-lp` and `extra-drc-l2-fast`). CI runs release 2.2's lock and
+  bench only; its mutant draw, coverage, lock-step check and early flow run
+  in `make lp-signoff`.
 
 Open in release 2.2, in `tb/pending`:
 
@@ -160,6 +171,19 @@ Known weaknesses:
   the smallest allowed drives.
 - Release 2.2's scan chains are stitched again, so its test patterns differ
   from 2.1's, and its spare plan has 107 groups against 2.0's 88.
+- Release 2.3's function is compared with 2.2's by a lock-step simulation;
+  the sequential equivalence proof ended undecided at its budget, and the
+  planted late partial product is caught mostly through unknown values
+  (record "Release 2.3 faster speed grade", section Function check).
+- Release 2.3's stage margins are release 2.0's and held on one run, with
+  0.125 ns of headroom at global route and 0.180 ns at the clock tree.
+- Release 2.3 keeps three Metal1 wire loops at drivers' pins, none an open or
+  a short, since routing them again moved a neighbouring long net past the
+  routed stages' margin (record "Release 2.3 faster speed grade", section
+  Layout).
+- Release 2.3's worst path is the correlator's accumulate (+0.578 ns), a class
+  that its synthesis clock closes and no RTL change took; a precomputed
+  select was tried and gained nothing.
 
 ## Running it
 
