@@ -230,3 +230,16 @@ clock gates add endpoints that lose the tree's latency below each gate before
 the tree is built, so the placement stages have less headroom than in
 release 2.0 (0.159 ns). The margins were not widened, and the miss is listed
 as open (run record "Release 2.2 power recovery", section Stage margins).
+
+Release 2.3 runs the same margins at 7.407 ns. Its layout ``fast2-9860cfb``
+lost at most 1.885 ns at global and detailed placement (``u_input/entry1[48]``),
+0.820 ns at the clock tree (``u_averager/sine_digits[1]``), 1.275 ns at global
+route (``u_averager/term_imag[6]``) and 0.026 ns from detailed routing on, all
+within their margins, with 0.125 ns of headroom at global route and 0.180 ns
+at the clock tree. Its first layout, ``fast1-65256d2``, lost up to 0.639 ns
+after detailed routing, because its ECO stage routed three looped nets again
+and moved a neighbouring long net; release 2.3 keeps those loops (run record
+"Release 2.3 faster speed grade", section Layout). No margin was set anew for
+release 2.3, since the calibration tables' rule needs three of its own runs.
+The wire capacitance per layer holds on its layout: median -2.7% and 11.7% for
+nine nets in ten over 7,000 routed nets over 100 um.
