@@ -932,7 +932,8 @@ rows and the abstract's obstructions are release 2.0's. The sections on
 release 2.0 and 2.2 hold for it except where this section gives other
 figures. The figures come from run ``fast2-9860cfb`` (``make
 fast-signoff-run SIGNOFF_FLAGS=--record`` on the layout of commit
-``9860cfb``) unless a table names another run.
+``9860cfb``) unless a table names another run. The release run
+``release23-c906955`` rebuilt that layout byte for byte and signed it off.
 
 You clock ``clk`` at 135 MHz and keep ``apb_pclk`` at 50 MHz. The port
 budgets keep release 2.2's share of the period (interface specification),

@@ -22,14 +22,16 @@ controls) and built for a 6.6 ns clock.
 
 ![Routed layout of release 2.3, the two-lane derivative at 135 MHz](doc/images/xpic_l2_fast_routed.png)
 
-**Status: releases 1.0, 1.1, 2.0 and 2.1 are signed off, and release 2.2
-passes the sign-off with one project step open.** Release 2.2 is commit
-`9c65bbc`, run `release22-9c65bbc`: `make lp-signoff SIGNOFF_FLAGS=--release`
-gave SIGNOFF PASS with 30 checks, the power goal (24.4 of at most 27.4 mW),
-the die-area goal, the lock and the record included. Its stage-margin step
-fails by 9 ps at one endpoint, the item open in `tb/pending`. Its column comes
-from the recorded run `lp7-f764f2d` (commit `f764f2d`), whose routed DEF the
-release run rebuilt byte for byte. Release 2.1 is commit `8a8c994`, run
+**Status: releases 1.0, 1.1, 2.0, 2.1 and 2.3 are signed off, and release 2.2
+passes the sign-off with one project step open.** Release 2.3 is commit
+`c906955`, run `release23-c906955`: `make fast-signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS with 29 checks at 135 MHz, the power goal (29.8 of at most
+32.16 mW), the die-area, latency and throughput goals and the record
+included, and its routed DEF equals that of the recorded run `fast2-9860cfb`
+(commit `9860cfb`), from which its column comes. Release 2.2 is commit
+`9c65bbc`, run `release22-9c65bbc`, with its column from the recorded run
+`lp7-f764f2d`; its stage-margin step fails by 9 ps at one endpoint, the item
+open in `tb/pending`. Release 2.1 is commit `8a8c994`, run
 `release21-8a8c994`, with its column from the recorded run `hold-8a0f8cf`.
 
 ## Targets and measured results
@@ -51,7 +53,7 @@ release run rebuilt byte for byte. Release 2.1 is commit `8a8c994`, run
 | stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open | held with the 2.0 margins |
 | power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW | 24.4 mW (goal at most 27.4) | 29.8 mW at 135 MHz (goal at most 32.16) |
 | spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free | 107 groups, 1,284 cells, 137.0 um | 107 groups, 1,284 cells, 134.9 um |
-| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% | 93% and 100%, 100%, 100% |
+| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% | 93% and 100% (97% with the bench patch, release run), 100%, 100% |
 
 The release runs, each on a clean clone, are `make signoff
 SIGNOFF_FLAGS=--release` on commit `31275fd` (run `release-31275fd`), `make
@@ -67,7 +69,10 @@ release 2.2's release run ran beside `make signoff` (SIGNOFF PASS, 8 of 8
 steps), `make l2-signoff` and `make hold-signoff` (SIGNOFF PASS, release 2.0's
 routed DEF as released) and `make eco-signoff` (SIGNOFF PASS after its first
 sign-off was stopped for memory); releases 1.0, 1.1 and 2.0 passed every step
-(record "Release 2.2").
+(record "Release 2.2"). On commit `c906955` release 2.3's release run ran
+beside `make lp-signoff` (SIGNOFF PASS, release 2.2's routed DEF as released)
+and a rebuild of the routed DEFs of releases 1.0, 1.1, 2.0 and 2.1, each equal
+to its released layout (record "Release 2.3").
 
 ## Closed and open
 
@@ -232,7 +237,8 @@ be a link to a folder elsewhere.
 | `derivative/` | the derivative's patches and design description |
 | `eco/hold/` | release 2.1's patches, design description and change list |
 | `lowpower/` | release 2.2's power and bench patches and design description |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `speed/` | release 2.3's speed and bench patches and design description |
+| `constraints/` | SDC for the modes `func` and `shift`, and release 2.3's own in `constraints/fast/` |
 | `flow/` | technology set-up, one script per flow stage, the functional ECO and the metal-only change |
 | `checks/` | the project's own checks and the CI and sign-off drivers |
 | `signoff/` | sign-off configurations and locked limits |
@@ -243,11 +249,12 @@ The ECO is described in the records "Release 1.1 functional ECO" and
 "Release 1.1", and the derivative in "Two-lane derivative, first full pass",
 "Two-lane derivative on its own outline", "Metal-only change trial",
 "Releases 1.0 and 1.1 beside the derivative" and "Release 2.0", and release
-2.1 in "Release 2.1 coefficient hold" and "Release 2.1", and release 2.2 in
-"Release 2.2 power recovery" and "Release 2.2". Each release's hand-off is in
+2.1 in "Release 2.1 coefficient hold" and "Release 2.1", release 2.2 in
+"Release 2.2 power recovery" and "Release 2.2", and release 2.3 in "Release
+2.3 faster speed grade" and "Release 2.3". Each release's hand-off is in
 `doc/integration.rst`, and the derivative's design in the section "Two-lane
 derivative" of `doc/spec.rst`.
 
-`make lp-readme-picture` draws the picture above, and `make readme-picture`,
+`make fast-readme-picture` draws the picture above, `make lp-readme-picture` that of 2.2, and `make readme-picture`,
 `make eco-readme-picture` and `make l2-readme-picture
 README_PICTURE=doc/images/xpic_l2_routed.png` those of 1.0, 1.1 and 2.0.
