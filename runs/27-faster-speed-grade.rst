@@ -527,7 +527,7 @@ start, which the 50 MHz APB clock paces.
    * - stream window
      - 29.916, 104,163 to 347,723 ns
      - 35.12
-     - 36.735, 93,843 to 301,324 ns (``fast1-65256d2``)
+     - 36.720, 93,843 to 301,324 ns (``release23-c906955``)
 
 The scaled column is release 2.2's figure times 135 / 115, which holds only
 for the switching part. Release 2.3 draws 1.2 mW more than that over the whole

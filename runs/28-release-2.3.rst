@@ -45,7 +45,9 @@ lock`` passes in the project.
      - 17 passed, in 2,417 s with the stream power below
    * - stream-window power
      - failed at first, because the disk filled while it ran (``close for
-       final.odb failed``); started again in the same clone, see below
+       final.odb failed``); started again in the same clone with
+       ``make fast-power-stream``, it passed: 36.720 mW from 93,843 to
+       301,324 ns
 
 Release 2.2 on the same commit
 ------------------------------
@@ -57,7 +59,11 @@ open item of release 2.2 (one endpoint over 1.40 ns at global route), as
 ``tb/pending`` lists. The steps that CI no longer runs for release 2.2 (the
 placed layout's floorplan check, its equivalence proof and the early
 sign-off) and the stream-window power failed at first for the same full disk
-and were started again in the same clone.
+(``patch: write error``) and were started again in the same clone, one at a
+time: the floorplan check passed, the equivalence proof of the placed netlist
+passed, the early sign-off passed with 3 checks, and the stream-window power
+passed with 29.916 mW, as in release 2.2's record. The disk had been filled by
+scratch simulations of the mutant trials, which were then deleted.
 
 Released layouts
 ----------------
@@ -96,8 +102,8 @@ their own release commits in clean clones and compared.
 CI
 --
 
-``.ci/run`` on a clean clone of ``290de73`` with an empty ``HOME``: 24 of 24
-steps in 626 s, with release 2.3's bench, mutants, coverage, lock-step check
-and early flow, and release 2.2's lock and bench alone. The later commits add
-the bench patch, records and documents, and the bench patch ran in the release
-run.
+``.ci/run`` on a clean clone of ``ab80105``, which holds the bench patch and
+this record, with an empty ``HOME``: 24 of 24 steps in 681 s, with release
+2.3's bench, mutants, coverage, lock-step check and early flow, and release
+2.2's lock and bench alone. A run on ``290de73`` had taken 626 s, and one on
+``65256d2`` 914 s on a machine busy with a sign-off.
