@@ -28,8 +28,8 @@ at 7.407 ns, hold +0.082 ns, 29.793 mW at the workload. The mutant draw caught
 recorded runs is caught by the bench patch, and only release 2.2's
 ``~seg_wr_valid`` survives. Lines and branches are covered in full.
 
-The clone had no ``../shared/lock`` beside it, so ``lock`` was not applicable
-there. A clone of ``c906955`` beside the lock ran ``signoff run
+The clone stood apart from the folder of locked limits, so ``lock`` was not
+applicable there. A clone of ``c906955`` beside that folder ran ``signoff run
 signoff/xpic_l2_fast.toml --only lock``: PASS, 3 of 3 items, and ``signoff
 lock`` passes in the project.
 

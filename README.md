@@ -113,6 +113,8 @@ to its released layout (record "Release 2.3").
   bench only; its mutant draw, coverage, lock-step check and early flow run
   in `make lp-signoff`.
 
+Release 2.3 has no open item.
+
 Open in release 2.2, in `tb/pending`:
 
 - `stage_margins_l2_lp`: in `lp7-f764f2d` one endpoint,
@@ -199,7 +201,7 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 
 | command | what it does | time |
 |---|---|---|---|
-| `make ci` | the test command: lock and bench of every release, mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 2.3, early flow and checks of 1.0, 2.0 and 2.3, and 2.3's lock-step check | 19 min |
+| `make ci` | the test command: lock and bench of every release, mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 2.3, early flow and checks of 1.0, 2.0 and 2.3, and 2.3's lock-step check | 12 min |
 | `make final` | release 1.0 from synthesis to GDS in `build/xpic/` | 6 min |
 | `make handoff`, `make eco-handoff` | hand-off views of 1.0 or 1.1, checked against the layout | 1 min after the layout |
 | `make signoff` | release 1.0: `final`, the sign-off run, hand-off views and own checks | 25 min |
