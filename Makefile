@@ -53,11 +53,15 @@ KIT_FILES := $(KIT_VIEWS)/lef/sg13g2_tech.lef \
 
 tech: $(TECH)
 
+# TECH_MACROS, where a release sets it, names its SRAMs in place of the
+# six-SRAM block's two macros.
+TECH_MACROS ?=
+
 $(TECH_DIR)/inputs.sha256: FORCE
-	$(call stamp,flow/tech/make_tech.py $(KIT_FILES),$(KIT) $(KIT_VIEWS))
+	$(call stamp,flow/tech/make_tech.py $(KIT_FILES),$(KIT) $(KIT_VIEWS)$(if $(TECH_MACROS), $(TECH_MACROS)))
 
 $(TECH): $(TECH_DIR)/inputs.sha256
-	$(PYTHON) flow/tech/make_tech.py --kit $(KIT) --views $(KIT_VIEWS) --out $(TECH_DIR)
+	$(PYTHON) flow/tech/make_tech.py --kit $(KIT) --views $(KIT_VIEWS) --out $(TECH_DIR)$(if $(TECH_MACROS), --macros $(TECH_MACROS))
 
 # Synthesis
 # SYNTH_CLOCK_PERIOD, where a release sets it, is the core period that the
@@ -338,5 +342,6 @@ include flow/metal_trial.mk
 include flow/hold.mk
 include flow/lowpower.mk
 include flow/fast.mk
+include flow/wide.mk
 include checks/power.mk
 include checks/lockstep.mk

@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--kit", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macros", nargs="+", default=["RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"])
     args = parser.parse_args()
 
     # Take the standard cells' views from the installed flow's copy of the kit,
@@ -81,7 +82,7 @@ def main():
     macro_corner_names = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
     cell_libs = {corner: os.path.join(views, "lib", "sg13g2_stdcell_%s.lib" % name) for corner, name in corner_names.items()}
     slow_lib = cell_libs["slow"]
-    macros = ["RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
+    macros = args.macros
     macro_lefs = [os.path.join(sram, "lef", m + ".lef") for m in macros]
     macro_gds = [os.path.join(sram, "gds", m + ".gds") for m in macros]
     corner_libs = {corner: [cell_libs[corner]] + [os.path.join(sram, "lib", "%s_%s.lib" % (m, macro_corner_names[corner])) for m in macros]

@@ -1,0 +1,66 @@
+# Release 3.0: the 135 MHz two-lane block with three wide SRAMs
+# Its sources are release 2.3's, with the memory patch in wide/ applied last.
+# No wildcard of an earlier release reaches that folder, and no released
+# layout is rebuilt from this copy. Every target of this Makefile runs on the
+# release's folder as wide-TARGET, with release 2.3's constraints and its own
+# technology set-up, which reads the 512x32 and 512x64 SRAMs.
+
+WIDE_RUN := $(BUILD)/xpic_l2_wide
+WIDE_SRC := $(WIDE_RUN)/src
+WIDE_CONFIG := signoff/xpic_l2_wide.toml
+WIDE_DESIGN := wide/design.json
+WIDE_PATCHES := $(FAST_PATCHES) $(wildcard wide/rtl.patch wide/tb.patch)
+WIDE_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+WIDE_TECH_DIR := $(BUILD)/tech_wide
+
+# The pilot store's 512x16 wrapper goes, and the segment stores' 512x64 one comes
+WIDE_RTL := $(addprefix $(WIDE_SRC)/,$(sort $(filter-out rtl/xpic_sram_512x16.v,$(wildcard rtl/*.v)) rtl/xpic_sram_512x64.v))
+WIDE_SIM_MODELS := $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(addprefix $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_,core_behavioral_bm_bist.v 512x32_c2_bm_bist.v 512x64_c2_bm_bist.v)
+
+# Settings for a make call that works on the release's folder
+WIDE_MAKE = $(MAKE) --no-print-directory L2_FOLDER=1 RUN_DIR=$(WIDE_RUN) CHIP_LANES=2 RTL="$(WIDE_RTL)" \
+	TECH_DIR=$(WIDE_TECH_DIR) TECH_MACROS="$(WIDE_MACROS)" SIM_MODELS="$(WIDE_SIM_MODELS)" \
+	CONSTRAINTS=constraints/fast SYNTH_CLOCK_PERIOD=$(FAST_SYNTH_CLOCK_PERIOD) CONFIG=$(WIDE_CONFIG) VARIANT_SETTINGS=flow/settings_wide.tcl \
+	FLOW_SCRIPTS="flow/common.tcl flow/settings.tcl flow/settings_wide.tcl" SPARES=1 \
+	BENCH_DESIGN=$(WIDE_DESIGN) BENCH_TESTBENCH=$(WIDE_SRC)/tb/xpic_tb.sv BENCH_CASES=$(WIDE_SRC)/tests/cases \
+	FUNCTION_OUT=$(BUILD)/signoff/wide_function EARLY_OUT=$(BUILD)/signoff/wide_early FAULT_DIR=$(WIDE_RUN)/faults \
+	RC_DIR=$(WIDE_RUN)/parasitics_signoff SIGNOFF_OUT=$(BUILD)/signoff/xpic_l2_wide \
+	FLOORPLAN_FAULT_ITEMS="$(WIDE_FLOORPLAN_FAULT_ITEMS)" EQ_REGISTERS=free \
+	BENCH_PLUSARGS="$(WIDE_BENCH_PLUSARGS)"
+
+WIDE_FLOORPLAN_FAULT_ITEMS := macro_north_0 chain_3 spare_reach
+
+# Bench runs at the design file's core period
+WIDE_BENCH_PLUSARGS = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(WIDE_DESIGN)")); \
+	period = design["clocks"][0]["period_ns"]; print(*(f"{run} +period_ns={period}".replace(" ", ",") for run in design["bench"]["plusargs"]))')
+
+.PHONY: wide-src
+
+# Copy the released sources and apply the released patches, then the memory patch
+wide-src: $(WIDE_SRC)/applied
+
+$(WIDE_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(WIDE_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),)
+
+$(WIDE_SRC)/applied: $(WIDE_SRC)/inputs.sha256
+	@rm -rf $(addprefix $(WIDE_SRC)/,$(ECO_COPIED)) $@
+	@cp -r $(ECO_COPIED) $(WIDE_SRC)/
+	@for patch in $(WIDE_PATCHES); do \
+		echo "wide-src: $$patch"; \
+		patch -d $(WIDE_SRC) -p1 -F0 -s --no-backup-if-mismatch < $$patch || { echo "wide-src: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "wide-src: patched copy in $(WIDE_SRC)"
+
+# Run any target on the release's folder
+ifndef L2_FOLDER
+wide-%: wide-src
+	$(WIDE_MAKE) $*
+endif
+
+# Rebuild to GDS, run the sign-off command and the project's own checks
+.PHONY: wide-signoff
+wide-signoff:
+	bash checks/signoff.sh wide
