@@ -181,8 +181,11 @@ proc pin_distance {cell inst} {
 # net is loaded past the fanout limit. The first
 # pass guesses the delay from the driver to the SRAM pin, and later passes
 # correct it by the arrival measured at the pin.
-set sram_clock_lead 0.3
-set sram_lead_tolerance 0.05
+# A release may set its own lead and tolerance in its settings.
+if {![info exists sram_clock_lead]} {
+    set sram_clock_lead 0.3
+    set sram_lead_tolerance 0.05
+}
 set guessed_delay 0.2
 set wire_delay 0.0001
 set drivers [tree_buffers]

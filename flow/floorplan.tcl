@@ -59,10 +59,46 @@ set segment RM_IHPSG13_1P_512x32_c2_bm_bist
 set macro_rows [list \
     north R0 [list $pilot u_pilot0/u_macro $segment g_segment\[0\].u_segment/u_macro $segment g_segment\[1\].u_segment/u_macro] \
     south MX [list $pilot u_pilot1/u_macro $segment g_segment\[2\].u_segment/u_macro $segment g_segment\[3\].u_segment/u_macro]]
+set row_starts {}
+
+# Find the macros by master where the settings give a plan
+# Each plan entry names a master and the index of its instance in name
+# order. A row starts at the west edge, or under the macro that its start
+# entry names.
+if {[info exists macro_plan]} {
+    set placed_macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend placed_macros [[$inst getMaster] getName] [string map {\\ ""} [$inst getName]]
+        }
+    }
+    set found [llength [concat {*}[dict values $placed_macros]]]
+    if {$found != $macro_count} {
+        flow_fail "$found macros in the netlist, $macro_count planned"
+    }
+    set macro_rows {}
+    foreach {row orientation start members} $macro_plan {
+        set names {}
+        foreach {master index} $members {
+            if {![dict exists $placed_macros $master] || $index >= [llength [dict get $placed_macros $master]]} {
+                flow_fail "no macro $index of $master in the netlist"
+            }
+            lappend names $master [lindex [lsort -dictionary [dict get $placed_macros $master]] $index]
+        }
+        lappend macro_rows $row $orientation $names
+        if {$start ne "west"} {
+            lassign $start master index
+            dict set row_starts $row [lindex [lsort -dictionary [dict get $placed_macros $master]] $index]
+        }
+    }
+}
 set macros {}
 set rows_end 0.0
 foreach {row orientation members} $macro_rows {
     set x $core_x0
+    if {[dict exists $row_starts $row]} {
+        set x [expr {[lindex [[find_macro * [dict get $row_starts $row]] getLocation] 0] / double($dbu)}]
+    }
     foreach {master name} $members {
         set inst [find_macro $master $name]
         set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]

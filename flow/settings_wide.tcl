@@ -14,8 +14,8 @@ set core_rows 303
 # store 0, so the south-west corner is left to the input stage and the
 # despreader. The macros are found by their masters, not by name.
 set macro_plan {
-    north R0 {RM_IHPSG13_1P_512x32_c2_bm_bist 0 RM_IHPSG13_1P_512x64_c2_bm_bist 0}
-    south MX {RM_IHPSG13_1P_512x64_c2_bm_bist 1}
+    north R0 west {RM_IHPSG13_1P_512x32_c2_bm_bist 0 RM_IHPSG13_1P_512x64_c2_bm_bist 0}
+    south MX {RM_IHPSG13_1P_512x64_c2_bm_bist 0} {RM_IHPSG13_1P_512x64_c2_bm_bist 1}
 }
 set macro_count 3
 
