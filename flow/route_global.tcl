@@ -48,6 +48,12 @@ proc route_globally {args} {
     if {$short eq ""} {
         set short 0
     }
+
+    # The router counts short edges only while routes overflow, so a route
+    # that ends without overflow has none, whatever an earlier pass printed.
+    if {$overflow == 0} {
+        set short 0
+    }
     set handle [open $::stage_dir/congestion_summary.rpt w]
     puts $handle "overflow: $overflow tracks over the adjusted capacity, $short gcell edges short of tracks"
     puts $handle [string trimright $table]
