@@ -86,6 +86,9 @@ def main():
                         help="a mode and its report of failing setup paths")
     parser.add_argument("--sram", action="append", nargs=2, metavar=("CORNER", "REPORT"), default=[],
                         help="a corner and its report of SRAM read paths")
+    parser.add_argument("--sram-hold", action="append", nargs=2, metavar=("CORNER", "REPORT"), default=[],
+                        help="a corner and its report of hold paths into the SRAM inputs")
+    parser.add_argument("--macros", help="CSV of each SRAM's lead, read slack and input hold slack")
     parser.add_argument("--paths", required=True, help="CSV of every failing endpoint")
     parser.add_argument("--classes", required=True, help="CSV of the path classes")
     parser.add_argument("--srams", help="CSV of the SRAM read paths")
@@ -177,6 +180,42 @@ def main():
                 print(f"timing budget: SRAM reads at {corner}: {len(checks)} paths, "
                       f"lead {min(leads):.3f} to {max(leads):.3f} ns, worst slack "
                       f"{min(check['slack'] for check in checks) * 1e9:.3f} ns")
+
+    # Sum up each SRAM at each corner: lead, worst read and worst input hold
+    if args.macros:
+        if not args.sram or not args.sram_hold:
+            fail("--macros needs --sram and --sram-hold")
+        table = defaultdict(dict)
+        for corner, report in args.sram:
+            for check in load_checks(report):
+                parts = split_path(check)
+                entry = table[(corner, check["source_path"][0]["instance"])]
+                slack = check["slack"] * 1e9
+                if slack < entry.get("read", 1e9):
+                    entry["read"] = slack
+                    entry["lead"] = parts["capture_latency"] - parts["launch_latency"]
+        for corner, report in args.sram_hold:
+            checks = load_checks(report)
+            if not checks:
+                fail(f"{report} has no hold path into an SRAM")
+            for check in checks:
+                sram = check["endpoint"].rsplit("/", 1)[0]
+                entry = table[(corner, sram)]
+                slack = check["slack"] * 1e9
+                if slack < entry.get("hold", 1e9):
+                    entry["hold"] = slack
+                    entry["hold_pin"] = check["endpoint"].rsplit("/", 1)[1]
+        with open(args.macros, "w", newline="") as handle:
+            handle.write(note.split(", endpoints")[0] + "\n")
+            writer = csv.writer(handle)
+            writer.writerow(["corner", "sram", "lead_ns", "read_slack_ns", "input_hold_slack_ns", "hold_pin"])
+            for (corner, sram), entry in sorted(table.items()):
+                if "read" not in entry or "hold" not in entry:
+                    fail(f"{sram} at {corner} lacks its read or its hold path")
+                writer.writerow([corner, sram, f"{entry['lead']:.3f}", f"{entry['read']:.3f}",
+                                 f"{entry['hold']:.3f}", entry["hold_pin"]])
+                print(f"timing budget: {corner} {sram}: lead {entry['lead']:.3f} ns, read {entry['read']:.3f} ns, "
+                      f"input hold {entry['hold']:.3f} ns at {entry['hold_pin']}")
 
 
 if __name__ == "__main__":

@@ -75,25 +75,32 @@ BUDGET_CASES := func_slow shift_slow func_fast
 # $(1) is the case, as MODE_CORNER
 define budget_case
 	@CHECK_TECH=$(abspath $(TECH)) CHECK_CORNER=$(lastword $(subst _, ,$(1))) CHECK_DB=$(abspath $(BUDGET_LAYOUT)) \
-	CHECK_SPEF=$(abspath $(BUDGET_SPEF_DIR))/$(SIGNOFF_CORNER_$(lastword $(subst _, ,$(1)))).spef \
+	CHECK_SPEF=$(if $(BUDGET_SPEF_DIR),$(abspath $(BUDGET_SPEF_DIR))/$(SIGNOFF_CORNER_$(lastword $(subst _, ,$(1)))).spef) \
 	CHECK_SDC=$(abspath constraints/fast)/$(firstword $(subst _, ,$(1))).sdc CHECK_SLACK_LIMIT=$(BUDGET_SLACK_LIMIT) \
 	CHECK_OUTPUT=$(abspath $(BUDGET_DIR))/setup_$(1).json CHECK_SRAM_OUTPUT=$(abspath $(BUDGET_DIR))/sram_$(1).json \
+	CHECK_SRAM_HOLD_OUTPUT=$(if $(BUDGET_HOLD),$(abspath $(BUDGET_DIR))/sram_hold_$(1).json) \
 	$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit checks/timing_budget.tcl > $(BUDGET_DIR)/$(1).log 2>&1 \
 		|| { grep -h "^Error\|ERROR" $(BUDGET_DIR)/$(1).log | tail -5; echo "timing-budget: $(1) failed"; exit 1; }
 	@grep -h "^timing budget" $(BUDGET_DIR)/$(1).log
 
 endef
 
+# BUDGET_SPEF_DIR empty times a layout before routing on the flow's wire
+# estimate, and BUDGET_HOLD=1 adds the hold paths into the SRAM inputs and a
+# table of each SRAM's lead, read and input hold.
+BUDGET_HOLD ?=
 timing-budget: $(BUDGET_LAYOUT)
 	@mkdir -p $(BUDGET_DIR)
-	@for spef in $(SIGNOFF_CORNER_slow) $(SIGNOFF_CORNER_fast); do \
+	@for spef in $(if $(BUDGET_SPEF_DIR),$(SIGNOFF_CORNER_slow) $(SIGNOFF_CORNER_fast)); do \
 		[ -f $(BUDGET_SPEF_DIR)/$$spef.spef ] || { echo "timing-budget: no sign-off wires $(BUDGET_SPEF_DIR)/$$spef.spef"; exit 1; }; \
 	done
 	$(foreach case,$(BUDGET_CASES),$(call budget_case,$(case)))
 	$(PYTHON) checks/timing_budget.py --title "$(BUDGET_TITLE)" --limit $(BUDGET_SLACK_LIMIT) \
 		--mode func $(BUDGET_DIR)/setup_func_slow.json --mode shift $(BUDGET_DIR)/setup_shift_slow.json \
 		--sram slow $(BUDGET_DIR)/sram_func_slow.json --sram fast $(BUDGET_DIR)/sram_func_fast.json \
-		--paths $(BUDGET_DIR)/paths.csv --classes $(BUDGET_DIR)/classes.csv --srams $(BUDGET_DIR)/srams.csv
+		--paths $(BUDGET_DIR)/paths.csv --classes $(BUDGET_DIR)/classes.csv --srams $(BUDGET_DIR)/srams.csv \
+		$(if $(BUDGET_HOLD),--sram-hold slow $(BUDGET_DIR)/sram_hold_func_slow.json \
+		--sram-hold fast $(BUDGET_DIR)/sram_hold_func_fast.json --macros $(BUDGET_DIR)/macros.csv)
 
 ifndef L2_FOLDER
 # Extract the routed layout with the sign-off, then write its budget
@@ -166,3 +173,10 @@ fast-signoff:
 .PHONY: lp-lock-bench
 lp-lock-bench: lp-src
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/lp_lock_bench
+
+# Judge release 2.3's lock, design file and bench alone
+# Release 2.3 is locked, so CI keeps only these checks of it. Its mutant draw,
+# coverage, lock-step check and early flow run in make fast-signoff.
+.PHONY: fast-lock-bench
+fast-lock-bench: fast-src
+	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/fast_lock_bench

@@ -64,3 +64,20 @@ endif
 .PHONY: wide-signoff
 wide-signoff:
 	bash checks/signoff.sh wide
+
+# Timing budget of release 3.0 by path class, with each SRAM's table
+# The placed run is timed after the clock tree on the flow's wire estimate,
+# and the routed one on the sign-off's extraction.
+.PHONY: timing-budget-wide-placed timing-budget-wide
+ifndef L2_FOLDER
+timing-budget-wide-placed: wide-cts
+	@$(MAKE) --no-print-directory timing-budget TECH_DIR=$(WIDE_TECH_DIR) BUDGET_LAYOUT=$(WIDE_RUN)/cts/xpic.odb \
+		BUDGET_SPEF_DIR= BUDGET_DIR=$(WIDE_RUN)/timing_budget_placed BUDGET_HOLD=1 \
+		BUDGET_TITLE="release 3.0's placed layout after the clock tree" BUDGET_SLACK_LIMIT=1.0
+
+timing-budget-wide: wide-eco
+	@$(WIDE_MAKE) $(WIDE_RUN)/parasitics_signoff/parasitics/$(SIGNOFF_CORNER_slow).spef
+	@$(MAKE) --no-print-directory timing-budget TECH_DIR=$(WIDE_TECH_DIR) BUDGET_LAYOUT=$(WIDE_RUN)/eco/xpic.odb \
+		BUDGET_SPEF_DIR=$(WIDE_RUN)/parasitics_signoff/parasitics BUDGET_DIR=$(WIDE_RUN)/timing_budget BUDGET_HOLD=1 \
+		BUDGET_TITLE="release 3.0's routed layout" BUDGET_SLACK_LIMIT=1.0
+endif
