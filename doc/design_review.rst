@@ -675,3 +675,107 @@ Checked and found sound by the review, with the reviewer's estimates:
   the IR drop
 
 The SRAM's minimum cycle time is not in the Liberty and was not checked.
+
+Release 3.0: three wide SRAMs
+-----------------------------
+
+The plan of release 3.0 (specification, section Three wide SRAMs (release
+3.0)) was reviewed once by one reviewer who had no part in it. The reviewer
+had the requirements, the whole plan, the run record of release 2.3 and the
+kit's views of the 512x32 and 512x64 macros, and worked cases through the new
+section. Three faults were found, and the plan carries every fix. Figures
+marked as estimates are the reviewer's. The sign-off runs are those of the
+release 3.0 configuration (``xpic_l2_wide``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - I1
+     - serious
+     - The requirements name six SRAMs, a pilot store of 2 x 512x16 and a
+       segment store of 4 x 512x32 with one macro for each coupling term,
+       and every locked two-lane limits file holds the macro area at 409,000
+       um2 or more. Release 3.0 builds three macros of 379,925 um2, each
+       segment macro holding two terms, under its own bar of 379,000 to
+       381,000 um2. A reader who holds the design to the requirements finds
+       three macros where six are named.
+     - Release 3.0 is the cost-down derivative with other memories, a new
+       product and not a change to releases 1.0 to 2.3, which remain the
+       six-SRAM block of the requirements, signed off. It departs from the
+       macro list on purpose, and the stores keep the capacity, word layout
+       and access of the requirements (16 kbit of pilot chips with one word
+       of each polarization per address, and 64 kbit of complex sums with
+       one per term and entry). The limits bar the macro area on both sides,
+       so no store can shrink. The specification and the README state the
+       departure.
+     - The macro-area goal of the sign-off (379,000 to 381,000 um2); ``make
+       wide-lockstep`` against release 2.3 at every port; the specification,
+       section Three wide SRAMs (release 3.0), and the README
+   * - I2
+     - medium
+     - The plan budgeted only the segment macros, 0.04 ns slower. The pilot
+       store moves from a 512x16 to a 512x32, whose slow clock-to-output is
+       0.13 ns longer (6.27 to 6.69 ns against 6.14 to 6.56 ns), so its read
+       slack falls from +0.76 ns to about +0.62 ns (estimate). Its data hold
+       at the fast corner rises from about 0.28 to 0.34 ns, where release
+       2.3's pilot leads were the smallest (0.18 to 0.24 ns), which leaves
+       about -0.06 ns before repair (estimate). The 512x64's data hold at the
+       slow corner is 1.03 ns against 0.89 ns. The clock tree stage stops
+       when a lead leaves 0.3 +/- 0.1 ns, so more lead cannot be set without
+       changing the stage for every release.
+     - Every macro is budgeted, with its read slack and input hold slack at
+       both corners. Release 3.0 sets its own lead target and tolerance in
+       its own settings, so releases 2.0 to 2.3 rebuild unchanged.
+     - The SRAM table of the run record "Release 3.0 three wide SRAMs"
+       (lead, read slack and input hold slack at both corners for each
+       macro); the sign-off's ``slack``; release 3.0's own lead settings in
+       ``flow/settings_wide.tcl``; releases 2.0 to 2.3 rebuilt byte for byte
+   * - I3
+     - minor
+     - Every check of release 2.3 includes its pin check against release
+       2.0's routed layout, which release 3.0's new die and pin positions
+       must fail. The floorplan stage and check name ``u_pilot0``,
+       ``u_pilot1``, ``g_segment[2]`` and ``g_segment[3]`` by hand, and the
+       planted floorplan fault matches only ``u_pilot0`` as a 512x16, so
+       release 3.0's floorplan step cannot run, and a check that cannot run
+       fails.
+     - Release 3.0 is held to its own pin table (integration notes, section
+       Release 3.0 pin table) in place of the pin check against release 2.0.
+       Its floorplan stage and check, and their planted faults, find the
+       three macros by query.
+     - ``make wide-pins`` against release 3.0's own pin table, and its
+       planted fault ``make wide-pins-fault``; release 3.0's floorplan and
+       scan check, which finds the three macros by query, and its planted
+       faults (``make wide-check-floorplan-fault``)
+
+Checked and found sound by the review, with the reviewer's estimates:
+
+- the merges, which follow lines that the access already has: both pilot
+  stores share address and enables, and the four segment terms share one
+  write strobe and address
+- the held half, since the macro's output changes only on a read or a
+  write-through, the averager never reads in a write cycle, and store 0 is
+  next read four cycles later
+- at least 2 cycles from a header's last segment write to a pass read, and at
+  least 35 cycles from a pass read to the next write, so no write falls
+  between a term and its held partner
+- APB pilot accesses, the correlator's copy of its pilot word, the estimator
+  and the coefficient take
+- a pass abandoned by a start of frame or a pilot write, a pilot write during
+  a header, resets of either domain, scan with ``men & ~scan_mode`` kept, and
+  disabled frames
+- the macro area of 379,925 um2, a core of about 1,720 x 1,147 um and a die
+  of about 1,776 x 1,185 um, 1.6% below release 2.0's
+- the north row ending about 1,241 um east of the core's west edge, which
+  leaves about 479 um for the 118 north pins (337 um at a 2.88 um pitch)
+- the segment reads at about +0.64 ns, the power against the 32.16 mW goal,
+  and the CI time
+
+Stage-margin headroom on the new placement needs a placed run and was not
+checked.

@@ -561,3 +561,22 @@ Where requests meet
      - ignored; the pass uses the pair taken before it
    * - spreading factor code 3
      - taken as spreading factor 4
+
+Release 3.0
+-----------
+
+Release 3.0 (``xpic_l2_wide``) is release 2.3 with its six SRAMs replaced by
+three wider ones (block specification, section Three wide SRAMs (release
+3.0)). Nothing at the ports changes except the pin positions. The ports,
+their widths and clocks, the registers, the rates, the latency and the port
+budgets are those of release 2.3, and every row of this page holds for it in
+every cycle from either reset on, ``apb_pready`` wait states included. The
+``PILOT`` word keeps its layout, with polarization 0's word in bits 15 to 0
+and polarization 1's in bits 31 to 16, now held together in one macro.
+
+Release 3.0 has an outline of its own, so its pins keep their sides, order
+and layers but not their positions, and the integration notes give its pin
+table (section Release 3.0 pin table). It is therefore not a drop-in for
+release 2.3, and you must route the chip to its own outline and pins. Its
+scan chains are stitched by location in its own layout, so test patterns
+must be written for them.

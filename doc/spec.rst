@@ -1032,3 +1032,216 @@ flow and floorplan of release 2.2 (``flow/settings_fast.tcl``): the same
 outline, SRAM rows, pins, grid, lane stripes and spare tiles. The SRAM read
 paths close through the SRAM clocks' lead over the flip-flops, about 0.6 to
 0.7 ns at the slow corner, which the tree keeps from release 2.2.
+
+Three wide SRAMs (release 3.0)
+------------------------------
+
+Release 3.0 (``xpic_l2_wide``) is the terminal's cost-down build of the 135
+MHz two-lane block. It is release 2.3 with its six SRAMs replaced by three of
+the same depth and twice the width, on an outline of its own. It departs on
+purpose from the requirements' list of six SRAMs (design review I1). Release
+3.0 is a new product and not a change to releases 1.0 to 2.3, which remain
+the six-SRAM block of the requirements, buildable and signed off as they are.
+The stores
+keep the capacity, word layout and access that the requirements and section
+Memories give them. The pilot store holds 2 x 512 x 16 bits, one word of each
+polarization per address, and the segment store 4 x 512 x 32 bits, one
+complex sum per term and entry. Only the macros that hold them change.
+
+The function is that of release 2.3, cycle for cycle at every port from
+either reset on, ``apb_pready`` wait states included. The clocks, the
+constraints (``constraints/fast/``), the port budgets, the latency of 6
+cycles and the power goal of at most 32.16 mW at the workload are those of
+release 2.3. Its sources are those of release 2.3 with the memory patch
+(``wide/rtl.patch``) applied last, and its sign-off configuration is
+``signoff/xpic_l2_wide.toml``. Its scan has eight chains with chain 7 on
+``apb_pclk``, and its spare cells follow the rule of release 2.2.
+
+The depth stays 512 words because the kit's 1024-word macros have a slow
+clock-to-output of 7.14 to 7.58 ns, longer than the 7.407 ns period. The
+words are merged where the access already pairs them. Both pilot stores were
+read and written at the same address in the same cycle, and all four segment
+stores were written together and read at one address.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size
+     - use
+     - access
+   * - ``u_pilot``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32 bits, 416.64 x 191.34 um
+     - pilot chips of both polarizations, 4 variants x 128 words:
+       polarization 0 in bits 15 to 0, polarization 1 in bits 31 to 16
+     - correlator read once every 4 cycles during a header, APB read and
+       write in a free cycle
+   * - ``g_segment[0].u_segment``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64 bits, 784.48 x 191.34 um
+     - terms 0 (bits 31 to 0) and 1 (bits 63 to 32) of entry {slot,
+       segment}
+     - correlator write at the end of each segment, averager read in the
+       cycle of term 0
+   * - ``g_segment[1].u_segment``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64 bits, 784.48 x 191.34 um
+     - terms 2 (bits 31 to 0) and 3 (bits 63 to 32) of entry {slot,
+       segment}
+     - correlator write at the end of each segment, averager read in the
+       cycle of term 2
+
+Segment store p holds terms 2p and 2p + 1, each as in section Correlator
+(real part in the low 16 bits of its half). The pilot word is the ``PILOT``
+word of the interface specification as it is. The pilot store keeps the
+wrapper ``xpic_sram_512x32``, and the segment stores take the new wrapper
+``xpic_sram_512x64``. Inside each wrapper the macro instance is ``u_macro``.
+The ties and ``A_MEN`` are those of section Memories, with ``A_BM`` all ones
+over 64 bits. The three macros take 379,925 um² against release 2.3's 409,498
+um², 7.2% less, and the locked limits hold the macro area between 379,000 and
+381,000 um², so no store can shrink.
+
+Access
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requester
+     - store
+     - when
+     - rule
+   * - correlator
+     - pilot
+     - once every 4 cycles during a header
+     - one read gives the words of both polarizations. The correlator copies
+       its word out of the read register in the cycle after its read
+   * - correlator
+     - segment 0 and 1
+     - at the end of each segment
+     - both macros are written in the same cycle at address {slot, segment},
+       all 64 bits of each
+   * - averager
+     - segment 0
+     - the cycle of term 0 of each entry
+     - term 1 is taken in the next cycle from the same read, held
+   * - averager
+     - segment 1
+     - the cycle of term 2 of each entry
+     - term 3 is taken in the next cycle from the same read, held
+   * - APB (core access)
+     - pilot
+     - a cycle without a correlator read
+     - waits with ``apb_pready`` low. A write writes both polarizations'
+       words, as the ``PILOT`` word gives them
+
+The correlator has priority on every store. A pass reads 1,024 words in
+place of 2,048 and still takes 2,048 cycles, and each term reaches the
+derotation in the cycle in which it does in release 2.3. The held half is
+safe because the macro's output changes only on a read or a write, the
+averager never reads in a write cycle, and store 0 is next read four cycles
+later. At least 2 cycles pass from a header's last segment write to the first
+read of a pass, and at least 35 cycles from a pass read to the next write, so
+no write falls between a term and its held partner.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+The store rows of the interface specification's table (section Where
+requests meet) hold for the merged stores as follows, with the same outcome at
+the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - correlator read and APB pilot access in the same cycle
+     - the correlator reads both polarizations' words; the APB access waits
+       for a free cycle with ``apb_pready`` low
+   * - APB pilot read during a header
+     - returns the addressed word; the correlator's word, already copied, is
+       unaffected
+   * - APB pilot write during a header
+     - both halves of the addressed word are written in one free cycle; the
+       mask and the frame follow the interface specification's row
+   * - correlator write and averager read on one segment macro in the same
+       cycle
+     - the correlator writes both terms; the read is lost only when the pass
+       is being abandoned
+   * - segment write between a term's read and its held partner
+     - cannot occur: a write comes at least 35 cycles after a pass read
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each macro keeps a clock buffer of its own, which leads the flip-flops as in
+release 2.3. Every ``A_DOUT`` still goes straight into a flip-flop at the pin
+edge, so each read closes only through the lead at the slow corner, while
+``A_DIN`` and ``A_BM`` need their input hold covered at both corners (design
+review R10). Both bounds move for every macro (design review I2).
+
+.. list-table:: Macro timing from the kit's Liberty, over its tables
+   :header-rows: 1
+
+   * - macro
+     - stores
+     - clock-to-output, slow
+     - data hold, fast
+     - data hold, slow
+   * - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - pilot, release 2.3
+     - 6.14 to 6.56 ns
+     - up to 0.36 ns
+     - up to 0.90 ns
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - pilot, release 3.0 (segment, release 2.3)
+     - 6.27 to 6.69 ns
+     - up to 0.43 ns
+     - up to 1.08 ns
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - segment, release 3.0
+     - 6.31 to 6.73 ns
+     - up to 0.48 ns
+     - up to 1.22 ns
+
+The pilot read is 0.13 ns slower than in release 2.3, and its input hold
+rises where release 2.3 had the smallest leads (0.18 to 0.24 ns at the fast
+corner). Release 3.0 therefore sets its own lead target and tolerance in its
+own settings (``flow/settings_wide.tcl``), so that the clock tree stage of
+releases 2.0 to 2.3 reads exactly what it read before. Any hold that the
+lead leaves uncovered is repaired with buffers in the 20 um pin-edge strips.
+The run record "Release 3.0 three wide SRAMs" gives each macro's lead, read
+slack and input hold slack at both corners.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of section Floorplan, 1.5 : 1 at 54%
+utilization, from release 3.0's first full pass, which measures its standard
+cells beside the 379,925 um² of macros.
+The die is fixed at RTL freeze; see the record 'Release 3.0 three wide SRAMs'.
+
+The macros keep two rows flush with the core's north and south edges, pins
+facing the core, with 40 um channels and 20 um strips along the pin edges. The
+north row holds the pilot store at the west edge and segment store 0 east of
+it, in R0, and ends about 1,241 um east of the core's west edge. The south row
+holds segment store 1 alone, in MX, under segment store 0, so that the
+averager again sits between the two segment stores' pin edges with the
+estimator east of it. The south-west corner under the pilot store, about 417 x
+191 um, is left to standard cells, so that the input stage and the despreader
+can sit by the interpolator pins and below the correlator. The lane stripes,
+the APB corner and the supply grid follow release 2.0's rules, scaled to the
+outline, with Metal5 straps across each macro's Metal4 supply pins. The
+floorplan stage and the floorplan and scan check find the three macros by
+query, not by instance name (design review I3).
+
+The pins keep the sides, order and layers of release 2.3. Their positions
+follow from the new outline, so release 3.0 is not a drop-in for release 2.3,
+and it is held to its own pin table (integration notes, section Release 3.0
+pin table) in place of the pin check against release 2.0.
