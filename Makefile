@@ -185,11 +185,12 @@ check-floorplan: $(RUN_DIR)/place_detail/xpic.odb
 
 FAULT_DIR ?= $(BUILD)/faults
 FLOORPLAN_FAULT_ITEMS ?= macro_u_pilot0/u_macro chain_3
+FLOORPLAN_FAULT_FLAGS ?=
 
 # Show that the floorplan check fails on a layout with one macro turned and one chain cut
 check-floorplan-fault: $(RUN_DIR)/place_detail/xpic.odb
 	@mkdir -p $(FAULT_DIR)
-	$(PYTHON) checks/plant_floorplan_faults.py $(PLACED_DEF) $(FAULT_DIR)/xpic.def
+	$(PYTHON) checks/plant_floorplan_faults.py $(PLACED_DEF) $(FAULT_DIR)/xpic.def $(FLOORPLAN_FAULT_FLAGS)
 	CHECK_DEF=$(FAULT_DIR)/xpic.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed \
 	$(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl > $(FAULT_DIR)/floorplan_check.log 2>&1; \
 	status=$$?; grep -E "^(FAIL|FLOORPLAN)" $(FAULT_DIR)/floorplan_check.log; \
@@ -343,5 +344,6 @@ include flow/hold.mk
 include flow/lowpower.mk
 include flow/fast.mk
 include flow/wide.mk
+include checks/wide_checks.mk
 include checks/power.mk
 include checks/lockstep.mk

@@ -67,35 +67,143 @@ if {$stage eq "final"} {
 }
 verdict utilization $ok [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; bar %s)" $utilization $cell_area $macro_area $core_area $bar]
 
-# Check the macro rows: names, orientation, edge and order
-set north {u_pilot0/u_macro g_segment[0].u_segment/u_macro g_segment[1].u_segment/u_macro}
-set south {u_pilot1/u_macro g_segment[2].u_segment/u_macro g_segment[3].u_segment/u_macro}
-verdict macro_count [expr {[llength $macros] == 6}] "[llength $macros] macros"
-proc find_macro {block pattern} {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string map {\\ ""} [$inst getName]] eq $pattern} {
-            return $inst
+# Read the variant's settings, where make names them
+set variant_text ""
+if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne ""} {
+    set handle [open $::env(FLOW_VARIANT_SETTINGS)]
+    set variant_text [read $handle]
+    close $handle
+}
+
+# Read a setting whose value may span lines
+proc variant_setting {text name} {
+    set command ""
+    foreach line [split $text "\n"] {
+        if {$command eq "" && ![regexp "^set $name\\s" $line]} {
+            continue
+        }
+        append command $line "\n"
+        if {[info complete $command]} {
+            return [lindex $command 2]
         }
     }
     return ""
 }
-foreach {row names orient} [list north $north R0 south $south MX] {
-    set previous_x -1.0
-    foreach name $names {
-        set inst [find_macro $block $name]
-        if {$inst eq ""} {
-            verdict macro_$name 0 "not found"
+
+# Check the macro rows: names, orientation, edge and order
+set macro_plan [variant_setting $variant_text macro_plan]
+if {$macro_plan eq ""} {
+    # Find the six-SRAM block's macros by name
+    set north {u_pilot0/u_macro g_segment[0].u_segment/u_macro g_segment[1].u_segment/u_macro}
+    set south {u_pilot1/u_macro g_segment[2].u_segment/u_macro g_segment[3].u_segment/u_macro}
+    verdict macro_count [expr {[llength $macros] == 6}] "[llength $macros] macros"
+    proc find_macro {block pattern} {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] && [string map {\\ ""} [$inst getName]] eq $pattern} {
+                return $inst
+            }
+        }
+        return ""
+    }
+    foreach {row names orient} [list north $north R0 south $south MX] {
+        set previous_x -1.0
+        foreach name $names {
+            set inst [find_macro $block $name]
+            if {$inst eq ""} {
+                verdict macro_$name 0 "not found"
+                continue
+            }
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] / double($dbu)}]
+            set y0 [expr {[$box yMin] / double($dbu)}]
+            set y1 [expr {[$box yMax] / double($dbu)}]
+            set flush [expr {$row eq "north" ? abs($y1 - $core_y1) < 0.01 : abs($y0 - $core_y0) < 0.01}]
+            set ordered [expr {$x0 > $previous_x}]
+            set previous_x $x0
+            set ok [expr {[$inst getOrient] eq $orient && $flush && $ordered && [$inst isFixed]}]
+            verdict macro_$name $ok [format "%s at (%.2f, %.2f), %s row, flush %d, in order %d, fixed %d" [$inst getOrient] $x0 $y0 $row $flush $ordered [$inst isFixed]]
+        }
+    }
+} else {
+    # Check the planned rows, finding the macros by master and position
+    # A plan entry names a master and the index of its instance in name
+    # order, as the floorplan stage reads it. Each macro belongs to the row
+    # of the nearer core edge, and a row is read west to east.
+    set macro_count ""
+    regexp -line {^set macro_count\s+(\S+)} $variant_text -> macro_count
+    verdict macro_count [expr {$macro_count ne "" && [llength $macros] == $macro_count}] "[llength $macros] macros, [expr {$macro_count eq {} ? {none} : $macro_count}] planned"
+    set by_master [dict create]
+    foreach inst $macros {
+        dict lappend by_master [[$inst getMaster] getName] [list [string map {\\ ""} [$inst getName]] $inst]
+    }
+    proc planned_macro {by_master master index} {
+        if {![dict exists $by_master $master]} {
+            return ""
+        }
+        return [lindex [lsort -dictionary -index 0 [dict get $by_master $master]] $index 1]
+    }
+    proc master_index {by_master inst} {
+        set master [[$inst getMaster] getName]
+        return [lsearch -exact -index 1 [lsort -dictionary -index 0 [dict get $by_master $master]] $inst]
+    }
+    set middle [expr {($core_y0 + $core_y1) / 2.0}]
+    set row_macros [dict create north {} south {}]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set row [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu >= $middle ? "north" : "south"}]
+        dict lappend row_macros $row [list [expr {[$box xMin] / double($dbu)}] $inst]
+    }
+    if {[llength $macro_plan] % 4 != 0} {
+        verdict macro_plan 0 "the plan in [file tail $::env(FLOW_VARIANT_SETTINGS)] is not a list of rows"
+        set macro_plan {}
+    }
+    foreach {row orient start members} $macro_plan {
+        set indices [concat [lmap {master index} $members {set index}] [lrange $start 1 end]]
+        if {$row ni {north south} || [llength $members] % 2 != 0 || !($start eq "west" || [llength $start] == 2) \
+                || ![string is integer -strict [join $indices ""]]} {
+            verdict macro_plan 0 "row '$row $orient $start' of the plan not read"
             continue
         }
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] / double($dbu)}]
-        set y0 [expr {[$box yMin] / double($dbu)}]
-        set y1 [expr {[$box yMax] / double($dbu)}]
-        set flush [expr {$row eq "north" ? abs($y1 - $core_y1) < 0.01 : abs($y0 - $core_y0) < 0.01}]
-        set ordered [expr {$x0 > $previous_x}]
-        set previous_x $x0
-        set ok [expr {[$inst getOrient] eq $orient && $flush && $ordered && [$inst isFixed]}]
-        verdict macro_$name $ok [format "%s at (%.2f, %.2f), %s row, flush %d, in order %d, fixed %d" [$inst getOrient] $x0 $y0 $row $flush $ordered [$inst isFixed]]
+        set found [lsort -real -index 0 [dict get $row_macros $row]]
+        set planned [expr {[llength $members] / 2}]
+        for {set position 0} {$position < max($planned, [llength $found])} {incr position} {
+            set item macro_${row}_$position
+            lassign [lrange $members [expr {2 * $position}] [expr {2 * $position + 1}]] master index
+            if {$position >= [llength $found]} {
+                verdict $item 0 "macro $index of $master not found in the $row row"
+                continue
+            }
+            set inst [lindex $found $position 1]
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] / double($dbu)}]
+            set y0 [expr {[$box yMin] / double($dbu)}]
+            set y1 [expr {[$box yMax] / double($dbu)}]
+            set is [format "macro %d of %s" [master_index $by_master $inst] [[$inst getMaster] getName]]
+            if {$position >= $planned} {
+                verdict $item 0 [format "%s at (%.2f, %.2f), %s row, %s, not in the plan" [$inst getOrient] $x0 $y0 $row $is]
+                continue
+            }
+            set ordered [expr {$inst eq [planned_macro $by_master $master $index]}]
+            set flush [expr {$row eq "north" ? abs($y1 - $core_y1) < 0.01 : abs($y0 - $core_y0) < 0.01}]
+            set ok [expr {[$inst getOrient] eq $orient && $flush && $ordered && [$inst isFixed]}]
+            set start_text ""
+            if {$position == 0 && $start eq "west"} {
+                set at_start [expr {abs($x0 - $core_x0) < 0.01}]
+                set ok [expr {$ok && $at_start}]
+                set start_text ", at the west edge $at_start"
+            } elseif {$position == 0} {
+                set above [planned_macro $by_master {*}$start]
+                set under 0
+                if {$above ne ""} {
+                    set under [expr {[$box xMin] >= [[$above getBBox] xMin] && [$box xMax] <= [[$above getBBox] xMax]}]
+                }
+                set ok [expr {$ok && $under}]
+                set start_text ", under macro [lindex $start 1] of [lindex $start 0] $under"
+            }
+            set plan_text [expr {$ordered ? " as planned" : ", planned macro $index of $master"}]
+            verdict $item $ok [format "%s at (%.2f, %.2f), %s row, %s%s, flush %d, fixed %d%s" \
+                [$inst getOrient] $x0 $y0 $row $is $plan_text $flush [$inst isFixed] $start_text]
+        }
     }
 }
 
@@ -371,14 +479,6 @@ foreach inst [$block getInsts] {
     }
 }
 verdict chain_cover [expr {$on_chain == $flops && $plain == 0}] "$on_chain of $flops scan flops on chains, $plain plain flops left; lengths $lengths"
-
-# Read the variant's settings, where make names them
-set variant_text ""
-if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne ""} {
-    set handle [open $::env(FLOW_VARIANT_SETTINGS)]
-    set variant_text [read $handle]
-    close $handle
-}
 
 # Check that each canceller lane's registers lie in its stripe
 # Lane 0 keeps the south half of the logic band and lane 1 the north half,

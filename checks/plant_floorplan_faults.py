@@ -1,13 +1,31 @@
 # Floorplan check faults
 
+import argparse
 import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("target")
+parser.add_argument("--north-row", action="store_true",
+                    help="turn the first macro of the north row, found by master and place, in place of pilot store 0")
+arguments = parser.parse_args()
+source, target = arguments.source, arguments.target
 text = open(source).read()
 
 # Turn the first pilot store to MX, which the north row forbids
-text, turned = re.subn(r"(- u_pilot0\\/u_macro RM_IHPSG13_1P_512x16_c2_bm_bist \+ FIXED \( \d+ \d+ \)) N ", r"\1 FS ", text, count=1)
+if arguments.north_row:
+    # Take the SRAM placed N with the largest y, then the smallest x
+    placed = [(-int(match.group(3)), int(match.group(2)), match)
+              for match in re.finditer(r"- (\S+) RM_IHPSG13_\S+ \+ FIXED \( (\d+) (\d+) \) N ;", text)]
+    turned = 0
+    if placed:
+        match = min(placed, key=lambda entry: entry[:2])[2]
+        turned_name = match.group(1).replace("\\", "")
+        text = text[:match.end() - len("N ;")] + "FS ;" + text[match.end():]
+        turned = 1
+else:
+    text, turned = re.subn(r"(- u_pilot0\\/u_macro RM_IHPSG13_1P_512x16_c2_bm_bist \+ FIXED \( \d+ \d+ \)) N ", r"\1 FS ", text, count=1)
 
 # Cut chain 3 after its scan input: drop the first scan data pin after the port's buffer
 cut = 0
@@ -37,4 +55,5 @@ if places:
 if turned != 1 or cut != 1 or (places and moved == 0):
     sys.exit("plant_floorplan_faults: a fault could not be planted (turned %d, cut %d)" % (turned, cut))
 open(target, "w").write(text)
-print("plant_floorplan_faults: pilot store 0 turned to MX, chain 3 cut at scan_in[3]")
+turned_text = "the north row's first macro %s" % turned_name if arguments.north_row else "pilot store 0"
+print("plant_floorplan_faults: %s turned to MX, chain 3 cut at scan_in[3]" % turned_text)
