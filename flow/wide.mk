@@ -27,7 +27,7 @@ WIDE_MAKE = $(MAKE) --no-print-directory L2_FOLDER=1 RUN_DIR=$(WIDE_RUN) CHIP_LA
 	BENCH_DESIGN=$(WIDE_DESIGN) BENCH_TESTBENCH=$(WIDE_SRC)/tb/xpic_tb.sv BENCH_CASES=$(WIDE_SRC)/tests/cases \
 	FUNCTION_OUT=$(BUILD)/signoff/wide_function EARLY_OUT=$(BUILD)/signoff/wide_early FAULT_DIR=$(WIDE_RUN)/faults \
 	RC_DIR=$(WIDE_RUN)/parasitics_signoff SIGNOFF_OUT=$(BUILD)/signoff/xpic_l2_wide \
-	FLOORPLAN_FAULT_ITEMS="$(WIDE_FLOORPLAN_FAULT_ITEMS)" EQ_REGISTERS=free \
+	FLOORPLAN_FAULT_ITEMS="$(WIDE_FLOORPLAN_FAULT_ITEMS)" FLOORPLAN_FAULT_FLAGS=--north-row EQ_REGISTERS=free \
 	BENCH_PLUSARGS="$(WIDE_BENCH_PLUSARGS)"
 
 WIDE_FLOORPLAN_FAULT_ITEMS := macro_north_0 chain_3 spare_reach
@@ -80,4 +80,29 @@ timing-budget-wide: wide-eco
 	@$(MAKE) --no-print-directory timing-budget TECH_DIR=$(WIDE_TECH_DIR) BUDGET_LAYOUT=$(WIDE_RUN)/eco/xpic.odb \
 		BUDGET_SPEF_DIR=$(WIDE_RUN)/parasitics_signoff/parasitics BUDGET_DIR=$(WIDE_RUN)/timing_budget BUDGET_HOLD=1 \
 		BUDGET_TITLE="release 3.0's routed layout" BUDGET_SLACK_LIMIT=1.0
+endif
+
+# Checks of the release's layout
+WIDE_NETLIST := $(WIDE_RUN)/sim/layout_netlist/xpic.v
+WIDE_GATE_RUNS ?= gating edges core_reset apb_reset apb_map
+.PHONY: wide-gates wide-readme-picture wide-power-stream
+
+ifndef L2_FOLDER
+# Run the bench's runs that reach the clock gates on the final netlist
+$(WIDE_NETLIST): TECH := $(WIDE_TECH_DIR)/xpic_sg13g2.tcl
+$(WIDE_NETLIST): $(WIDE_RUN)/eco/xpic.odb
+	$(call write_layout_netlist,$<,$@)
+
+wide-gates: wide-eco
+	@$(MAKE) --no-print-directory $(WIDE_NETLIST)
+	$(WIDE_MAKE) $(addprefix bench-,$(WIDE_GATE_RUNS)) RTL=$(abspath $(WIDE_NETLIST)) SIM_DIR=$(WIDE_RUN)/sim/gates BENCH_DEFINES=
+
+# Draw the README's picture of the release's layout
+WIDE_README_PICTURE = $(if $(filter command line,$(origin README_PICTURE)),$(README_PICTURE),doc/images/xpic_l2_wide_routed.png)
+wide-readme-picture: wide-final
+	$(WIDE_MAKE) readme-picture README_PICTURE=$(WIDE_README_PICTURE)
+
+# Power of release 3.0 over the workload's stream window alone
+wide-power-stream: wide-eco
+	$(SIGNOFF) run signoff/xpic_l2_wide_stream.toml --only power --out $(BUILD)/signoff/xpic_l2_wide_stream
 endif
