@@ -2,8 +2,10 @@
 
 POWER_RUN ?= $(BUILD)/signoff/xpic_l2_metal
 POWER_OUT ?= $(BUILD)/power/$(notdir $(POWER_RUN))
+# Every release's SRAMs, of which a netlist uses only its own
 POWER_LIBERTY := $(KIT_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(addprefix $(KIT)/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_,512x16_c2_bm_bist_typ_1p20V_25C.lib 512x32_c2_bm_bist_typ_1p20V_25C.lib)
+	$(addprefix $(KIT)/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_,512x16_c2_bm_bist_typ_1p20V_25C.lib 512x32_c2_bm_bist_typ_1p20V_25C.lib \
+		512x64_c2_bm_bist_typ_1p20V_25C.lib)
 LOAD_SHARE_DIR ?= $(BUILD)/power/load_share
 LOAD_SHARE_TABLE ?=
 POWER_SYNTHESIS ?=

@@ -21,12 +21,14 @@ TOLERANCE = 0.001
 
 # Registers of the arithmetic stages, as unit and name pattern
 # A combinational cell is a multiplier or adder when every flip-flop that its
-# cone reaches at a D pin is one of these.
+# cone reaches at a D pin is one of these. Release 2.3 holds products and sums
+# as carry-save pairs and the phasor as radix-4 digits.
 ARITHMETIC = (
-    (r"u_averager", r"(derotated|accumulator)_(real|imag)|phase|cosine|sine"),
-    (r"u_estimator", r"product|acc|quotient|divisor"),
-    (r"g_lane\[\d+\]", r"[py][01]_(re|im)|out_clipped"),
-    (r"u_despreader", r"sym_x"),
+    (r"u_averager", r"(derotated|accumulator)_(real|imag)|derotated_(real|imag)_(sum|carry|top|round)|phase|cosine|sine"
+                    r"|(cosine|sine)_digits"),
+    (r"u_estimator", r"product|product_(sum|carry|top)|acc|quotient|divisor|subtract"),
+    (r"g_lane\[\d+\]", r"[py][01]_(re|im)|partial_y[01]_(re|im)_(sum|carry|low_carry)|out_clipped"),
+    (r"u_despreader", r"sym_x|sym_sum"),
     (r"u_correlator", r"g_acc\.acc_(real|imag)"),
 )
 
@@ -191,7 +193,7 @@ def unit_of(name):
         return prefix.split(".")[0]
     if prefix.startswith("g_segment["):
         return "segment stores"
-    if re.fullmatch(r"u_pilot\d+", prefix):
+    if re.fullmatch(r"u_pilot\d*", prefix):
         return "pilot stores"
     if prefix in ("u_core_reset", "u_apb_reset"):
         return "reset synchronizers"
