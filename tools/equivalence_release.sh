@@ -18,8 +18,8 @@ rm -rf "$work/inputs" "$work"/*.yaml "$work"/*.json "$work"/*.log "$work"/*.txt 
 mkdir -p "$work/inputs"
 echo "eqcheck release: in $work"
 
-# List the slow libraries, macros included
-libraries=$(printf 'source %s\nputs $slow_libs\n' "$TECH_TCL" | tclsh)
+# List the slow libraries, macros included, and those of the golden's own macros
+libraries="$(printf 'source %s\nputs $slow_libs\n' "$TECH_TCL" | tclsh) ${EQ_GOLDEN_LIBS:-}"
 lib_options=()
 lib_list=""
 for lib in $libraries; do
