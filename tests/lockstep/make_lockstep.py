@@ -25,7 +25,14 @@ REGISTER_FAULTS = {
     "partial": ("xpic_canceller_lane.v", "partial_"),
 }
 
-FAULTS = sorted(GATE_FAULTS) + sorted(REGISTER_FAULTS)
+# Planted faults, each a store input whose two halves are swapped
+# Each names the file, the store instance, its port and the port's width.
+SWAP_FAULTS = {
+    "halves": ("xpic.v", "u_segment", "din", 64),
+    "pilot": ("xpic.v", "u_pilot", "din", 32),
+}
+
+FAULTS = sorted(GATE_FAULTS) + sorted(REGISTER_FAULTS) + sorted(SWAP_FAULTS)
 
 
 def fail(message):
@@ -55,6 +62,9 @@ def rename(sources, names, prefix):
 def plant_fault(sources, fault):
     if fault in REGISTER_FAULTS:
         plant_late_register(sources, fault)
+        return
+    if fault in SWAP_FAULTS:
+        plant_swapped_halves(sources, fault)
         return
     file_name, scope, instance = GATE_FAULTS[fault]
     text = sources[file_name]
@@ -166,6 +176,40 @@ def plant_late_register(sources, fault):
         text = text[:offset] + new + text[offset + length:]
     sources[file_name] = text
     print(f"lockstep: fault {fault}, {name} in {file_name} loads a cycle late on {clock}")
+
+
+def plant_swapped_halves(sources, fault):
+    file_name, instance, port, width = SWAP_FAULTS[fault]
+    if file_name not in sources:
+        fail(f"fault {fault}: no {file_name}")
+    text = sources[file_name]
+    found = re.compile(r"^([ \t]*)(\w+)\s+" + instance + r"\s*\(", re.M).search(text)
+    if not found:
+        fail(f"fault {fault}: no instance {instance} in {file_name}")
+    end = text.index(");", found.end())
+    body = text[found.end():end]
+    connection = re.search(r"\." + port + r"\s*\((.*)\)", body)
+    if not connection:
+        fail(f"fault {fault}: cannot read the pin {port} of {instance}")
+    module = found.group(2)
+    declared = [re.search(r"\b(?:input|output)\s+(?:wire|reg)?\s*\[(\d+):0\]\s*" + port + r"\b", other)
+                for other in sources.values() if re.search(r"^\s*module\s+" + module + r"\b", other, re.M)]
+    if not declared or not declared[0]:
+        fail(f"fault {fault}: cannot read the width of {module}.{port}")
+    if int(declared[0].group(1)) + 1 != width:
+        fail(f"fault {fault}: {module}.{port} is {int(declared[0].group(1)) + 1} bits wide, not {width}")
+    word = f"swapped_{port}"
+    if re.search(r"\b" + word + r"\b", text):
+        fail(f"fault {fault}: {file_name} already has {word}")
+
+    # Take the connection through a wire and swap its halves at the pin
+    indent = found.group(1)
+    half = width // 2
+    body = body[:connection.start(1)] + f"{{{word}[{half - 1}:0], {word}[{width - 1}:{half}]}}" + \
+        body[connection.end(1):]
+    declaration = f"{indent}wire [{width - 1}:0] {word} = {connection.group(1)};\n\n"
+    sources[file_name] = text[:found.start()] + declaration + text[found.start():found.end()] + body + text[end:]
+    print(f"lockstep: fault {fault}, {instance} in {file_name} takes {port} with its halves swapped")
 
 
 def gate_instances(sources):
@@ -332,6 +376,8 @@ def main():
                         help="release numbers, which give the module prefixes")
     parser.add_argument("--out", required=True)
     parser.add_argument("--fault", choices=FAULTS, help="plant a fault in the candidate")
+    parser.add_argument("--dropped", nargs="*", default=[], metavar="MODULE",
+                        help="modules of the golden that the candidate may lack")
     args = parser.parse_args()
     golden_release, candidate_release = args.releases
     if prefix(golden_release) == prefix(candidate_release):
@@ -341,9 +387,12 @@ def main():
     candidate = read_sources(args.candidate)
     golden_names = module_names(golden)
     candidate_names = module_names(candidate)
-    missing = sorted(set(golden_names) - set(candidate_names))
+    missing = sorted(set(golden_names) - set(candidate_names) - set(args.dropped))
     if missing:
         fail(f"release {candidate_release} lacks {', '.join(missing)}")
+    dropped = sorted(set(golden_names) - set(candidate_names))
+    if dropped:
+        print(f"lockstep: modules dropped in release {candidate_release}: {', '.join(dropped)}")
     added = sorted(set(candidate_names) - set(golden_names))
     if added:
         print(f"lockstep: modules new in release {candidate_release}: {', '.join(added)}")
