@@ -74,22 +74,30 @@ power_recovery() {
 }
 
 # Release 2.3
-# Its flow runs beside the others in its own build and sign-off folders. The
-# lock-step check compares its RTL with release 2.2's.
+# It is released and locked, so CI runs only its lock and bench checks. Its
+# mutant draw, coverage, lock-step check and early flow run in make
+# fast-signoff.
 speed_grade() {
-    step speed_grade fast_function make fast-function
-    step speed_grade fast_lockstep make fast-lockstep
-    step speed_grade fast_place make fast-place
-    step speed_grade fast_equivalence make fast-equivalence EQ_STAGE=place_detail
-    step speed_grade fast_early make fast-early
-    step speed_grade fast_floorplan make fast-check-floorplan
-    step speed_grade fast_floorplan_fault make fast-check-floorplan-fault
+    step speed_grade fast_lock_bench make fast-lock-bench
+}
+
+# Release 3.0
+# Its flow runs beside the others in its own build and sign-off folders. The
+# lock-step check compares its RTL with release 2.3's.
+wide_memories() {
+    step wide_memories wide_function make wide-function
+    step wide_memories wide_lockstep make wide-lockstep
+    step wide_memories wide_place make wide-place
+    step wide_memories wide_equivalence make wide-equivalence EQ_STAGE=place_detail
+    step wide_memories wide_early make wide-early
+    step wide_memories wide_floorplan make wide-check-floorplan
+    step wide_memories wide_floorplan_fault make wide-check-floorplan-fault
 }
 
 # Run the lists side by side, then print their logs in order
 # The technology set-up and the patched copies are shared, so they are made
 # first.
-if ! make tech l2-src hold-src lp-src fast-src > "$log_dir/tech.log" 2>&1; then
+if ! make tech l2-src hold-src lp-src fast-src wide-src > "$log_dir/tech.log" 2>&1; then
     tail -15 "$log_dir/tech.log"
     echo "0 passed, 1 failed"
     exit 1
@@ -105,15 +113,17 @@ power_recovery &
 power_recovery_job=$!
 speed_grade &
 speed_grade_job=$!
-wait $released_job $derivative_job $metal_change_job $power_recovery_job $speed_grade_job
+wide_memories &
+wide_memories_job=$!
+wait $released_job $derivative_job $metal_change_job $power_recovery_job $speed_grade_job $wide_memories_job
 cat "$log_dir/released.out" "$log_dir/derivative.out" "$log_dir/metal_change.out" "$log_dir/power_recovery.out" \
-    "$log_dir/speed_grade.out"
+    "$log_dir/speed_grade.out" "$log_dir/wide_memories.out"
 
 # Count the results
 passed=$(cat "$log_dir"/*.results | grep -c " passed$")
 failed=$(cat "$log_dir"/*.results | grep -c " FAILED$")
 failures=$(cat "$log_dir"/*.results | awk '$2 == "FAILED" {printf " %s", $1}')
-expected=24
+expected=25
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + expected - passed - failed))

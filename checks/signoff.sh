@@ -16,7 +16,14 @@ step() {
     shift
     echo "signoff: $name: $*"
     local start=$SECONDS
-    if "$@" > "$log_dir/$name.log" 2>&1; then
+
+    # Give the step a scratch folder of its own, and remove it when the step ends
+    # The sign-off's simulations and compiles write their scratch to TMPDIR, where
+    # what they leave would otherwise gather over a whole release run. The path
+    # stays short, because Yosys's abc can hang on a long TMPDIR.
+    local scratch
+    scratch=$(mktemp -d /tmp/signoff.XXXXXX) || { echo "signoff: $name: no scratch folder"; exit 1; }
+    if TMPDIR=$scratch "$@" > "$log_dir/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "signoff: $name passed in $((SECONDS - start)) s"
     else
@@ -24,6 +31,8 @@ step() {
         failures="$failures $name"
         echo "signoff: $name FAILED in $((SECONDS - start)) s"
     fi
+    echo "signoff: $name left $(du -sh "$scratch" | cut -f1) of scratch"
+    rm -rf "$scratch"
     tail -12 "$log_dir/$name.log"
 }
 
@@ -53,6 +62,32 @@ if [ "${1:-}" = fast ]; then
     step function_fault make fast-lockstep-fault
     step power_budget make power-budget POWER_RUN=${BUILD:-build}/signoff/xpic_l2_fast
     step power_stream make fast-power-stream
+
+    # Run the early flow, which CI leaves to this target
+    step floorplan_placed make fast-check-floorplan
+    step equivalence_placed make fast-equivalence EQ_STAGE=place_detail
+    step early make fast-early
+elif [ "${1:-}" = wide ]; then
+    log_dir=build/signoff_steps_wide
+    mkdir -p "$log_dir"
+    step final make wide-final
+    step signoff_command make wide-signoff-run
+    step handoff make wide-handoff
+    step handoff_faults make wide-handoff-faults
+    step floorplan make wide-check-floorplan-final
+    step floorplan_fault make wide-check-floorplan-fault
+    step pins make wide-pins
+    step pins_fault make wide-pins-fault
+    step scan_shift make wide-scan-shift
+    step four_state make wide-four-state FOUR_STATE_RUNS="rtl synth layout"
+    step gates make wide-gates
+    step rc_correlation make wide-rc-correlation
+    step stage_margins make wide-stage-margins
+    step port_slack make wide-port-slack PORT_SLACK_RUN=${PORT_SLACK_RUN:-wide-$(git rev-parse --short=7 HEAD)}
+    step function_check make wide-lockstep
+    step function_fault make wide-lockstep-fault
+    step power_budget make power-budget POWER_RUN=${BUILD:-build}/signoff/xpic_l2_wide
+    step power_stream make wide-power-stream
 elif [ "${1:-}" = lp ]; then
     log_dir=build/signoff_steps_lp
     mkdir -p "$log_dir"
