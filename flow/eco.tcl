@@ -161,7 +161,7 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0 || [dict get $be
         incr changed_nets
     }
     global_route -end_incremental
-    detailed_route -output_drc $stage_dir/route_drc.rpt -or_seed 1 -verbose 1
+    detailed_route -output_drc $stage_dir/route_drc.rpt -or_seed 1 -verbose 1 {*}[pin_access_options]
     filler_placement $fill_cells
     global_connect
     puts "eco: $added_cells cells added ($hold_buffers for hold), $changed_nets nets routed again"

@@ -41,7 +41,7 @@ if {$antennas > 0} {
     detailed_placement
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $stage_dir/route_drc.rpt -or_seed 1 -verbose 1
+    detailed_route -output_drc $stage_dir/route_drc.rpt -or_seed 1 -verbose 1 {*}[pin_access_options]
 }
 
 # Fill what is left of the rows

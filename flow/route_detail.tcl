@@ -41,7 +41,7 @@ puts "check_placement: clean"
 
 # Route in detail
 set route_seed 1
-detailed_route -output_drc $stage_dir/route_drc.rpt -or_seed $route_seed -verbose 1
+detailed_route -output_drc $stage_dir/route_drc.rpt -or_seed $route_seed -verbose 1 {*}[pin_access_options]
 
 # Count what the router left
 set violations [detailed_route_num_drvs]

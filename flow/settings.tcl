@@ -33,6 +33,16 @@ proc apply_routing_settings {} {
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
 
+# Lowest layer of the detailed router's signal wires
+# A release that sets route_bottom_layer keeps the detailed router's signal
+# wires above Metal1, so that every pin is reached by a via from above.
+proc pin_access_options {} {
+    if {[info exists ::route_bottom_layer]} {
+        return [list -bottom_routing_layer $::route_bottom_layer]
+    }
+    return {}
+}
+
 # Power grid
 # Sized in the specification (Power grid). Metal5 pairs sit on a VSS and the
 # VDD rail above it, so the offset is an even number of rows from the core

@@ -1,10 +1,12 @@
 # XPIC two-lane block with three wide SRAMs, settings
 
 # Floorplan
-# First full pass: release 2.3's 685,332 um2 of cells and the three SRAMs'
-# 379,925 um2 need a core of 1,972,698 um2 at 54%. At 1.5 : 1 that is 3,579
-# sites by 303 rows (1,717.92 x 1,145.34 um), with the margins of release
-# 1.0, so the die is 1,774.56 x 1,183.14 um.
+# The outline is fixed at RTL freeze from the first full pass (run
+# wide1-8b3c4e1): 683,512 um2 of cells with the spares and the three SRAMs'
+# 379,925 um2 need a core of 1,969,328 um2 at 54%. At 1.5 : 1 that is 303
+# rows of 3.78 um and 3,579 sites (1,717.92 x 1,145.34 um, 54.05%), with the
+# margins of release 1.0, so the die is 1,774.56 x 1,183.14 um
+# (2,099,553 um2). The estimate from release 2.3's cells gave the same outline.
 set core_sites 3579
 set core_rows 303
 
@@ -27,10 +29,23 @@ set lane_stripe_density 0.5
 set place_density 0.40
 
 # Clock tree
-# Each SRAM leads the flip-flops by more than in release 2.3, because the
-# 512x64's data hold at the fast corner is up to 0.48 ns.
-set sram_clock_lead 0.3
+# Each SRAM leads the flip-flops by 0.4 ns at the fast corner, against 0.3 ns
+# in release 2.3. The 512x64's data hold is up to 0.48 ns at the fast corner
+# and the pilot store's read is 0.13 ns slower than the 512x16's. At 0.3 ns the
+# first full pass read segment store 0 at +0.372 ns after the tree and took
+# 512 hold buffers; at 0.4 ns the tree stage ended at +0.645 ns with 280.
+set sram_clock_lead 0.4
 set sram_lead_tolerance 0.05
+
+# Detailed route
+# The router drew Metal1 wire along a driver's own Metal1 pin to reach it at a
+# second point, and the pin's metal closed a ring of redundant wire (release
+# 2.3 kept three such loops, which its wiring check counts as faults). With
+# signal wires on Metal2 and above, every pin is reached by a Via1 from
+# Metal2 and no Metal1 wire can close a ring. Release 2.3's global route
+# routed so in detail with no loop, no violation and +0.563 ns against
+# +0.500 ns. Vias kept inside the Metal1 pins moved a loop to another net.
+set route_bottom_layer Metal2
 
 # Spare cells
 # Tiles of 140 um keep every logic cell within the reach of 150 um, as in
