@@ -161,7 +161,13 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0 || [dict get $be
         incr changed_nets
     }
     global_route -end_incremental
-    detailed_route -output_drc $stage_dir/route_drc.rpt -or_seed 1 -verbose 1 {*}[pin_access_options]
+
+    # Route the repaired nets with Metal1 open
+    # With signal wires kept above Metal1, the incremental route of run
+    # wide2-66af105 could not settle 13 shorts at the south segment store's pin
+    # edge, where the ECO's hold buffers stand. The nets routed here are
+    # checked for loops below.
+    detailed_route -output_drc $stage_dir/route_drc.rpt -or_seed 1 -verbose 1
     filler_placement $fill_cells
     global_connect
     puts "eco: $added_cells cells added ($hold_buffers for hold), $changed_nets nets routed again"
