@@ -274,7 +274,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # so the pin is held to three quarters of the limit here, which covers the
 # difference between the placement estimate and the sign-off extraction.
 set sram_slew_limit 0.5952
-set sram_slew_target [expr {0.75 * $sram_slew_limit}]
+if {![info exists sram_slew_share]} {
+    set sram_slew_share 0.75
+}
+set sram_slew_target [expr {$sram_slew_share * $sram_slew_limit}]
 proc pin_slew {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }

@@ -37,6 +37,13 @@ set place_density 0.40
 set sram_clock_lead 0.4
 set sram_lead_tolerance 0.05
 
+# The lead takes each SRAM buffer's input near the root, so the buffer drives
+# a wire of up to about 1,100 um to its macro. In run wide2-2c39d79 the
+# placement estimate held segment store 1's clock pin under three quarters of
+# the 0.595 ns limit and the routed pin slewed 0.67 ns, so the estimate is
+# held to half the limit.
+set sram_slew_share 0.5
+
 # Detailed route
 # The router drew Metal1 wire along a driver's own Metal1 pin to reach it at a
 # second point, and the pin's metal closed a ring of redundant wire (release
