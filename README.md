@@ -18,12 +18,25 @@ at 24.4 mW against 30.5 mW. Release 2.3 (`xpic_l2_fast`) is release 2.2 closed
 again at 135 MHz, with the same function cycle for cycle, outline, pins and
 straps: its arithmetic is retimed inside the existing stages (the lanes'
 multiply as a carry-save pair, the averager's and estimator's products and
-controls) and built for a 6.6 ns clock.
+controls) and built for a 6.6 ns clock. Release 3.0 (`xpic_l2_wide`) is release 2.3 with its six SRAMs
+replaced by three of the same depth and twice the width (one 512x32 pilot
+store and two 512x64 segment stores), on an outline of its own. It departs on
+purpose from the requirements' list of six SRAMs, as a cost-down derivative,
+and keeps the stores' capacity, word layout and access; releases 1.0 to 2.3
+remain the six-SRAM block of the requirements.
 
 ![Routed layout of release 2.3, the two-lane derivative at 135 MHz](doc/images/xpic_l2_fast_routed.png)
 
+![Routed layout of release 3.0, with one 512x32 and two 512x64 SRAMs, run wide3-240c139](doc/images/xpic_l2_wide_routed.png)
+
 **Status: releases 1.0, 1.1, 2.0, 2.1 and 2.3 are signed off, and release 2.2
-passes the sign-off with one project step open.** Release 2.3 is commit
+passes the sign-off with one project step open. Release 3.0 is not yet
+released:** its first full pass and closure run `wide3-240c139` (`make
+wide-signoff SIGNOFF_FLAGS=--record` on commit `240c139`, whose layout is that
+of commit `6260067`) gave SIGNOFF PASS with 29 checks and its goals, and its
+3.0 column comes from that run; its stage-margin step is open (below). Its
+die-area goal joins the locked limits once this work lands, and its release
+run and integration notes section follow. Release 2.3 is commit
 `c906955`, run `release23-c906955`: `make fast-signoff SIGNOFF_FLAGS=--release`
 gave SIGNOFF PASS with 29 checks at 135 MHz, the power goal (29.8 of at most
 32.16 mW), the die-area, latency and throughput goals and the record
@@ -36,24 +49,24 @@ open in `tb/pending`. Release 2.1 is commit `8a8c994`, run
 
 ## Targets and measured results
 
-| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` | 2.3, `fast2-9860cfb` |
-|---|---|---|---|---|---|---|---|
-| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns (2.3: 7.407 ns), slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns | +0.242 ns | +0.578 ns |
-| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns | +0.071 ns | +0.082 ns |
-| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns | +4.439, +0.071 ns | +2.629, +0.092 ns |
-| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
-| latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
-| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis | 36,271, 42,884 | 37,730, 43,388 |
-| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) | unchanged | as 2.0 | as 2.0 |
-| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 | 662,042 um2 | 685,332 um2 |
-| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% | 53.4% | 54.6% |
-| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% | 0.063% | 0.060% |
-| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
-| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% | -2.7%, 11.7% |
-| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open | held with the 2.0 margins |
-| power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW | 24.4 mW (goal at most 27.4) | 29.8 mW at 135 MHz (goal at most 32.16) |
-| spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free | 107 groups, 1,284 cells, 137.0 um | 107 groups, 1,284 cells, 134.9 um |
-| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% | 93% and 100% (97% with the bench patch, release run), 100%, 100% |
+| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` | 2.3, `fast2-9860cfb` | 3.0, `wide3-240c139` |
+|---|---|---|---|---|---|---|---|---|
+| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns (2.3: 7.407 ns), slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns | +0.242 ns | +0.578 ns | +0.453 ns |
+| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns | +0.071 ns | +0.082 ns | +0.055 ns |
+| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns | +4.439, +0.071 ns | +2.629, +0.092 ns | +1.384, +0.092 ns |
+| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
+| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis | 36,271, 42,884 | 37,730, 43,388 | 37,603, 43,085 |
+| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) | unchanged | as 2.0 | as 2.0 | 1,774.56 x 1,183.14 um (2,099,553 um2), own outline |
+| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 | 662,042 um2 | 685,332 um2 | 680,246 um2 (macros 379,925 um2) |
+| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% | 53.4% | 54.6% | 53.9% |
+| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% | 0.063% | 0.060% | 0.078% |
+| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
+| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% | -2.7%, 11.7% | -4.1%, 13.5% |
+| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open | held with the 2.0 margins | placement, clock tree and global route over (2.537, 1.343, 1.596 ns against 2.1, 1.0, 1.4), open |
+| power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW | 24.4 mW (goal at most 27.4) | 29.8 mW at 135 MHz (goal at most 32.16) | 29.4 mW at 135 MHz (goal at most 32.16) |
+| spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free | 107 groups, 1,284 cells, 137.0 um | 107 groups, 1,284 cells, 134.9 um | 104 groups, 1,248 cells, 132.9 um |
+| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% | 93% and 100% (97% with the bench patch, release run), 100%, 100% | 97% and 100%, 100%, 100% |
 
 The release runs, each on a clean clone, are `make signoff
 SIGNOFF_FLAGS=--release` on commit `31275fd` (run `release-31275fd`), `make
@@ -113,7 +126,40 @@ to its released layout (record "Release 2.3").
   bench only; its mutant draw, coverage, lock-step check and early flow run
   in `make lp-signoff`.
 
-Release 2.3 has no open item.
+- Release 3.0, in work: the locked limits with the macro-area bar, its
+  configuration, design file and build folder, the memory patch in `wide/`
+  (one 512x32 pilot store, two 512x64 segment stores behind the new wrapper
+  `xpic_sram_512x64`), the specifications' sections with its departure from
+  the requirements' six SRAMs, design review I1 to I3, the lock-step check
+  against 2.3 with both planted faults, the floorplan stage and check finding
+  the macros by query, its own pin table and its check, its SRAM clock lead
+  and slew settings, its detailed route above Metal1 (the cause of release
+  2.3's driver-pin loops), its timing budgets by class with each SRAM's
+  table, the outline fixed at RTL freeze from its first full pass, its
+  sign-off steps and the record "Release 3.0 three wide SRAMs". From the 2.3
+  review, the power budget counts 2.3's new arithmetic registers, and each
+  sign-off step removes its scratch folder when it ends. CI runs release 3.0's
+  bench, mutants, coverage, lock-step check and early flow; release 2.3 keeps
+  only its lock and bench in CI, and its mutants, coverage, lock-step check
+  and early flow run in `make fast-signoff`.
+
+Release 2.3 has no open item. On commit `6260067`, `make fast-signoff` on a
+clean clone rebuilt release 2.3's routed DEF as released (sha256 `c0343eb9`)
+with SIGNOFF PASS and all 21 steps passed, and the routed DEFs of releases 1.0
+(`515f040c`), 1.1 (`7c8250cc`), 2.0 (`63fa2ffc`), 2.1 (`57e30038`) and 2.2
+(`bc3edeb6`) were rebuilt byte for byte.
+
+Open in release 3.0, in `tb/pending`:
+
+- `stage_margins_l2_wide`: in `wide3-240c139` endpoints lose more than
+  release 2.0's margins at placement (2.537 ns at `u_output/out_beat[94]`
+  against 2.1 ns), the clock tree (1.343 ns against 1.0 ns) and global route
+  (1.596 ns at `u_averager/cosine_digits[20]` against 1.4 ns), with +0.453 ns
+  of setup slack at sign-off. The output stage's `advance` drives its loads
+  through a chain of 17 buffers that timing-driven placement strung from the
+  middle of the die, and the averager's phase-table nets, double-spaced as
+  long nets, route in detail up to 2.8 times their global length (record
+  "Release 3.0 three wide SRAMs", section Stage margins).
 
 Open in release 2.2, in `tb/pending`:
 
@@ -192,6 +238,18 @@ Known weaknesses:
   that its synthesis clock closes and no RTL change took; a precomputed
   select was tried and gained nothing.
 
+- Release 3.0's function is compared with 2.3's by a lock-step simulation;
+  the sequential proof ended undecided at once, since the two designs'
+  macros cannot be paired, and the swapped segment halves are missed by 4 of
+  the 23 runs (record "Release 3.0 three wide SRAMs", section Function
+  check). Its averager takes terms 1 and 3 from the macro's held output,
+  which no run shows with a correlator write between a term and its partner.
+- Release 3.0's mutant draw keeps one survivor in its new logic,
+  `u_pilot.men` stuck at 1 in the pilot wrapper's enable, which changes the
+  macro only while it is idle.
+- Release 3.0's `shift` setup slack is +1.384 ns, against +2.629 ns in 2.3, on
+  the bounded reset path from `rst_n` to the correlator.
+
 ## Running it
 
 The project needs these tools on the machine: the sign-off command `signoff`,
@@ -201,7 +259,7 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 
 | command | what it does | time |
 |---|---|---|---|
-| `make ci` | the test command: lock and bench of every release, mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 2.3, early flow and checks of 1.0, 2.0 and 2.3, and 2.3's lock-step check | 12 min |
+| `make ci` | the test command: lock and bench of every release, mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 3.0, early flow and checks of 1.0, 2.0 and 3.0, and 3.0's lock-step check; release 2.3's mutants, coverage, lock-step check and early flow run in `make fast-signoff` | 13 min |
 | `make final` | release 1.0 from synthesis to GDS in `build/xpic/` | 6 min |
 | `make handoff`, `make eco-handoff` | hand-off views of 1.0 or 1.1, checked against the layout | 1 min after the layout |
 | `make signoff` | release 1.0: `final`, the sign-off run, hand-off views and own checks | 25 min |
@@ -222,8 +280,15 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 | `make timing-budget-lp` | release 2.2's routed layout timed at 135 MHz on the sign-off's extraction, failing endpoints grouped by path class | 3 min after `lp-final` |
 | `make fast-final` | release 2.3 from synthesis to GDS in `build/xpic_l2_fast/` | 18 min |
 | `make fast-lockstep`, `make fast-lockstep-fault` | release 2.3's RTL against 2.2's, side by side on the bench and random runs, and with a partial product planted a cycle late | 1 min each |
-| `make fast-signoff` | release 2.3, as `make lp-signoff`, with the planted lock-step fault | 90 min, with 2.0's layout for the pin check |
+| `make fast-signoff` | release 2.3, as `make lp-signoff`, with the planted lock-step fault and the early flow (placed floorplan check, equivalence and early sign-off), which CI no longer runs for 2.3 | 90 min, with 2.0's layout for the pin check |
 | `make fast-TARGET` | any target above on release 2.3's folder, such as `fast-place` | |
+| `make fast-lock-bench` | release 2.3's lock, design file and bench alone, as CI runs them | 2 min |
+| `make wide-final` | release 3.0 from synthesis to GDS in `build/xpic_l2_wide/` | 13 min |
+| `make wide-lockstep`, `make wide-lockstep-fault` | release 3.0's RTL against 2.3's, side by side on the bench and random runs, and with a segment word's halves or the pilot word's polarizations swapped | 2 min each |
+| `make wide-pins`, `make wide-pins-fault` | release 3.0's pins against its own table `wide/pins.csv`, and with one pin moved | 1 min after the layout |
+| `make timing-budget-wide-placed`, `make timing-budget-wide` | release 3.0's placed layout after the clock tree, or its routed layout on the sign-off's extraction, by path class with each SRAM's lead, read and input hold | 2 min after the layout |
+| `make wide-signoff` | release 3.0, as `make fast-signoff` without the pin check against release 2.0, with its own pin table, lock-step faults, power budget and stream-window power | 60 min |
+| `make wide-TARGET` | any target above on release 3.0's folder, such as `wide-place` | |
 
 You must run the sign-off with `HOME` set, to an empty folder if you like,
 because its LVS runs Magic, which crashes (exit -11) without it. `build/` may
@@ -240,6 +305,7 @@ be a link to a folder elsewhere.
 | `eco/hold/` | release 2.1's patches, design description and change list |
 | `lowpower/` | release 2.2's power and bench patches and design description |
 | `speed/` | release 2.3's speed and bench patches and design description |
+| `wide/` | release 3.0's memory and bench patches, design description and pin table |
 | `constraints/` | SDC for the modes `func` and `shift`, and release 2.3's own in `constraints/fast/` |
 | `flow/` | technology set-up, one script per flow stage, the functional ECO and the metal-only change |
 | `checks/` | the project's own checks and the CI and sign-off drivers |
@@ -257,6 +323,6 @@ The ECO is described in the records "Release 1.1 functional ECO" and
 `doc/integration.rst`, and the derivative's design in the section "Two-lane
 derivative" of `doc/spec.rst`.
 
-`make fast-readme-picture` draws the picture above, `make lp-readme-picture` that of 2.2, and `make readme-picture`,
+`make fast-readme-picture` and `make wide-readme-picture` draw the pictures above, `make lp-readme-picture` that of 2.2, and `make readme-picture`,
 `make eco-readme-picture` and `make l2-readme-picture
 README_PICTURE=doc/images/xpic_l2_routed.png` those of 1.0, 1.1 and 2.0.
