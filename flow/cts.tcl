@@ -364,7 +364,10 @@ foreach buffer [dict values $sram_buffers] {
 set setup_margin 0.0
 set hold_margin 0.1
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {![info exists cts_setup_repair_options]} {
+    set cts_setup_repair_options {}
+}
+repair_timing -setup -setup_margin $setup_margin {*}$cts_setup_repair_options
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]

@@ -54,6 +54,14 @@ set sram_slew_share 0.5
 # +0.500 ns. Vias kept inside the Metal1 pins moved a loop to another net.
 set route_bottom_layer Metal2
 
+# Clock tree repair
+# The timing is met after the tree, and a free repair there took buffers out
+# of met paths and strung them again: the output stage's advance reached its
+# loads through 16 buffers in a row, and u_output/out_beat[94] lost 2.5 ns
+# from placement to the final layout in run wide3-240c139. The repair after
+# the tree only sizes cells.
+set cts_setup_repair_options {-skip_buffering -skip_buffer_removal -skip_pin_swap}
+
 # Spare cells
 # Tiles of 140 um keep every logic cell within the reach of 150 um, as in
 # release 2.2.
