@@ -105,16 +105,16 @@ xpic_l2_wide,bench_chips_per_lane_cycle,1
 xpic_l2_wide,bench_latency_cycles,6
 xpic_l2_wide,bench_stream_end_ns,301324
 xpic_l2_wide,bench_stream_start_ns,93843
-xpic_l2_wide,cell_area_um2,680246
+xpic_l2_wide,cell_area_um2,684208
 xpic_l2_wide,core_area_um2,1.9676e+06
 xpic_l2_wide,die_area_um2,2.09955e+06
 xpic_l2_wide,excepted_endpoints,2720
 xpic_l2_wide,exceptions,16
-xpic_l2_wide,hold_slack_ns,0.054596
+xpic_l2_wide,hold_slack_ns,0.085515
 xpic_l2_wide,max_delays_ns,7.407
 xpic_l2_wide,period_ns,7.407
-xpic_l2_wide,power_mw,29.384
-xpic_l2_wide,setup_slack_ns,0.452554
+xpic_l2_wide,power_mw,29.3978
+xpic_l2_wide,setup_slack_ns,0.569869
 xpic_l2_wide,synth_cells,37603
 xpic_l2_wide,timed_endpoints,18352
-xpic_l2_wide,wire_length_um,2.68877e+06
+xpic_l2_wide,wire_length_um,2.6875e+06
