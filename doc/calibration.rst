@@ -243,3 +243,14 @@ and moved a neighbouring long net; release 2.3 keeps those loops (run record
 release 2.3, since the calibration tables' rule needs three of its own runs.
 The wire capacitance per layer holds on its layout: median -2.7% and 11.7% for
 nine nets in ten over 7,000 routed nets over 100 um.
+
+Release 3.0 runs the same margins on its own outline. Its layout
+``wide4-65d0684`` lost 0.034 ns from detailed routing on, within the margin,
+but 2.309 ns at placement, 1.169 ns at the clock tree and 1.463 ns at global
+route, over it; ``wide3-240c139`` lost 2.537, 1.343 and 1.596 ns. The
+causes and three attempts are in the run record "Release 3.0 three wide
+SRAMs", section Stage margins, and the miss is listed as open. No margin was
+set anew, since the rule needs three of release 3.0's own runs and two have
+the flow that it keeps. The wire capacitance per layer holds on its layout:
+median -4.2% and 14.2% for nine nets in ten over 6,666 routed nets over 100
+um, with no signal wire on Metal1.

@@ -705,3 +705,124 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 685,332
      - Release 2.3 faster speed grade
+   * - ``wide1-8b3c4e1``
+     - ``8b3c4e1``
+     - 2
+     - release 3.0 first full pass, SRAM lead 0.3 ns; sign-off 29 passed, no record row yet
+     - +0.203
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 683,512
+     - Release 3.0 three wide SRAMs
+   * - ``wide-lead04``
+     - ``8b3c4e1`` with a lead of 0.4 ns
+     - 2
+     - release 3.0 to GDS in a scratch copy: +0.645 ns after the tree with 280 hold buffers in place of 512
+     - +0.198
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 683,512
+     - Release 3.0 three wide SRAMs
+   * - ``loops-vip``
+     - ``6260067``
+     - 2
+     - release 2.3's global route of ``fast2-9860cfb`` routed in detail with vias inside the Metal1 pins: its three loops gone, one new
+     - +0.322
+     - 0
+     - 
+     - 0
+     - 0
+     - 685,332
+     - Release 3.0 three wide SRAMs
+   * - ``loops-m2``
+     - ``6260067``
+     - 2
+     - the same global route with signal wires above Metal1: no loop, no violation
+     - +0.563
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 685,332
+     - Release 3.0 three wide SRAMs
+   * - ``wide2-66af105``
+     - ``66af105``
+     - 2
+     - release 3.0, lead 0.4 ns, signal wires above Metal1: the ECO stage's route kept 13 shorts and was stopped
+     - +0.414
+     - 0
+     - 
+     - 0
+     - 13
+     - 681,218
+     - Release 3.0 three wide SRAMs
+   * - ``wide2-2c39d79``
+     - ``2c39d79``
+     - 2
+     - the ECO stage with Metal1 open: clean, but segment store 1's clock pin slewed 0.67 ns; sign-off stopped
+     - +0.414
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 681,218
+     - Release 3.0 three wide SRAMs
+   * - ``wide3-240c139``
+     - ``240c139`` (layout of ``6260067``)
+     - 2
+     - SRAM clock slew held to half the limit; sign-off with --record: SIGNOFF PASS, 29 passed; stage margins over
+     - +0.453
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 680,246
+     - Release 3.0 three wide SRAMs
+   * - ``wide-density36``
+     - ``240c139`` with density 0.36
+     - 2
+     - global route +0.767 ns; detailed routing did not converge and was stopped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 680,496
+     - Release 3.0 three wide SRAMs
+   * - ``wide-ctsopt``
+     - ``6260067`` with sizing-only repair after the tree
+     - 2
+     - stage losses 2.309, 1.169, 1.463 ns; routed +0.510 ns
+     - +0.510
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 684,208
+     - Release 3.0 three wide SRAMs
+   * - ``wide-spacing``
+     - ``wide-ctsopt`` with the spaced nets routed globally again
+     - 2
+     - global route within its margin, detailed routing 87 endpoints over; not kept
+     - +0.313
+     - 0
+     - 
+     - 9
+     - 0
+     - 
+     - Release 3.0 three wide SRAMs
+   * - ``wide4-65d0684``
+     - ``65d0684`` (layout of ``625d16a``)
+     - 2
+     - release 3.0 with sizing-only repair after the tree, sign-off with --record: SIGNOFF PASS, 29 passed; stage margins over at three stages
+     - +0.570
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 684,208
+     - Release 3.0 three wide SRAMs

@@ -27,14 +27,16 @@ remain the six-SRAM block of the requirements.
 
 ![Routed layout of release 2.3, the two-lane derivative at 135 MHz](doc/images/xpic_l2_fast_routed.png)
 
-![Routed layout of release 3.0, with one 512x32 and two 512x64 SRAMs, run wide3-240c139](doc/images/xpic_l2_wide_routed.png)
+![Routed layout of release 3.0, with one 512x32 and two 512x64 SRAMs, run wide4-65d0684](doc/images/xpic_l2_wide_routed.png)
 
 **Status: releases 1.0, 1.1, 2.0, 2.1 and 2.3 are signed off, and release 2.2
 passes the sign-off with one project step open. Release 3.0 is not yet
-released:** its first full pass and closure run `wide3-240c139` (`make
-wide-signoff SIGNOFF_FLAGS=--record` on commit `240c139`, whose layout is that
-of commit `6260067`) gave SIGNOFF PASS with 29 checks and its goals, and its
-3.0 column comes from that run; its stage-margin step is open (below). Its
+released:** its closure run `wide4-65d0684` (`make wide-signoff
+SIGNOFF_FLAGS=--record` on commit `65d0684`, whose layout is that of commit
+`625d16a`) gave SIGNOFF PASS with 29 checks and its goals, and its 3.0 column
+comes from that run. On commit `746e752`, `make wide-signoff` on a clean clone
+rebuilt that routed DEF (sha256 `0e60fc67`) and gave SIGNOFF PASS with the
+record compared. Its stage-margin step is open (below). Its
 die-area goal joins the locked limits once this work lands, and its release
 run and integration notes section follow. Release 2.3 is commit
 `c906955`, run `release23-c906955`: `make fast-signoff SIGNOFF_FLAGS=--release`
@@ -49,24 +51,24 @@ open in `tb/pending`. Release 2.1 is commit `8a8c994`, run
 
 ## Targets and measured results
 
-| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` | 2.3, `fast2-9860cfb` | 3.0, `wide3-240c139` |
+| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` | 2.3, `fast2-9860cfb` | 3.0, `wide4-65d0684` |
 |---|---|---|---|---|---|---|---|---|
-| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns (2.3: 7.407 ns), slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns | +0.242 ns | +0.578 ns | +0.453 ns |
-| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns | +0.071 ns | +0.082 ns | +0.055 ns |
-| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns | +4.439, +0.071 ns | +2.629, +0.092 ns | +1.384, +0.092 ns |
+| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns (2.3: 7.407 ns), slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns | +0.242 ns | +0.578 ns | +0.570 ns |
+| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns | +0.071 ns | +0.082 ns | +0.086 ns |
+| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns | +4.439, +0.071 ns | +2.629, +0.092 ns | +2.534, +0.086 ns |
 | throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
 | latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
-| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis | 36,271, 42,884 | 37,730, 43,388 | 37,603, 43,085 |
+| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis | 36,271, 42,884 | 37,730, 43,388 | 37,603, 43,537 |
 | outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) | unchanged | as 2.0 | as 2.0 | 1,774.56 x 1,183.14 um (2,099,553 um2), own outline |
-| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 | 662,042 um2 | 685,332 um2 | 680,246 um2 (macros 379,925 um2) |
-| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% | 53.4% | 54.6% | 53.9% |
-| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% | 0.063% | 0.060% | 0.078% |
+| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 | 662,042 um2 | 685,332 um2 | 684,208 um2 (macros 379,925 um2) |
+| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% | 53.4% | 54.6% | 54.1% |
+| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% | 0.063% | 0.060% | 0.079% |
 | DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
-| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% | -2.7%, 11.7% | -4.1%, 13.5% |
-| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open | held with the 2.0 margins | placement, clock tree and global route over (2.537, 1.343, 1.596 ns against 2.1, 1.0, 1.4), open |
+| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% | -2.7%, 11.7% | -4.2%, 14.2% |
+| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open | held with the 2.0 margins | placement, clock tree and global route over (2.309, 1.169, 1.463 ns against 2.1, 1.0, 1.4), open |
 | power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW | 24.4 mW (goal at most 27.4) | 29.8 mW at 135 MHz (goal at most 32.16) | 29.4 mW at 135 MHz (goal at most 32.16) |
 | spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free | 107 groups, 1,284 cells, 137.0 um | 107 groups, 1,284 cells, 134.9 um | 104 groups, 1,248 cells, 132.9 um |
-| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% | 93% and 100% (97% with the bench patch, release run), 100%, 100% | 97% and 100%, 100%, 100% |
+| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% | 93% and 100% (97% with the bench patch, release run), 100%, 100% | 100% and 100%, 100%, 100% (with its bench patch) |
 
 The release runs, each on a clean clone, are `make signoff
 SIGNOFF_FLAGS=--release` on commit `31275fd` (run `release-31275fd`), `make
@@ -143,34 +145,27 @@ to its released layout (record "Release 2.3").
   only its lock and bench in CI, and its mutants, coverage, lock-step check
   and early flow run in `make fast-signoff`.
 
-Release 2.3 has no open item. On commit `6260067`, `make fast-signoff` on a
-clean clone rebuilt release 2.3's routed DEF as released (sha256 `c0343eb9`)
-with SIGNOFF PASS and all 21 steps passed, and the routed DEFs of releases 1.0
-(`515f040c`), 1.1 (`7c8250cc`), 2.0 (`63fa2ffc`), 2.1 (`57e30038`) and 2.2
-(`bc3edeb6`) were rebuilt byte for byte.
+Release 2.3 has no open item. On commit `65d0684`, whose flow and released
+sources the later commits keep, `make fast-signoff` on a clean clone rebuilt
+release 2.3's routed DEF as released (sha256 `c0343eb9`) with SIGNOFF PASS and
+all 21 steps passed, and the routed DEFs of releases 1.0 (`515f040c`), 1.1
+(`7c8250cc`), 2.0 (`63fa2ffc`), 2.1 (`57e30038`) and 2.2 (`bc3edeb6`) were
+rebuilt byte for byte. `.ci/run` on a clean clone of `746e752` with an empty
+`HOME` passed 25 of 25 steps in 592 s.
 
 Open in release 3.0, in `tb/pending`:
 
-- `stage_margins_l2_wide`: in `wide3-240c139` endpoints lose more than
-  release 2.0's margins at placement (2.537 ns at `u_output/out_beat[94]`
-  against 2.1 ns), the clock tree (1.343 ns against 1.0 ns) and global route
-  (1.596 ns at `u_averager/cosine_digits[20]` against 1.4 ns), with +0.453 ns
-  of setup slack at sign-off. The output stage's `advance` drives its loads
-  through a chain of 17 buffers that timing-driven placement strung from the
-  middle of the die, and the averager's phase-table nets, double-spaced as
-  long nets, route in detail up to 2.8 times their global length (record
-  "Release 3.0 three wide SRAMs", section Stage margins).
-
-Open in release 2.2, in `tb/pending`:
-
-- `stage_margins_l2_lp`: in `lp7-f764f2d` one endpoint,
-  `u_apb_regs/core_rdata[11]`, loses 1.409 ns at global route against the
-  1.4 ns margin of release 2.0, 9 ps over, with 3.0 ns of setup slack left.
-  Three attempts (a routed sizing ECO, a lower placement density, the
-  coefficients taken off their gate) each cured the endpoint they aimed at,
-  and detailed-routing detours in the averager and the APB status path then
-  put another over (record "Release 2.2 power recovery", section Stage
-  margins). `make lp-signoff` reports this step as failed.
+- `stage_margins_l2_wide`: in `wide4-65d0684` endpoints lose more than
+  release 2.0's margins at placement (2.309 ns at the APB access clock gate's
+  enable, against 2.1 ns), the clock tree (1.169 ns at 30 of the averager's
+  phase-table registers, against 1.0 ns) and global route (1.463 ns at
+  `apb_pready`, against 1.4 ns), with +0.570 ns of setup slack at sign-off.
+  The phase-table nets, double-spaced as long nets, route in detail up to 2.8
+  times their global length. Of three attempts, the tree's repair restricted
+  to sizing was kept (it cured the output stage's 2.5 ns loss), a lower
+  placement density did not route, and a global route with the spacing moved
+  the loss to detailed routing (record "Release 3.0 three wide SRAMs",
+  section Stage margins).
 
 Known weaknesses:
 
@@ -244,11 +239,13 @@ Known weaknesses:
   the 23 runs (record "Release 3.0 three wide SRAMs", section Function
   check). Its averager takes terms 1 and 3 from the macro's held output,
   which no run shows with a correlator write between a term and its partner.
-- Release 3.0's mutant draw keeps one survivor in its new logic,
-  `u_pilot.men` stuck at 1 in the pilot wrapper's enable, which changes the
-  macro only while it is idle.
-- Release 3.0's `shift` setup slack is +1.384 ns, against +2.629 ns in 2.3, on
-  the bounded reset path from `rst_n` to the correlator.
+- Release 3.0's bench takes about 200 s in the sign-off's simulator, over
+  the 40 s it asks for, as release 2.3's (155 s) already did. Its aimed
+  checks (an abandon on a held term, a core reset around a pilot write) rest
+  on latencies measured once, so a one-cycle change would move the aim
+  without failing (bench guide, section Wide memories).
+- Release 3.0's layout has no density check, extra DRC rules or fill, and
+  its stage margins rest on two of its own runs.
 
 ## Running it
 
