@@ -1225,7 +1225,10 @@ Outline and floorplan
 The outline follows the rule of section Floorplan, 1.5 : 1 at 54%
 utilization, from release 3.0's first full pass, which measures its standard
 cells beside the 379,925 um² of macros.
-The die is fixed at RTL freeze; see the record 'Release 3.0 three wide SRAMs'.
+The first full pass measured 683,512 um² of cells, which gives a core of
+3,579 sites by 303 rows (1,717.92 x 1,145.34 um) and a die of 1,774.56 x
+1,183.14 um (2,099,553 um²), fixed with the RTL at that pass (run record
+"Release 3.0 three wide SRAMs", section Floorplan).
 
 The macros keep two rows flush with the core's north and south edges, pins
 facing the core, with 40 um channels and 20 um strips along the pin edges. The

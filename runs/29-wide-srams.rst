@@ -433,6 +433,17 @@ releases 1.0 (``515f040c``), 1.1 (``7c8250cc``), 2.0 (``63fa2ffc``), 2.1
 sign-offs ran side by side. No step was stopped by disk or memory; each
 sign-off step left at most a few kilobytes of scratch, which it removed.
 
+From the sign-off of ``wide4-65d0684`` (``build/signoff/xpic_l2_wide``)::
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   figures: ... cell_area_um2=6.8421e+05 power_mw=29.398 setup_slack_ns=0.56987 hold_slack_ns=0.085515 ...
+   SIGNOFF PASS xpic_l2_wide: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Not checked
 -----------
 

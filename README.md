@@ -287,6 +287,11 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 | `make wide-signoff` | release 3.0, as `make fast-signoff` without the pin check against release 2.0, with its own pin table, lock-step faults, power budget and stream-window power | 60 min |
 | `make wide-TARGET` | any target above on release 3.0's folder, such as `wide-place` | |
 
+A sign-off step that a full disk or a lack of memory stops is started again
+from a new clean clone, never in the clone that it stopped in; each step of
+`checks/signoff.sh` runs with a scratch folder of its own, which it removes
+when it ends.
+
 You must run the sign-off with `HOME` set, to an empty folder if you like,
 because its LVS runs Magic, which crashes (exit -11) without it. `build/` may
 be a link to a folder elsewhere.
