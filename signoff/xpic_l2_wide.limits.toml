@@ -105,6 +105,13 @@ figure = "macro_area_um2"
 min = 379000
 max = 381000
 
+# Outline fixed from the first full pass: 1.5 : 1 at 54% utilization,
+# die 1,774.56 x 1,183.14 um
+[[goal]]
+figure = "die_area_um2"
+min = 2097500
+max = 2101500
+
 # Power at the workload at 135 MHz, as for the two-lane block at 135 MHz:
 # the lower-power goal of 27.4 mW at 115 MHz scaled with the clock, rounded down
 [[goal]]
