@@ -347,3 +347,4 @@ include flow/wide.mk
 include checks/wide_checks.mk
 include checks/power.mk
 include checks/lockstep.mk
+include checks/held.mk

@@ -83,10 +83,13 @@ speed_grade() {
 
 # Release 3.0
 # Its flow runs beside the others in its own build and sign-off folders. The
-# lock-step check compares its RTL with release 2.3's.
+# lock-step check compares its RTL with release 2.3's, and the held-term
+# checker watches its segment stores in the twelve bench runs.
 wide_memories() {
     step wide_memories wide_function make wide-function
     step wide_memories wide_lockstep make wide-lockstep
+    step wide_memories wide_held make wide-held
+    step wide_memories wide_held_fault make wide-held-fault
     step wide_memories wide_place make wide-place
     step wide_memories wide_equivalence make wide-equivalence EQ_STAGE=place_detail
     step wide_memories wide_early make wide-early
@@ -123,7 +126,7 @@ cat "$log_dir/released.out" "$log_dir/derivative.out" "$log_dir/metal_change.out
 passed=$(cat "$log_dir"/*.results | grep -c " passed$")
 failed=$(cat "$log_dir"/*.results | grep -c " FAILED$")
 failures=$(cat "$log_dir"/*.results | awk '$2 == "FAILED" {printf " %s", $1}')
-expected=25
+expected=27
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + expected - passed - failed))

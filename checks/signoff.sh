@@ -86,6 +86,8 @@ elif [ "${1:-}" = wide ]; then
     step port_slack make wide-port-slack PORT_SLACK_RUN=${PORT_SLACK_RUN:-wide-$(git rev-parse --short=7 HEAD)}
     step function_check make wide-lockstep
     step function_fault make wide-lockstep-fault
+    step held_terms make wide-held
+    step held_terms_fault make wide-held-fault
     step power_budget make power-budget POWER_RUN=${BUILD:-build}/signoff/xpic_l2_wide
     step power_stream make wide-power-stream
 elif [ "${1:-}" = lp ]; then
