@@ -1175,7 +1175,10 @@ the ports.
      - the correlator writes both terms; the read is lost only when the pass
        is being abandoned
    * - segment write between a term's read and its held partner
-     - cannot occur: a write comes at least 35 cycles after a pass read
+     - cannot occur: a write comes at least 35 cycles after a pass read.
+       The bench patch's held-term checker fails on any read or write of a
+       segment store between a read and the take of its held partner, and on
+       a pass that delivers its result after a read lost to a write
 
 SRAM clocks
 ~~~~~~~~~~~
