@@ -1106,7 +1106,16 @@ release 3.0 is not a drop-in for release 2.3: the die is 1,774.56 x 1,183.14
 um (2,099,553 um2) against 1,789.92 x 1,194.48 um. The figures of this
 section come from run ``wide4-65d0684`` (``make wide-signoff
 SIGNOFF_FLAGS=--record``, whose layout is that of commit ``625d16a``). Release
-3.0 is not yet released, and its release run follows.
+3.0 is commit ``ba08b9e``: its release run ``release30-ba08b9e`` (``make
+wide-signoff SIGNOFF_FLAGS=--release`` on a clean clone) rebuilt that layout
+byte for byte (routed DEF sha256 ``0e60fc67``) and gave SIGNOFF PASS with 30
+checks, the locked limits' die-area, macro-area and power goals and the
+record included. Release 3.0 passes the sign-off with one project step open,
+as release 2.2 does: its stage margins, where endpoints lose more than release
+2.0's margins at placement, after the clock tree and at global route, with
++0.570 ns of setup slack left at sign-off (run record "Release 3.0 three wide
+SRAMs", section Stage margins). The margins bound the flow's estimates, not
+the routed block, whose timing the sign-off judges.
 
 The pins keep release 2.3's sides, order and layers: the interpolator on the
 west edge and the combiner on the east edge on Metal3 at a 2.52 um pitch,
@@ -1428,7 +1437,18 @@ as release 2.3's table was. ``make wide-port-slack`` writes it with
      - none, bounded delay only
 
 ``make wide-handoff`` builds the views into ``build/xpic_l2_wide/handoff/``
-with the checks of ``make handoff`` and the spare list.
+with the checks of ``make handoff`` and the spare list. In the release run the
+11 views passed every check, and each of the six planted faults of ``make
+wide-handoff-faults`` was caught (run record "Release 3.0", section Hand-off
+views). The kit's extra DRC rules found no marker on the layout (862 rules);
+the density rules were not run and there is no metal fill.
+
+The averager takes terms 1 and 3 from the output that a segment store holds
+from its read of terms 0 and 2. The bench patch's held-term checker watched
+92,965 and 92,914 such takes in the twelve bench runs and found no access of
+the store in between; it runs in the project's simulator only (bench guide,
+section Held terms). The function is compared with release 2.3's by a
+lock-step simulation, not by a proof.
 
 Hand-off views
 --------------

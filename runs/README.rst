@@ -826,3 +826,47 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 684,208
      - Release 3.0 three wide SRAMs
+   * - ``extra-drc-l2-wide``
+     - ``95cf976`` (layout of ``wide4-65d0684``)
+     - 2
+     - the kit's extra DRC rules on release 3.0's layout of ``wide4-65d0684`` (GDS sha256 ``62e1b5a3``): 862 rules, 0 markers, 1,148 s
+     -
+     -
+     -
+     -
+     - 0
+     - 684,208
+     - Release 3.0
+   * - ``release30-ba08b9e``
+     - ``ba08b9e``
+     - 2
+     - release 3.0 release run on a clean clone beside the locked limits: SIGNOFF PASS, 30 passed with ``--release``, lock, goals and record; routed DEF ``0e60fc67`` as ``wide4-65d0684``; 19 of 20 own steps pass, stage margins open
+     - +0.570
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 684,208
+     - Release 3.0
+   * - ``fast30-ba08b9e``
+     - ``ba08b9e``
+     - 2
+     - release 2.3 rebuilt on a clean clone: SIGNOFF PASS, 29 passed, routed DEF ``c0343eb9`` as released, 21 of 21 own steps pass
+     - +0.578
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 685,332
+     - Release 3.0
+   * - ``defs30-ba08b9e``
+     - ``ba08b9e``
+     - 1 and 2
+     - releases 1.0 to 2.2 rebuilt on a clean clone: routed DEFs ``515f040c``, ``7c8250cc``, ``63fa2ffc``, ``57e30038``, ``bc3edeb6``, each as released
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 3.0

@@ -29,16 +29,17 @@ remain the six-SRAM block of the requirements.
 
 ![Routed layout of release 3.0, with one 512x32 and two 512x64 SRAMs, run wide4-65d0684](doc/images/xpic_l2_wide_routed.png)
 
-**Status: releases 1.0, 1.1, 2.0, 2.1 and 2.3 are signed off, and release 2.2
-passes the sign-off with one project step open. Release 3.0 is not yet
-released:** its closure run `wide4-65d0684` (`make wide-signoff
-SIGNOFF_FLAGS=--record` on commit `65d0684`, whose layout is that of commit
-`625d16a`) gave SIGNOFF PASS with 29 checks and its goals, and its 3.0 column
-comes from that run. On commit `746e752`, `make wide-signoff` on a clean clone
-rebuilt that routed DEF (sha256 `0e60fc67`) and gave SIGNOFF PASS with the
-record compared. Its stage-margin step is open (below). Its
-die-area goal joins the locked limits once this work lands, and its release
-run and integration notes section follow. Release 2.3 is commit
+**Status: releases 1.0, 1.1, 2.0, 2.1 and 2.3 are signed off, and releases
+2.2 and 3.0 pass the sign-off with one project step open each.** Release 3.0
+is commit `ba08b9e`, run `release30-ba08b9e`: `make wide-signoff
+SIGNOFF_FLAGS=--release` on a clean clone beside the locked limits gave
+SIGNOFF PASS with 30 checks, `lock`, the die-area, macro-area, power (29.4 of
+at most 32.16 mW), latency and throughput goals and the record included, and
+its routed DEF equals that of the recorded run `wide4-65d0684` (sha256
+`0e60fc67`; `make wide-signoff SIGNOFF_FLAGS=--record` on commit `65d0684`,
+whose layout is that of commit `625d16a`), from which its column comes. 19 of
+its 20 project steps pass; the stage-margin step fails on the item open in
+`tb/pending` (below), as release 2.2's does. Release 2.3 is commit
 `c906955`, run `release23-c906955`: `make fast-signoff SIGNOFF_FLAGS=--release`
 gave SIGNOFF PASS with 29 checks at 135 MHz, the power goal (29.8 of at most
 32.16 mW), the die-area, latency and throughput goals and the record
@@ -87,7 +88,10 @@ sign-off was stopped for memory); releases 1.0, 1.1 and 2.0 passed every step
 (record "Release 2.2"). On commit `c906955` release 2.3's release run ran
 beside `make lp-signoff` (SIGNOFF PASS, release 2.2's routed DEF as released)
 and a rebuild of the routed DEFs of releases 1.0, 1.1, 2.0 and 2.1, each equal
-to its released layout (record "Release 2.3").
+to its released layout (record "Release 2.3"). On commit `ba08b9e` release
+3.0's release run ran beside `make fast-signoff` (SIGNOFF PASS, release 2.3's
+routed DEF `c0343eb9` as released, 21 of 21 steps), and a later clean clone
+rebuilt the routed DEFs of releases 1.0 to 2.2 (record "Release 3.0").
 
 ## Closed and open
 
@@ -128,7 +132,8 @@ to its released layout (record "Release 2.3").
   bench only; its mutant draw, coverage, lock-step check and early flow run
   in `make lp-signoff`.
 
-- Release 3.0, in work: the locked limits with the macro-area bar, its
+- Release 3.0: the locked limits with the macro-area bar and the die-area
+  goal, its
   configuration, design file and build folder, the memory patch in `wide/`
   (one 512x32 pilot store, two 512x64 segment stores behind the new wrapper
   `xpic_sram_512x64`), the specifications' sections with its departure from
@@ -138,20 +143,27 @@ to its released layout (record "Release 2.3").
   and slew settings, its detailed route above Metal1 (the cause of release
   2.3's driver-pin loops), its timing budgets by class with each SRAM's
   table, the outline fixed at RTL freeze from its first full pass, its
-  sign-off steps and the record "Release 3.0 three wide SRAMs". From the 2.3
+  sign-off steps and the record "Release 3.0 three wide SRAMs". The bench
+  patch's held-term checker, bound into the averager, watched 92,965 takes of
+  term 1 and 92,914 of term 3 in the twelve runs with no failure, and fails on
+  both planted faults (`make wide-held`, `make wide-held-fault`). The kit's
+  extra DRC rules ran on its layout (862 rules, 0 markers, run
+  `extra-drc-l2-wide`), the hand-off views and their planted faults passed,
+  and the release run passed (record "Release 3.0"). From the 2.3
   review, the power budget counts 2.3's new arithmetic registers, and each
   sign-off step removes its scratch folder when it ends. CI runs release 3.0's
   bench, mutants, coverage, lock-step check and early flow; release 2.3 keeps
   only its lock and bench in CI, and its mutants, coverage, lock-step check
   and early flow run in `make fast-signoff`.
 
-Release 2.3 has no open item. On commit `65d0684`, whose flow and released
+Release 2.3 has no open item. On commit `ba08b9e`, whose flow and released
 sources the later commits keep, `make fast-signoff` on a clean clone rebuilt
 release 2.3's routed DEF as released (sha256 `c0343eb9`) with SIGNOFF PASS and
-all 21 steps passed, and the routed DEFs of releases 1.0 (`515f040c`), 1.1
-(`7c8250cc`), 2.0 (`63fa2ffc`), 2.1 (`57e30038`) and 2.2 (`bc3edeb6`) were
-rebuilt byte for byte. `.ci/run` on a clean clone of `746e752` with an empty
-`HOME` passed 25 of 25 steps in 592 s.
+all 21 steps passed. On the same commit a clean clone rebuilt the routed DEFs of releases 1.0
+(`515f040c`), 1.1 (`7c8250cc`), 2.0 (`63fa2ffc`), 2.1 (`57e30038`) and 2.2
+(`bc3edeb6`) byte for byte. `.ci/run` on a clean clone of `ba08b9e` with an
+empty `HOME` passed 27 of 27 steps in 483 s; later commits change only
+documents.
 
 Open in release 3.0, in `tb/pending`:
 
@@ -237,15 +249,19 @@ Known weaknesses:
   the sequential proof ended undecided at once, since the two designs'
   macros cannot be paired, and the swapped segment halves are missed by 4 of
   the 23 runs (record "Release 3.0 three wide SRAMs", section Function
-  check). Its averager takes terms 1 and 3 from the macro's held output,
-  which no run shows with a correlator write between a term and its partner.
-- Release 3.0's bench takes about 200 s in the sign-off's simulator, over
+  check). Its averager takes terms 1 and 3 from the macro's held output; the
+  held-term checker watches that in the project's bench runs only, not in
+  the sign-off's bench, gate-level runs or mutant draw, and no run reaches
+  the specification's exception of a read lost to a write (bench guide,
+  section Held terms).
+- Release 3.0's bench takes about 200 s in the sign-off's simulator (336 s in
+  the release run beside another sign-off), over
   the 40 s it asks for, as release 2.3's (155 s) already did. Its aimed
   checks (an abandon on a held term, a core reset around a pilot write) rest
   on latencies measured once, so a one-cycle change would move the aim
   without failing (bench guide, section Wide memories).
-- Release 3.0's layout has no density check, extra DRC rules or fill, and
-  its stage margins rest on two of its own runs.
+- Release 3.0's layout has no density check or fill, and its stage margins
+  rest on its own runs of one layout.
 
 ## Running it
 
@@ -256,7 +272,7 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 
 | command | what it does | time |
 |---|---|---|---|
-| `make ci` | the test command: lock and bench of every release, mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 3.0, early flow and checks of 1.0, 2.0 and 3.0, and 3.0's lock-step check; release 2.3's mutants, coverage, lock-step check and early flow run in `make fast-signoff` | 13 min |
+| `make ci` | the test command: lock and bench of every release, mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 3.0, early flow and checks of 1.0, 2.0 and 3.0, and 3.0's lock-step and held-term checks; release 2.3's mutants, coverage, lock-step check and early flow run in `make fast-signoff` | 8 to 13 min |
 | `make final` | release 1.0 from synthesis to GDS in `build/xpic/` | 6 min |
 | `make handoff`, `make eco-handoff` | hand-off views of 1.0 or 1.1, checked against the layout | 1 min after the layout |
 | `make signoff` | release 1.0: `final`, the sign-off run, hand-off views and own checks | 25 min |
@@ -284,7 +300,8 @@ in `$PDK_ROOT` and the installed flow's copy of its views in `$FLOW_HOME`.
 | `make wide-lockstep`, `make wide-lockstep-fault` | release 3.0's RTL against 2.3's, side by side on the bench and random runs, and with a segment word's halves or the pilot word's polarizations swapped | 2 min each |
 | `make wide-pins`, `make wide-pins-fault` | release 3.0's pins against its own table `wide/pins.csv`, and with one pin moved | 1 min after the layout |
 | `make timing-budget-wide-placed`, `make timing-budget-wide` | release 3.0's placed layout after the clock tree, or its routed layout on the sign-off's extraction, by path class with each SRAM's lead, read and input hold | 2 min after the layout |
-| `make wide-signoff` | release 3.0, as `make fast-signoff` without the pin check against release 2.0, with its own pin table, lock-step faults, power budget and stream-window power | 60 min |
+| `make wide-held`, `make wide-held-fault` | release 3.0's twelve bench runs with the held-term checker bound into the averager, and with a segment write moved into the held cycle or onto a read | 1 min each |
+| `make wide-signoff` | release 3.0, as `make fast-signoff` without the pin check against release 2.0, with its own pin table, lock-step faults, held-term check, power budget and stream-window power | 36 min |
 | `make wide-TARGET` | any target above on release 3.0's folder, such as `wide-place` | |
 
 A sign-off step that a full disk or a lack of memory stops is started again
@@ -321,7 +338,8 @@ The ECO is described in the records "Release 1.1 functional ECO" and
 "Releases 1.0 and 1.1 beside the derivative" and "Release 2.0", and release
 2.1 in "Release 2.1 coefficient hold" and "Release 2.1", release 2.2 in
 "Release 2.2 power recovery" and "Release 2.2", and release 2.3 in "Release
-2.3 faster speed grade" and "Release 2.3". Each release's hand-off is in
+2.3 faster speed grade" and "Release 2.3", and release 3.0 in "Release 3.0
+three wide SRAMs" and "Release 3.0". Each release's hand-off is in
 `doc/integration.rst`, and the derivative's design in the section "Two-lane
 derivative" of `doc/spec.rst`.
 
