@@ -1,0 +1,362 @@
+XPIC release notes
+==================
+
+The XPIC block is one flat level, ``xpic``, in IHP SG13G2. Each release is
+built by its own make targets in a build folder of its own, and is signed off
+by a release run, which is the release's sign-off target with
+``SIGNOFF_FLAGS=--release`` on a clean clone. The figures of every release are
+in the README's table of targets and measured results, each column from the
+run that it names. The runs are listed in the run table (XPIC runs) and told
+in its records.
+
+Release 1.0
+-----------
+
+Release 1.0 (``xpic``) is the block of the requirements, with one chip lane
+and six SRAMs at 115 MHz. It builds in ``build/xpic/``.
+
+.. figure:: images/xpic_routed.png
+   :width: 60%
+
+   Routed layout of release 1.0, drawn by ``make readme-picture``.
+
+The RTL was frozen at commit ``989b9dc``, with one later change for design
+review case S5 (``37c723b``).
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` on commit
+``31275fd`` (run ``release-31275fd``, record "Release 1.0"). Its figures are
+checked against those of the recorded run ``final-631c34c``, which the README
+gives.
+
+Known weaknesses:
+
+* The stage margins rest on three runs. Wire capacitance was fitted on one
+  layout, and resistance was not correlated (record "RC correlation").
+
+Release 1.1
+-----------
+
+Release 1.1 (``xpic_eco``) adds the ``SATURATED`` register, a count of the
+output symbols that saturation clipped, by a functional ECO on the routed 1.0
+layout. It keeps one chip lane and builds in ``build/xpic_eco/``. The ECO is
+described in the records "Release 1.1 functional ECO" and "Release 1.1".
+
+.. figure:: images/xpic_eco_routed.png
+   :width: 60%
+
+   Routed layout of release 1.1, drawn by ``make eco-readme-picture``.
+
+The release closed the register in both specifications, design review E1 to
+E3, the patches in ``eco/``, the ECO stage, its sign-off configuration, the
+hand-off views and the integration notes.
+
+The release run is ``make eco-signoff SIGNOFF_FLAGS=--release`` on commit
+``abcbf93`` (run ``release11-abcbf93``). Its figures are checked against those
+of the recorded run ``eco-5e929c5``.
+
+Known weaknesses:
+
+* Five small Metal1 wire loops of 1.0, none an open or a short, are routed
+  again in 1.1, and ``_03407_`` is routed without its double spacing (record
+  "Release 1.1 functional ECO", section Metal1 loops).
+* The ECO's change list is chosen by simulation on random patterns, and only
+  the equivalence proofs show it complete.
+* The ECO moved the wires of 2,854 nets to reroute 480, and APB inputs lost up
+  to 1.17 ns of setup slack (integration notes, section Release 1.1).
+* A ``SATURATED`` read in the first cycle after a core reset ends with
+  ``apb_pslverr``, and a clear that keeps its own cycle's increment looks like
+  one a cycle earlier (release 1.1 bench guide, Limits).
+* Four mutants survive in the draw on the patched RTL, all in 1.0 logic, and
+  the draw moves with the build folder's path (record "Release 1.1").
+* The ECO stage's margin rests on one run.
+
+Release 2.0
+-----------
+
+Release 2.0 (``xpic_l2``) is the two-lane derivative with the function of
+1.1, on an outline of its own and with spare cells for later metal-only
+changes. It builds in ``build/xpic_l2/``. Its design is given in the block
+specification, section Two-lane derivative, and its runs in the records
+"Two-lane derivative, first full pass", "Two-lane derivative on its own
+outline", "Metal-only change trial", "Releases 1.0 and 1.1 beside the
+derivative" and "Release 2.0".
+
+.. figure:: images/xpic_l2_routed.png
+   :width: 60%
+
+   Routed layout of release 2.0, drawn by ``make l2-readme-picture``.
+
+The release closed the two-lane patches and the locked limits with the
+die-area goal, the specification's section, design review D1 to D5, the lane
+pin halves and stripes, and the spare cells with their list in the hand-off.
+It also closed the release run with the project's own checks, the kit's extra
+DRC rules on its layout (0 markers, run ``extra-drc-l2``), the integration
+notes and a metal-only trial.
+
+The release run is ``make l2-signoff SIGNOFF_FLAGS=--release`` on commit
+``1bf22d5`` (run ``release2-1bf22d5``, record "Release 2.0"). It rebuilt the
+routed layout of its recorded run ``l2-46f884d`` byte for byte, and the
+README's 2.0 column comes from the release run itself.
+
+Known weaknesses:
+
+* The derivative's four surviving mutants are argued in its bench guide.
+* The spare groups reach every logic cell within 148.1 um of the 150 um
+  allowed, measured from each group's middle, which legalization can move.
+* The derivative's bench aims a cancelled solve at its last cycle only by a
+  disabled start of frame (derivative bench guide), and its equivalence proof
+  matches registers in settled mode (record "Two-lane derivative, first full
+  pass").
+* The derivative's stage margins are those of 1.0 and held on one run, with
+  little headroom at global route (1.317 ns lost against 1.4 ns in ``shift``)
+  and after detailed routing (0.084 ns against 0.1 ns in ``func``). A later
+  run can fail them (calibration tables, Stage setup margins).
+* The derivative's port slack table comes from the project's own timing on
+  the sign-off's wires, which reads up to 0.105 ns less slack than the
+  sign-off (integration notes, Clocks and port timing).
+* The metal-only trial was judged by the frozen check alone (record
+  "Metal-only change trial").
+
+Release 2.1
+-----------
+
+Release 2.1 (``xpic_l2_metal``) adds ``CTRL.HOLD``, which freezes the
+cancellation across a handover, to the routed 2.0 layout in Metal1 to Metal5
+and Via1 to Via4 alone, built from 20 of its spare cells. It builds in
+``build/xpic_l2_metal/``, and its runs are told in the records "Release 2.1
+coefficient hold" and "Release 2.1". The integration notes draw the changed
+nets and the used spares in their section Spare cells used and left.
+
+The release closed ``CTRL.HOLD`` in both specifications, design review F1 to
+F7, the RTL, model, case and bench patches in ``eco/hold/``, the change list
+on the spares and the metal-only stage, and its sign-off configuration. It
+also closed the spare list with the used cells marked, the list of masks that
+differ from 2.0, the gate-level run of the hold cases, the integration notes,
+the record "Release 2.1 coefficient hold" and the release run.
+
+The release run is ``make hold-signoff SIGNOFF_FLAGS=--release`` on commit
+``8a8c994`` (run ``release21-8a8c994``, record "Release 2.1"). The README's
+column comes from the recorded run ``hold-8a0f8cf``. On the
+same commit, ``make signoff``, ``make eco-signoff`` and ``make l2-signoff``
+still pass, and release 2.0's routed DEF is rebuilt as released.
+
+Known weaknesses:
+
+* Release 2.1 lost 0.090 ns of ``shift`` setup slack on the bounded reset path
+  to the coefficients, whose reset leaf also drives the new ``frame_hold``
+  reset (record "Release 2.1 coefficient hold").
+* The 2.1 bench's trial of a ``HOLD`` write just before a start of frame
+  expects it from the next frame, which is stricter than the specification's
+  600 ns rule allows. The one-cycle copy of ``HOLD`` in the despreader is not
+  aimed at (release 2.1 bench guide).
+
+Release 2.2
+-----------
+
+Release 2.2 (``xpic_l2_lp``) is the two-lane derivative with the function of
+2.1, laid out again with 48 clock gates on rarely loaded registers, on 2.0's
+outline, pins and supply straps. It draws 24.4 mW against 30.5 mW and builds
+in ``build/xpic_l2_lp/``. Its runs are told in the records "Release 2.2 power
+recovery" and "Release 2.2".
+
+.. figure:: images/xpic_l2_lp_routed.png
+   :width: 60%
+
+   Routed layout of release 2.2, drawn by ``make lp-readme-picture``.
+
+The release closed the locked limits with the power goal, the budget of
+release 2.1 by unit, kind and register group, the power patch and the bench
+patch in ``lowpower/``, the specifications' sections and design review G1 to
+G5. It also closed the lock-step check against 2.1, the pin check against
+2.0, its flow settings, sign-off configuration and steps, the stream-window
+power of 2.1 and 2.2, the integration notes and the record "Release 2.2 power
+recovery". From the 2.1 review, the combiner port moves are traced (record
+"Release 2.1 coefficient hold", section Combiner port slack), and the kit's
+extra DRC rules were run on the 2.1 layout (0 markers, run
+``extra-drc-l2-metal``).
+
+The release run is ``make lp-signoff SIGNOFF_FLAGS=--release`` on commit
+``9c65bbc`` (run ``release22-9c65bbc``). The README's column comes from the
+recorded run ``lp7-f764f2d``. Beside it
+on the same commit ran ``make signoff`` (SIGNOFF PASS, 8 of 8 steps), ``make
+l2-signoff`` and ``make hold-signoff`` (SIGNOFF PASS, release 2.0's routed DEF
+as released) and ``make eco-signoff``, which passed after its first sign-off
+was stopped for memory. Releases 1.0, 1.1 and 2.0 passed every step (record
+"Release 2.2").
+
+The release's stage-margin step fails by 9 ps at one endpoint, the item
+``stage_margins_l2_lp`` open in ``tb/pending``. In run ``lp7-f764f2d`` the
+global route loses 1.409 ns at ``u_apb_regs/core_rdata[11]`` against its
+1.40 ns margin, after three attempts (record "Release 2.2 power recovery",
+section Stage margins).
+
+Known weaknesses:
+
+* Release 2.2's function is compared with 2.1's by a lock-step simulation.
+  The sequential equivalence proof ended undecided at its budget, and the
+  phase table's planted fault is caught only through unknown values in the
+  four-state simulation (record "Release 2.2 power recovery", section
+  Function check).
+* Release 2.2's setup slack is +0.242 ns, against +0.331 ns in 2.0 and 2.1.
+  Its sizing step was tried and not kept, because the netlist already uses
+  the smallest allowed drives.
+* Release 2.2's scan chains are stitched again, so its test patterns differ
+  from 2.1's, and its spare plan has 107 groups against 2.0's 88.
+
+Release 2.3
+-----------
+
+Release 2.3 (``xpic_l2_fast``) is release 2.2 closed again at 135 MHz, with
+the same function cycle for cycle and the same outline, pins and straps. Its
+arithmetic is retimed inside the existing stages (the lanes' multiply as a
+carry-save pair, the averager's and estimator's products and controls) and
+built for a 6.6 ns clock. It builds in ``build/xpic_l2_fast/``, and its runs
+are told in the records "Release 2.3 faster speed grade" and "Release 2.3".
+
+.. figure:: images/xpic_l2_fast_routed.png
+   :width: 60%
+
+   Routed layout of release 2.3, the two-lane derivative at 135 MHz, drawn by
+   ``make fast-readme-picture``.
+
+The release closed the locked limits at 135 MHz, release 2.2's timing budget
+at 7.407 ns by path class, its own constraints with budgets as shares of the
+period, the speed patch and the bench patch in ``speed/``, and synthesis for a
+6.6 ns clock. It also closed the specifications' sections, design review H1 to
+H5, the lock-step check against 2.2 with its planted retiming fault, its flow
+settings, sign-off configuration and steps, power in both windows, the
+integration notes and the record "Release 2.3 faster speed grade". From the
+2.2 review, the kit's extra DRC rules ran on the 2.2 and 2.3 layouts (0
+markers each, runs ``extra-drc-l2-lp`` and ``extra-drc-l2-fast``). CI runs
+release 2.2's lock and bench only, and its mutant draw, coverage, lock-step
+check and early flow run in ``make lp-signoff``.
+
+The release run is ``make fast-signoff SIGNOFF_FLAGS=--release`` on commit
+``c906955`` (run ``release23-c906955``). It gave SIGNOFF PASS with 29 checks
+at 135 MHz, with the power goal (29.8 of at most 32.16 mW), the die-area,
+latency and throughput goals and the record included. Its routed DEF equals
+that of the recorded run ``fast2-9860cfb`` (commit ``9860cfb``), from which
+the README's column comes. Beside it on the same commit ran ``make
+lp-signoff`` (SIGNOFF PASS, release 2.2's routed DEF as released) and a
+rebuild of the routed DEFs of releases 1.0, 1.1, 2.0 and 2.1, each equal to
+its released layout (record "Release 2.3").
+
+Release 2.3 has no open item.
+
+Known weaknesses:
+
+* Release 2.3's function is compared with 2.2's by a lock-step simulation.
+  The sequential equivalence proof ended undecided at its budget, and the
+  planted late partial product is caught mostly through unknown values
+  (record "Release 2.3 faster speed grade", section Function check).
+* Release 2.3's stage margins are release 2.0's and held on one run, with
+  0.125 ns of headroom at global route and 0.180 ns at the clock tree.
+* Release 2.3 keeps three Metal1 wire loops at drivers' pins, none an open or
+  a short, because routing them again moved a neighbouring long net past the
+  routed stages' margin (record "Release 2.3 faster speed grade", section
+  Layout).
+* Release 2.3's worst path is the correlator's accumulate (+0.578 ns), a class
+  that its synthesis clock closes and no RTL change took. A precomputed
+  select was tried and gained nothing.
+
+Release 3.0
+-----------
+
+Release 3.0 (``xpic_l2_wide``) is release 2.3 with its six SRAMs replaced by
+three of the same depth and twice the width (one 512x32 pilot store and two
+512x64 segment stores), on an outline of its own. It departs on purpose from
+the requirements' list of six SRAMs, as a cost-down derivative, and keeps the
+stores' capacity, word layout and access. Releases 1.0 to 2.3 remain the
+six-SRAM block of the requirements. It builds in ``build/xpic_l2_wide/``, and
+its runs are told in the records "Release 3.0 three wide SRAMs" and "Release
+3.0".
+
+.. figure:: images/xpic_l2_wide_routed.png
+   :width: 60%
+
+   Routed layout of release 3.0, with one 512x32 and two 512x64 SRAMs, run
+   ``wide4-65d0684``, drawn by ``make wide-readme-picture``.
+
+The release closed the locked limits with the macro-area bar and the die-area
+goal, its configuration, design file and build folder, and the memory patch
+in ``wide/`` (one 512x32 pilot store, two 512x64 segment stores behind the new
+wrapper ``xpic_sram_512x64``). It closed the specifications' sections with
+the departure from the requirements' six SRAMs, design review I1 to I3, the
+lock-step check against 2.3 with both planted faults, the floorplan stage and
+check finding the macros by query, and its own pin table with its check. It
+closed its SRAM clock lead and slew settings, its detailed route above Metal1
+(the cause of release 2.3's driver-pin loops), its timing budgets by class
+with each SRAM's table, the outline fixed at RTL freeze from its first full
+pass, its sign-off steps and the record "Release 3.0 three wide SRAMs".
+
+The bench patch's held-term checker, bound into the averager, watched 92,965
+takes of term 1 and 92,914 of term 3 in the twelve runs with no failure, and
+fails on both planted faults (``make wide-held``, ``make wide-held-fault``).
+The kit's extra DRC rules ran on the layout (862 rules, 0 markers, run
+``extra-drc-l2-wide``), and the hand-off views and their planted faults
+passed. From the 2.3 review, the power budget counts 2.3's new arithmetic
+registers, and each sign-off step removes its scratch folder when it ends. CI
+runs release 3.0's bench, mutants, coverage, lock-step check and early flow.
+Release 2.3 keeps only its lock and bench in CI, and its mutants, coverage,
+lock-step check and early flow run in ``make fast-signoff``.
+
+The release run is ``make wide-signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit ``ba08b9e`` beside the locked limits (run
+``release30-ba08b9e``, record "Release 3.0"). It gave SIGNOFF PASS with 30
+checks, with ``lock``, the die-area, macro-area, power (29.4 of at most
+32.16 mW), latency and throughput goals and the record included. Its routed
+DEF equals that of the recorded run ``wide4-65d0684`` (sha256 ``0e60fc67``),
+from which the README's column comes. That run is ``make wide-signoff
+SIGNOFF_FLAGS=--record`` on commit ``65d0684``, whose layout is that of commit
+``625d16a``. 19 of the release's 20 project steps pass, and the stage-margin
+step fails on the open item below, as release 2.2's does.
+
+Beside the release run on commit ``ba08b9e`` ran ``make fast-signoff`` on a
+clean clone, with SIGNOFF PASS and all 21 steps passed, which rebuilt release
+2.3's routed DEF as released (sha256 ``c0343eb9``). A later clean clone of the
+same commit rebuilt the routed DEFs of releases 1.0 (``515f040c``), 1.1
+(``7c8250cc``), 2.0 (``63fa2ffc``), 2.1 (``57e30038``) and 2.2
+(``bc3edeb6``) byte for byte. ``.ci/run`` on a clean clone of ``ba08b9e`` with
+an empty ``HOME`` passed 27 of 27 steps in 483 s. Commit ``c4f4c06``, which
+marks the release, changes only documents.
+
+The item ``stage_margins_l2_wide`` is open in ``tb/pending``. In run
+``wide4-65d0684`` endpoints lose more than release 2.0's margins at placement
+(2.309 ns at the APB access clock gate's enable, against 2.1 ns), the clock
+tree (1.169 ns at 30 of the averager's phase-table registers, against 1.0 ns)
+and global route (1.463 ns at ``apb_pready``, against 1.4 ns), with +0.570 ns
+of setup slack at sign-off. The phase-table nets, double-spaced as long nets,
+route in detail up to 2.8 times their global length. Of three attempts, the
+tree's repair restricted to sizing was kept, because it cured the output
+stage's 2.5 ns loss. A lower placement density did not route, and a global
+route with the spacing moved the loss to detailed routing (record "Release
+3.0 three wide SRAMs", section Stage margins).
+
+Known weaknesses:
+
+* Release 3.0's function is compared with 2.3's by a lock-step simulation.
+  The sequential proof ended undecided at once, because the two designs'
+  macros cannot be paired, and the swapped segment halves are missed by 4 of
+  the 23 runs (record "Release 3.0 three wide SRAMs", section Function
+  check).
+* The averager takes terms 1 and 3 from the macro's held output. The
+  held-term checker watches that in the project's bench runs only, not in the
+  sign-off's bench, gate-level runs or mutant draw, and no run reaches the
+  specification's exception of a read lost to a write (bench guide, section
+  Held terms).
+* Release 3.0's bench takes about 200 s in the sign-off's simulator (336 s in
+  the release run beside another sign-off), over the 40 s it asks for, as
+  release 2.3's (155 s) already did. Its aimed checks (an abandon on a held
+  term, a core reset around a pilot write) rest on latencies measured once,
+  so a one-cycle change would move the aim without failing (bench guide,
+  section Wide memories).
+* Release 3.0's layout has no density check or fill, and its stage margins
+  rest on its own runs of one layout.
+* The SRAM's minimum cycle time is not in the kit's Liberty and was not
+  checked (record "Release 3.0", section Not run).
+
+Every release
+-------------
+
+The density rules were not run on any release, there is no metal fill, and
+the sign-off does not judge current density.
