@@ -344,7 +344,10 @@ include flow/hold.mk
 include flow/lowpower.mk
 include flow/fast.mk
 include flow/wide.mk
+include flow/wideb.mk
 include checks/wide_checks.mk
+include checks/wideb_checks.mk
+include checks/rc_groups.mk
 include checks/power.mk
 include checks/lockstep.mk
 include checks/held.mk

@@ -358,6 +358,27 @@ foreach buffer [dict values $sram_buffers] {
     set_dont_touch [[[$buffer findITerm X] getNet] getName]
 }
 
+# Time on global routes with the long nets spaced, where the release's
+# settings ask for it
+# The repair and the stage's timing then see the detours that the spacing
+# causes, which placement estimates do not.
+if {[info exists cts_route_estimate]} {
+    source $flow_dir/long_nets.tcl
+    proc trial_route {} {
+        global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $::stage_dir/congestion.rpt
+    }
+    proc route_for_estimate {} {
+        if {[info exists ::long_nets_spaced_before_route]} {
+            route_with_spaced_long_nets trial_route
+        } else {
+            trial_route
+        }
+    }
+    route_for_estimate
+    estimate_parasitics -global_routing
+    puts [format "cts: on global routes, %d nets spaced, setup slow WNS %.3f ns" [spaced_net_count] [worst_slack -max -corner slow]]
+}
+
 # Repair setup, then hold with a margin
 # The hold margin covers the SRAM inputs, whose hold at the fast corner is
 # large against the flip-flops' clock-to-output.
@@ -383,7 +404,12 @@ puts "check_placement: clean"
 # Report the stage, and keep its parasitics
 # The estimate is written once for each corner, as xpic_slow.spef and
 # xpic_fast.spef.
-estimate_parasitics -placement -spef_file $stage_dir/xpic.spef
+if {[info exists cts_route_estimate]} {
+    route_for_estimate
+    estimate_parasitics -global_routing -spef_file $stage_dir/xpic.spef
+} else {
+    estimate_parasitics -placement -spef_file $stage_dir/xpic.spef
+}
 lassign [report_timing cts] wns tns
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $stage_dir/hold_cts.rpt
 report_clock_skew > $stage_dir/clock_skew.rpt

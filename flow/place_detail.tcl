@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage
 check_constraints
 
+# Time clock gates and SRAMs at their expected clock latency, where the
+# release's settings give a rule for it
+if {[info exists ideal_clock_latency]} {
+    source $ideal_clock_latency
+    set_expected_clock_latency
+}
+
 # Fence the SRAM read flops into the pin-edge strips
 # Global placement leaves each 20 um strip empty. The read flops that take
 # A_DOUT are moved below their pins and held there by an exclusive region,

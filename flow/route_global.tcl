@@ -66,7 +66,15 @@ proc route_globally {args} {
         flow_fail "global route overflows by $overflow tracks, $short gcell edges short (see $::stage_dir/congestion_summary.rpt)"
     }
 }
-route_globally
+
+# Space the long nets before the routes that the stage keeps, where the
+# release's settings ask for it
+if {[info exists long_nets_spaced_before_route]} {
+    source $flow_dir/long_nets.tcl
+    route_with_spaced_long_nets route_globally
+} else {
+    route_globally
+}
 
 # Repair timing on the global routes
 # Hold is padded with the same margin as after the tree, for the SRAM inputs.
@@ -81,7 +89,11 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "route_global: $hold_buffers hold buffers"
 detailed_placement
-route_globally
+if {[info exists long_nets_spaced_before_route]} {
+    route_with_spaced_long_nets route_globally
+} else {
+    route_globally
+}
 
 # Protect long nets with diodes
 # The diode is on the dont-use list, so repair may not pick it, and is freed
@@ -106,35 +118,46 @@ if {[catch {check_placement -verbose -report_file_name $stage_dir/check_placemen
 }
 puts "check_placement: clean"
 
-# Space the long nets at two tracks
+# Space the long nets at two tracks, unless they were spaced before routing
 # Long wires packed at the minimum pitch carried up to twice the capacitance
 # of lone ones, which no per-layer wire model can follow. The nets whose
 # global route is longer than the threshold get double spacing for the
 # detailed router, so that no other wire runs on the adjacent track. The rule
 # is set after global routing, whose capacity model would count each such
 # wire as several tracks.
-set long_net_length 100.0
-create_ndr -name long_net -spacing {*2}
-set signal_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
-        lappend signal_nets [$net getName]
+if {[info exists long_nets_spaced_before_route]} {
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            lappend signal_nets [$net getName]
+        }
     }
-}
-report_wire_length -net [get_nets $signal_nets] -global_route -file $stage_dir/net_length.txt
-set handle [open $stage_dir/net_length.txt]
-set spaced 0
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {^grt: (\S+) ([0-9.]+) } $line -> name length] && $length > $long_net_length} {
-        assign_ndr -ndr long_net -net $name
-        incr spaced
+    report_wire_length -net [get_nets $signal_nets] -global_route -file $stage_dir/net_length.txt
+    puts "route_global: [spaced_net_count] nets spaced at two tracks before routing"
+} else {
+    set long_net_length 100.0
+    create_ndr -name long_net -spacing {*2}
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+            lappend signal_nets [$net getName]
+        }
     }
+    report_wire_length -net [get_nets $signal_nets] -global_route -file $stage_dir/net_length.txt
+    set handle [open $stage_dir/net_length.txt]
+    set spaced 0
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^grt: (\S+) ([0-9.]+) } $line -> name length] && $length > $long_net_length} {
+            assign_ndr -ndr long_net -net $name
+            incr spaced
+        }
+    }
+    close $handle
+    if {$spaced == 0} {
+        flow_fail "no net over $long_net_length um in $stage_dir/net_length.txt"
+    }
+    puts "route_global: $spaced nets over $long_net_length um spaced at two tracks"
 }
-close $handle
-if {$spaced == 0} {
-    flow_fail "no net over $long_net_length um in $stage_dir/net_length.txt"
-}
-puts "route_global: $spaced nets over $long_net_length um spaced at two tracks"
 
 # Report the stage, and keep its parasitics
 # The estimate is written once for each corner, as xpic_slow.spef and

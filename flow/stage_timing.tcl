@@ -73,6 +73,14 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 if {$clock_tree} {
     set_propagated_clock [all_clocks]
 }
+
+# Time clock gates and SRAMs at their expected clock latency before the tree,
+# as the placement stages do, where the release's settings give a rule for it
+uplevel #0 [list source $flow_dir/settings.tcl]
+if {!$clock_tree && [info exists ideal_clock_latency]} {
+    source $ideal_clock_latency
+    set_expected_clock_latency
+}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
