@@ -82,19 +82,29 @@ speed_grade() {
 }
 
 # Release 3.0
-# Its flow runs beside the others in its own build and sign-off folders. The
-# lock-step check compares its RTL with release 2.3's, and the held-term
-# checker watches its segment stores in the twelve bench runs.
+# It is released, so CI runs its bench, mutants, coverage, lock-step and
+# held-term checks, and its early flow runs in make wide-signoff. The lock-step
+# check compares its RTL with release 2.3's, and the held-term checker watches
+# its segment stores in the twelve bench runs. Release 3.1 has the same
+# sources, so these checks serve it too.
 wide_memories() {
     step wide_memories wide_function make wide-function
     step wide_memories wide_lockstep make wide-lockstep
     step wide_memories wide_held make wide-held
     step wide_memories wide_held_fault make wide-held-fault
-    step wide_memories wide_place make wide-place
-    step wide_memories wide_equivalence make wide-equivalence EQ_STAGE=place_detail
-    step wide_memories wide_early make wide-early
-    step wide_memories wide_floorplan make wide-check-floorplan
-    step wide_memories wide_floorplan_fault make wide-check-floorplan-fault
+}
+
+# Release 3.1
+# Its flow runs beside the others in its own build and sign-off folders. Each
+# of its flow steps first builds release 3.0 to the grid stage and compares the
+# two netlists and grids, so release 3.0's folder is written here too.
+predictable_stages() {
+    step predictable_stages wideb_lock_design make wideb-lock-design
+    step predictable_stages wideb_place make wideb-place
+    step predictable_stages wideb_equivalence make wideb-equivalence EQ_STAGE=place_detail
+    step predictable_stages wideb_early make wideb-early
+    step predictable_stages wideb_floorplan make wideb-check-floorplan
+    step predictable_stages wideb_floorplan_fault make wideb-check-floorplan-fault
 }
 
 # Run the lists side by side, then print their logs in order
@@ -118,15 +128,18 @@ speed_grade &
 speed_grade_job=$!
 wide_memories &
 wide_memories_job=$!
-wait $released_job $derivative_job $metal_change_job $power_recovery_job $speed_grade_job $wide_memories_job
+predictable_stages &
+predictable_stages_job=$!
+wait $released_job $derivative_job $metal_change_job $power_recovery_job $speed_grade_job $wide_memories_job \
+    $predictable_stages_job
 cat "$log_dir/released.out" "$log_dir/derivative.out" "$log_dir/metal_change.out" "$log_dir/power_recovery.out" \
-    "$log_dir/speed_grade.out" "$log_dir/wide_memories.out"
+    "$log_dir/speed_grade.out" "$log_dir/wide_memories.out" "$log_dir/predictable_stages.out"
 
 # Count the results
 passed=$(cat "$log_dir"/*.results | grep -c " passed$")
 failed=$(cat "$log_dir"/*.results | grep -c " FAILED$")
 failures=$(cat "$log_dir"/*.results | awk '$2 == "FAILED" {printf " %s", $1}')
-expected=27
+expected=28
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + expected - passed - failed))

@@ -41,6 +41,7 @@ def read_def_wires(path, layers):
 
     wires = {}
     segments = {}
+    rules = {}
     points_after_via = 0
     for statement in section.group(1).split(";"):
         tokens = statement.split()
@@ -62,6 +63,8 @@ def read_def_wires(path, layers):
                 continue
             if token == "+":
                 layer = None
+                if tokens[index + 1:index + 2] == ["NONDEFAULTRULE"] and index + 2 < len(tokens):
+                    rules[name] = tokens[index + 2]
                 index += 1
                 continue
             if layer is None:
@@ -111,7 +114,7 @@ def read_def_wires(path, layers):
     macros = [(found.group(1), int(found.group(2)) / dbu, int(found.group(3)) / dbu, found.group(4))
               for found in re.finditer(r"^\s*- \S+ (RM_\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
                                        text, re.M)]
-    return wires, segments, port_nets, macros
+    return wires, segments, port_nets, macros, rules
 
 
 def read_macro_sizes(paths):
@@ -232,6 +235,105 @@ def percentile(values, fraction):
     return ordered[min(len(ordered) - 1, int(round(fraction * (len(ordered) - 1))))]
 
 
+def read_rule_rc(specs, scale):
+    # Take the layer RC that a release gives a rule's nets of their own
+    values = {}
+    for spec in specs:
+        rule, separator, path = spec.partition("=")
+        if not separator or not rule or not path:
+            fail("--rule-rc wants RULE=FILE, not " + spec)
+        if not os.path.isfile(path):
+            fail("no file " + path)
+        values[rule] = ({layer: value * scale for layer, value in read_layer_rc(path).items()}, path)
+    return values
+
+
+def judge_by_spacing(args, rows, rules, capacitance, rule_rc):
+    # Split the long nets by the non-default rule that the DEF gives them
+    members = {}
+    for row in rows:
+        members.setdefault(rules.get(row[0], "default"), []).append(row)
+    for rule in rule_rc:
+        if rule not in members:
+            fail("--rule-rc names rule %s, which no net over %g um carries" % (rule, args.min_length))
+    order = [args.spaced_rule, "default"] + sorted(set(members) - {args.spaced_rule, "default"})
+
+    def label(rule):
+        if rule == args.spaced_rule:
+            return "double spacing (%s)" % rule
+        if rule == "default":
+            return "default spacing"
+        return rule
+
+    # Compare each group with the layer RC that the stages used for it
+    results = []
+    every_error = []
+    for rule in order:
+        values, source = rule_rc.get(rule, (capacitance, args.rc))
+        kind = "own" if rule in rule_rc else "flow"
+        errors = []
+        for row in members.get(rule, []):
+            missing = set(row[2]) - set(values)
+            if missing:
+                fail("net %s has wire on %s, which %s gives no RC" % (row[0], " ".join(sorted(missing)), source))
+            estimate = sum(length * values[layer] for layer, length in row[2].items())
+            errors.append(100.0 * (estimate - row[6]) / row[6])
+        every_error += errors
+        results.append((rule, label(rule), errors, "%s, %s" % (kind, source)))
+    results.append(("all", "all nets", every_error, "each group's own" if rule_rc else "flow, " + args.rc))
+
+    # Judge each group that has enough nets
+    print("rc_correlation: by spacing rule (nets over %g um, a group judged from %d nets)"
+          % (args.min_length, args.min_group))
+    print("  %-28s %6s %9s %9s  %-10s  %s" % ("group", "nets", "median_%", "p90_abs_%", "verdict", "layer RC"))
+    lines = ["group,rule,nets,median_pct,p90_abs_pct,verdict,layer_rc"]
+    verdicts = {}
+    for rule, name, errors, source in results:
+        if errors:
+            median = statistics.median(errors)
+            p90 = percentile([abs(error) for error in errors], 0.9)
+            figures = ("%9.1f %9.1f" % (median, p90), "%.1f,%.1f" % (median, p90))
+        else:
+            median = p90 = None
+            figures = ("%9s %9s" % ("-", "-"), ",")
+        if len(errors) < args.min_group:
+            verdict = "not judged"
+        elif abs(median) <= args.median_limit and p90 <= args.p90_limit:
+            verdict = "PASS"
+        else:
+            verdict = "FAIL"
+        verdicts[rule] = (verdict, median, p90, len(errors))
+        print("  %-28s %6d %s  %-10s  %s" % (name, len(errors), figures[0], verdict, source))
+        lines.append("%s,%s,%d,%s,%s,%s" % (name, "none" if rule == "default" else rule, len(errors), figures[1],
+                                            verdict, source.split(", ", 1)[-1]))
+
+    # Report the failed groups and those too small to judge
+    for rule, name, errors, source in results:
+        verdict, median, p90, count = verdicts[rule]
+        if verdict == "PASS":
+            continue
+        if verdict == "FAIL":
+            print("FAIL rc_correlation: %s, median %+.1f%% (limit %g%%), p90 %.1f%% (limit %g%%), %d nets"
+                  % (name if rule == "all" else name + " group", median, args.median_limit, p90, args.p90_limit, count))
+        elif rule == args.spaced_rule and count == 0:
+            print("FAIL rc_correlation: no net over %g um carries the %s rule" % (args.min_length, rule))
+        elif rule in (args.spaced_rule, "all"):
+            print("FAIL rc_correlation: %s has %d nets, too few to judge (at least %d)"
+                  % (name if rule == "all" else name + " group", count, args.min_group))
+        else:
+            print("rc_correlation: %s group not judged, %d nets (at least %d)" % (name, count, args.min_group))
+    if args.groups:
+        with open(args.groups, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("rc_correlation: spacing table in %s" % args.groups)
+
+    judged = [rule for rule in verdicts if verdicts[rule][0] != "not judged" and rule != "all"]
+    failed = [rule for rule in judged if verdicts[rule][0] == "FAIL"]
+    verdict = (not failed and verdicts[args.spaced_rule][0] == "PASS" and verdicts["all"][0] == "PASS")
+    summary = "%d spacing groups, %d judged, %d failed" % (len(order), len(judged), len(failed))
+    return verdict, verdicts["all"][1], verdicts["all"][2], summary
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -246,7 +348,14 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--strip", type=float, default=20.0)
     parser.add_argument("--classes")
+    parser.add_argument("--by-spacing", action="store_true")
+    parser.add_argument("--spaced-rule", default="long_net")
+    parser.add_argument("--rule-rc", action="append", default=[])
+    parser.add_argument("--min-group", type=int, default=20)
+    parser.add_argument("--groups")
     args = parser.parse_args()
+    if (args.rule_rc or args.groups) and not args.by_spacing:
+        parser.error("--rule-rc and --groups need --by-spacing")
 
     # Read the three inputs
     for path in (args.rc, args.def_file, args.spef):
@@ -258,10 +367,13 @@ def main():
         capacitance = {layer: value * args.scale for layer, value in capacitance.items()}
         print("rc_correlation: layer capacitance scaled by %g" % args.scale)
     print("rc_correlation: routed wires from %s" % args.def_file)
-    wires, segments, port_nets, macros = read_def_wires(args.def_file, capacitance)
+    wires, segments, port_nets, macros, rules = read_def_wires(args.def_file, capacitance)
     sizes = read_macro_sizes(args.lefs)
     print("rc_correlation: extracted totals from %s" % args.spef)
     extracted = read_spef_totals(args.spef)
+    rule_rc = read_rule_rc(args.rule_rc, args.scale)
+    for rule, (values, path) in sorted(rule_rc.items()):
+        print("rc_correlation: layer RC of %s nets from %s" % (rule, path))
 
     # Pick the long nets
     long_nets = sorted(name for name, lengths in wires.items() if sum(lengths.values()) > args.min_length)
@@ -355,13 +467,21 @@ def main():
         print("  %-50s %8.1f um %-7s estimate %7.2f fF, extracted %7.2f fF, %+6.1f%%"
               % (name, length, main_layer, estimate, actual, error))
 
+    # Judge each spacing rule on its own
+    if args.by_spacing:
+        spacing_verdict, spacing_median, spacing_p90, summary = judge_by_spacing(args, rows, rules, capacitance, rule_rc)
+
     # Judge the whole set
     errors = [row[7] for row in rows]
     median = statistics.median(errors)
     p90 = percentile([abs(error) for error in errors], 0.9)
-    print("rc_correlation: %d nets, median error %+.1f%% (limit %g%%), 90th-percentile absolute error %.1f%% (limit %g%%)"
-          % (len(rows), median, args.median_limit, p90, args.p90_limit))
+    print("rc_correlation: %d nets%s, median error %+.1f%% (limit %g%%), 90th-percentile absolute error %.1f%% (limit %g%%)"
+          % (len(rows), " on the flow's layer RC alone" if rule_rc else "", median, args.median_limit, p90, args.p90_limit))
     print("rc_correlation: table in %s" % args.table)
+    if args.by_spacing:
+        print("%s rc_correlation: median %+.1f%%, p90 %.1f%%, %d nets, %s" % (
+            "PASS" if spacing_verdict else "FAIL", spacing_median, spacing_p90, len(rows), summary))
+        sys.exit(0 if spacing_verdict else 1)
     verdict = abs(median) <= args.median_limit and p90 <= args.p90_limit
     print("%s rc_correlation: median %+.1f%%, p90 %.1f%%, %d nets" % ("PASS" if verdict else "FAIL", median, p90, len(rows)))
     sys.exit(0 if verdict else 1)

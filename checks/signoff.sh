@@ -39,8 +39,10 @@ step() {
 # Release 1.0, with "eco" the functional ECO of release 1.1 on its layout,
 # with "l2" the two-lane derivative, with "hold" the metal-only change of
 # release 2.1 on the derivative's layout, with "lp" release 2.2, the
-# derivative implemented again at lower power, or with "fast" release 2.3,
-# release 2.2 closed again at 135 MHz
+# derivative implemented again at lower power, with "fast" release 2.3,
+# release 2.2 closed again at 135 MHz, with "wide" release 3.0, the block
+# with three wide SRAMs, or with "wideb" release 3.1, release 3.0 laid out
+# again
 if [ "${1:-}" = fast ]; then
     log_dir=build/signoff_steps_fast
     mkdir -p "$log_dir"
@@ -90,6 +92,50 @@ elif [ "${1:-}" = wide ]; then
     step held_terms_fault make wide-held-fault
     step power_budget make power-budget POWER_RUN=${BUILD:-build}/signoff/xpic_l2_wide
     step power_stream make wide-power-stream
+
+    # Run the early flow, which CI leaves to this target
+    step floorplan_placed make wide-check-floorplan
+    step equivalence_placed make wide-equivalence EQ_STAGE=place_detail
+    step early make wide-early
+elif [ "${1:-}" = wideb ]; then
+    log_dir=build/signoff_steps_wideb
+    mkdir -p "$log_dir"
+    step netlist make wideb-netlist
+    step final make wideb-final
+    step signoff_command make wideb-signoff-run
+    step handoff make wideb-handoff
+    step handoff_faults make wideb-handoff-faults
+    step lef make wideb-lef
+    step lef_fault make wideb-lef-fault
+    step floorplan make wideb-check-floorplan-final
+    step floorplan_fault make wideb-check-floorplan-fault
+    step pins make wideb-pins
+    step pins_fault make wideb-pins-fault
+    step scan_shift make wideb-scan-shift
+    step four_state make wideb-four-state FOUR_STATE_RUNS="rtl synth layout"
+    step gates make wideb-gates
+
+    # Compare the flow's wire RC with the sign-off extraction
+    step rc_correlation make wideb-rc-correlation
+    step rc_groups make wideb-rc-groups
+    step rc_groups_fault make wideb-rc-groups-fault
+
+    # Time the stages and ports, and sum the power
+    step stage_margins make wideb-stage-margins
+    step port_slack make wideb-port-slack PORT_SLACK_RUN=${PORT_SLACK_RUN:-wideb-$(git rev-parse --short=7 HEAD)}
+    step power_budget make power-budget POWER_RUN=${BUILD:-build}/signoff/xpic_l2_wide_b
+    step power_stream make wideb-power-stream
+
+    # Check the sources, which are release 3.0's
+    step function_check make wide-lockstep
+    step function_fault make wide-lockstep-fault
+    step held_terms make wide-held
+    step held_terms_fault make wide-held-fault
+
+    # Run the early flow, which CI runs too
+    step floorplan_placed make wideb-check-floorplan
+    step equivalence_placed make wideb-equivalence EQ_STAGE=place_detail
+    step early make wideb-early
 elif [ "${1:-}" = lp ]; then
     log_dir=build/signoff_steps_lp
     mkdir -p "$log_dir"
