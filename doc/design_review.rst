@@ -779,3 +779,131 @@ Checked and found sound by the review, with the reviewer's estimates:
 
 Stage-margin headroom on the new placement needs a placed run and was not
 checked.
+
+Release 3.1: predictable stages
+-------------------------------
+
+The plan of release 3.1 (specification, section Predictable stages (release
+3.1)) was reviewed once by one reviewer who had no part in it. The reviewer
+had the requirements, the whole plan, the calibration tables, the stage
+margins of the run record "Release 3.0 three wide SRAMs" and the flow's stage
+timing, global route and make rules, and worked cases through the new
+section. Eight faults were found, and the plan carries every fix. The sign-off
+runs are those of the release 3.1 configuration (``xpic_l2_wide_b``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - J1
+     - serious
+     - The margins are measured by the stage timing, which reads only each
+       stage's database, its parasitics and the mode's constraints, with the
+       clocks ideal before the tree. Latencies kept as a setting of the
+       placement stages alone are not in the database, so the margin check
+       would still time the APB access clock gate's enable with its clock at
+       zero and measure about 2.309 ns of loss, over 2.1 ns and twice the
+       aim.
+     - The expected latencies stand in a file of release 3.1's own
+       (``flow/clock_latency_wideb.tcl``), named by its settings and part of
+       every stage-timing stamp, and apply in the placement stages and in the
+       stage timing of the margin check while the clocks are ideal. The
+       calibration tables say that release 3.1's pre-tree margins are
+       measured with them.
+     - Release 3.1's stage margins at placement in both modes
+       (``make wideb-stage-margins``); calibration tables, section Clock
+       latency before the tree
+   * - J2
+     - serious
+     - The clock tree stage times on straight-line placement estimates,
+       which cannot see the detailed router's detours. Release 3.0's third
+       attempt, spacing before global routing, still lost 1.123 ns at the
+       tree (1.5 ns by the calibration rule, against a 1.0 ns ceiling),
+       0.883 ns at global route, 0.455 ns over the routed stages' 0.1 ns at
+       87 endpoints, and cost 0.197 ns of setup. Buffering every long net is
+       out of reach: 6,666 routed nets over 100 um against about 23,600 um2
+       (about 2,600 small buffers) left under the 54% placed bar.
+     - The tree stage's repair and timing work on global routes with the
+       long nets spaced. The rest of the long nets take their spacing before
+       global routing. The plan quotes the third attempt's figures as those
+       to beat.
+     - Release 3.1's stage margins at the tree, global route and the routed
+       stages; the record's table beside release 3.0's
+   * - J3
+     - serious
+     - Absolute insertion delays on the flip-flops' clock pins shift every
+       port path. Before the tree the port delays count from the ideal edge,
+       after it from the mean register arrival (1.4 to 1.5 ns at the slow
+       corner). The 86 interpolator capture flip-flops, ``m_axis_tready``,
+       the ``cr_`` inputs and the scan inputs would each lose about 1.5 ns
+       between placement and routing, and the outputs would look 1.5 ns
+       short at placement.
+     - Latencies are estimated relative to the mean register arrival of each
+       clock. Flip-flops get none, each clock gate its own delay and subtree,
+       each SRAM its slow-corner lead.
+     - Release 3.1's stage margins on port endpoints at placement
+   * - J4
+     - medium
+     - The RC correlation applies one capacitance per layer to every routed
+       net over 100 um, and in release 1.0 5,119 of 5,212 such nets already
+       had the next track free, so a separate model for spaced wires would
+       not be tested by it.
+     - Nets are grouped by their spacing rule from the DEF, each group
+       against the values that the stages used for it, and the requirements'
+       10% and 20% hold for each group and for the whole set.
+     - Release 3.1's RC correlation by group (``make wideb-rc-groups``) and
+       its planted fault (``make wideb-rc-groups-fault``)
+   * - J5
+     - medium
+     - The flow is deterministic, so a release run of the last calibration
+       commit rebuilds the same layout byte for byte and meets "holds on a
+       run that it was not taken from" with a copy.
+     - The three calibration runs and the signed-off layout are distinct
+       layouts, with their routed DEF hashes listed in the record.
+     - Run record "Release 3.1 predictable stages", section Stage margins
+   * - J6
+     - medium
+     - The plan gave only the detailed-routing part of release 3.0's third
+       attempt and left out its clock tree loss and setup cost, which are
+       what the new plan must beat.
+     - The plan quotes all its figures (with J2).
+     - The plan; run record "Release 3.1 predictable stages"
+   * - J7
+     - minor
+     - The only SRAM lead in the settings is the fast-corner aim of 0.4 ns,
+       while the margins are timed at the slow corner, where release 3.0's
+       routed leads were 0.697, 0.874 and 0.924 ns, so 0.27 to 0.52 ns of
+       loss would stay on the paths into the macros.
+     - Each macro gets its own slow-corner lead in the estimate.
+     - Release 3.1's stage margins on the SRAM address and data endpoints
+   * - J8
+     - minor
+     - The plan said that the changes live in files that only release 3.1
+       reads, while the placement, global route and stage timing scripts are
+       shared. It said that mutants run once under release 3.0, while every
+       sign-off run of ``xpic_l2_wide_b`` repeats bench and mutants.
+     - Settings that only release 3.1's rules set, in shared scripts guarded
+       as release 3.0's tree repair setting was. Release 3.1's sign-off is
+       complete, bench and mutants included.
+     - Releases 1.0 to 3.0 rebuilt byte for byte on the release commit;
+       release 3.1's sign-off
+
+Checked and found sound by the review:
+
+- the plan's figures against the records (losses, die, detours)
+- the locked limits of release 3.1, which differ from release 3.0's only in
+  comments, with release 3.0's die, macro area and power inside their goals
+- a netlist before placement equal to release 3.0's, since every change acts
+  at or after placement
+- the same LEF from the same pin table, die and straps
+- the estimates kept out of the tree stage, later stages, hand-off views and
+  sign-off, which read only the constraints with propagated clocks
+- crossings and reset pins, bounded without clock latency
+- hold at the fast corner, which nothing before the tree repairs
+- the SRAM lead and input hold on release 3.0's settings, scan shift at 40
+  ns, and the CI time with release 3.1's early flow in place of release 3.0's

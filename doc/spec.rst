@@ -1251,3 +1251,83 @@ The pins keep the sides, order and layers of release 2.3. Their positions
 follow from the new outline, so release 3.0 is not a drop-in for release 2.3,
 and it is held to its own pin table (integration notes, section Release 3.0
 pin table) in place of the pin check against release 2.0.
+
+Predictable stages (release 3.1)
+--------------------------------
+
+Release 3.1 (``xpic_l2_wide_b``) is release 3.0 laid out again so that the
+timing of every stage predicts the routed timing. It has release 3.0's
+sources, with no patch of its own, and its synthesized netlist, outline,
+pins, macros, grid, constraints, port budgets, scan chains, spare rule and
+SRAM clock lead are release 3.0's. The build compares the synthesized
+netlist and the grid stage's layout with release 3.0's and stops when they
+differ, and the hand-off compares the abstract with release 3.0's, so
+release 3.1 is a drop-in for release 3.0. Only the layout stages change,
+through settings that only ``flow/settings_wideb.tcl`` sets, so releases 1.0
+to 3.0 rebuild exactly as released.
+
+Clock latency before the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the clock tree is built the clocks are ideal. The placement stages,
+and the stage timing that the margin check runs on them, therefore give every
+clock gate and SRAM clock pin the latency that it is expected to have against
+the mean arrival at the flip-flops of its clock, which is where the port
+budgets count from once the tree exists. Flip-flops get none, so no port
+path moves between placement and routing (design review J3).
+
+.. list-table:: Expected clock latency before the tree
+   :header-rows: 1
+
+   * - clock pin
+     - latency against the mean flip-flop arrival
+   * - flip-flop
+     - 0
+   * - clock gate with N sinks
+     - -0.20 ns x (1 + log8 N)
+   * - SRAM
+     - -(fast-corner lead aim x 2.2), -0.88 ns with release 3.0's 0.4 ns
+
+A clock gate leads its sinks by one tree level for itself and one for each
+factor of eight in its sink count. The constants are derived in the
+calibration tables, section Clock latency before the tree, and stand in
+``flow/clock_latency_wideb.tcl``, which the settings name and every stage
+timing stamp includes. The tree stage, the later stages, the hand-off views
+and the sign-off read the constraints with propagated clocks and no expected
+latency (design review J1).
+
+The tree builder places each clock gate amid the registers that it clocks,
+up to 780 um from where placement left it beside its enable logic (release
+3.0's access gate). Release 3.1 moves every clock gate to the centre of its
+sinks once global placement has run, and places again from there with the
+gates held, so that the enable logic is drawn after them and the enable wire
+is seen before the tree.
+
+Routes before they are made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal net whose global route is longer than 100 um gets double
+spacing, as in every release, but release 3.1 gives it the rule before the
+global routes that a stage keeps, so that the global router counts each
+spaced wire as the tracks that it takes. The clock tree stage repairs and
+times on such a global route, not on straight-line placement estimates
+(design review J2). Where the router cannot fit a spaced wire it drops the
+rule of that net, which then keeps the default spacing and is judged in its
+own group by the RC correlation (design review J4).
+
+Release 3.0 gave the rule only after global routing. The detailed router then
+lacked the tracks that the spaced wires took, above all in the averager, and
+reached pins by detours of up to 4.7 times the global route (run record
+"Release 3.1 predictable stages", section Causes).
+
+Stage margins
+~~~~~~~~~~~~~
+
+No endpoint, in either mode, may lose more setup slack between a stage and
+the routed layout on the sign-off's extraction than its stage's margin. The
+margins are release 2.0's (placement 2.1 ns, clock tree 1.0 ns, global route
+1.4 ns and 0.1 ns after it) until the calibration tables' rule sets them anew
+over three of release 3.1's own layouts, which must be distinct from each
+other and from the signed-off layout, and none may exceed release 2.0's
+(design review J5). The run record "Release 3.1 predictable stages" gives the
+losses of release 3.0 and release 3.1 by stage and mode.

@@ -24,9 +24,12 @@ WIDEB_MAKE = $(MAKE) --no-print-directory L2_FOLDER=1 RUN_DIR=$(WIDEB_RUN) CHIP_
 # WIDEB_PLACE_SEED, given on the command line, replaces the settings' seed and
 # builds a distinct layout in a folder of its own, for the stage margins'
 # calibration runs. The release's own layout never sets it.
+# Its sign-off extraction reads a copy of the configuration that names the
+# run's own folder.
 ifdef WIDEB_PLACE_SEED
 WIDEB_RUN := $(BUILD)/xpic_l2_wide_b_seed$(WIDEB_PLACE_SEED)
-WIDEB_PLACE_SEED_SETTING := FLOW_PLACE_SEED=$(WIDEB_PLACE_SEED)
+WIDEB_SEED_CONFIG := $(WIDEB_RUN)/xpic_l2_wide_b.toml
+WIDEB_PLACE_SEED_SETTING := FLOW_PLACE_SEED=$(WIDEB_PLACE_SEED) RC_CONFIG=$(WIDEB_SEED_CONFIG)
 endif
 
 .PHONY: wideb-netlist
@@ -48,6 +51,8 @@ wideb-netlist: wide-src
 
 # Run any target on the release's folder, once the netlist is compared
 wideb-%: wideb-netlist
+	$(if $(WIDEB_PLACE_SEED),@sed -e 's|build/xpic_l2_wide_b/|$(WIDEB_RUN)/|' \
+		-e 's|^name = "xpic_l2_wide_b"|name = "xpic_l2_wide_b_seed$(WIDEB_PLACE_SEED)"|' $(WIDEB_CONFIG) > $(WIDEB_SEED_CONFIG))
 	$(WIDEB_MAKE) $*
 
 # Rebuild to GDS, run the sign-off command and the project's own checks
