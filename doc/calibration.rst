@@ -254,3 +254,60 @@ set anew, since the rule needs three of release 3.0's own runs and two have
 the flow that it keeps. The wire capacitance per layer holds on its layout:
 median -4.2% and 14.2% for nine nets in ten over 6,666 routed nets over 100
 um, with no signal wire on Metal1.
+
+Clock latency before the tree
+-----------------------------
+
+Release 3.1 times its placement stages with an expected latency on every
+clock gate and SRAM clock pin (specification, section Predictable stages
+(release 3.1)). The rule was derived on release 3.0's routed layout
+``wide4-65d0684``, timed at the slow corner on the sign-off's extraction,
+where the flip-flops of ``clk`` (4,350) arrive at 1.604 ns on average and
+those of ``apb_pclk`` (198) at 1.087 ns. The path from the ``clk`` port to a
+flip-flop passes 8 buffer levels, so one level of the tree costs 0.20 ns.
+
+.. list-table:: Clock gates of release 3.0, lead of the gate's clock pin over the mean flip-flop arrival of its clock
+   :header-rows: 1
+
+   * - sinks
+     - gates
+     - measured lead (ns)
+     - rule, 0.20 ns x (1 + log8 N)
+   * - 16
+     - 35
+     - 0.37 to 0.53
+     - 0.47
+   * - 32
+     - 3
+     - 0.47 to 0.49
+     - 0.53
+   * - 42 to 54
+     - 8
+     - 0.54 to 0.60
+     - 0.56 to 0.58
+   * - 64
+     - 3
+     - 0.67 to 0.73
+     - 0.60
+   * - 80 to 144
+     - 4
+     - 0.65 to 0.84
+     - 0.62 to 0.68
+   * - 207 to 528
+     - 4
+     - 0.71 to 0.88
+     - 0.71 to 0.80
+
+Over the 57 gates the rule misses the measured lead by -0.16 to +0.10 ns
+(0.05 ns rms). A least-squares fit of the form a + b log8 N gives a = 0.21
+and b = 0.21 ns, so the rule keeps the tree's own delay per level for both
+terms, and no constant is fitted to a gate or an endpoint.
+
+The SRAM clocks lead by the clock tree stage's aim at the fast corner (0.4
+ns in release 3.0's settings), which the slower cells stretch at the slow
+corner by the ratio of the mean flip-flop arrivals of the two corners, 1.556
+against 0.707 ns after release 3.0's tree, or 2.2. The rule gives 0.88 ns for
+each macro, against routed leads of 0.81 ns (segment store 0), 1.00 ns
+(segment store 1) and 1.07 ns (pilot store) in ``wide4-65d0684``. The two
+macros that take their clock near the root lead by more than the rule, so
+their address and data endpoints can lose up to 0.19 ns at placement.
