@@ -73,6 +73,15 @@ if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) 
     set handle [open $::env(FLOW_VARIANT_SETTINGS)]
     set variant_text [read $handle]
     close $handle
+
+    # Take in the settings of the release that it builds on
+    # A release that sources another release's settings file beside it
+    # keeps that file's floorplan and scan settings, so that file is read first.
+    foreach {line name} [regexp -all -inline -line {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $variant_text] {
+        set handle [open [file join [file dirname $::env(FLOW_VARIANT_SETTINGS)] $name]]
+        set variant_text "[read $handle]\n$variant_text"
+        close $handle
+    }
 }
 
 # Read a setting whose value may span lines
