@@ -870,3 +870,135 @@ sign-off's record check compares against, written by the last whole run with
      -
      -
      - Release 3.0
+   * - ``wideb1``
+     - working tree of 6f5bc2d's first pass
+     - 2
+     - routed; expected latency and clock gates at sinks, long nets spaced after global routing: stage losses 1.770, 1.186, 1.303, 0.194 ns; 121 nets detoured
+     - +0.677 (flow)
+     - 0
+     - +0.055 (flow)
+     - 0
+     - 0
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb-metal1``
+     - as wideb1
+     - 2
+     - wideb1's global route routed in detail with Metal1 open: 129 nets detoured, 504 s
+     - +0.627 (flow)
+     - 0
+     - +0.093 (flow)
+     -
+     - 0
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb-nospace``
+     - as wideb1
+     - 2
+     - wideb1's global route with no spacing rule: no detour, tree 1.323 ns and global route 1.651 ns lost
+     - +0.390 (flow)
+     - 0
+     -
+     -
+     - 0
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb-upper``
+     - working tree
+     - 2
+     - spacing on Metal4 and Metal5 before global routing: losses 1.606, 0.708, 0.819, 0.034 ns; RC correlation -11.8%, 35.9%, fails; not kept
+     - +0.653 (flow)
+     - 0
+     - +0.082 (flow)
+     - 295
+     - 0
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb-upper-after``
+     - working tree
+     - 2
+     - the same spacing after global routing: losses 1.805, 1.033, 1.150 ns; RC correlation fails; not kept
+     - +0.681 (flow)
+     - 0
+     - +0.089 (flow)
+     - 0
+     - 0
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb-upper-layers``
+     - working tree
+     - 2
+     - wideb-upper with the spaced nets held to Metal4 and Metal5: global route overflowed by 720 tracks, stopped
+     -
+     -
+     -
+     - 720
+     -
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb-m3m5``
+     - working tree
+     - 2
+     - spacing on Metal3 to Metal5, spaced nets held there: detailed routing not converged after 40 min, stopped
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb-counted``
+     - working tree
+     - 2
+     - spacing on every layer before global routing, four routes a stage: losses 1.622, 1.230, 1.324, 0.078 ns; RC correlation -2.7%, 11.2%
+     - +0.557 (flow)
+     - 0
+     - +0.072 (flow)
+     - 5
+     - 0
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb-seed2-6806e06``
+     - ``6806e06``
+     - 2
+     - calibration run, placement seed 2: losses 1.460, 1.138, 0.897, 0.034 ns; routed DEF 3e387f56
+     - +0.427 (flow)
+     - 0
+     -
+     -
+     - 0
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb-seed3-6806e06``
+     - ``6806e06``
+     - 2
+     - calibration run, placement seed 3: losses 1.483, 1.760, 0.997, 0.116 ns; routed DEF 3e7e416a
+     - +0.508 (flow)
+     - 0
+     -
+     -
+     - 0
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb-seed4-6806e06``
+     - ``6806e06``
+     - 2
+     - calibration run, placement seed 4: losses 1.266, 1.352, 0.936, 0.041 ns; routed DEF f36a7489
+     - +0.532 (flow)
+     - 0
+     -
+     -
+     - 0
+     -
+     - Release 3.1 predictable stages
+   * - ``wideb3-6806e06``
+     - ``64b1843`` (layout of ``6806e06``)
+     - 2
+     - release 3.1, make wideb-signoff with --record: SIGNOFF PASS, 29 passed; stage margins of release 2.0 held at every stage (1.507, 0.900, 0.818, 0.043 ns); floorplan steps failed on the check's reading of the settings, fixed and passed
+     - +0.573
+     - 0
+     - +0.073
+     - 11
+     - 0
+     - 692,119
+     - Release 3.1 predictable stages

@@ -118,3 +118,20 @@ xpic_l2_wide,setup_slack_ns,0.569869
 xpic_l2_wide,synth_cells,37603
 xpic_l2_wide,timed_endpoints,18352
 xpic_l2_wide,wire_length_um,2.6875e+06
+xpic_l2_wide_b,bench_chips_per_lane_cycle,1
+xpic_l2_wide_b,bench_latency_cycles,6
+xpic_l2_wide_b,bench_stream_end_ns,301324
+xpic_l2_wide_b,bench_stream_start_ns,93843
+xpic_l2_wide_b,cell_area_um2,692119
+xpic_l2_wide_b,core_area_um2,1.9676e+06
+xpic_l2_wide_b,die_area_um2,2.09955e+06
+xpic_l2_wide_b,excepted_endpoints,2720
+xpic_l2_wide_b,exceptions,16
+xpic_l2_wide_b,hold_slack_ns,0.072564
+xpic_l2_wide_b,max_delays_ns,7.407
+xpic_l2_wide_b,period_ns,7.407
+xpic_l2_wide_b,power_mw,29.8908
+xpic_l2_wide_b,setup_slack_ns,0.572569
+xpic_l2_wide_b,synth_cells,37603
+xpic_l2_wide_b,timed_endpoints,18352
+xpic_l2_wide_b,wire_length_um,2.69515e+06
