@@ -20,9 +20,10 @@ Make targets
    * - ``make ci``
      - the test command, which runs the lock and bench of every release,
        mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 3.0, early flow and
-       checks of 1.0, 2.0 and 3.0, and 3.0's lock-step and held-term checks.
-       Release 2.3's mutants, coverage, lock-step check and early flow run in
-       ``make fast-signoff`` instead.
+       checks of 1.0, 2.0 and 3.1, 3.0's lock-step and held-term checks, and
+       3.1's lock and design check. Release 2.3's mutants, coverage,
+       lock-step check and early flow run in ``make fast-signoff``, and
+       release 3.0's early flow in ``make wide-signoff``.
      - 8 to 13 min
    * - ``make final``
      - release 1.0 from synthesis to GDS in ``build/xpic/``
@@ -129,15 +130,47 @@ Make targets
    * - ``make wide-signoff``
      - release 3.0, as ``make fast-signoff`` without the pin check against
        release 2.0, with its own pin table, lock-step faults, held-term check,
-       power budget and stream-window power
-     - 36 min
+       power budget and stream-window power, and its early flow (placed
+       floorplan check, equivalence and early sign-off), which CI no longer
+       runs
+     - 40 min
    * - ``make wide-TARGET``
      - any target above on release 3.0's folder, such as ``wide-place``
      -
+   * - ``make wideb-netlist``
+     - release 3.1's synthesized netlist and grid stage against release 3.0's,
+       byte for byte; every ``wideb-`` target runs it first
+     - 1 min
+   * - ``make wideb-final``
+     - release 3.1 from synthesis to GDS in ``build/xpic_l2_wide_b/``, with
+       the clock tree and global route on spaced global routes
+     - 40 min
+   * - ``make wideb-stage-margins``
+     - release 3.1's stage timing in both modes against its routed layout on
+       the sign-off's extraction, held to ``flow/stage_margins.csv``
+     - 3 min after the layout
+   * - ``make wideb-rc-groups``, ``make wideb-rc-groups-fault``
+     - the RC correlation by spacing rule, and with the spaced nets'
+       extracted capacitance scaled by 1.3
+     - 1 min each after the layout
+   * - ``make wideb-lef``, ``make wideb-lef-fault``
+     - release 3.1's abstract against release 3.0's (release 3.0's views are
+       built first), and with one pin moved and one turned
+     - 20 min, then 1 min
+   * - ``make wideb-final WIDEB_PLACE_SEED=N THREADS=2``
+     - a calibration layout with placement seed N in
+       ``build/xpic_l2_wide_b_seedN/``; the release's layout never sets it
+     - 50 min
+   * - ``make wideb-signoff``
+     - release 3.1, as ``make wide-signoff`` on its own layout, with the
+       netlist and LEF compared with release 3.0's and the RC correlation by
+       spacing rule; the lock-step and held-term checks are release 3.0's,
+       whose sources it shares
+     - 75 min
    * - ``make wideb-TARGET``
      - any target above on release 3.1's folder ``build/xpic_l2_wide_b/``,
        after its synthesized netlist and grid stage are compared with release
-       3.0's (release 3.1 is in progress)
+       3.0's
      -
 
 Stopped sign-off steps

@@ -139,6 +139,16 @@ come from lone wires) and removes the detours: the global router drops the
 rule of a net that it cannot fit, and the detailed router then finds the
 tracks that the guides promise.
 
+Release 3.0's third attempt, ``wide-spacing``, routed the spaced nets
+globally again after global routing, and lost 1.123 ns at the tree, 0.883 ns
+at global route and up to 0.455 ns over the routed stages' 0.1 ns at 87
+endpoints, for 0.197 ns of setup. Release 3.1 gives the rule before every
+global route that a stage keeps, including the trial routes on which the tree
+stage repairs and times, so the tree's repair already sees the spaced routes,
+and it adds the expected clock latency and the clock gates at their sinks
+before the tree. ``wideb3-6806e06`` lost 0.900, 0.818 and 0.043 ns at those
+stages and kept +0.573 ns of setup, 0.003 ns more than release 3.0.
+
 Layout
 ------
 
@@ -279,6 +289,20 @@ multiplexer's nets around them. Seed 3's routed stages lose 0.116 ns at a
 spare flip-flop's scan input before the ECO stage. The aim of half of release
 2.0's margins up to global route (1.05, 0.5 and 0.7 ns) is not met on any of
 the four layouts. Both stay open in ``tb/pending``.
+
+Other classes
+-------------
+
+Release 3.0's global-route loss at ``apb_pready`` (1.463 ns) is 0.659 ns in
+``wideb3-6806e06``, but the same endpoint is the tree stage's worst (0.900
+ns). On the routed layout the APB address input buffer (``sg13g2_buf_2``)
+drives 0.377 pF at a 1.12 ns slew, and an ``sg13g2_a21oi_1`` and an
+``sg13g2_nor3_1`` of the ready decode drive 0.062 and 0.054 pF, against 0.045
+and 0.042 pF on the tree stage's global routes. The APB read data
+(``core_rdata``), whose loss varies with the placement seed, has the same
+cause: weak cells of the register file's decode and read multiplexer drive
+nets that the later global routes lengthen. Sizing these drivers at
+placement, which would keep their nets' delay short, was not done.
 
 RC correlation by spacing rule
 ------------------------------
