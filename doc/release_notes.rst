@@ -355,6 +355,70 @@ Known weaknesses:
 * The SRAM's minimum cycle time is not in the kit's Liberty and was not
   checked (record "Release 3.0", section Not run).
 
+Release 3.1
+-----------
+
+Release 3.1 (``xpic_l2_wide_b``) is release 3.0 laid out again so that every
+stage's timing predicts the routed timing. Its sources, synthesized netlist,
+outline, pins, macros, grid and constraints are release 3.0's, and its
+abstract equals release 3.0's but for the pins' antenna figures, so it is a
+drop-in for release 3.0. It builds in ``build/xpic_l2_wide_b/``, and its runs
+are told in the records "Release 3.1 predictable stages" and "Release 3.1".
+
+.. figure:: images/xpic_l2_wide_b_routed.png
+   :width: 60%
+
+   Routed layout of release 3.1, run ``wideb3-6806e06``, drawn by ``make
+   wideb-readme-picture``.
+
+The release closed its locked limits, configuration, settings and build
+folder, the comparison of its netlist and grid stage with release 3.0's, the
+expected clock latency before the tree with its rule in the calibration
+tables, the clock gates placed at their sinks, the tree stage repaired and
+timed on global routes, the long nets spaced before the global routes that a
+stage keeps, the RC correlation by spacing rule with its planted fault, the
+abstract compared with release 3.0's with its planted fault, the
+specification's section, design review J1 to J8, its sign-off steps, its
+integration notes and the record "Release 3.1 predictable stages". Every
+stage of the signed-off layout holds release 2.0's margins (placement 1.507,
+clock tree 0.900, global route 0.818 and routed 0.043 ns, against release
+3.0's 2.309, 1.169, 1.463 and 0.034 ns), with +0.573 ns of setup against
+release 3.0's +0.570 ns and 29.89 mW against 29.40 mW. From the release 3.0
+review, the held write was traced: the planted fault rewrites the stored word
+at the address written last without a read, so no port can show it (record
+"Release 3.1 predictable stages", section Held write). CI runs release 3.1's
+lock, design check and early flow, and keeps release 3.0's bench, mutants,
+coverage, lock-step and held-term checks, while release 3.0's early flow moved
+to ``make wide-signoff``.
+
+The release run is ``make wideb-signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit ``f2ffb82`` beside the locked limits (run
+``release31-f2ffb82``, record "Release 3.1"). It gave SIGNOFF PASS with 30
+checks, with ``lock``, the goals and the record included, and its routed DEF
+equals that of the recorded run ``wideb3-6806e06`` (sha256 ``6767f1c1``),
+from which the README's column comes. That run is ``make wideb-signoff
+SIGNOFF_FLAGS=--record`` on commit ``64b1843``, whose layout is that of commit
+``6806e06``. On the same commit ``make wide-signoff`` rebuilt release 3.0's
+routed DEF as released (``0e60fc67``) with SIGNOFF PASS, and a clean clone
+rebuilt the routed DEFs of releases 1.0 to 2.3 byte for byte (record "Release
+3.1").
+
+The item ``stage_margin_calibration_l2_wide_b`` is open in ``tb/pending``.
+Three calibration layouts of other placement seeds lose up to 1.760 ns at the
+clock tree on the APB read multiplexer, so the calibration tables' rule gives
+margins above release 2.0's and none was set anew, and the aim of half of
+release 2.0's margins up to global route is not met. Known weaknesses:
+
+- The APB decode and read multiplexer keep weak cells on nets that the later
+  global routes lengthen, and were not sized at placement.
+- The expected latency rule was derived on release 3.0's tree, whose mean
+  flip-flop arrival is 1.56 ns at the slow corner against release 3.1's 1.46
+  ns after the tree, and misses release 3.0's gate leads by up to 0.16 ns.
+- The tree stage adds 596 hold buffers against release 3.0's 237, and why
+  the global routes' estimate asks for more was not traced.
+- The held-write trace rests on the kit's behavioural SRAM model, and the
+  planted fault tests only the checker's watch on the enables.
+
 Every release
 -------------
 

@@ -344,7 +344,7 @@ Sign-off
 
 ``make wideb-signoff SIGNOFF_FLAGS=--record`` on commit ``64b1843`` (layout of
 ``6806e06``, routed DEF sha256 ``6767f1c1``) gave SIGNOFF PASS with 29 checks
-and wrote the record's row. 29 of its 32 project steps passed. The floorplan
+and wrote the record's row. 25 of its 28 project steps passed. The floorplan
 check and its planted faults failed, at placement and on the final layout,
 because the check read the floorplan settings from release 3.1's own
 settings file, which takes them from release 3.0's by ``source``; the check

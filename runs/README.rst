@@ -1002,3 +1002,36 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 692,119
      - Release 3.1 predictable stages
+   * - ``release31-f2ffb82``
+     - ``f2ffb82``
+     - 2
+     - release 3.1 release run on a clean clone beside the locked limits: SIGNOFF PASS, 30 passed with ``--release``, lock, goals and record; routed DEF ``6767f1c1`` as ``wideb3-6806e06``; 28 of 28 own steps pass
+     - +0.573
+     - 0
+     - +0.073
+     - 11
+     - 0
+     - 692,119
+     - Release 3.1
+   * - ``wide31-f2ffb82``
+     - ``f2ffb82``
+     - 2
+     - release 3.0 rebuilt on a clean clone: SIGNOFF PASS, 30 passed, routed DEF ``0e60fc67`` as released; 22 of 23 own steps pass, stage margins open as released
+     - +0.570
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 684,208
+     - Release 3.1
+   * - ``defs31-f2ffb82``
+     - ``f2ffb82``
+     - 1 and 2
+     - releases 1.0 to 2.3 rebuilt on a clean clone: routed DEFs ``515f040c``, ``7c8250cc``, ``63fa2ffc``, ``57e30038``, ``bc3edeb6``, ``c0343eb9``, each as released
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 3.1

@@ -5,12 +5,13 @@ demodulator, estimates the coupling between them from the Walsh-Hadamard
 spread frame headers, and subtracts the estimated cross-polar part from each
 despread symbol. It is one flat level, `xpic`, built in IHP SG13G2 with six
 SRAMs at 115 MHz. Releases 1.0 and 1.1 have one chip lane and the later
-releases two, and releases 2.3 and 3.0 run at 135 MHz. Release 3.0 replaces
+releases two, and releases 2.3 to 3.1 run at 135 MHz. Release 3.0 replaces
 the six SRAMs by three of the same depth and twice the width. It is a
 cost-down derivative that departs on purpose from the requirements' list of
 six SRAMs and keeps the stores' capacity, word layout and access, while
-releases 1.0 to 2.3 remain the six-SRAM block of the requirements. Each
-release is described in the [XPIC release notes](doc/release_notes.rst).
+releases 1.0 to 2.3 remain the six-SRAM block of the requirements. Release
+3.1 is release 3.0 laid out again, a drop-in with the same pins, so that each
+stage's timing predicts the routed timing. Each release is described in the [XPIC release notes](doc/release_notes.rst).
 
 | release | level | change | make targets | commit | release run | status |
 |---|---|---|---|---|---|---|
@@ -21,39 +22,40 @@ release is described in the [XPIC release notes](doc/release_notes.rst).
 | 2.2 | `xpic_l2_lp` | 48 clock gates | `lp-final`, `lp-signoff` | `9c65bbc` | `release22-9c65bbc` | passes sign-off, stage margins open |
 | 2.3 | `xpic_l2_fast` | 135 MHz | `fast-final`, `fast-signoff` | `c906955` | `release23-c906955` | signed off |
 | 3.0 | `xpic_l2_wide` | three wide SRAMs, own outline | `wide-final`, `wide-signoff` | `ba08b9e` | `release30-ba08b9e` | passes sign-off, stage margins open |
-| 3.1 | `xpic_l2_wide_b` | 3.0 laid out again with predictable stages | `wideb-final`, `wideb-signoff` | - | - | in progress |
+| 3.1 | `xpic_l2_wide_b` | 3.0 laid out again with predictable stages | `wideb-final`, `wideb-signoff` | `f2ffb82` | `release31-f2ffb82` | signed off, stage margins not set anew |
 
 A release run is the release's sign-off target with
 `SIGNOFF_FLAGS=--release` on a clean clone.
 
-<img src="doc/images/xpic_l2_wide_routed.png" width="400" alt="Routed layout of release 3.0, run wide4-65d0684">
+<img src="doc/images/xpic_l2_wide_b_routed.png" width="400" alt="Routed layout of release 3.1, run wideb3-6806e06">
 
-*Release 3.0 with one 512x32 and two 512x64 SRAMs, run `wide4-65d0684`*
+*Release 3.1, the three-SRAM block laid out again, run `wideb3-6806e06`*
 
 ## Targets and measured results
 
-| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` | 2.3, `fast2-9860cfb` | 3.0, `wide4-65d0684` |
-|---|---|---|---|---|---|---|---|---|
-| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns (2.3: 7.407 ns), slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns | +0.242 ns | +0.578 ns | +0.570 ns |
-| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns | +0.071 ns | +0.082 ns | +0.086 ns |
-| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns | +4.439, +0.071 ns | +2.629, +0.092 ns | +2.534, +0.086 ns |
-| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
-| latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
-| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis | 36,271, 42,884 | 37,730, 43,388 | 37,603, 43,537 |
-| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) | unchanged | as 2.0 | as 2.0 | 1,774.56 x 1,183.14 um (2,099,553 um2), own outline |
-| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 | 662,042 um2 | 685,332 um2 | 684,208 um2 (macros 379,925 um2) |
-| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% | 53.4% | 54.6% | 54.1% |
-| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% | 0.063% | 0.060% | 0.079% |
-| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
-| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% | -2.7%, 11.7% | -4.2%, 14.2% |
-| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open | held with the 2.0 margins | placement, clock tree and global route over (2.309, 1.169, 1.463 ns against 2.1, 1.0, 1.4), open |
-| power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW | 24.4 mW (goal at most 27.4) | 29.8 mW at 135 MHz (goal at most 32.16) | 29.4 mW at 135 MHz (goal at most 32.16) |
-| spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free | 107 groups, 1,284 cells, 137.0 um | 107 groups, 1,284 cells, 134.9 um | 104 groups, 1,248 cells, 132.9 um |
-| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% | 93% and 100% (97% with the bench patch, release run), 100%, 100% | 100% and 100%, 100%, 100% (with its bench patch) |
+| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` | 2.3, `fast2-9860cfb` | 3.0, `wide4-65d0684` | 3.1, `wideb3-6806e06` |
+|---|---|---|---|---|---|---|---|---|---|
+| core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns (2.3: 7.407 ns), slack >= 0 | +0.991 ns | +0.884 ns | +0.331 ns | +0.331 ns | +0.242 ns | +0.578 ns | +0.570 ns | +0.573 ns |
+| hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns | +0.071 ns | +0.082 ns | +0.086 ns | +0.073 ns |
+| scan shift (40 ns) setup, hold | >= 0 | +4.180, +0.104 ns | +4.148, +0.104 ns | +2.886, +0.083 ns | +2.796, +0.083 ns | +4.439, +0.071 ns | +2.629, +0.092 ns | +2.534, +0.086 ns | +2.548, +0.073 ns |
+| throughput | 1 chip per lane per polarization per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| latency, chip in to symbol out | at most 8 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
+| cells synthesized, placed | about 32,000 (2.0 at most 64,000) | 27,825, 31,463 | 27,859, 31,580 | 38,802, 44,820 | 44,820 placed, as 2.0; 38,492 in the changed copy's own synthesis | 36,271, 42,884 | 37,730, 43,388 | 37,603, 43,537 | 37,603, 44,074 |
+| outline, die | 1.5 : 1; 2.0 die area 2,136,000 to 2,140,000 um2 | 1,638.72 x 1,092.42 um | unchanged | 1,789.92 x 1,194.48 um (2,138,024 um2) | unchanged | as 2.0 | as 2.0 | 1,774.56 x 1,183.14 um (2,099,553 um2), own outline | as 3.0 |
+| standard-cell area | | 488,358 um2 | 490,351 um2 | 675,369 um2 | 675,369 um2 | 662,042 um2 | 685,332 um2 | 684,208 um2 (macros 379,925 um2) | 692,119 um2 (macros 379,925 um2) |
+| utilization | 54% | 53.8% | 53.9% | 54.1% | 54.1% | 53.4% | 54.6% | 54.1% | 54.5% |
+| static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% | 0.063% | 0.060% | 0.079% | 0.080% |
+| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
+| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% | -2.7%, 11.7% | -4.2%, 14.2% | -2.7%, 11.3%; spaced -2.6%, 11.0%, unspaced -5.3%, 14.7% |
+| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open | held with the 2.0 margins | placement, clock tree and global route over (2.309, 1.169, 1.463 ns against 2.1, 1.0, 1.4), open | held with the 2.0 margins (1.507, 0.900, 0.818, 0.043 ns); not set anew |
+| power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW | 24.4 mW (goal at most 27.4) | 29.8 mW at 135 MHz (goal at most 32.16) | 29.4 mW at 135 MHz (goal at most 32.16) | 29.9 mW at 135 MHz (goal at most 32.16) |
+| spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free | 107 groups, 1,284 cells, 137.0 um | 107 groups, 1,284 cells, 134.9 um | 104 groups, 1,248 cells, 132.9 um | 104 groups, 1,248 cells, 131.2 um |
+| testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% | 93% and 100% (97% with the bench patch, release run), 100%, 100% | 100% and 100%, 100%, 100% (with its bench patch) | 100% and 100%, 100%, 100% (3.0's bench patch) |
 
 Each column comes from the recorded run named in its heading, made on the
 commit that ends the run's name. Run `wide4-65d0684` was made on `65d0684`,
-whose layout is that of `625d16a`. Every release run checked its figures
+whose layout is that of `625d16a`, and run `wideb3-6806e06` on `64b1843`,
+whose layout is that of `6806e06`. Every release run checked its figures
 against its release's record, and the 2.0 column is release 2.0's own
 release run, whose layout equals that of its recorded run `l2-46f884d`.
 
@@ -80,7 +82,11 @@ release run, whose layout equals that of its recorded run `l2-46f884d`.
 - The SRAM's minimum cycle time is not in the kit's Liberty and was not
   checked (record "Release 3.0", section Not run).
 - Wire resistance was not correlated (record "RC correlation").
-- Release 3.1 has no release run yet.
+- Release 3.1 holds release 2.0's stage margins on its signed-off layout, but
+  three calibration layouts of other placement seeds lose up to 1.760 ns at
+  the clock tree, so no margin was set anew and the aim of half of release
+  2.0's is not met (`stage_margin_calibration_l2_wide_b` in `tb/pending`,
+  record "Release 3.1 predictable stages", section Stage margins).
 
 The known weaknesses of every release are listed in the release notes.
 
@@ -96,7 +102,9 @@ a folder elsewhere.
 | `make final` | release 1.0 from synthesis to GDS in `build/xpic/` | 6 min |
 | `make signoff` | release 1.0's `final`, sign-off run, hand-off views and own checks | 25 min |
 | `make wide-final` | release 3.0 from synthesis to GDS in `build/xpic_l2_wide/` | 13 min |
-| `make wide-signoff` | release 3.0's sign-off with its own checks | 36 min |
+| `make wide-signoff` | release 3.0's sign-off with its own checks and early flow | 50 min |
+| `make wideb-final` | release 3.1 from synthesis to GDS in `build/xpic_l2_wide_b/` | 35 min |
+| `make wideb-signoff` | release 3.1's sign-off with its own checks, release 3.0's views built for the LEF comparison | 75 min |
 
 The targets of the later releases carry a prefix and build in a folder of
 their own: `l2-` (2.0, `build/xpic_l2/`), `hold-` (2.1,
