@@ -65,6 +65,30 @@ proc routed_pins {} {
 }
 set routed_before [routed_pins]
 
+# Tell whether a gate drives no load
+proc drives_nothing {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            return 0
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
+# List the gates that drive no load before the change
+set start_dead {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [drives_nothing $inst]} {
+        lappend start_dead [$inst getName]
+    }
+}
+
 # Measure what is to be done, on the router's extraction of the start layout
 set rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 proc read_extraction {tag} {
@@ -235,20 +259,15 @@ foreach entry $eco_endpoints {
 puts "functional_eco: $moved_pins register pins moved to new logic"
 
 # Remove the gates that drive nothing now, buffers and ties of the old logic
-# included. Registers, SRAMs and the clock gates stay.
-proc drives_nothing {inst} {
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        incr outputs
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-            return 0
-        }
+# included. Registers, SRAMs, the clock gates and the spare cells stay.
+# Keep the gates that drove nothing before the change, where the release asks
+# for an ECO that touches only the logic that it changes
+set changed_only [expr {[info exists env(FLOW_ECO_CHANGED_ONLY)] && $env(FLOW_ECO_CHANGED_ONLY)}]
+set dead_at_start {}
+if {$changed_only} {
+    foreach name $start_dead {
+        dict set dead_at_start $name 1
     }
-    return [expr {$outputs > 0}]
 }
 set swept {}
 set again 1
@@ -257,6 +276,9 @@ while {$again} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [regexp {^sg13g2_(s?dfr|dfb|dll|dlh|slgcp|antenna|fill|decap)} [$master getName]]} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]] || [dict exists $dead_at_start [$inst getName]]} {
             continue
         }
         if {![drives_nothing $inst]} {
@@ -656,6 +678,18 @@ foreach inst [$block getInsts] {
     }
 }
 set_dont_touch [get_cells $start_cells]
+
+# Hold the nets that the change leaves as they were too, where the release
+# asks for it, so that repair buffers only new and changed nets
+set held_nets {}
+if {$changed_only} {
+    dict for {name pins} [routed_pins] {
+        if {[dict exists $routed_before $name] && [dict get $routed_before $name] eq $pins} {
+            lappend held_nets $name
+        }
+    }
+    set_dont_touch [get_nets $held_nets]
+}
 estimate_parasitics -placement
 puts [format "functional_eco: placed, setup slow WNS %.3f ns, hold fast WNS %.3f ns" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
@@ -665,6 +699,21 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 unset_dont_touch [get_cells $start_cells]
+if {[llength $held_nets]} {
+    unset_dont_touch [get_nets $held_nets]
+}
+
+# Hold the nets that the change leaves as they were too, where the release
+# asks for it, so that repair buffers only new and changed nets
+set held_nets {}
+if {$changed_only} {
+    dict for {name pins} [routed_pins] {
+        if {[dict exists $routed_before $name] && [dict get $routed_before $name] eq $pins} {
+            lappend held_nets $name
+        }
+    }
+    set_dont_touch [get_nets $held_nets]
+}
 puts [format "functional_eco: repaired, setup slow WNS %.3f ns, hold fast WNS %.3f ns, %d hold buffers" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast] $hold_buffers]
 
