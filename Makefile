@@ -345,6 +345,7 @@ include flow/lowpower.mk
 include flow/fast.mk
 include flow/wide.mk
 include flow/wideb.mk
+include flow/access.mk
 include checks/wide_checks.mk
 include checks/wideb_checks.mk
 include checks/rc_groups.mk

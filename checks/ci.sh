@@ -107,10 +107,18 @@ predictable_stages() {
     step predictable_stages wideb_floorplan_fault make wideb-check-floorplan-fault
 }
 
+# Release 3.2
+# Its layout is an ECO on release 3.1's routed one, which CI does not build,
+# so CI runs its lock, design file and bench alone. Its mutants and coverage
+# run in make access-signoff.
+access_release() {
+    step access_release access_function make access-function
+}
+
 # Run the lists side by side, then print their logs in order
 # The technology set-up and the patched copies are shared, so they are made
 # first.
-if ! make tech l2-src hold-src lp-src fast-src wide-src > "$log_dir/tech.log" 2>&1; then
+if ! make tech l2-src hold-src lp-src fast-src wide-src access-src > "$log_dir/tech.log" 2>&1; then
     tail -15 "$log_dir/tech.log"
     echo "0 passed, 1 failed"
     exit 1
@@ -130,16 +138,18 @@ wide_memories &
 wide_memories_job=$!
 predictable_stages &
 predictable_stages_job=$!
+access_release &
+access_release_job=$!
 wait $released_job $derivative_job $metal_change_job $power_recovery_job $speed_grade_job $wide_memories_job \
-    $predictable_stages_job
+    $predictable_stages_job $access_release_job
 cat "$log_dir/released.out" "$log_dir/derivative.out" "$log_dir/metal_change.out" "$log_dir/power_recovery.out" \
-    "$log_dir/speed_grade.out" "$log_dir/wide_memories.out" "$log_dir/predictable_stages.out"
+    "$log_dir/speed_grade.out" "$log_dir/wide_memories.out" "$log_dir/predictable_stages.out" "$log_dir/access_release.out"
 
 # Count the results
 passed=$(cat "$log_dir"/*.results | grep -c " passed$")
 failed=$(cat "$log_dir"/*.results | grep -c " FAILED$")
 failures=$(cat "$log_dir"/*.results | awk '$2 == "FAILED" {printf " %s", $1}')
-expected=28
+expected=29
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + expected - passed - failed))

@@ -41,9 +41,26 @@ step() {
 # release 2.1 on the derivative's layout, with "lp" release 2.2, the
 # derivative implemented again at lower power, with "fast" release 2.3,
 # release 2.2 closed again at 135 MHz, with "wide" release 3.0, the block
-# with three wide SRAMs, or with "wideb" release 3.1, release 3.0 laid out
-# again
-if [ "${1:-}" = fast ]; then
+# with three wide SRAMs, with "wideb" release 3.1, release 3.0 laid out
+# again, or with "access" release 3.2, the functional ECO on release 3.1's
+# layout
+if [ "${1:-}" = access ]; then
+    log_dir=build/signoff_steps_access
+    mkdir -p "$log_dir"
+    step final make access-final
+    step signoff_command make access-signoff-run
+    step handoff make access-handoff
+    step handoff_faults make access-handoff-faults
+    step lef make access-lef
+    step floorplan make access-check-floorplan-final
+    step scan_shift make access-scan-shift
+    step four_state make access-four-state FOUR_STATE_RUNS="rtl synth layout"
+    step gates make access-gates
+    step rc_correlation make access-rc-correlation
+    step stage_margins make access-stage-margins
+    step port_slack make access-port-slack PORT_SLACK_RUN=${PORT_SLACK_RUN:-access-$(git rev-parse --short=7 HEAD)}
+    step power_budget make power-budget POWER_RUN=${BUILD:-build}/signoff/xpic_l2_wide_b_eco
+elif [ "${1:-}" = fast ]; then
     log_dir=build/signoff_steps_fast
     mkdir -p "$log_dir"
     step final make fast-final
