@@ -164,9 +164,10 @@ The block and interface specifications carry every fix.
      - A core reset of 17.4 ns between two ``apb_pclk`` edges is never seen
        by the APB side. It sends no configuration, so the core drops every
        beat, and a pending pilot access is never aborted, so the bus hangs.
-     - Once sampled, the core reset is held for at least 8 ``clk`` cycles,
-       longer than three APB periods, and this held reset is what the APB
-       side synchronizes.
+     - Once sampled, the core reset is held for at least 9 ``clk`` cycles,
+       and this held reset is what the APB side synchronizes. The
+       ``apb_pclk`` period must be shorter than these 9 cycles (integration
+       notes, section Clocks).
      - ``core_reset``: a 17.4 ns pulse, then traffic and an access
    * - S2
      - serious

@@ -1927,9 +1927,16 @@ Clocks
 ``clk`` (115 MHz, 8.695 ns) and ``apb_pclk`` (50 MHz, 20 ns) are
 asynchronous. Every path between them inside the block passes a synchronizer
 or a qualified handshake, so you can drive them from separate trees with any
-phase and frequency relation. The constraints reserve 0.26 ns of clock
-uncertainty for setup and 0.05 ns for hold (block specification, section
-Clocks and resets), which must cover the jitter of your clocks.
+phase relation. The ``apb_pclk`` period must be shorter than 9 ``clk``
+periods, the shortest held core reset (section Resets), by at least the setup
+and hold window of a flip-flop. Otherwise a short core reset can fall between
+two ``apb_pclk`` edges and go unseen, and the APB side then sends no
+configuration and never ends a core access that was in flight. This puts
+``apb_pclk`` above 12.8 MHz with ``clk`` at 115 MHz and above 15 MHz with
+``clk`` at 135 MHz, so the 50 MHz of the constraints is well inside it. The
+constraints reserve 0.26 ns of clock uncertainty for setup and 0.05 ns for
+hold (block specification, section Clocks and resets), which must cover the
+jitter of your clocks.
 
 .. list-table:: Mean clock arrival at the block's registers, run ``final-631c34c``
    :header-rows: 1
@@ -1975,12 +1982,13 @@ can be lost in the synchronizer's first stage. Hold each pin low for at least
 two periods of its clock, 17.39 ns for ``rst_n`` and 40 ns for
 ``apb_presetn``.
 
-Once the pin is seen, the block stretches the reset itself. The core stays in
-reset for at least 8 ``clk`` cycles after the synchronizer last saw
-``rst_n`` low, and the APB side for at least 2 ``apb_pclk`` cycles after
-``apb_presetn``. The core's hold is longer than three APB periods, so the APB
-side sees every core reset however short the pulse at the pin (design review,
-S1), and you need not stretch ``rst_n`` for it.
+Once the pin is seen, the block stretches the reset itself. The core's logic
+stays in reset for 8 ``clk`` cycles more than the synchronizer sees ``rst_n``
+low, so for at least 9 cycles (78.3 ns at 115 MHz, 66.7 ns at 135 MHz), and
+the APB side's for at least 3 ``apb_pclk`` cycles. The APB side learns of a
+core reset from this held reset, so with ``apb_pclk`` inside the bound of
+section Clocks it sees every core reset however short the pulse at the pin
+(design review, S1), and you need not stretch ``rst_n`` for it.
 
 At power-up:
 
@@ -1995,6 +2003,17 @@ At power-up:
 4. Load the pilot words through the ``PILOT`` window before you set
    ``CTRL.ENABLE``. The SRAMs start with arbitrary contents and keep them
    through either reset.
+
+Software cannot see when the core leaves reset. A core access that ends with
+``apb_pslverr`` met a core reset and was not carried out, so repeat it, at
+power-up and after every later core reset. From release 3.2 a core access
+set up 3 ``apb_pclk`` cycles or more after ``rst_n`` rises waits until the
+core has left reset and then completes normally, so you need not wait longer
+than that. In releases 1.0 to 3.1 a core access ends with ``apb_pslverr``
+until 13 ``clk`` periods and 3 ``apb_pclk`` periods after ``rst_n`` rises
+(157 ns at 135 MHz and 173 ns at 115 MHz, with ``apb_pclk`` at 50 MHz), so
+either wait 180 ns before the first one or repeat it. The interface
+specification gives the exact edges (section Resets).
 
 Tie ``scan_mode`` and ``scan_en`` low in functional use. ``scan_mode`` high
 bypasses the reset synchronizers, opens the ``scan_out`` gates and disables

@@ -254,7 +254,13 @@ Frames that start before the configuration has reached the core after a core
 reset are accepted and dropped (see Resets). A beat that arrives before the
 first start of frame after a reset is accepted and dropped. A start of frame
 in the middle of a symbol drops that symbol's chips; the new frame starts
-afresh.
+afresh. A start of frame whose frame holds no whole symbol (one beat at
+spreading factor 4 with L = 2, for example) takes the configuration like any
+other, but no symbol carries it to the canceller's multiply stage. What a
+start does there (pending coefficients applied or discarded, or the
+coefficients cleared and a solve cancelled in a disabled frame) waits for the
+next start of frame that has a whole symbol, and follows that frame's
+configuration.
 
 Carrier recovery
 ~~~~~~~~~~~~~~~~
@@ -279,8 +285,10 @@ A register marked "(release 1.1)" is absent from release 1.0 builds, where its
 address is unlisted. A field marked "(release 2.1)" is absent from builds
 of earlier releases, where its bits read 0 and are ignored on write.
 "Core" registers are carried out in the ``clk`` domain by the core access and
-take several ``apb_pclk`` cycles with ``apb_pready`` low. Other registers
-complete with no wait state. A write to a configuration register while a
+take several ``apb_pclk`` cycles with ``apb_pready`` low. A read of
+``CLEAR`` and a write to a read-only core register take these wait states and
+complete without error. The read returns 0 and the write is ignored. Other
+registers complete with no wait state. A write to a configuration register while a
 configuration transfer is in flight also completes at once: the transfer
 carries the held copy that it started with, which the write does not touch,
 and a further transfer follows with the new values.
@@ -388,7 +396,8 @@ and the pilot and segment stores. A disabled frame's start still sets the
 coefficients to 0, whatever ``HOLD`` says. If you enable the block again with
 ``HOLD`` set, they stay 0 until a frame with ``HOLD`` clear takes a solve.
 
-A core access completes within 40 ``apb_pclk`` cycles.
+A core access completes within 40 ``apb_pclk`` cycles, counted from the
+start of its setup phase.
 
 ``SATURATED`` counts the output symbols in which saturation replaced at least
 one of the four components (I and Q of y0 and y1). A component is clipped
@@ -434,30 +443,50 @@ resets together.
        the port flip-flop), and the logic behind them is reset one edge
        later, so beats accepted until then are discarded. Slot mask, counters, coefficients, the
        phase table and the core's configuration copy reset. The APB registers
-       and the pilot stores keep their contents. The core stays in reset for at
-       least 8 ``clk`` cycles after it samples the pin low.
+       and the pilot stores keep their contents. The core's logic stays in
+       reset for 8 ``clk`` cycles more than the synchronizer sees the pin low,
+       so for at least 9 cycles.
    * - after ``rst_n`` rises
      - beats are accepted and dropped until the configuration has arrived (or
        the APB domain is seen in reset, and the defaults apply) and a start of
        frame is seen. The APB side sends the configuration once it sees the
-       core leave reset.
-   * - APB access to a core register during a core reset
-     - completes at once with ``apb_pslverr`` high; a write is not carried
-       out, now or later
-   * - core access pending when the core reset starts
+       core leave reset, and it reaches the core within 7 ``apb_pclk`` periods
+       and 4 ``clk`` periods after ``s_axis_tready`` rises (at 50 MHz, 170 ns
+       with ``clk`` at 135 MHz and 175 ns at 115 MHz). A start of frame accepted
+       after that is taken, and one accepted earlier can be dropped with its
+       frame.
+   * - core access during a core reset
+     - refused: it completes at once with ``apb_pslverr`` high and read data
+       0, and a write is never carried out, now or later. The paragraphs
+       below the table give the edges
+   * - core access set up after ``rst_n`` rises, before the core has left
+       reset
+     - waits with ``apb_pready`` low until the APB side sees the core's held
+       reset high, then completes normally, within the 40 cycles of section
+       Register map (release 3.2). Releases 1.0 to 3.1 refuse it
+   * - core access in flight, or waiting, when the core reset starts
      - aborted: completes with ``apb_pslverr`` high. A write that the core had
        already carried out before its reset stays written (the order of the
        write and the reset is free); an aborted write is never carried out
        after the reset
+   * - ``rst_n`` pulse that falls between two ``apb_pclk`` edges (release
+       3.2)
+     - the APB side sees the held reset but not the pin, so no access is
+       refused. An access decoded while the held reset is seen low waits and
+       then completes normally, and one in flight when it is first seen is
+       aborted
    * - ``apb_presetn`` low
      - ``apb_pready`` is 0 from the fourth ``apb_pclk`` edge after the pin
        falls, and the APB logic is reset one edge later. The configuration
        registers return to their defaults; a pending core access is dropped and
        never carried out. The core keeps running with its copy.
    * - after ``apb_presetn`` rises
-     - the APB side sends the default configuration, which the core applies at
-       its next start of frame. An access whose setup phase comes in the first
-       cycle after the reset ends completes normally.
+     - the APB logic leaves reset at the seventh ``apb_pclk`` edge after the
+       pin rises, or the eighth if the pin rises close to an edge. That edge
+       is the first at which an access is decoded, and an access set up
+       earlier waits with ``apb_pready`` low and then completes normally. The
+       APB side then sends the default configuration, which the core applies
+       at its next start of frame.
    * - ``rst_n`` low with ``HOLD`` set
      - the core's copy of ``HOLD`` clears with the rest of its copy, and the
        coefficients in use and any pending ones reset to 0. ``CTRL`` keeps
@@ -474,6 +503,25 @@ resets together.
      - ``HOLD`` returns to 0 in ``CTRL`` and in the core's copy, and the
        coefficients reset to 0. Whichever reset ends first, the core takes the
        default configuration, with ``ENABLE`` and ``HOLD`` low.
+
+The APB side samples the core's held reset, and from release 3.2 also the
+``rst_n`` pin, through two-flop synchronizers on ``apb_pclk``. It sees a
+change of either from the third ``apb_pclk`` edge after the change, or the
+fourth if the change comes close to an edge. The held reset falls at the
+fourth ``clk`` edge after ``rst_n`` falls and rises at the twelfth after
+``rst_n`` rises, one edge later if the pin changes close to an edge. A core
+access is decoded at the edge that ends its setup phase. It is refused if the
+APB side then sees both the held reset and the pin low (release 3.2), or the
+held reset low (releases 1.0 to 3.1).
+
+In release 3.2 a core access is therefore refused from the third
+``apb_pclk`` edge after the held reset falls to the second edge after
+``rst_n`` rises, each one edge later if the change comes close to an edge.
+With ``clk`` at 135 MHz the held reset falls 22 to 37 ns after ``rst_n``, so
+at 50 MHz the refusal starts at the fourth or fifth ``apb_pclk`` edge after
+``rst_n`` falls, and at the sixth at the latest. An access decoded after
+``rst_n`` falls and before then is started and then aborted. In releases 1.0 to 3.1 the refusal lasts to
+the second ``apb_pclk`` edge after the held reset rises, or the third.
 
 Where requests meet
 -------------------
@@ -494,11 +542,16 @@ Where requests meet
    * - correlator write and averager read on one segment store
      - the correlator writes; the read is lost only when the pass is being
        abandoned
-   * - start of frame during a pass
+   * - start of frame during a pass, of an enabled or a disabled frame
      - the pass is abandoned and counted in ``ABANDONED``
-   * - start of frame within the header, or within 4 beats after its last
-       beat
-     - the cut frame's slot stays invalid; the new frame starts normally
+   * - start of frame within the header, or at most 5 ``clk`` cycles after
+       its last beat
+     - the cut frame's slot stays invalid; the new frame starts normally. The
+       cycles are counted between the edges at which the two beats leave the
+       input skid buffer, which with the buffer empty are the edges after
+       those that accept them. A later start leaves the slot valid if the
+       frame's pass has started, which needs its pair (section Carrier
+       recovery)
    * - solve ends in the cycle that a start of frame enters the multiply stage
      - the new coefficients apply from the following start of frame, or are
        discarded there if that frame has ``HOLD`` set

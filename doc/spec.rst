@@ -45,9 +45,9 @@ block takes L chips per polarization per cycle at 115 MHz.
    * - averager pass
      - 2,048 read cycles
      - 2,048 read cycles
-   * - shortest frame that gives an estimate
-     - 2,700 cycles
-     - 3,200 cycles
+   * - frame that gives an estimate, with its pair during the header
+     - at least 2,700 cycles
+     - at least 3,200 cycles
 
 The block is built with L = 1, the value whose first synthesis came nearest
 the planned 32,000 cells: 28,164 cells at one lane against 38,933 at two (run
@@ -69,9 +69,9 @@ Every accepted beat passes one in-order pipeline:
 5. The output register and the output skid buffer of three entries drive the
    combiner port.
 
-The latency from the edge that accepts a symbol's last chip to the edge at
-which the symbol is first offered on ``m_axis`` is at most 8 cycles, with
-``m_axis_tready`` high.
+The latency from the edge that accepts a symbol's last chip to the edge after
+which ``m_axis_tvalid`` is first high with the symbol is at most 8 cycles,
+with ``m_axis_tready`` high.
 
 Flow control
 ~~~~~~~~~~~~
@@ -268,7 +268,7 @@ despread and passed with zero coefficients. It is not correlated, no pass or
 solve runs for it, and carrier-recovery words are ignored. When the first
 disabled frame's start reaches the multiply stage, the active and pending
 coefficients clear to 0, and any pass or solve still running is cancelled.
-The first enabled frame clears the slot-valid mask and takes slot 0.
+The cancelled pass counts in ``ABANDONED``. The first enabled frame clears the slot-valid mask and takes slot 0.
 
 A pilot store write cancels any running pass and solve, and any pending
 coefficients. The coefficients in use stay.
@@ -335,9 +335,12 @@ takes reset at clock edges. The handshake flip-flops at each port
 (``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready``) take reset one edge
 ahead of the logic behind them, so no ready or valid changes between edges and
 no port accepts a transfer while the logic behind it is in reset. Once the
-core reset is sampled, it is held for at least 8 ``clk`` cycles, longer than
-three APB periods, so that the APB side always sees it. The APB reset is held
-likewise for at least 2 ``apb_pclk`` cycles. In ``shift`` the synchronizers
+core reset is sampled, it is held for 8 ``clk`` cycles more than the
+synchronizer sees the pin low, so for at least 9 cycles (78.3 ns at 115 MHz,
+66.7 ns at 135 MHz). The APB side synchronizes this held reset, and it sees
+every core reset if the ``apb_pclk`` period is shorter than 9 ``clk`` periods
+(integration notes, section Clocks). The APB reset is held likewise, for at
+least 3 ``apb_pclk`` cycles. In ``shift`` the synchronizers
 are bypassed by ``scan_mode`` and the reset pins act directly.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``xpic_clock_gate``, with ``scan_en`` as
@@ -362,7 +365,10 @@ Each side sees the other's reset through a synchronizer. While the other side
 is in reset, a side aborts its pending request and holds its handshake
 detector. After its own reset, it follows the synchronizer for two cycles
 before it takes a request. An aborted access is never carried out later.
-Holding registers carry no reset.
+Holding registers carry no reset. From release 3.2 the APB side also sees the
+``rst_n`` pin through a synchronizer of its own, so that a core access set up
+while the core's held reset ends waits instead of being refused (interface
+specification, section Resets).
 
 Scan
 ~~~~
