@@ -9,6 +9,25 @@ in the README's table of targets and measured results, each column from the
 run that it names. The runs are listed in the run table (XPIC runs) and told
 in its records.
 
+Weaknesses of releases 1.0 to 3.1
+---------------------------------
+
+Every release from 1.0 to 3.1 has these two, which release 3.2 mends on
+release 3.1's layout:
+
+* A core access whose setup phase comes after the core has left reset
+  (``s_axis_tready`` high again), but before the APB side sees the core's
+  held reset high, 2 to 3 ``apb_pclk`` edges later, ends at once with
+  ``apb_pslverr``. A read then returns 0, and a ``PILOT`` write is not carried
+  out. Repeat such an access, or wait 180 ns after ``rst_n`` rises before the
+  first core access (integration notes, section Resets).
+* The release's bench lets a configuration write take up to 16 wait states
+  and passes it, where the interface specification allows none outside the
+  APB side's own held reset (section Register map). Its core reset runs accept
+  either outcome for an access set up in the first ``apb_pclk`` cycle after
+  ``rst_n`` rises, and check the read data and the ``PILOT`` write only
+  against the outcome that came back.
+
 Release 1.0
 -----------
 
@@ -30,6 +49,9 @@ gives.
 
 Known weaknesses:
 
+* A core access just after a core reset ends with ``apb_pslverr``, and the
+  bench passes a configuration write with up to 16 wait states (section
+  Weaknesses of releases 1.0 to 3.1).
 * The stage margins rest on three runs. Wire capacitance was fitted on one
   layout, and resistance was not correlated (record "RC correlation").
 
@@ -63,9 +85,11 @@ Known weaknesses:
   the equivalence proofs show it complete.
 * The ECO moved the wires of 2,854 nets to reroute 480, and APB inputs lost up
   to 1.17 ns of setup slack (integration notes, section Release 1.1).
-* A ``SATURATED`` read in the first cycle after a core reset ends with
-  ``apb_pslverr``, and a clear that keeps its own cycle's increment looks like
-  one a cycle earlier (release 1.1 bench guide, Limits).
+* A core access just after a core reset ends with ``apb_pslverr``, and the
+  bench passes a configuration write with up to 16 wait states (section
+  Weaknesses of releases 1.0 to 3.1).
+* A clear that keeps its own cycle's increment looks like one a cycle earlier
+  (release 1.1 bench guide, Limits).
 * Four mutants survive in the draw on the patched RTL, all in 1.0 logic, and
   the draw moves with the build folder's path (record "Release 1.1").
 * The ECO stage's margin rests on one run.
@@ -100,6 +124,9 @@ README's 2.0 column comes from the release run itself.
 
 Known weaknesses:
 
+* A core access just after a core reset ends with ``apb_pslverr``, and the
+  bench passes a configuration write with up to 16 wait states (section
+  Weaknesses of releases 1.0 to 3.1).
 * The derivative's four surviving mutants are argued in its bench guide.
 * The spare groups reach every logic cell within 148.1 um of the 150 um
   allowed, measured from each group's middle, which legalization can move.
@@ -142,6 +169,9 @@ still pass, and release 2.0's routed DEF is rebuilt as released.
 
 Known weaknesses:
 
+* A core access just after a core reset ends with ``apb_pslverr``, and the
+  bench passes a configuration write with up to 16 wait states (section
+  Weaknesses of releases 1.0 to 3.1).
 * Release 2.1 lost 0.090 ns of ``shift`` setup slack on the bounded reset path
   to the coefficients, whose reset leaf also drives the new ``frame_hold``
   reset (record "Release 2.1 coefficient hold").
@@ -192,6 +222,9 @@ section Stage margins).
 
 Known weaknesses:
 
+* A core access just after a core reset ends with ``apb_pslverr``, and the
+  bench passes a configuration write with up to 16 wait states (section
+  Weaknesses of releases 1.0 to 3.1).
 * Release 2.2's function is compared with 2.1's by a lock-step simulation.
   The sequential equivalence proof ended undecided at its budget, and the
   phase table's planted fault is caught only through unknown values in the
@@ -245,6 +278,9 @@ Release 2.3 has no open item.
 
 Known weaknesses:
 
+* A core access just after a core reset ends with ``apb_pslverr``, and the
+  bench passes a configuration write with up to 16 wait states (section
+  Weaknesses of releases 1.0 to 3.1).
 * Release 2.3's function is compared with 2.2's by a lock-step simulation.
   The sequential equivalence proof ended undecided at its budget, and the
   planted late partial product is caught mostly through unknown values
@@ -334,6 +370,9 @@ route with the spacing moved the loss to detailed routing (record "Release
 
 Known weaknesses:
 
+* A core access just after a core reset ends with ``apb_pslverr``, and the
+  bench passes a configuration write with up to 16 wait states (section
+  Weaknesses of releases 1.0 to 3.1).
 * Release 3.0's function is compared with 2.3's by a lock-step simulation.
   The sequential proof ended undecided at once, because the two designs'
   macros cannot be paired, and the swapped segment halves are missed by 4 of
@@ -409,6 +448,9 @@ clock tree on the APB read multiplexer, so the calibration tables' rule gives
 margins above release 2.0's and none was set anew, and the aim of half of
 release 2.0's margins up to global route is not met. Known weaknesses:
 
+- A core access just after a core reset ends with ``apb_pslverr``, and the
+  bench passes a configuration write with up to 16 wait states (section
+  Weaknesses of releases 1.0 to 3.1).
 - The APB decode and read multiplexer keep weak cells on nets that the later
   global routes lengthen, and were not sized at placement.
 - The expected latency rule was derived on release 3.0's tree, whose mean
