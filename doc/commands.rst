@@ -20,9 +20,10 @@ Make targets
    * - ``make ci``
      - the test command, which runs the lock and bench of every release,
        mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 3.0, early flow and
-       checks of 1.0, 2.0 and 3.1, 3.0's lock-step and held-term checks, and
-       3.1's lock and design check. Release 2.3's mutants, coverage,
-       lock-step check and early flow run in ``make fast-signoff``, and
+       checks of 1.0, 2.0 and 3.1, 3.0's lock-step and held-term checks,
+       3.1's lock and design check, and 3.2's lock, design check and bench.
+       Release 2.3's mutants, coverage, lock-step check and early flow run in
+       ``make fast-signoff``, and
        release 3.0's early flow in ``make wide-signoff``.
      - 8 to 13 min
    * - ``make final``
@@ -171,6 +172,31 @@ Make targets
      - any target above on release 3.1's folder ``build/xpic_l2_wide_b/``,
        after its synthesized netlist and grid stage are compared with release
        3.0's
+     -
+   * - ``make access-layout``
+     - release 3.2: release 3.1's layout, the patched copy in
+       ``build/xpic_l2_wide_b_eco/src/``, its synthesis, the change list
+       against release 3.1's routed netlist and the ECO stage in
+       ``build/xpic_l2_wide_b_eco/change/``
+     - 45 min, 3 min after ``wideb-final``
+   * - ``make access-final``
+     - release 3.2's ECO layout with its GDS, views and picture
+     - 5 min after ``wideb-final``
+   * - ``make access-gates``, ``make access-lef``
+     - the bench's clock-gate and reset runs on release 3.2's final netlist,
+       and its abstract against release 3.1's
+     - 10 min, 5 min after the layouts
+   * - ``make access-function``
+     - release 3.2's lock, design file and bench, as CI runs them
+     - 5 min
+   * - ``make access-signoff``
+     - release 3.2, the sign-off command with its frozen table against release
+       3.1's layout, hand-off views and their faults, the abstract against
+       release 3.1's, floorplan and scan, four-state, gate-level runs, RC
+       correlation, the ECO stage's margin, port slack and power budget
+     - 75 min, with release 3.1's layout
+   * - ``make access-TARGET``
+     - any target above on release 3.2's folder ``build/xpic_l2_wide_b_eco/``
      -
 
 Stopped sign-off steps

@@ -466,3 +466,52 @@ Every release
 
 The density rules were not run on any release, there is no metal fill, and
 the sign-off does not judge current density.
+
+Release 3.2
+-----------
+
+Release 3.2 (``xpic_l2_wide_b_eco``) is release 3.1 with one fault mended by a
+functional ECO on its routed layout. A core access set up as the core's reset
+ends now waits with ``apb_pready`` low and completes normally, instead of
+ending with ``apb_pslverr`` (interface specification, section Resets). The APB
+side synchronizes the ``rst_n`` pin as well as the core's held reset, and
+refuses a core access only while it sees both low. Release 3.2 keeps release
+3.1's outline, pins, macros, grid, constraints, port budgets and locked
+limits, so it is a drop-in for release 3.1. It builds in
+``build/xpic_l2_wide_b_eco/`` from release 3.0's sources with the patches in
+``eco/access/``, and its runs are told in the records "Release 3.2 core access
+ECO" and "Release 3.2".
+
+.. figure:: images/xpic_l2_wide_b_eco_routed.png
+   :width: 60%
+
+   Routed layout of release 3.2, run ``access-fa98f79``, drawn by ``make
+   access-readme-picture``.
+
+The release closed the RTL patch, the bench patch with the first core access
+after a core reset and the zero-wait rule of the configuration registers,
+the change list and ECO stage, the configuration with its frozen table
+against release 3.1's layout and the ECO's own goals, its sign-off steps, the
+specification's corrections and the kit's extra DRC rules on releases 3.1 and
+3.2 (0 markers each, runs ``extra-drc-l2-wide-b`` and ``extra-drc-access``).
+The ECO adds 16 cells (2 flops, 8 gates, 2 ties, 2 clock leaf buffers and 2
+repair buffers) and removes 3, and resizes and moves none. Setup and hold
+slack are release 3.1's (+0.573 and +0.073 ns), and the power is 29.91 mW
+against 29.89 mW. CI runs release 3.2's lock, design check and bench.
+
+The recorded run is ``make access-signoff SIGNOFF_FLAGS=--record`` on commit
+``fa98f79`` (run ``access-fa98f79``), from which the README's column comes:
+SIGNOFF PASS with 30 checks, and all 13 project steps passed.
+
+Known weaknesses:
+
+* The detailed router's repair of the new wires moved the wires of 877 other
+  nets, and one new clock leaf buffer is a ``sg13g2_buf_16`` that drives one
+  flop (record "Release 3.2 core access ECO").
+* An access set up at the first or second ``apb_pclk`` edge after ``rst_n``
+  rises is still refused, as the specification gives, so software that
+  starts at once after the release still sees ``apb_pslverr``.
+* The bound on the ``apb_pclk`` period for core resets was checked in scratch
+  simulations at slow ``apb_pclk``, not in the bench, which runs it at 20 ns.
+* The weaknesses of release 3.1 that concern its layout and stage margins
+  stay, since the ECO keeps that layout.

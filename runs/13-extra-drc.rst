@@ -52,6 +52,19 @@ configuration that sets ``extra_rules = true`` and its own output folder:
      - 862 KLayout rules
      - 0
      - 2,067 s
+   * - ``extra-drc-l2-wide-b``
+     - release 3.1's layout, rebuilt by ``make wideb-final`` in this clone with
+       the routed DEF of ``wideb3-6806e06`` (sha256 ``6767f1c1``), streamed to
+       GDS sha256 ``7667094b``
+     - the decks front, back, wells and extra0 to extra5, whose logs name 591 rules executed
+     - 0
+     - 1,116 s
+   * - ``extra-drc-access``
+     - release 3.2's ECO layout (routed DEF sha256 ``d3aa61fc``, GDS sha256
+       ``a4a770f8``), built by ``make access-final``
+     - the decks front, back, wells and extra0 to extra5, whose logs name 591 rules executed
+     - 0
+     - 1,073 s
 
 ::
 
@@ -79,6 +92,18 @@ in the same way, with ``-j 4``, while other runs shared the machine::
 
    PASS  drc          3 of 3 items passed, 2067 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The runs on releases 3.1 and 3.2 used scratch copies of
+``signoff/xpic_l2_wide_b.toml`` and ``signoff/xpic_l2_wide_b_eco.toml`` in the
+same way, side by side with other runs::
+
+   PASS  drc          3 of 3 items passed, 1116 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+   PASS  drc          3 of 3 items passed, 1073 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
            note: density was not checked
 
 Every marker database (front, back, wells and extra0 to extra5) is empty, in

@@ -733,7 +733,7 @@ sign-off's record check compares against, written by the last whole run with
      - release 2.3's global route of ``fast2-9860cfb`` routed in detail with vias inside the Metal1 pins: its three loops gone, one new
      - +0.322
      - 0
-     - 
+     -
      - 0
      - 0
      - 685,332
@@ -755,7 +755,7 @@ sign-off's record check compares against, written by the last whole run with
      - release 3.0, lead 0.4 ns, signal wires above Metal1: the ECO stage's route kept 13 shorts and was stopped
      - +0.414
      - 0
-     - 
+     -
      - 0
      - 13
      - 681,218
@@ -786,11 +786,11 @@ sign-off's record check compares against, written by the last whole run with
      - ``240c139`` with density 0.36
      - 2
      - global route +0.767 ns; detailed routing did not converge and was stopped
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
-     - 
+     -
      - 680,496
      - Release 3.0 three wide SRAMs
    * - ``wide-ctsopt``
@@ -810,10 +810,10 @@ sign-off's record check compares against, written by the last whole run with
      - global route within its margin, detailed routing 87 endpoints over; not kept
      - +0.313
      - 0
-     - 
+     -
      - 9
      - 0
-     - 
+     -
      - Release 3.0 three wide SRAMs
    * - ``wide4-65d0684``
      - ``65d0684`` (layout of ``625d16a``)
@@ -1035,3 +1035,69 @@ sign-off's record check compares against, written by the last whole run with
      -
      -
      - Release 3.1
+   * - ``extra-drc-l2-wide-b``
+     - ``b48ae7a`` (layout of ``wideb3-6806e06``)
+     - 2
+     - the kit's extra DRC rules on release 3.1's layout, rebuilt in this clone (routed DEF ``6767f1c1``, GDS sha256 ``7667094b``): 0 markers, 1,116 s
+     -
+     -
+     -
+     -
+     - 0
+     - 692,119
+     - Extra DRC rules
+   * - ``access-trial1``
+     - working tree on ``7210a7c``
+     - 2
+     - release 3.2's ECO stage sweeping every gate that drove nothing: 101 gates swept, 98 of them dead in release 3.1; not kept
+     - +0.574 (flow)
+     - 0
+     - +0.074 (flow)
+     -
+     - 0
+     -
+     - Release 3.2 core access ECO
+   * - ``access-trial2``
+     - working tree on ``7210a7c``
+     - 2
+     - the same, keeping the gates that drove nothing before: 3 swept, but 23 repair buffers, 21 on untouched nets; not kept
+     - +0.575 (flow)
+     - 0
+     - +0.074 (flow)
+     -
+     - 0
+     -
+     - Release 3.2 core access ECO
+   * - ``access-trial3``
+     - working tree on ``7210a7c``
+     - 2
+     - the same, with untouched nets held in repair: 16 cells added, 3 removed; kept as ``06ac1ae``
+     - +0.506 (flow)
+     - 0
+     - +0.074 (flow)
+     -
+     - 0
+     - 692,402
+     - Release 3.2 core access ECO
+   * - ``extra-drc-access``
+     - ``bb1842c``
+     - 2
+     - the kit's extra DRC rules on release 3.2's layout (routed DEF ``d3aa61fc``, GDS sha256 ``a4a770f8``): 0 markers, 1,073 s
+     -
+     -
+     -
+     -
+     - 0
+     - 692,402
+     - Extra DRC rules
+   * - ``access-fa98f79``
+     - ``fa98f79``
+     - 2
+     - release 3.2, make access-signoff with --record: SIGNOFF PASS, 30 passed; 13 of 13 own steps pass; routed DEF ``d3aa61fc``
+     - +0.573
+     - 0
+     - +0.073
+     -
+     - 0
+     - 692,402
+     - Release 3.2 core access ECO

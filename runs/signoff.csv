@@ -135,3 +135,20 @@ xpic_l2_wide_b,setup_slack_ns,0.572569
 xpic_l2_wide_b,synth_cells,37603
 xpic_l2_wide_b,timed_endpoints,18352
 xpic_l2_wide_b,wire_length_um,2.69515e+06
+xpic_l2_wide_b_eco,bench_chips_per_lane_cycle,1
+xpic_l2_wide_b_eco,bench_latency_cycles,6
+xpic_l2_wide_b_eco,bench_stream_end_ns,301324
+xpic_l2_wide_b_eco,bench_stream_start_ns,93843
+xpic_l2_wide_b_eco,cell_area_um2,692402
+xpic_l2_wide_b_eco,core_area_um2,1.9676e+06
+xpic_l2_wide_b_eco,die_area_um2,2.09955e+06
+xpic_l2_wide_b_eco,excepted_endpoints,2728
+xpic_l2_wide_b_eco,exceptions,16
+xpic_l2_wide_b_eco,hold_slack_ns,0.072689
+xpic_l2_wide_b_eco,max_delays_ns,7.407
+xpic_l2_wide_b_eco,period_ns,7.407
+xpic_l2_wide_b_eco,power_mw,29.9131
+xpic_l2_wide_b_eco,setup_slack_ns,0.572568
+xpic_l2_wide_b_eco,synth_cells,37602
+xpic_l2_wide_b_eco,timed_endpoints,18360
+xpic_l2_wide_b_eco,wire_length_um,2.69965e+06
