@@ -479,7 +479,9 @@ resets together.
      - ``apb_pready`` is 0 from the fourth ``apb_pclk`` edge after the pin
        falls, and the APB logic is reset one edge later. The configuration
        registers return to their defaults; a pending core access is dropped and
-       never carried out. The core keeps running with its copy.
+       never carried out. A configuration write that completes before then,
+       even after a pin pulse shorter than four ``apb_pclk`` periods has
+       ended, is undone with them. The core keeps running with its copy.
    * - after ``apb_presetn`` rises
      - the APB logic leaves reset at the seventh ``apb_pclk`` edge after the
        pin rises, or the eighth if the pin rises close to an edge. That edge
