@@ -499,9 +499,16 @@ repair buffers) and removes 3, and resizes and moves none. Setup and hold
 slack are release 3.1's (+0.573 and +0.073 ns), and the power is 29.91 mW
 against 29.89 mW. CI runs release 3.2's lock, design check and bench.
 
-The recorded run is ``make access-signoff SIGNOFF_FLAGS=--record`` on commit
-``fa98f79`` (run ``access-fa98f79``), from which the README's column comes:
-SIGNOFF PASS with 30 checks, and all 13 project steps passed.
+The release run is ``make access-signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit ``143c5ee`` beside the locked limits (run
+``release32-143c5ee``, record "Release 3.2"). It gave SIGNOFF PASS with 31
+checks, with ``lock``, the goals and the record included, and all 13 project
+steps passed. It rebuilt release 3.1's routed DEF as released and release
+3.2's equal to that of the recorded run ``access-fa98f79`` (sha256
+``d3aa61fc``), from which the README's column comes. That run is ``make
+access-signoff SIGNOFF_FLAGS=--record`` on commit ``fa98f79``. On the same
+commit ``make wideb-signoff SIGNOFF_FLAGS=--release`` passed for release 3.1
+(record "Release 3.2").
 
 Known weaknesses:
 

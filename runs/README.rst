@@ -1101,3 +1101,36 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 692,402
      - Release 3.2 core access ECO
+   * - ``release32-143c5ee``
+     - ``143c5ee``
+     - 2
+     - release 3.2 release run on a clean clone beside the locked limits: SIGNOFF PASS, 31 passed with ``--release``, lock, goals and record; routed DEF ``d3aa61fc`` as ``access-fa98f79``; 13 of 13 own steps pass
+     - +0.573
+     - 0
+     - +0.073
+     -
+     - 0
+     - 692,402
+     - Release 3.2
+   * - ``wideb32-143c5ee``
+     - ``143c5ee``
+     - 2
+     - release 3.1 rebuilt on a clean clone: SIGNOFF PASS, 30 passed with ``--release``; routed DEF ``6767f1c1`` as released; 28 of 28 own steps pass
+     - +0.573
+     - 0
+     - +0.073
+     -
+     - 0
+     - 692,119
+     - Release 3.2
+   * - ``ci-143c5ee``
+     - ``143c5ee``
+     - 1 and 2
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 29 of 29 steps in 580 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 3.2

@@ -26,7 +26,7 @@ keep that fault (see Open items). Each release is described in the [XPIC release
 | 2.3 | `xpic_l2_fast` | 135 MHz | `fast-final`, `fast-signoff` | `c906955` | `release23-c906955` | signed off |
 | 3.0 | `xpic_l2_wide` | three wide SRAMs, own outline | `wide-final`, `wide-signoff` | `ba08b9e` | `release30-ba08b9e` | passes sign-off, stage margins open |
 | 3.1 | `xpic_l2_wide_b` | 3.0 laid out again with predictable stages | `wideb-final`, `wideb-signoff` | `f2ffb82` | `release31-f2ffb82` | signed off, stage margins not set anew |
-| 3.2 | `xpic_l2_wide_b_eco` | core access waits as the core's reset ends, by functional ECO on 3.1 | `access-final`, `access-signoff` | | | passes sign-off (`access-fa98f79`), release run not yet made |
+| 3.2 | `xpic_l2_wide_b_eco` | core access waits as the core's reset ends, by functional ECO on 3.1 | `access-final`, `access-signoff` | `143c5ee` | `release32-143c5ee` | signed off |
 
 A release run is the release's sign-off target with
 `SIGNOFF_FLAGS=--release` on a clean clone.
@@ -60,7 +60,9 @@ A release run is the release's sign-off target with
 Each column comes from the recorded run named in its heading, made on the
 commit that ends the run's name. Run `wide4-65d0684` was made on `65d0684`,
 whose layout is that of `625d16a`, and run `wideb3-6806e06` on `64b1843`,
-whose layout is that of `6806e06`. The extra DRC row gives the runs of the
+whose layout is that of `6806e06`. Run `access-fa98f79` was made on
+`fa98f79`, and the release run `release32-143c5ee` rebuilt its routed DEF byte
+for byte. The extra DRC row gives the runs of the
 kit's extra rules, which the sign-off leaves out for a block of this size
 (record "Extra DRC rules"). Every release run checked its figures
 against its release's record, and the 2.0 column is release 2.0's own
