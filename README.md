@@ -5,7 +5,7 @@ demodulator, estimates the coupling between them from the Walsh-Hadamard
 spread frame headers, and subtracts the estimated cross-polar part from each
 despread symbol. It is one flat level, `xpic`, built in IHP SG13G2 with six
 SRAMs at 115 MHz. Releases 1.0 and 1.1 have one chip lane and the later
-releases two, and releases 2.3 to 3.1 run at 135 MHz. Release 3.0 replaces
+releases two, and releases 2.3 to 3.2 run at 135 MHz. Release 3.0 replaces
 the six SRAMs by three of the same depth and twice the width. It is a
 cost-down derivative that departs on purpose from the requirements' list of
 six SRAMs and keeps the stores' capacity, word layout and access, while
