@@ -57,6 +57,8 @@ $(ACCESS_SRC)/applied: $(ACCESS_SRC)/inputs.sha256
 endif
 
 # Change list from the patched synthesis against the released layout
+# ACCESS_PREFIX, where a release sets it, names the ECO's cells and nets in
+# place of eco_.
 # These run in a make call on the release's folder, which finds release 3.1's
 # layout built.
 ifdef ACCESS_FOLDER
@@ -66,14 +68,14 @@ ACCESS_CHANGES := $(RUN_DIR)/change_list/changes.tcl
 change-list: $(ACCESS_CHANGES)
 
 $(RUN_DIR)/change_list/inputs.sha256: $(RUN_DIR)/synth/xpic.v FORCE
-	$(call stamp,$(RUN_DIR)/synth/xpic.v $(ACCESS_START) flow/eco_netlist.py flow/write_netlist.tcl,)
+	$(call stamp,$(RUN_DIR)/synth/xpic.v $(ACCESS_START) flow/eco_netlist.py flow/write_netlist.tcl,$(ACCESS_PREFIX))
 
 $(ACCESS_CHANGES): $(RUN_DIR)/change_list/inputs.sha256
 	$(call write_layout_netlist,$(ACCESS_START),$(RUN_DIR)/change_list/layout.v)
 	$(TIMER) -o $(RUN_DIR)/change_list/runtime.txt $(PYTHON) flow/eco_netlist.py --new $(RUN_DIR)/synth/xpic.v \
 		--layout $(RUN_DIR)/change_list/layout.v \
 		$(addprefix --lib ,$(shell printf 'source $(TECH)\nputs $$slow_libs\n' | tclsh)) \
-		--tcl $@ --report $(RUN_DIR)/change_list/changes.rpt
+		$(if $(ACCESS_PREFIX),--prefix $(ACCESS_PREFIX)) --tcl $@ --report $(RUN_DIR)/change_list/changes.rpt
 	@sed -n '/^new flops/,/^layout nets/p' $(RUN_DIR)/change_list/changes.rpt
 	@echo "change-list: `cat $(RUN_DIR)/change_list/runtime.txt`"
 
@@ -83,13 +85,13 @@ $(ACCESS_CHANGES): $(RUN_DIR)/change_list/inputs.sha256
 change-layout: $(ACCESS_LAYOUT)/xpic.odb
 
 $(ACCESS_LAYOUT)/inputs.sha256: $(ACCESS_CHANGES) FORCE
-	$(call stamp,$(ACCESS_CHANGES) $(ACCESS_START) $(ACCESS_START_CHAINS) $(WIRING_TCL) flow/functional_eco.tcl $(FLOW_SCRIPTS) $(SDC) $(TECH_DIR)/*.tcl,$(THREADS) changed_only)
+	$(call stamp,$(ACCESS_CHANGES) $(ACCESS_START) $(ACCESS_START_CHAINS) $(WIRING_TCL) flow/functional_eco.tcl $(FLOW_SCRIPTS) $(SDC) $(TECH_DIR)/*.tcl,$(THREADS) changed_only$(if $(ACCESS_PREFIX), $(ACCESS_PREFIX)))
 
 $(ACCESS_LAYOUT)/xpic.odb: $(ACCESS_LAYOUT)/inputs.sha256
 	@echo "functional_eco: from $(ACCESS_START)"
 	@FLOW_TECH=$(abspath $(TECH)) FLOW_SDC=$(abspath $(SDC)) FLOW_STAGE_DIR=$(abspath $(ACCESS_LAYOUT)) \
 	FLOW_INPUT=$(abspath $(ACCESS_START)) FLOW_CHANGES=$(abspath $(ACCESS_CHANGES)) FLOW_CHAINS=$(abspath $(ACCESS_START_CHAINS)) \
-	FLOW_WIRING=$(abspath $(WIRING_TCL)) FLOW_ECO_CHANGED_ONLY=1 \
+	FLOW_WIRING=$(abspath $(WIRING_TCL)) FLOW_ECO_CHANGED_ONLY=1 $(if $(ACCESS_PREFIX),FLOW_ECO_PREFIX=$(ACCESS_PREFIX)) \
 	$(TIMER) -o $(ACCESS_LAYOUT)/runtime.txt \
 	$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/functional_eco.tcl > $(ACCESS_LAYOUT)/functional_eco.log 2>&1 \
 	|| { grep -h "FLOW ERROR\|^Error\|ERROR" $(ACCESS_LAYOUT)/functional_eco.log | tail -5; echo "functional_eco: failed, see $(ACCESS_LAYOUT)/functional_eco.log"; exit 1; }

@@ -28,7 +28,12 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set max_fanout 8
 set_max_fanout $max_fanout [current_design]
+# Name the ECO's cells and nets with its own prefix, so that a second ECO on
+# a layout that an earlier one changed adds no name twice
 set prefix eco_
+if {[info exists env(FLOW_ECO_PREFIX)]} {
+    set prefix $env(FLOW_ECO_PREFIX)
+}
 
 # Read the change list
 # It names the new flops, the cells copied from the patched netlist with
