@@ -346,6 +346,8 @@ include flow/fast.mk
 include flow/wide.mk
 include flow/wideb.mk
 include flow/access.mk
+include flow/access24.mk
+include flow/access12.mk
 include checks/wide_checks.mk
 include checks/wideb_checks.mk
 include checks/rc_groups.mk

@@ -115,10 +115,18 @@ access_release() {
     step access_release access_function make access-function
 }
 
+# Releases 2.4 and 1.2
+# Their layouts are ECOs on the routed layouts of releases 2.3 and 1.1, which
+# CI does not build, so CI runs their lock, design file and bench alone.
+access_mends() {
+    step access_mends access24_function make access24-function
+    step access_mends access12_function make access12-function
+}
+
 # Run the lists side by side, then print their logs in order
 # The technology set-up and the patched copies are shared, so they are made
 # first.
-if ! make tech l2-src hold-src lp-src fast-src wide-src access-src > "$log_dir/tech.log" 2>&1; then
+if ! make tech l2-src hold-src lp-src fast-src wide-src access-src access24-src access12-src > "$log_dir/tech.log" 2>&1; then
     tail -15 "$log_dir/tech.log"
     echo "0 passed, 1 failed"
     exit 1
@@ -140,16 +148,19 @@ predictable_stages &
 predictable_stages_job=$!
 access_release &
 access_release_job=$!
+access_mends &
+access_mends_job=$!
 wait $released_job $derivative_job $metal_change_job $power_recovery_job $speed_grade_job $wide_memories_job \
-    $predictable_stages_job $access_release_job
+    $predictable_stages_job $access_release_job $access_mends_job
 cat "$log_dir/released.out" "$log_dir/derivative.out" "$log_dir/metal_change.out" "$log_dir/power_recovery.out" \
-    "$log_dir/speed_grade.out" "$log_dir/wide_memories.out" "$log_dir/predictable_stages.out" "$log_dir/access_release.out"
+    "$log_dir/speed_grade.out" "$log_dir/wide_memories.out" "$log_dir/predictable_stages.out" "$log_dir/access_release.out" \
+    "$log_dir/access_mends.out"
 
 # Count the results
 passed=$(cat "$log_dir"/*.results | grep -c " passed$")
 failed=$(cat "$log_dir"/*.results | grep -c " FAILED$")
 failures=$(cat "$log_dir"/*.results | awk '$2 == "FAILED" {printf " %s", $1}')
-expected=29
+expected=31
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + expected - passed - failed))

@@ -42,9 +42,31 @@ step() {
 # derivative implemented again at lower power, with "fast" release 2.3,
 # release 2.2 closed again at 135 MHz, with "wide" release 3.0, the block
 # with three wide SRAMs, with "wideb" release 3.1, release 3.0 laid out
-# again, or with "access" release 3.2, the functional ECO on release 3.1's
-# layout
-if [ "${1:-}" = access ]; then
+# again, with "access" release 3.2, the functional ECO on release 3.1's
+# layout, or with "access24" and "access12" releases 2.4 and 1.2, the same
+# change by functional ECO on the layouts of releases 2.3 and 1.1
+if [ "${1:-}" = access24 ] || [ "${1:-}" = access12 ]; then
+    release=$1
+    case $release in
+        access24) signoff_out=xpic_l2_fast_eco ;;
+        access12) signoff_out=xpic_eco_access ;;
+    esac
+    log_dir=build/signoff_steps_$release
+    mkdir -p "$log_dir"
+    step final make $release-final
+    step signoff_command make $release-signoff-run
+    step handoff make $release-handoff
+    step handoff_faults make $release-handoff-faults
+    step lef make $release-lef
+    step floorplan make $release-check-floorplan-final
+    step scan_shift make $release-scan-shift
+    step four_state make $release-four-state FOUR_STATE_RUNS="rtl synth layout"
+    step gates make $release-gates
+    step rc_correlation make $release-rc-correlation
+    step stage_margins make $release-stage-margins
+    step port_slack make $release-port-slack PORT_SLACK_RUN=${PORT_SLACK_RUN:-$release-$(git rev-parse --short=7 HEAD)}
+    step power_budget make power-budget POWER_RUN=${BUILD:-build}/signoff/$signoff_out
+elif [ "${1:-}" = access ]; then
     log_dir=build/signoff_steps_access
     mkdir -p "$log_dir"
     step final make access-final
