@@ -2006,13 +2006,13 @@ At power-up:
 
 Software cannot see when the core leaves reset. A core access that ends with
 ``apb_pslverr`` met a core reset and was not carried out, so repeat it, at
-power-up and after every later core reset. From release 3.2 a core access
-set up 3 ``apb_pclk`` cycles or more after ``rst_n`` rises waits until the
-core has left reset and then completes normally, so you need not wait longer
-than that. In releases 1.0 to 3.1 a core access ends with ``apb_pslverr``
-until 13 ``clk`` periods and 3 ``apb_pclk`` periods after ``rst_n`` rises
-(157 ns at 135 MHz and 173 ns at 115 MHz, with ``apb_pclk`` at 50 MHz), so
-either wait 180 ns before the first one or repeat it. The interface
+power-up and after every later core reset. In releases 1.2, 2.4 and 3.2 a
+core access set up 3 ``apb_pclk`` cycles or more after ``rst_n`` rises waits
+until the core has left reset and then completes normally, so you need not
+wait longer than that. In the other releases a core access ends with
+``apb_pslverr`` until 13 ``clk`` periods and 3 ``apb_pclk`` periods after
+``rst_n`` rises (157 ns at 135 MHz and 173 ns at 115 MHz, with ``apb_pclk`` at
+50 MHz), so either wait 180 ns before the first one or repeat it. The interface
 specification gives the exact edges (section Resets).
 
 Tie ``scan_mode`` and ``scan_en`` low in functional use. ``scan_mode`` high

@@ -397,7 +397,8 @@ coefficients to 0, whatever ``HOLD`` says. If you enable the block again with
 ``HOLD`` set, they stay 0 until a frame with ``HOLD`` clear takes a solve.
 
 A core access completes within 40 ``apb_pclk`` cycles, counted from the
-start of its setup phase.
+start of its setup phase, or, for a core access that waits for a core reset to
+end (releases 1.2, 2.4 and 3.2), from the last rise of ``rst_n``.
 
 ``SATURATED`` counts the output symbols in which saturation replaced at least
 one of the four components (I and Q of y0 and y1). A component is clipped
@@ -463,14 +464,14 @@ resets together.
        reset
      - waits with ``apb_pready`` low until the APB side sees the core's held
        reset high, then completes normally, within the 40 cycles of section
-       Register map (release 3.2). Releases 1.0 to 3.1 refuse it
+       Register map (releases 1.2, 2.4 and 3.2). The other releases refuse it
    * - core access in flight, or waiting, when the core reset starts
      - aborted: completes with ``apb_pslverr`` high. A write that the core had
        already carried out before its reset stays written (the order of the
        write and the reset is free); an aborted write is never carried out
        after the reset
-   * - ``rst_n`` pulse that falls between two ``apb_pclk`` edges (release
-       3.2)
+   * - ``rst_n`` pulse that falls between two ``apb_pclk`` edges (releases
+       1.2, 2.4 and 3.2)
      - the APB side sees the held reset but not the pin, so no access is
        refused. An access decoded while the held reset is seen low waits and
        then completes normally, and one in flight when it is first seen is
@@ -506,23 +507,25 @@ resets together.
        coefficients reset to 0. Whichever reset ends first, the core takes the
        default configuration, with ``ENABLE`` and ``HOLD`` low.
 
-The APB side samples the core's held reset, and from release 3.2 also the
-``rst_n`` pin, through two-flop synchronizers on ``apb_pclk``. It sees a
+The APB side samples the core's held reset, and in releases 1.2, 2.4 and 3.2
+also the ``rst_n`` pin, through two-flop synchronizers on ``apb_pclk``. It sees a
 change of either from the third ``apb_pclk`` edge after the change, or the
 fourth if the change comes close to an edge. The held reset falls at the
 fourth ``clk`` edge after ``rst_n`` falls and rises at the twelfth after
 ``rst_n`` rises, one edge later if the pin changes close to an edge. A core
 access is decoded at the edge that ends its setup phase. It is refused if the
-APB side then sees both the held reset and the pin low (release 3.2), or the
-held reset low (releases 1.0 to 3.1).
+APB side then sees both the held reset and the pin low (releases 1.2, 2.4 and
+3.2), or the held reset low (the other releases).
 
-In release 3.2 a core access is therefore refused from the third
+In releases 1.2, 2.4 and 3.2 a core access is therefore refused from the third
 ``apb_pclk`` edge after the held reset falls to the second edge after
 ``rst_n`` rises, each one edge later if the change comes close to an edge.
 With ``clk`` at 135 MHz the held reset falls 22 to 37 ns after ``rst_n``, so
 at 50 MHz the refusal starts at the fourth or fifth ``apb_pclk`` edge after
-``rst_n`` falls, and at the sixth at the latest. An access decoded after
-``rst_n`` falls and before then is started and then aborted. In releases 1.0 to 3.1 the refusal lasts to
+``rst_n`` falls, and at the sixth at the latest. With ``clk`` at 115 MHz it
+falls 26 to 44 ns after ``rst_n``, and the refusal starts at the fourth to
+sixth edge, and at the seventh at the latest. An access decoded after
+``rst_n`` falls and before then is started and then aborted. In the other releases the refusal lasts to
 the second ``apb_pclk`` edge after the held reset rises, or the third.
 
 Where requests meet

@@ -365,8 +365,8 @@ Each side sees the other's reset through a synchronizer. While the other side
 is in reset, a side aborts its pending request and holds its handshake
 detector. After its own reset, it follows the synchronizer for two cycles
 before it takes a request. An aborted access is never carried out later.
-Holding registers carry no reset. From release 3.2 the APB side also sees the
-``rst_n`` pin through a synchronizer of its own, so that a core access set up
+Holding registers carry no reset. In releases 1.2, 2.4 and 3.2 the APB side
+also sees the ``rst_n`` pin through a synchronizer of its own, so that a core access set up
 while the core's held reset ends waits instead of being refused (interface
 specification, section Resets).
 

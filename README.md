@@ -51,8 +51,8 @@ A release run is the release's sign-off target with
 | static IR drop | within 3% per rail | 0.076% | 0.076% | 0.069% | 0.069% | 0.063% | 0.060% | 0.079% | 0.080% | 0.080% |
 | DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
 | kit's extra DRC rules, run on their own | no violation | 0, `extra-drc-final` | 0, `extra-drc-eco` | 0, `extra-drc-l2` | 0, `extra-drc-l2-metal` | 0, `extra-drc-l2-lp` | 0, `extra-drc-l2-fast` | 0, `extra-drc-l2-wide` | 0, `extra-drc-l2-wide-b` | 0, `extra-drc-access` |
-| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% | -2.7%, 11.7% | -4.2%, 14.2% | -2.7%, 11.3%; spaced -2.6%, 11.0%, unspaced -5.3%, 14.7% | RCCORR |
-| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open | held with the 2.0 margins | placement, clock tree and global route over (2.309, 1.169, 1.463 ns against 2.1, 1.0, 1.4), open | held with the 2.0 margins (1.507, 0.900, 0.818, 0.043 ns); not set anew | ECO stage STAGEMARGIN of 0.1 ns |
+| RC correlation, median and 90th percentile | within 10%, 20% | -0.9%, 12.6% | -1.8%, 13.4% | -5.0%, 14.4% | -5.1%, 14.6% | -4.3%, 13.3% | -2.7%, 11.7% | -4.2%, 14.2% | -2.7%, 11.3%; spaced -2.6%, 11.0%, unspaced -5.3%, 14.7% | -2.7%, 11.3% |
+| stage margins | no endpoint over its margin | held | ECO stage 0.050 of 0.1 ns | held with the 1.0 margins | metal stage 0.034 of 0.1 ns | `route_global` 1.409 of 1.4 ns at one endpoint, open | held with the 2.0 margins | placement, clock tree and global route over (2.309, 1.169, 1.463 ns against 2.1, 1.0, 1.4), open | held with the 2.0 margins (1.507, 0.900, 0.818, 0.043 ns); not set anew | ECO stage 0.028 ns (`func`) and 0.038 ns (`shift`) of 0.1 ns |
 | power (workload) | | 20.9 mW | 21.1 mW | 30.5 mW | 30.5 mW | 24.4 mW (goal at most 27.4) | 29.8 mW at 135 MHz (goal at most 32.16) | 29.4 mW at 135 MHz (goal at most 32.16) | 29.9 mW at 135 MHz (goal at most 32.16) | 29.9 mW at 135 MHz (goal at most 32.16) |
 | spare cells | a group within 150 um of every logic cell | none | none | 88 groups, 1,056 cells, 148.1 um | 20 used, 1,036 free | 107 groups, 1,284 cells, 137.0 um | 107 groups, 1,284 cells, 134.9 um | 104 groups, 1,248 cells, 132.9 um | 104 groups, 1,248 cells, 131.2 um | 3.1's, 104 groups, none used |
 | testbench (mutants, lines, branches) | | 90% and 95%, 100%, 100% | the same on the patched RTL | 90% and 95%, 100%, 100% | 90% and 95%, 100%, 100% | 93% and 95%, 100%, 100% | 93% and 100% (97% with the bench patch, release run), 100%, 100% | 100% and 100%, 100%, 100% (with its bench patch) | 100% and 100%, 100%, 100% (3.0's bench patch) | 100% and 100%, 100%, 100% (with its bench patch) |
