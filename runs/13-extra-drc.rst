@@ -56,13 +56,13 @@ configuration that sets ``extra_rules = true`` and its own output folder:
      - release 3.1's layout, rebuilt by ``make wideb-final`` in this clone with
        the routed DEF of ``wideb3-6806e06`` (sha256 ``6767f1c1``), streamed to
        GDS sha256 ``7667094b``
-     - the decks front, back, wells and extra0 to extra5, whose logs name 591 rules executed
+     - 862 KLayout rules
      - 0
      - 1,116 s
    * - ``extra-drc-access``
      - release 3.2's ECO layout (routed DEF sha256 ``d3aa61fc``, GDS sha256
        ``a4a770f8``), built by ``make access-final``
-     - the decks front, back, wells and extra0 to extra5, whose logs name 591 rules executed
+     - 862 KLayout rules
      - 0
      - 1,073 s
 
@@ -107,7 +107,17 @@ same way, side by side with other runs::
            note: density was not checked
 
 Every marker database (front, back, wells and extra0 to extra5) is empty, in
-each of the runs above. The
+each of the runs above.
+
+The sign-off's report gives the count of 862 rules for every run in the
+table. In the runs on releases 3.1 and 3.2 the three runs of the kit's main
+deck (front, back and wells) log 591 rules by name as they execute them, and
+the six decks of the extra rules (extra0 to extra5) log none by name but hold
+272 more, the filler, latch-up and recommended rules among them, all switched
+on. The 591 rules are therefore the main deck's alone, and the runs on
+releases 3.1 and 3.2 ran the same decks as those on releases 1.0 to 3.0. The
+two parts name 863 rules, one more than the sign-off's count, and the
+difference was not traced. The
 SRAMs are the kit's and were not checked inside. The density rules were not
 run, and the block has no metal fill, so the minimum densities of Metal1 to
 TopMetal2 are left to the chip's fill (integration notes, Keep-outs).

@@ -1038,7 +1038,7 @@ sign-off's record check compares against, written by the last whole run with
    * - ``extra-drc-l2-wide-b``
      - ``b48ae7a`` (layout of ``wideb3-6806e06``)
      - 2
-     - the kit's extra DRC rules on release 3.1's layout, rebuilt in this clone (routed DEF ``6767f1c1``, GDS sha256 ``7667094b``): 0 markers, 1,116 s
+     - the kit's extra DRC rules on release 3.1's layout, rebuilt in this clone (routed DEF ``6767f1c1``, GDS sha256 ``7667094b``): 862 rules, 0 markers, 1,116 s
      -
      -
      -
@@ -1082,7 +1082,7 @@ sign-off's record check compares against, written by the last whole run with
    * - ``extra-drc-access``
      - ``bb1842c``
      - 2
-     - the kit's extra DRC rules on release 3.2's layout (routed DEF ``d3aa61fc``, GDS sha256 ``a4a770f8``): 0 markers, 1,073 s
+     - the kit's extra DRC rules on release 3.2's layout (routed DEF ``d3aa61fc``, GDS sha256 ``a4a770f8``): 862 rules, 0 markers, 1,073 s
      -
      -
      -
