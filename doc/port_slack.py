@@ -11,7 +11,8 @@ import sys
 
 # Interface groups of the two-lane derivative, with the mode that times them
 # A pattern matches the port name with its bit, and lane 0 holds the low half
-# of each lane bus. The scan data ports are constant in func.
+# of each lane bus, or all of it in a one-lane block. The scan data ports are
+# constant in func.
 GROUPS = [
     ("interpolator, lane 0", "in", "func", r"s_axis_tdata\[([0-9]|[1-3][0-9])\]"),
     ("interpolator, lane 1", "in", "func", r"s_axis_tdata\[([4-7][0-9])\]"),
@@ -113,7 +114,12 @@ def main():
                         help="port timing of each mode and corner")
     parser.add_argument("--run", required=True, help="name of the run, for the table's title")
     parser.add_argument("--signoff", help="output folder of the sign-off run, to compare with")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=2, help="chip lanes of the block")
     arguments = parser.parse_args()
+
+    # Drop the lane groups that a one-lane block does not have
+    groups = [group for group in GROUPS if not re.search(r"lane ([0-9]+)$", group[0])
+              or int(re.search(r"lane ([0-9]+)$", group[0]).group(1)) < arguments.lanes]
 
     # Read setup at the slow corner and hold at the fast one, for each mode
     setup = {}
@@ -134,9 +140,9 @@ def main():
             compare(arguments.signoff, mode, "fast_1p32V_m40C", "min", hold[mode])
 
     # Sort every port into one group
-    members = {group[0]: [] for group in GROUPS}
+    members = {group[0]: [] for group in groups}
     for port, direction in sorted(ports.items()):
-        matches = [group for group in GROUPS if re.fullmatch(group[3], port)]
+        matches = [group for group in groups if re.fullmatch(group[3], port)]
         if port in UNTIMED:
             if any(port in table[mode] for table in (setup, hold) for mode in table):
                 fail("%s is listed as untimed (%s) but has a path" % (port, UNTIMED[port]))
@@ -158,7 +164,7 @@ def main():
     print()
     for cell in ("ports", "direction", "mode", "ports in group", "setup, slow (ns)", "hold, fast (ns)"):
         print("   %s - %s" % ("*" if cell == "ports" else " ", cell))
-    for name, direction, mode, pattern in GROUPS:
+    for name, direction, mode, pattern in groups:
         group = members[name]
         if not group:
             fail("group %s has no ports" % name)
@@ -174,7 +180,7 @@ def main():
             print("     - %.3f (``%s``)" % (hold[mode][worst_hold], worst_hold))
         else:
             print("     - none, bounded delay only")
-    print("port_slack: %d groups written" % len(GROUPS), file=sys.stderr)
+    print("port_slack: %d groups written" % len(groups), file=sys.stderr)
 
 
 if __name__ == "__main__":

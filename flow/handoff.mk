@@ -140,5 +140,5 @@ port-slack: $(VIEWS_DIR)/xpic.lef
 		echo "port-slack: $$mode, `grep -h "^port timing" $(PORT_SLACK_DIR)/$$case.log`"; \
 	done
 	$(PYTHON) doc/port_slack.py --timing $(foreach case,$(PORT_SLACK_CASES),$(PORT_SLACK_DIR)/$(case).json) \
-		--run $(PORT_SLACK_RUN) --signoff $(SIGNOFF_OUT) > $(PORT_SLACK_DIR)/port_slack.rst
+		--run $(PORT_SLACK_RUN) --signoff $(SIGNOFF_OUT) --lanes $(CHIP_LANES) > $(PORT_SLACK_DIR)/port_slack.rst
 	@echo "port-slack: table in $(PORT_SLACK_DIR)/port_slack.rst"
