@@ -21,7 +21,8 @@ Make targets
      - the test command, which runs the lock and bench of every release,
        mutants and coverage of 1.0, 1.1, 2.0, 2.1 and 3.0, early flow and
        checks of 1.0, 2.0 and 3.1, 3.0's lock-step and held-term checks,
-       3.1's lock and design check, and 3.2's lock, design check and bench.
+       3.1's lock and design check, and the lock, design check and bench of
+       3.2, 2.4 and 1.2.
        Release 2.3's mutants, coverage, lock-step check and early flow run in
        ``make fast-signoff``, and
        release 3.0's early flow in ``make wide-signoff``.
@@ -197,6 +198,28 @@ Make targets
      - 75 min, with release 3.1's layout
    * - ``make access-TARGET``
      - any target above on release 3.2's folder ``build/xpic_l2_wide_b_eco/``
+     -
+   * - ``make access24-layout``, ``make access12-layout``
+     - release 2.4 or 1.2: the released layout of release 2.3 or 1.1, the
+       patched copy, its synthesis, the change list against the released
+       routed netlist and the ECO stage in the release's ``change/`` folder
+     - 2 min after ``fast-final`` or ``eco-layout``
+   * - ``make access24-final``, ``make access12-final``
+     - the ECO layout of release 2.4 or 1.2 with its GDS, views and picture
+     - 1 min after the ECO layout
+   * - ``make access24-function``, ``make access12-function``
+     - the lock, design file and bench of release 2.4 or 1.2, as CI runs them
+     - 3 min
+   * - ``make access24-signoff``, ``make access12-signoff``
+     - release 2.4 or 1.2, the sign-off command with its frozen table against
+       the released layout, hand-off views and their faults, the abstract
+       against the released one, floorplan and scan, four-state, gate-level
+       runs, RC correlation, the ECO stage's margin, port slack and power
+       budget
+     - 15 and 10 min after the released layout
+   * - ``make access24-TARGET``, ``make access12-TARGET``
+     - any target above on the folder of release 2.4
+       (``build/xpic_l2_fast_eco/``) or 1.2 (``build/xpic_eco_access/``)
      -
 
 Stopped sign-off steps

@@ -12,8 +12,9 @@ in its records.
 Weaknesses of releases 1.0 to 3.1
 ---------------------------------
 
-Every release from 1.0 to 3.1 has these two, which release 3.2 mends on
-release 3.1's layout:
+Every release from 1.0 to 3.1 has these two. Releases 1.2, 2.4 and 3.2 mend
+them on the layouts of releases 1.1, 2.3 and 3.1, and replace those
+releases. Releases 1.0, 2.0, 2.1, 2.2 and 3.0 are not mended.
 
 * A core access whose setup phase comes after the core has left reset
   (``s_axis_tready`` high again), but before the APB side sees the core's
@@ -75,6 +76,10 @@ hand-off views and the integration notes.
 The release run is ``make eco-signoff SIGNOFF_FLAGS=--release`` on commit
 ``abcbf93`` (run ``release11-abcbf93``). Its figures are checked against those
 of the recorded run ``eco-5e929c5``.
+
+Release 1.1 is replaced by release 1.2, which mends its refusal of a core
+access set up just after a core reset (sections Weaknesses of releases 1.0 to
+3.1 and Release 1.2).
 
 Known weaknesses:
 
@@ -274,7 +279,9 @@ lp-signoff`` (SIGNOFF PASS, release 2.2's routed DEF as released) and a
 rebuild of the routed DEFs of releases 1.0, 1.1, 2.0 and 2.1, each equal to
 its released layout (record "Release 2.3").
 
-Release 2.3 has no open item.
+Release 2.3 has no open item. It is replaced by release 2.4, which mends its
+refusal of a core access set up just after a core reset (sections Weaknesses
+of releases 1.0 to 3.1 and Release 2.4).
 
 Known weaknesses:
 
@@ -442,6 +449,10 @@ routed DEF as released (``0e60fc67``) with SIGNOFF PASS, and a clean clone
 rebuilt the routed DEFs of releases 1.0 to 2.3 byte for byte (record "Release
 3.1").
 
+Release 3.1 is replaced by release 3.2, which mends its refusal of a core
+access set up just after a core reset (sections Weaknesses of releases 1.0 to
+3.1 and Release 3.2).
+
 The item ``stage_margin_calibration_l2_wide_b`` is open in ``tb/pending``.
 Three calibration layouts of other placement seeds lose up to 1.760 ns at the
 clock tree on the APB read multiplexer, so the calibration tables' rule gives
@@ -522,3 +533,102 @@ Known weaknesses:
   simulations at slow ``apb_pclk``, not in the bench, which runs it at 20 ns.
 * The weaknesses of release 3.1 that concern its layout and stage margins
   stay, since the ECO keeps that layout.
+
+Release 2.4
+-----------
+
+Release 2.4 (``xpic_l2_fast_eco``) is release 2.3 with the fault that release
+3.2 mends, mended by the same functional ECO on release 2.3's routed layout.
+A core access set up as the core's reset ends waits with ``apb_pready`` low
+and completes normally, instead of ending with ``apb_pslverr`` (interface
+specification, section Resets). Release 2.4 keeps release 2.3's six SRAMs,
+outline, pins, grid, constraints, port budgets, 135 MHz clock and locked
+limits, so it is a drop-in for release 2.3 and is the six-SRAM block of the
+requirements at that speed. It builds in ``build/xpic_l2_fast_eco/`` from
+release 2.3's sources with the patches in ``eco/access24/``, and its runs are
+told in the records "Releases 2.4 and 1.2 core access ECO" and "Releases 2.4
+and 1.2".
+
+.. figure:: images/xpic_l2_fast_eco_routed.png
+   :width: 60%
+
+   Routed layout of release 2.4, run ``access24-19fdae3``, drawn by ``make
+   access24-readme-picture``.
+
+The release closed the RTL patch, the bench patch with release 3.2's tests of
+the first core access after a core reset and the zero-wait rule of the
+configuration registers, the change list and ECO stage, the configuration
+with its frozen table against release 2.3's layout and the ECO's own goals,
+its sign-off steps, the integration notes and the kit's extra DRC rules on
+its layout (0 markers, run ``extra-drc-access24``). The ECO adds 11 cells (2
+flops, 5 gates, 2 ties and 2 clock leaf buffers), removes 4 and resizes and
+moves none. It also routes again release 2.3's three Metal1 wire loops. Setup
+slack is +0.574 ns against release 2.3's +0.578 ns, hold +0.083 ns, and the
+power 29.81 mW against 29.79 mW. CI runs release 2.4's lock, design check and
+bench.
+
+The recorded run is ``make access24-signoff SIGNOFF_FLAGS=--record`` on
+commit ``19fdae3`` (run ``access24-19fdae3``, routed DEF sha256
+``339e190f``), from which the README's column comes. It gave SIGNOFF PASS
+with 30 checks, and all 13 project steps passed.
+
+Known weaknesses:
+
+* The detailed router's repair of the new wires moved the wires of 599 other
+  nets, and the two new clock leaf buffers are ``sg13g2_buf_4`` cells that
+  drive one flop each (record "Releases 2.4 and 1.2 core access ECO").
+* An access set up at the first or second ``apb_pclk`` edge after ``rst_n``
+  rises is still refused, as the specification gives.
+* The bound on the ``apb_pclk`` period for core resets is not run in the
+  bench, which drives ``apb_pclk`` at 20 ns only.
+* Release 2.3's weaknesses of function check and stage margins stay, since
+  the ECO keeps its sources and layout (section Release 2.3).
+
+Release 1.2
+-----------
+
+Release 1.2 (``xpic_eco_access``) is release 1.1 with the same fault mended
+by the same functional ECO on release 1.1's routed layout. It keeps release
+1.1's one chip lane, six SRAMs, outline, pins, grid, constraints, port
+budgets, 115 MHz clock and locked limits, so it is a drop-in for release 1.1.
+It builds in ``build/xpic_eco_access/`` from release 1.1's sources with the
+patches in ``eco/access12/``, and its runs are told in the records "Releases
+2.4 and 1.2 core access ECO" and "Releases 2.4 and 1.2".
+
+.. figure:: images/xpic_eco_access_routed.png
+   :width: 60%
+
+   Routed layout of release 1.2, run ``access12-c744dbb``, drawn by ``make
+   access12-readme-picture``.
+
+The release closed the RTL patch on release 1.1's register file, the bench
+patch with the same tests as release 2.4's, the change list and ECO stage,
+the ECO's own prefix ``eco2_`` for its cells and nets beside those of
+release 1.1's ECO, the configuration with its frozen table against release
+1.1's layout and the ECO's goals, its sign-off steps with the port slack
+table of a one-lane block, the integration notes and the kit's extra DRC
+rules on its layout (0 markers, run ``extra-drc-access12``). The ECO adds 13
+cells (2 flops, 7 gates, 2 ties and 2 clock leaf buffers) and removes 8, all
+gates of release 1.1's ECO. Setup and hold slack are release 1.1's (+0.884
+and +0.079 ns), and the power is 21.08 mW against 21.07 mW. CI runs release
+1.2's lock, design check and bench.
+
+The recorded run is ``make access12-signoff SIGNOFF_FLAGS=--record`` on
+commit ``c744dbb`` (run ``access12-c744dbb``, routed DEF sha256
+``fa3a48a3``), from which the README's column comes. It gave SIGNOFF PASS
+with 30 checks. 12 of its 13 project steps passed, and the port slack step
+passed alone after commit ``ab29b39`` gave it the one-lane interface groups.
+
+Known weaknesses:
+
+* The detailed router's repair of the new wires moved the wires of 237 other
+  nets, and the two new clock leaf buffers are ``sg13g2_buf_8`` cells that
+  drive one flop each (record "Releases 2.4 and 1.2 core access ECO").
+* An access set up at the first or second ``apb_pclk`` edge after ``rst_n``
+  rises is still refused, as the specification gives.
+* The bound on the ``apb_pclk`` period for core resets is not run in the
+  bench, which drives ``apb_pclk`` at 20 ns only.
+* Four mutants survive in the draw, the same as in release 1.1's, which its
+  bench guide argues equivalent.
+* Release 1.1's other weaknesses stay, since the ECO keeps its sources and
+  layout (section Release 1.1).

@@ -65,6 +65,18 @@ configuration that sets ``extra_rules = true`` and its own output folder:
      - 862 KLayout rules
      - 0
      - 1,073 s
+   * - ``extra-drc-access24``
+     - release 2.4's ECO layout (routed DEF sha256 ``339e190f``, GDS sha256
+       ``0d2dec35``), built by ``make access24-final``
+     - 862 KLayout rules
+     - 0
+     - 927 s
+   * - ``extra-drc-access12``
+     - release 1.2's ECO layout (routed DEF sha256 ``fa3a48a3``, GDS sha256
+       ``d119303f``), built by ``make access12-final``
+     - 862 KLayout rules
+     - 0
+     - 669 s
 
 ::
 
@@ -106,18 +118,32 @@ same way, side by side with other runs::
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
            note: density was not checked
 
+The runs on releases 2.4 and 1.2 used scratch copies of
+``signoff/xpic_l2_fast_eco.toml`` and ``signoff/xpic_eco_access.toml`` in the
+same way, side by side with each other and with the sign-off runs of the two
+releases::
+
+   PASS  drc          3 of 3 items passed, 927 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+   PASS  drc          3 of 3 items passed, 669 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
 Every marker database (front, back, wells and extra0 to extra5) is empty, in
 each of the runs above.
 
 The sign-off's report gives the count of 862 rules for every run in the
-table. In the runs on releases 3.1 and 3.2 the three runs of the kit's main
-deck (front, back and wells) log 591 rules by name as they execute them, and
-the six decks of the extra rules (extra0 to extra5) log none by name but hold
-272 more, the filler, latch-up and recommended rules among them, all switched
-on. The 591 rules are therefore the main deck's alone, and the runs on
-releases 3.1 and 3.2 ran the same decks as those on releases 1.0 to 3.0. The
-two parts name 863 rules, one more than the sign-off's count, and the
-difference was not traced. The
-SRAMs are the kit's and were not checked inside. The density rules were not
-run, and the block has no metal fill, so the minimum densities of Metal1 to
-TopMetal2 are left to the chip's fill (integration notes, Keep-outs).
+table. In the runs on releases 3.1, 3.2, 2.4 and 1.2, the three runs of the
+kit's main deck (front, back and wells) log 591 rules by name as they execute
+them. The six decks of the extra rules (extra0 to extra5) log none by name but
+hold 272 more, the filler, latch-up and recommended rules among them, all
+switched on. The 591 rules are therefore the main deck's alone, and these
+runs ran the same decks as those on releases 1.0 to 3.0. The two parts name
+863 rules, one more than the sign-off's count, and the difference was not
+traced.
+
+The SRAMs are the kit's and were not checked inside. The density rules were
+not run, and the block has no metal fill, so the minimum densities of Metal1
+to TopMetal2 are left to the chip's fill (integration notes, Keep-outs).

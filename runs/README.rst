@@ -1134,3 +1134,69 @@ sign-off's record check compares against, written by the last whole run with
      -
      -
      - Release 3.2
+   * - ``access24-layout``
+     - ``d91580f``
+     - 2
+     - release 2.4's change list and ECO stage on release 2.3's layout (routed DEF ``c0343eb9``): 11 cells added, 4 removed, 3 wire loops of release 2.3 routed again
+     - +0.498 (flow)
+     - 0
+     - +0.075 (flow)
+     -
+     - 0
+     - 685,513
+     - Releases 2.4 and 1.2 core access ECO
+   * - ``access12-layout``
+     - ``d91580f``
+     - 1
+     - release 1.2's change list and ECO stage on release 1.1's layout (routed DEF ``7c8250cc``), with the prefix ``eco2_``: 13 cells added, 8 removed
+     - +0.802 (flow)
+     - 0
+     - +0.080 (flow)
+     -
+     - 0
+     - 490,527
+     - Releases 2.4 and 1.2 core access ECO
+   * - ``extra-drc-access24``
+     - ``d91580f``
+     - 2
+     - the kit's extra DRC rules on release 2.4's layout (routed DEF ``339e190f``, GDS sha256 ``0d2dec35``): 862 rules, 0 markers, 927 s
+     -
+     -
+     -
+     -
+     - 0
+     - 685,513
+     - Extra DRC rules
+   * - ``extra-drc-access12``
+     - ``d91580f``
+     - 1
+     - the kit's extra DRC rules on release 1.2's layout (routed DEF ``fa3a48a3``, GDS sha256 ``d119303f``): 862 rules, 0 markers, 669 s
+     -
+     -
+     -
+     -
+     - 0
+     - 490,527
+     - Extra DRC rules
+   * - ``access12-c744dbb``
+     - ``c744dbb``
+     - 1
+     - release 1.2, make access12-signoff with --record: SIGNOFF PASS, 30 passed; 12 of 13 own steps pass, port slack failing on the one-lane groups and passing alone after ``ab29b39``; routed DEF ``fa3a48a3``
+     - +0.884
+     - 0
+     - +0.079
+     -
+     - 0
+     - 490,527
+     - Releases 2.4 and 1.2 core access ECO
+   * - ``access24-19fdae3``
+     - ``19fdae3``
+     - 2
+     - release 2.4, make access24-signoff with --record: SIGNOFF PASS, 30 passed; 13 of 13 own steps pass; routed DEF ``339e190f``
+     - +0.574
+     - 0
+     - +0.083
+     -
+     - 0
+     - 685,513
+     - Releases 2.4 and 1.2 core access ECO

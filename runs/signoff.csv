@@ -33,6 +33,23 @@ xpic_eco,setup_slack_ns,0.883771
 xpic_eco,synth_cells,27859
 xpic_eco,timed_endpoints,13940
 xpic_eco,wire_length_um,1.90457e+06
+xpic_eco_access,bench_chips_per_lane_cycle,1
+xpic_eco_access,bench_latency_cycles,6
+xpic_eco_access,bench_stream_end_ns,383341
+xpic_eco_access,bench_stream_start_ns,104163
+xpic_eco_access,cell_area_um2,490527
+xpic_eco_access,core_area_um2,1.66849e+06
+xpic_eco_access,die_area_um2,1.79017e+06
+xpic_eco_access,excepted_endpoints,2580
+xpic_eco_access,exceptions,16
+xpic_eco_access,hold_slack_ns,0.079192
+xpic_eco_access,max_delays_ns,8.695
+xpic_eco_access,period_ns,8.695
+xpic_eco_access,power_mw,21.082
+xpic_eco_access,setup_slack_ns,0.883772
+xpic_eco_access,synth_cells,27985
+xpic_eco_access,timed_endpoints,13948
+xpic_eco_access,wire_length_um,1.90513e+06
 xpic_l2,bench_chips_per_lane_cycle,1
 xpic_l2,bench_latency_cycles,6
 xpic_l2,bench_stream_end_ns,347723
@@ -67,6 +84,23 @@ xpic_l2_fast,setup_slack_ns,0.577803
 xpic_l2_fast,synth_cells,37730
 xpic_l2_fast,timed_endpoints,18548
 xpic_l2_fast,wire_length_um,2.65313e+06
+xpic_l2_fast_eco,bench_chips_per_lane_cycle,1
+xpic_l2_fast_eco,bench_latency_cycles,6
+xpic_l2_fast_eco,bench_stream_end_ns,301324
+xpic_l2_fast_eco,bench_stream_start_ns,93843
+xpic_l2_fast_eco,cell_area_um2,685513
+xpic_l2_fast_eco,core_area_um2,2.00485e+06
+xpic_l2_fast_eco,die_area_um2,2.13802e+06
+xpic_l2_fast_eco,excepted_endpoints,2742
+xpic_l2_fast_eco,exceptions,16
+xpic_l2_fast_eco,hold_slack_ns,0.082544
+xpic_l2_fast_eco,max_delays_ns,7.407
+xpic_l2_fast_eco,period_ns,7.407
+xpic_l2_fast_eco,power_mw,29.81
+xpic_l2_fast_eco,setup_slack_ns,0.574162
+xpic_l2_fast_eco,synth_cells,37674
+xpic_l2_fast_eco,timed_endpoints,18556
+xpic_l2_fast_eco,wire_length_um,2.65522e+06
 xpic_l2_lp,bench_chips_per_lane_cycle,1
 xpic_l2_lp,bench_latency_cycles,6
 xpic_l2_lp,bench_stream_end_ns,347723
