@@ -533,6 +533,12 @@ Known weaknesses:
   simulations at slow ``apb_pclk``, not in the bench, which runs it at 20 ns.
 * The weaknesses of release 3.1 that concern its layout and stage margins
   stay, since the ECO keeps that layout.
+* The bench sets up no pilot read at the second ``apb_pclk`` edge after a
+  release, so the refusal at that edge is not tested. Release 2.4's bench
+  adds reads at the first to fourth edge.
+* The bench's new monitor variables start without a value, and the
+  gate-level runs give such variables random starting values. Release 2.4's
+  bench and release 1.2's set them at start-up.
 
 Release 2.4
 -----------

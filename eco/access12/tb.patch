@@ -679,3 +679,17 @@
          // Read back to back as the APB reset falls, at each phase of a
          // transfer, so that apb_pready would be high in the edges where it must clear
          for (int phase = 0; phase < 3; phase++) begin
+@@ -2745,6 +2977,13 @@
+         apb_busy = 1'b0;
+         apb_drop_on_reset = 1'b0;
+         apb_last_waits = 0;
++        apb_edge = 0;
++        apb_setup_edge = 0;
++        apb_release_edge = 0;
++        apb_hold_first = 0;
++        apb_hold_last = 0;
++        apb_setup_time = 0.0;
++        core_release_time = 0.0;
+         cycle = 0;
+         checking = 1'b0;
+         measure_latency = 1'b0;
