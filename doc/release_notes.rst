@@ -604,7 +604,7 @@ patches in ``eco/access12/``, and its runs are told in the records "Releases
 .. figure:: images/xpic_eco_access_routed.png
    :width: 60%
 
-   Routed layout of release 1.2, run ``access12-c744dbb``, drawn by ``make
+   Routed layout of release 1.2, run ``access12-00897d4``, drawn by ``make
    access12-readme-picture``.
 
 The release closed the RTL patch on release 1.1's register file, the bench
@@ -620,10 +620,9 @@ and +0.079 ns), and the power is 21.08 mW against 21.07 mW. CI runs release
 1.2's lock, design check and bench.
 
 The recorded run is ``make access12-signoff SIGNOFF_FLAGS=--record`` on
-commit ``c744dbb`` (run ``access12-c744dbb``, routed DEF sha256
+commit ``00897d4`` (run ``access12-00897d4``, routed DEF sha256
 ``fa3a48a3``), from which the README's column comes. It gave SIGNOFF PASS
-with 30 checks. 12 of its 13 project steps passed, and the port slack step
-passed alone after commit ``ab29b39`` gave it the one-lane interface groups.
+with 30 checks, and all 13 project steps passed.
 
 Known weaknesses:
 

@@ -156,24 +156,11 @@ DEF. The goals of at most 700 and 300 rerouted nets come from these runs.
 Sign-off
 --------
 
-Runs ``access12-c744dbb`` and ``access24-19fdae3`` are ``make
-access12-signoff`` and ``make access24-signoff``, each with
-``SIGNOFF_FLAGS=--record``, on commits ``c744dbb`` and ``19fdae3``, with
-release 1.1's and 2.3's layouts rebuilt in this clone. Both sign-offs gave
+Runs ``access24-19fdae3`` and ``access12-00897d4`` are ``make
+access24-signoff`` and ``make access12-signoff``, each with
+``SIGNOFF_FLAGS=--record``, on commits ``19fdae3`` and ``00897d4``, with
+release 2.3's and 1.1's layouts rebuilt in this clone. Both sign-offs gave
 SIGNOFF PASS with 30 checks and wrote their figures to ``runs/signoff.csv``::
-
-   access12-c744dbb, 360 s:
-   PASS  equiv        6 of 6 items passed, 70 s
-   PASS  bench        16 of 16 items passed, 82 s
-   PASS  slack        30 of 30 items passed, 105 s
-   PASS  frozen       7 of 7 items passed, 156 s
-           note: placement: frozen.except allows 8 changes
-   PASS  gatesim      24 of 24 items passed, 236 s
-   PASS  mutants      2 of 2 items passed, 287 s
-   PASS  drc          3 of 3 items passed, 347 s
-   PASS  lvs          11 of 11 items passed, 355 s
-   PASS  goals        10 of 10 items passed, 0 s
-   SIGNOFF PASS xpic_eco_access: 30 passed; not applicable: rebuilt, levels, faults, record
 
    access24-19fdae3, 525 s:
    PASS  slack        30 of 30 items passed, 74 s
@@ -187,6 +174,27 @@ SIGNOFF PASS with 30 checks and wrote their figures to ``runs/signoff.csv``::
    PASS  goals        11 of 11 items passed, 0 s
    SIGNOFF PASS xpic_l2_fast_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+   access12-00897d4, 504 s:
+   PASS  bench        16 of 16 items passed, 119 s
+   PASS  equiv        6 of 6 items passed, 120 s
+   PASS  slack        30 of 30 items passed, 158 s
+   PASS  frozen       7 of 7 items passed, 194 s
+           note: placement: frozen.except allows 8 changes
+   PASS  gatesim      24 of 24 items passed, 325 s
+   PASS  mutants      2 of 2 items passed, 384 s
+   PASS  lvs          11 of 11 items passed, 462 s
+   PASS  drc          3 of 3 items passed, 497 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS xpic_eco_access: 30 passed; not applicable: rebuilt, levels, faults, record
+
+An earlier record of release 1.2, ``access12-c744dbb``, ran the same layout
+with a bench whose new monitor variables had no start value, which the
+gate-level runs set at random. It gave the same SIGNOFF PASS and the same
+figures, and 12 of its 13 project steps passed: the port slack step failed,
+because ``doc/port_slack.py`` knew only the two-lane interface groups and
+found no port for lane 1. Commit ``ab29b39`` gives it the lane count, and
+commit ``00897d4`` the variables their start values.
+
 .. list-table::
    :header-rows: 1
 
@@ -194,7 +202,7 @@ SIGNOFF PASS with 30 checks and wrote their figures to ``runs/signoff.csv``::
      - 2.3, ``fast2-9860cfb``
      - 2.4, ``access24-19fdae3``
      - 1.1, ``eco-5e929c5``
-     - 1.2, ``access12-c744dbb``
+     - 1.2, ``access12-00897d4``
    * - setup, ``func``, slow
      - +0.578 ns
      - +0.574 ns
@@ -241,12 +249,8 @@ one survivor is ``~seg_wr_valid`` stuck at 1 in the averager's ``seg_ren``,
 and release 1.2's four are those of release 1.1, which its bench guide
 argues equivalent (record "Release 1.1 functional ECO").
 
-Of the 13 project steps, all passed in ``access24-19fdae3`` (804 s in all).
-In ``access12-c744dbb`` 12 passed (553 s), and the port slack step failed,
-because ``doc/port_slack.py`` knew only the two-lane interface groups and
-found no port for lane 1. Commit ``ab29b39`` gives it the lane count, and the
-step then passed alone on the same layout, with the table named after run
-``access12-c744dbb``. The steps checked the hand-off views and their planted
+All 13 project steps passed in each run (804 s in all for
+``access24-19fdae3``, 662 s for ``access12-00897d4``). The steps checked the hand-off views and their planted
 faults, the abstract against the released one (all pins and the
 obstructions equal, no antenna figure changed), the floorplan and scan
 chains, scan shift, four-state, the gate-level runs of ``gating``, ``edges``,

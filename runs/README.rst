@@ -1181,7 +1181,7 @@ sign-off's record check compares against, written by the last whole run with
    * - ``access12-c744dbb``
      - ``c744dbb``
      - 1
-     - release 1.2, make access12-signoff with --record: SIGNOFF PASS, 30 passed; 12 of 13 own steps pass, port slack failing on the one-lane groups and passing alone after ``ab29b39``; routed DEF ``fa3a48a3``
+     - release 1.2, make access12-signoff with --record: SIGNOFF PASS, 30 passed; 12 of 13 own steps pass, port slack failing on the one-lane groups; bench monitor variables without start values; replaced by ``access12-00897d4``
      - +0.884
      - 0
      - +0.079
@@ -1199,4 +1199,15 @@ sign-off's record check compares against, written by the last whole run with
      -
      - 0
      - 685,513
+     - Releases 2.4 and 1.2 core access ECO
+   * - ``access12-00897d4``
+     - ``00897d4``
+     - 1
+     - release 1.2, make access12-signoff with --record: SIGNOFF PASS, 30 passed; 13 of 13 own steps pass; routed DEF ``fa3a48a3``
+     - +0.884
+     - 0
+     - +0.079
+     -
+     - 0
+     - 490,527
      - Releases 2.4 and 1.2 core access ECO

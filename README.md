@@ -23,7 +23,7 @@ three replaces the release that it changes, and releases 1.0, 2.0 to 2.2 and
 |---|---|---|---|---|---|---|
 | 1.0 | `xpic` | one chip lane | `final`, `signoff` | `31275fd` | `release-31275fd` | signed off |
 | 1.1 | `xpic_eco` | `SATURATED` by functional ECO | `eco-final`, `eco-signoff` | `abcbf93` | `release11-abcbf93` | signed off, replaced by 1.2 (core access refused after a core reset) |
-| 1.2 | `xpic_eco_access` | core access waits as the core's reset ends, by functional ECO on 1.1 | `access12-final`, `access12-signoff` | | | recorded run `access12-c744dbb` passes sign-off, release run not yet made |
+| 1.2 | `xpic_eco_access` | core access waits as the core's reset ends, by functional ECO on 1.1 | `access12-final`, `access12-signoff` | | | recorded run `access12-00897d4` passes sign-off, release run not yet made |
 | 2.0 | `xpic_l2` | two lanes, own outline, spare cells | `l2-final`, `l2-signoff` | `1bf22d5` | `release2-1bf22d5` | signed off |
 | 2.1 | `xpic_l2_metal` | `CTRL.HOLD` in metal only | `hold-layout`, `hold-signoff` | `8a8c994` | `release21-8a8c994` | signed off |
 | 2.2 | `xpic_l2_lp` | 48 clock gates | `lp-final`, `lp-signoff` | `9c65bbc` | `release22-9c65bbc` | passes sign-off, stage margins open |
@@ -42,7 +42,7 @@ A release run is the release's sign-off target with
 
 ## Targets and measured results
 
-| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 1.2, `access12-c744dbb` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` | 2.3, `fast2-9860cfb` | 2.4, `access24-19fdae3` | 3.0, `wide4-65d0684` | 3.1, `wideb3-6806e06` | 3.2, `access-fa98f79` |
+| target | specification | 1.0, `final-631c34c` | 1.1, `eco-5e929c5` | 1.2, `access12-00897d4` | 2.0, `release2-1bf22d5` | 2.1, `hold-8a0f8cf` | 2.2, `lp7-f764f2d` | 2.3, `fast2-9860cfb` | 2.4, `access24-19fdae3` | 3.0, `wide4-65d0684` | 3.1, `wideb3-6806e06` | 3.2, `access-fa98f79` |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | core clock setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns (2.3, 2.4 and 3.0 to 3.2: 7.407 ns), slack >= 0 | +0.991 ns | +0.884 ns | +0.884 ns | +0.331 ns | +0.331 ns | +0.242 ns | +0.578 ns | +0.574 ns | +0.570 ns | +0.573 ns | +0.573 ns |
 | hold, fast corner | >= 0 | +0.079 ns | +0.079 ns | +0.079 ns | +0.083 ns | +0.083 ns | +0.071 ns | +0.082 ns | +0.083 ns | +0.086 ns | +0.073 ns | +0.073 ns |
@@ -67,7 +67,7 @@ commit that ends the run's name. Run `wide4-65d0684` was made on `65d0684`,
 whose layout is that of `625d16a`, and run `wideb3-6806e06` on `64b1843`,
 whose layout is that of `6806e06`. Run `access-fa98f79` was made on
 `fa98f79`, and the release run `release32-143c5ee` rebuilt its routed DEF byte
-for byte. Runs `access12-c744dbb` and `access24-19fdae3` were made on their
+for byte. Runs `access12-00897d4` and `access24-19fdae3` were made on their
 commits, with release 1.1's and 2.3's layouts rebuilt as released. The extra DRC row gives the runs of the
 kit's extra rules, which the sign-off leaves out for a block of this size
 (record "Extra DRC rules"). Every release run checked its figures
