@@ -26,7 +26,7 @@ Make targets
        Release 2.3's mutants, coverage, lock-step check and early flow run in
        ``make fast-signoff``, and
        release 3.0's early flow in ``make wide-signoff``.
-     - 8 to 13 min
+     - 8 to 14 min
    * - ``make final``
      - release 1.0 from synthesis to GDS in ``build/xpic/``
      - 6 min

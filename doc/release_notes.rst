@@ -578,6 +578,14 @@ commit ``19fdae3`` (run ``access24-19fdae3``, routed DEF sha256
 ``339e190f``), from which the README's column comes. It gave SIGNOFF PASS
 with 30 checks, and all 13 project steps passed.
 
+The release run is ``make access24-signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit ``65b2d85`` beside the locked limits (run
+``release24-65b2d85``, record "Releases 2.4 and 1.2"). It gave SIGNOFF PASS
+with 31 checks, with ``lock``, the goals and the record included, and all 13
+project steps passed. It rebuilt release 2.3's routed DEF as released and
+release 2.4's equal to that of the recorded run. In the same clone ``make
+fast-signoff SIGNOFF_FLAGS=--release`` passed for release 2.3.
+
 Known weaknesses:
 
 * The detailed router's repair of the new wires moved the wires of 599 other
@@ -623,6 +631,14 @@ The recorded run is ``make access12-signoff SIGNOFF_FLAGS=--record`` on
 commit ``00897d4`` (run ``access12-00897d4``, routed DEF sha256
 ``fa3a48a3``), from which the README's column comes. It gave SIGNOFF PASS
 with 30 checks, and all 13 project steps passed.
+
+The release run is ``make access12-signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit ``fdb9ec8`` beside the locked limits (run
+``release12-fdb9ec8``, record "Releases 2.4 and 1.2"). It gave SIGNOFF PASS
+with 31 checks, with ``lock``, the goals and the record included, and all 13
+project steps passed. It rebuilt the routed DEFs of releases 1.0 and 1.1 as
+released and release 1.2's equal to that of the recorded run. In the same
+clone ``make eco-signoff SIGNOFF_FLAGS=--release`` passed for release 1.1.
 
 Known weaknesses:
 

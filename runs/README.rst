@@ -1211,3 +1211,69 @@ sign-off's record check compares against, written by the last whole run with
      - 0
      - 490,527
      - Releases 2.4 and 1.2 core access ECO
+   * - ``release24-65b2d85``
+     - ``65b2d85``
+     - 2
+     - release 2.4 release run on a clean clone beside the locked limits: SIGNOFF PASS, 31 passed with ``--release``, lock, goals and record; routed DEF ``339e190f`` as ``access24-19fdae3``, release 2.3's ``c0343eb9`` as released; 13 of 13 own steps pass
+     - +0.574
+     - 0
+     - +0.083
+     -
+     - 0
+     - 685,513
+     - Releases 2.4 and 1.2
+   * - ``fast24-65b2d85``
+     - ``65b2d85``
+     - 2
+     - release 2.3 in the same clone: SIGNOFF PASS, 30 passed with ``--release``, record of ``fast2-9860cfb``; 21 of 21 own steps pass
+     - +0.578
+     - 0
+     - +0.082
+     -
+     - 0
+     - 685,332
+     - Releases 2.4 and 1.2
+   * - ``release12-fdb9ec8``
+     - ``fdb9ec8``
+     - 1
+     - release 1.2 release run on a clean clone beside the locked limits: SIGNOFF PASS, 31 passed with ``--release``, lock, goals and record; routed DEF ``fa3a48a3`` as ``access12-00897d4``, releases 1.0 and 1.1 as released; 13 of 13 own steps pass
+     - +0.884
+     - 0
+     - +0.079
+     -
+     - 0
+     - 490,527
+     - Releases 2.4 and 1.2
+   * - ``eco12-fdb9ec8``
+     - ``fdb9ec8``
+     - 1
+     - release 1.1 in the same clone: SIGNOFF PASS, 31 passed with ``--release``, record of ``eco-5e929c5``; 9 of 9 own steps pass
+     - +0.884
+     - 0
+     - +0.079
+     -
+     - 0
+     - 490,351
+     - Releases 2.4 and 1.2
+   * - ``ci-fdb9ec8``
+     - ``fdb9ec8``
+     - 1 and 2
+     - ``.ci/run`` on a clean clone with an empty ``HOME``: 31 of 31 steps in 810 s, beside release 3.2's release run
+     -
+     -
+     -
+     -
+     -
+     -
+     - Releases 2.4 and 1.2
+   * - ``release32-fdb9ec8``
+     - ``fdb9ec8``
+     - 2
+     - release 3.2 on a clean clone after the ECO stage's prefix change: SIGNOFF PASS, 31 passed with ``--release``, lock, goals and record; routed DEFs ``6767f1c1`` and ``d3aa61fc`` as released; 13 of 13 own steps pass
+     - +0.573
+     - 0
+     - +0.073
+     -
+     - 0
+     - 692,402
+     - Releases 2.4 and 1.2

@@ -23,12 +23,12 @@ three replaces the release that it changes, and releases 1.0, 2.0 to 2.2 and
 |---|---|---|---|---|---|---|
 | 1.0 | `xpic` | one chip lane | `final`, `signoff` | `31275fd` | `release-31275fd` | signed off |
 | 1.1 | `xpic_eco` | `SATURATED` by functional ECO | `eco-final`, `eco-signoff` | `abcbf93` | `release11-abcbf93` | signed off, replaced by 1.2 (core access refused after a core reset) |
-| 1.2 | `xpic_eco_access` | core access waits as the core's reset ends, by functional ECO on 1.1 | `access12-final`, `access12-signoff` | | | recorded run `access12-00897d4` passes sign-off, release run not yet made |
+| 1.2 | `xpic_eco_access` | core access waits as the core's reset ends, by functional ECO on 1.1 | `access12-final`, `access12-signoff` | `fdb9ec8` | `release12-fdb9ec8` | signed off |
 | 2.0 | `xpic_l2` | two lanes, own outline, spare cells | `l2-final`, `l2-signoff` | `1bf22d5` | `release2-1bf22d5` | signed off |
 | 2.1 | `xpic_l2_metal` | `CTRL.HOLD` in metal only | `hold-layout`, `hold-signoff` | `8a8c994` | `release21-8a8c994` | signed off |
 | 2.2 | `xpic_l2_lp` | 48 clock gates | `lp-final`, `lp-signoff` | `9c65bbc` | `release22-9c65bbc` | passes sign-off, stage margins open |
 | 2.3 | `xpic_l2_fast` | 135 MHz | `fast-final`, `fast-signoff` | `c906955` | `release23-c906955` | signed off, replaced by 2.4 (core access refused after a core reset) |
-| 2.4 | `xpic_l2_fast_eco` | core access waits as the core's reset ends, by functional ECO on 2.3 | `access24-final`, `access24-signoff` | | | recorded run `access24-19fdae3` passes sign-off, release run not yet made |
+| 2.4 | `xpic_l2_fast_eco` | core access waits as the core's reset ends, by functional ECO on 2.3 | `access24-final`, `access24-signoff` | `65b2d85` | `release24-65b2d85` | signed off |
 | 3.0 | `xpic_l2_wide` | three wide SRAMs, own outline | `wide-final`, `wide-signoff` | `ba08b9e` | `release30-ba08b9e` | passes sign-off, stage margins open |
 | 3.1 | `xpic_l2_wide_b` | 3.0 laid out again with predictable stages | `wideb-final`, `wideb-signoff` | `f2ffb82` | `release31-f2ffb82` | signed off, stage margins not set anew, replaced by 3.2 (core access refused after a core reset) |
 | 3.2 | `xpic_l2_wide_b_eco` | core access waits as the core's reset ends, by functional ECO on 3.1 | `access-final`, `access-signoff` | `143c5ee` | `release32-143c5ee` | signed off |
@@ -68,7 +68,9 @@ whose layout is that of `625d16a`, and run `wideb3-6806e06` on `64b1843`,
 whose layout is that of `6806e06`. Run `access-fa98f79` was made on
 `fa98f79`, and the release run `release32-143c5ee` rebuilt its routed DEF byte
 for byte. Runs `access12-00897d4` and `access24-19fdae3` were made on their
-commits, with release 1.1's and 2.3's layouts rebuilt as released. The extra DRC row gives the runs of the
+commits, with release 1.1's and 2.3's layouts rebuilt as released, and the
+release runs `release12-fdb9ec8` and `release24-65b2d85` rebuilt their routed
+DEFs byte for byte. The extra DRC row gives the runs of the
 kit's extra rules, which the sign-off leaves out for a block of this size
 (record "Extra DRC rules"). Every release run checked its figures
 against its release's record, and the 2.0 column is release 2.0's own
@@ -122,7 +124,7 @@ a folder elsewhere.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command, which `.ci/run` calls (its steps are listed under Make targets) | 8 to 13 min |
+| `make ci` | the test command, which `.ci/run` calls (its steps are listed under Make targets) | 8 to 14 min |
 | `make final` | release 1.0 from synthesis to GDS in `build/xpic/` | 6 min |
 | `make signoff` | release 1.0's `final`, sign-off run, hand-off views and own checks | 25 min |
 | `make wide-final` | release 3.0 from synthesis to GDS in `build/xpic_l2_wide/` | 13 min |
