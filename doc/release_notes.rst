@@ -595,6 +595,9 @@ Known weaknesses:
   rises is still refused, as the specification gives.
 * The bound on the ``apb_pclk`` period for core resets is not run in the
   bench, which drives ``apb_pclk`` at 20 ns only.
+* The sign-off's bench runs take 159 s in all, over the 40 s that it asks
+  for to keep the gate-level runs and mutant draw short, as release 2.3's
+  bench does.
 * Release 2.3's weaknesses of function check and stage margins stay, since
   the ECO keeps its sources and layout (section Release 2.3).
 

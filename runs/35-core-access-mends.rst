@@ -291,5 +291,7 @@ Not run or left open
 - The bench's check of every APB access still allows 40 wait states after the
   setup phase, two cycles more than the bound. The accesses after a core reset
   are held to the bound itself.
+- Release 2.4's twelve bench runs take 159 s in the sign-off's simulator,
+  over the 40 s that it asks for, as release 2.3's do.
 - Density rules and metal fill were not run on either layout, as on every
   release.
