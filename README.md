@@ -5,8 +5,8 @@ demodulator, estimates the coupling between them from the Walsh-Hadamard
 spread frame headers, and subtracts the estimated cross-polar part from each
 despread symbol. It is one flat level, `xpic`, built in IHP SG13G2 with six
 SRAMs at 115 MHz. Releases 1.0, 1.1 and 1.2 have one chip lane and the
-others two, and releases 2.3, 2.4 and 3.0 to 3.2 run at 135 MHz. Release 3.0 replaces
-the six SRAMs by three of the same depth and twice the width. It is a
+others two, and releases 2.3, 2.4 and 3.0 to 3.2 run at 135 MHz. Release 3.0
+replaces the six SRAMs by three of the same depth and twice the width. It is a
 cost-down derivative that departs on purpose from the requirements' list of
 six SRAMs and keeps the stores' capacity, word layout and access, while
 releases 1.0 to 2.4 remain the six-SRAM block of the requirements. Release
